@@ -1,0 +1,153 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a later review of the changed design added S1
+to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - At ``LANES`` = 6 a word is 384 bits, but LANES / 4 macros per bank
+       gives one 256-bit macro, and a 96-bit beat can't carry two whole rows.
+       At ``LANES`` = 4 the old beat map names rows 4 to 7, which don't exist.
+     - serious
+     - ceil(LANES / 4) macros per bank. Each beat carries a 16-bit slice of
+       every row, and elements are reduced after the word is assembled.
+     - LANES 4 and 6 simulation against the model in CI (planned)
+   * - R2
+     - With two rows per beat, ``in_data[0]`` carries row 4 in beat 4w + 2, so
+       every input bit has to cross into the other lane band.
+     - minor
+     - The sliced beat of R1 keeps each lane's input pins in its own band.
+     - floorplan check in CI, lane pins in their band (planned)
+   * - R3
+     - Counting "stage 2 starts 256 cycles after stage 1" from the index read
+       puts stage 2's reads at 511 + j, on top of stage 1's last writes to the
+       same single-port bank.
+     - minor
+     - The 256 cycles are counted from stage 1's first intermediate write to
+       stage 2's first intermediate read.
+     - bench assertions in the workload and gaps runs: no macro reads and
+       writes in one cycle, and every address read was written by its own
+       group (planned)
+   * - R4
+     - With ``rst_n`` low a ``STATUS`` read waits forever for its acknowledge
+       and blocks the bus of all four copies. An index write caught by
+       ``rst_n`` can be committed and still end with ``PSLVERR``. Resetting
+       one toggle alone flips its parity and replays a stale request.
+     - serious
+     - Core-side accesses fail at once while the APB side sees the core in
+       reset. The core commits and acknowledges in one edge. A core in reset
+       refuses what is pending. (The APB reset side was changed again by S1.)
+     - bench runs reset_sweep_write and reset_sweep_read (each reset alone in
+       each cycle of an index write and of a status read), core_reset and
+       apb_reset (both resets together, an access in the first cycle after
+       each reset) (planned)
+   * - R5
+     - ``out_valid`` sat in the output register behind the stage-2 clock gate.
+       A synchronous reset can't clear it there, so random valid words can
+       appear after power-up or after scan shift.
+     - serious
+     - ``out_valid``, ``out_start`` and every flop that a reset clears are on
+       the ungated clock. Only data registers are gated.
+     - four-state reset simulation (planned), signoff gatesim from random
+       start states (planned)
+   * - R6
+     - A core reset ending in mid-traffic, or ``CTRL.EN`` rising mid-group,
+       sees a beat without a start and sets a false sticky error. Dropped beats
+       can't be counted while the counter is held in reset.
+     - minor
+     - After a core reset beats are ignored until the next start. Only beats
+       dropped because ``EN`` was low at their start are counted.
+     - bench runs core_reset and protocol: reset ending mid-group at full
+       load, ``EN`` raised mid-group, no error and the next whole group
+       correct (planned)
+   * - R7
+     - Reading index entry 0 at the end of cycle 255 starts stage 1 before
+       beat 255 has been checked. A restart on beat 255 then collides with the
+       new group's writes to the same message bank.
+     - minor
+     - Stage 1 starts only after the check of beat 255. With the message write
+       register the fixed latency became 522 cycles.
+     - bench run protocol: start on beat 255 discards the group, and the new
+       group comes out at the fixed latency (planned)
+   * - R8
+     - An index table whose second field repeats an address leaves an
+       intermediate address unwritten, and stage 2 reads stale data, possibly
+       non-canonical.
+     - minor
+     - No hardware fix. The specification states that the later position
+       wins, that an unwritten address reads what the bank last held, and
+       that only a permutation gives the bit-exact result.
+     - specification and model. The bench programs permutations only.
+   * - R9
+     - Capture cycles of a scan test write random entries into the index
+       table, and synchronous resets can't prevent it.
+     - minor
+     - No hardware fix. Software rewrites the table after a scan test.
+     - specification and integration notes, no test
+   * - R10
+     - ``apb_prdata_i`` has 5 ns of input delay and ``apb_prdata_o`` 5 ns of
+       output delay, which leaves 10 - 5 - 5 - 0.03 = -0.03 ns for the merged
+       path, about 180 ps short once its gates are counted.
+     - serious
+     - Every ``_i`` to ``_o`` path gets a 150 ps pin-to-pin exception with a
+       written reason. The 5 ns budgets apply to register paths only.
+     - signoff timing in both modes (planned), feedthrough delay script on
+       the routed layout at SS (planned)
+   * - R11
+     - The macros' Liberty puts 1.345 pJ on every clock edge, about 24 mW for
+       the nine at 1 GHz, which the IR analysis adds to the stated macro
+       powers. A budget of 33 mW for the macros understates the current by
+       about 35%.
+     - minor
+     - IR is analysed with the stated powers on top of Liberty power, about
+       110 mW in all.
+     - signoff ir with the stated macro powers (planned)
+   * - R12
+     - Meeting the macros' 50 ps input hold with an early macro clock needs it
+       30 to 35 ps early at FF, which is 55 to 64 ps at SS, and leaves under
+       25 ps of the 80 ps skew for everything else.
+     - minor
+     - Macro input hold is met with delay cells, counted in the cell budget.
+     - signoff timing, hold at FF (planned), clock insertion and skew script
+       (planned)
+   * - S1
+     - An APB reset during a core-side access loads the request toggle from
+       the acknowledge while the core keeps answering, so the core performs
+       the access again on every round trip while the reset lasts.
+     - serious
+     - The APB reset clears the request toggle. The raw APB reset is
+       synchronised into ``clk``, and while that copy is asserted the core
+       loads its acknowledge from the synchronised request and performs no
+       access.
+     - bench runs apb_reset and the two reset sweeps: APB reset in each cycle
+       of a core-side access, no access performed twice (planned)
+   * - S2
+     - ``CTRL.EN`` falls at beat 100 of an enabled group. One rule finishes
+       the group that has started, the other drops and counts beats 100 to
+       255 as they arrive, and a beat can't be both.
+     - minor
+     - ``EN`` is sampled at each ``in_start``, and that value alone decides for
+       every beat up to the next start.
+     - bench run protocol: ``EN`` changed inside enabled and disabled groups
+       (planned)
+   * - S3
+     - Where stacked copies abut, a chain that ends on a ``pclk`` flop can feed
+       a ``clk`` flop at the next copy's scan input, a crossing between clocks
+       without a lockup latch.
+     - serious
+     - In the scan plan every chain starts and ends with ``clk`` flops, and
+       ``pclk`` flops sit only in the middle, between lockup latches.
+     - scan stitching check (not built yet)
+
+A test or run marked planned has not been run yet.

@@ -1,0 +1,457 @@
+=================
+raa_enc interface
+=================
+
+The block has an input stream on its west edge and an output stream on its
+east edge, both on ``clk``, and an APB slave on ``pclk``. The APB bus runs
+through the block from north to south, so that four stacked copies form one
+bus and each copy answers only when its own ``apb_psel`` is high. Widths follow
+the parameter ``LANES`` (4 to 8), and the figures in parentheses are for
+the hardened value 8. The arithmetic and the index table's meaning are given in
+*raa_enc specification*, sections Function and Second permutation and the
+index table.
+
+Ports
+=====
+
+The ports appear in the module header in the order of this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - core reset, active low
+   * - ``apb_psel``
+     - in
+     - 1
+     - west
+     - ``pclk``
+     - this instance's APB select
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - input beat valid
+   * - ``in_start``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - first beat of a group
+   * - ``in_data``
+     - in
+     - 16 x LANES (128)
+     - west, bit 0 at the south
+     - ``clk``
+     - input beat
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - output word valid
+   * - ``out_start``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - first word of a group
+   * - ``out_data``
+     - out
+     - 64 x LANES (512)
+     - east, lane 0 at the south
+     - ``clk``
+     - output word
+   * - ``apb_pclk_i``, ``apb_pclk_o``
+     - in, out
+     - 1
+     - north, south
+     -
+     - APB clock ``pclk``, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn_i``, ``apb_presetn_o``
+     - in, out
+     - 1
+     - north, south
+     - async
+     - APB reset, active low
+   * - ``apb_paddr_i``, ``apb_paddr_o``
+     - in, out
+     - 12
+     - north, south
+     - ``pclk``
+     - byte address
+   * - ``apb_pwrite_i``, ``apb_pwrite_o``
+     - in, out
+     - 1
+     - north, south
+     - ``pclk``
+     - write
+   * - ``apb_penable_i``, ``apb_penable_o``
+     - in, out
+     - 1
+     - north, south
+     - ``pclk``
+     - access phase
+   * - ``apb_pwdata_i``, ``apb_pwdata_o``
+     - in, out
+     - 32
+     - north, south
+     - ``pclk``
+     - write data
+   * - ``apb_prdata_i``, ``apb_prdata_o``
+     - in, out
+     - 32
+     - north, south
+     - ``pclk``
+     - read data, ``_o`` = ``_i`` OR this instance's read data
+   * - ``apb_pready_i``, ``apb_pready_o``
+     - in, out
+     - 1
+     - north, south
+     - ``pclk``
+     - ready, ``_o`` = ``_i`` OR this instance's ready
+   * - ``apb_pslverr_i``, ``apb_pslverr_o``
+     - in, out
+     - 1
+     - north, south
+     - ``pclk``
+     - error, ``_o`` = ``_i`` OR this instance's error
+   * - ``scan_en_i``, ``scan_en_o``
+     - in, out
+     - 1
+     - north, south
+     -
+     - scan enable
+   * - ``scan_in``
+     - in
+     - 16
+     - north
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     -
+     - scan chain outputs, at the x of ``scan_in``
+
+Every APB and scan-enable ``_o`` port except the three merged ones is a
+buffered copy of its ``_i`` twin. Each ``_o`` sits at the x of its ``_i`` twin,
+so copies abut directly.
+
+Input stream
+============
+
+A group is 256 beats on 256 consecutive cycles with ``in_valid`` high, the
+first one with ``in_start`` high. There is no backpressure. Gaps with
+``in_valid`` low are allowed between groups, of any length including none, and
+``in_start`` counts only in a cycle with ``in_valid`` high.
+
+Beat 4w + k (k = 0 to 3) carries bits 16k + 15 : 16k of element w (0 to 63) of
+every row, with row r on ``in_data[16r + 15 : 16r]``. For example, if element
+5 of row 2 is ``0x0123_4567_89AB_CDEF``, then ``in_data[47:32]`` carries
+``0xCDEF``, ``0x89AB``, ``0x4567`` and ``0x0123`` in beats 20 to 23.
+
+Group protocol
+--------------
+
+``CTRL.EN`` reaches the core through a synchroniser (``STATUS.EN_SYNC``) and is
+sampled only at each beat with ``in_start``. That value alone decides for every
+beat from that start up to the next start. With ``EN_SYNC`` = 1 the beats form
+a group, which is checked and, if complete, processed. With ``EN_SYNC`` = 0
+every valid beat from the start up to the next start, the start beat included,
+is counted in ``DROPPED_BEATS`` and discarded, and no protocol checks are made.
+A change of ``CTRL.EN`` after a start never affects beats before the next
+start.
+
+A group is committed once its beat 255 has been checked (valid, no start). Only
+committed groups are processed, output and counted in ``GROUPS_IN``. A
+protocol error sets ``STATUS.PROTO_ERR`` and adds one to ``PROTO_ERRORS``.
+
+.. list-table:: Assembler cases
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - beat after a core reset, before the first start
+     - ignored, no error, not counted
+   * - start (any state)
+     - ``EN_SYNC`` sampled, and a group or a dropping period begins
+   * - ``in_valid`` low at beat k = 1 to 255 of an enabled group
+     - protocol error, partial group discarded, assembler outside a group
+   * - start at beat k = 1 to 255 of an enabled group, beat 255 included
+     - protocol error, partial group discarded, and the start begins a new
+       group (``EN_SYNC`` sampled again) that comes out at the fixed latency
+   * - valid beat without start outside a group (after a committed or
+       discarded group)
+     - protocol error for each such beat, beat ignored
+   * - valid beat during a dropping period
+     - counted in ``DROPPED_BEATS``, discarded
+   * - input element at or above p in an enabled group
+     - reduced to x - p when its word is assembled, and counted in
+       ``NONCANON``, even if the group is discarded later
+
+Output stream
+=============
+
+Word j (0 to 255) of a group carries c_r[j], codeword element j of row r, on
+``out_data[64r + 63 : 64r]``. ``out_valid`` is high for the 256 consecutive
+cycles of a group's output, and ``out_start`` is high with word 0 only. Groups
+come out in the order in which they were committed. At full load
+(back-to-back groups) ``out_valid`` stays high and the block delivers
+64 x LANES bits per cycle. ``out_data`` holds its last word while ``out_valid``
+is low, and it is unknown after power-up until the first word, so it must be
+qualified by ``out_valid``.
+
+The latency is fixed at 522 cycles. Counting from the cycle in which beat 0 of
+a committed group is presented at the input ports, word 0 is presented at the
+output ports in cycle 522 and word j in cycle 522 + j. Equivalently, 522 rising
+edges separate the edge that samples ``in_start`` with beat 0 from the edge at
+which the downstream samples ``out_start``. The limit is 524.
+
+APB
+===
+
+The slave follows APB3 and APB4 without ``pprot`` and ``pstrb``. Each access
+has a setup phase (``psel`` = 1, ``penable`` = 0) and then an access phase
+(``penable`` = 1) that lasts until ``pready`` = 1. Data is 32 bits, the byte
+address is ``paddr[11:0]`` and ``paddr[1:0]`` is ignored.
+
+This instance drives its own read data, ready and error from ``pclk``
+registers. All three are 0 except in the cycle in which it answers an access
+that selected it with ``apb_psel``, so ORing them into the bus leaves the other
+copies' answers untouched.
+
+APB-side registers and unmapped addresses answer without a wait state, with
+``pready`` in the first access-phase cycle. A core-side access waits for the
+request to cross into ``clk`` and the acknowledge to cross back, which holds
+``pready`` low for a few ``pclk`` cycles (typically three to five). The number
+varies with the phase of the two clocks, and the master must accept any number.
+Read data that comes with ``PSLVERR`` is 0 for an unmapped address and has no
+meaning otherwise.
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - side
+     - access
+     - reset value
+   * - ``0x000``
+     - ``CTRL``
+     - APB
+     - RW
+     - ``0x0000_0000`` (APB reset)
+   * - ``0x004``
+     - ``APB_STATUS``
+     - APB
+     - RO
+     - follows ``rst_n``
+   * - ``0x008``
+     - ``CONFIG``
+     - APB
+     - RO
+     - constant, ``0x0100_4008`` at LANES = 8
+   * - ``0x010``
+     - ``STATUS``
+     - core
+     - RO, bit 1 write 1 to clear
+     - ``IDLE`` = 1, ``PROTO_ERR`` = 0 (core reset)
+   * - ``0x014``
+     - ``GROUPS_IN``
+     - core
+     - RO, any write clears
+     - 0 (core reset)
+   * - ``0x018``
+     - ``GROUPS_OUT``
+     - core
+     - RO, any write clears
+     - 0 (core reset)
+   * - ``0x01C``
+     - ``DROPPED_BEATS``
+     - core
+     - RO, any write clears
+     - 0 (core reset)
+   * - ``0x020``
+     - ``NONCANON``
+     - core
+     - RO, any write clears
+     - 0 (core reset)
+   * - ``0x024``
+     - ``PROTO_ERRORS``
+     - core
+     - RO, any write clears
+     - 0 (core reset)
+   * - ``0x400 + 4i`` (i = 0 to 255)
+     - ``INDEX[i]``
+     - core
+     - RW (see Conflicts)
+     - not reset
+   * - any other
+     -
+     -
+     - ``PSLVERR``, no effect
+     -
+
+.. list-table:: Fields
+   :header-rows: 1
+
+   * - register
+     - bits
+     - field
+     - meaning
+   * - ``CTRL``
+     - 0
+     - ``EN``
+     - group enable, sampled by the core at each start
+   * - ``APB_STATUS``
+     - 0
+     - ``CORE_RESET``
+     - 1 while the core is in reset, as seen on ``pclk``
+   * - ``CONFIG``
+     - 3:0
+     - ``LANES``
+     - the parameter ``LANES``
+   * - ``CONFIG``
+     - 15:8
+     -
+     - ``0x40``, message elements per row
+   * - ``CONFIG``
+     - 31:16
+     -
+     - ``0x0100``, codeword length
+   * - ``STATUS``
+     - 0
+     - ``IDLE``
+     - 1 when no enabled group is in the assembler, stage 1 or stage 2 (a
+       dropping period leaves it at 1)
+   * - ``STATUS``
+     - 1
+     - ``PROTO_ERR``
+     - set by a protocol error, sticky, cleared by writing 1
+   * - ``STATUS``
+     - 2
+     - ``EN_SYNC``
+     - ``CTRL.EN`` as seen by the core
+   * - counters
+     - 31:0
+     -
+     - events since the last clear, wrapping at 2^32
+   * - ``INDEX[i]``
+     - 31:0
+     -
+     - index entry i, read back exactly as written
+
+All bits not listed read 0. Writes to the read-only APB-side registers and to
+the read-only bits of ``STATUS`` are ignored and answered with OKAY.
+``GROUPS_IN`` counts commits, ``GROUPS_OUT`` counts groups whose last word has
+been presented, ``DROPPED_BEATS`` counts valid beats dropped because
+``EN_SYNC`` was 0 at their start, ``NONCANON`` counts reduced input elements
+(up to ``LANES`` in one cycle) and ``PROTO_ERRORS`` counts protocol error
+events. A core-side read returns the value at the edge at which the core
+commits it.
+
+Conflicts
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - index access while ``STATUS.IDLE`` = 0
+     - ``PSLVERR``, no effect, decided by the core when it commits
+   * - any core-side access while ``APB_STATUS.CORE_RESET`` = 1
+     - ``PSLVERR`` at once, with no wait state and no effect
+   * - index access and an enabled group start close together
+     - ordered by the edge at which the core commits the access. An access
+       committed by the edge that captures the start beat is performed, and
+       that group uses a written entry. One committed three or more cycles
+       after that edge is refused with ``PSLVERR``. In between either outcome
+       may occur. Stage 1 reads the table no earlier than 257 cycles after the
+       start.
+   * - ``CTRL.EN`` written close to a start
+     - the start takes ``EN_SYNC`` as it stands in the cycle in which the
+       start is checked. ``EN_SYNC`` follows ``CTRL.EN`` two to three ``clk``
+       cycles after the ``pclk`` edge that writes it.
+   * - counter clear and a counted event in one cycle
+     - the counter restarts from 0 and counts that cycle's events
+   * - ``PROTO_ERR`` cleared and set in one cycle
+     - stays set
+   * - two positions with the same intermediate address (bits 15:8)
+     - the later position (higher i) wins, and an address that no position
+       names reads whatever that bank last held. Only a permutation gives the
+       bit-exact result.
+
+Resets
+======
+
+Each reset input (``rst_n``, ``apb_presetn_i``) must be held low for at least
+four ``pclk`` periods (40 ns) with both clocks running. The two may be asserted
+together and released in either order, and each then acts as it does alone.
+
+.. list-table:: Effect of each reset at the ports and registers
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core (``rst_n``)
+     - ``out_valid`` and ``out_start`` go low, ``out_data`` keeps its value.
+       Groups in the assembler or in either stage are lost and never output.
+       Counters and ``STATUS.PROTO_ERR`` are cleared. ``APB_STATUS.CORE_RESET``
+       reads 1. ``CTRL`` and the index table keep their contents.
+   * - APB (``apb_presetn_i``)
+     - ``CTRL`` is cleared, so ``EN`` = 0, and ``apb_psel`` is ignored while the
+       reset lasts (no answer). The streams keep running, and groups already
+       started complete.
+
+An access in flight when ``rst_n`` falls ends either with its effect and OKAY
+or with ``PSLVERR`` and no effect. An access in flight when ``apb_presetn_i``
+falls either completes before the block's APB reset takes hold or is abandoned
+without an answer. A write that the core
+committed before it saw the APB reset stands. No access is ever performed
+twice.
+
+The block's APB reset ends two or three ``pclk`` edges after
+``apb_presetn_i`` rises. An access whose setup phase falls in that window is
+taken up at the first edge after the reset ends and completes normally,
+possibly with one more wait state.
+
+The core leaves reset two or three ``clk`` edges after ``rst_n`` rises, while
+``APB_STATUS.CORE_RESET`` clears two or three ``pclk`` edges after it, so
+software waits for ``CORE_RESET`` = 0 before its first core-side access. A
+start presented in the fourth cycle after ``rst_n`` rises (the cycle that ends
+at the fourth rising ``clk`` edge after it), or later, is taken. An earlier
+start may be ignored, and a group whose start is ignored is ignored in full,
+without an error or a count.
+
+Scan
+====
+
+``scan_en_i`` high selects shift on all 16 chains, from ``scan_in[c]`` to
+``scan_out[c]``, at 100 MHz on ``clk`` and ``pclk``. The macros are disabled
+during shift. A scan test leaves every flop, both banks and the index table
+with random contents, because capture cycles can write the table. After a scan
+test both resets must be applied and the index table rewritten before the
+first group.

@@ -1,0 +1,619 @@
+=====================
+raa_enc specification
+=====================
+
+raa_enc is the repeat-accumulate-accumulate row encoder of the prover, hardened
+as one flat ASAP7 macro that runs at 1.0 GHz at SS (0.63 V, 100 C). The chip
+places 16 copies in four north-south stacks of four, and each stack sits
+between the row stager on the west and the column hasher on the east. A group
+of eight rows, each of 64 Goldilocks elements, comes in on a 128-bit stream.
+The block returns the 256-element codeword of every row on a 512-bit stream,
+one group every 256 cycles, at a fixed latency. Control, status and the index
+table are reached over APB on a separate 100 MHz clock.
+
+Everything that can be seen at the ports and registers is given in *raa_enc
+interface*.
+
+Sizing parameter
+================
+
+The parameter ``LANES`` (4 to 8) sets the number of rows in a group. Lane r
+holds row r all the way through the block, and the two permutations move whole
+words, so the lanes never interact. The hardened block and its floorplan use
+``LANES = 8``. The values 4 and 6 are built in simulation only, to check that
+the RTL follows the parameter everywhere.
+
+.. list-table:: Sizes that scale with LANES
+   :header-rows: 1
+
+   * - item
+     - size
+     - at LANES = 8
+   * - input beat (``in_data``)
+     - 16 x LANES bits
+     - 128
+   * - memory word and output word (``out_data``)
+     - 64 x LANES bits
+     - 512
+   * - macros per bank
+     - ceil(LANES / 4)
+     - 2
+   * - macros in all (four banks and the index table)
+     - 4 x ceil(LANES / 4) + 1
+     - 9 (5 at LANES = 4)
+   * - output bandwidth at full load
+     - 64 x LANES bits per cycle
+     - 512
+   * - pins on the west and east edges
+     - 16 x LANES + 5 and 64 x LANES + 2
+     - 133 and 514
+
+Function
+========
+
+All arithmetic is in the Goldilocks field, p = 2^64 - 2^32 + 1
+(``0xFFFF_FFFF_0000_0001``), on canonical 64-bit residues. For each row with
+message m[0..63] the block computes the codeword c[0..255] as follows, where
+pi1 and pi2 are two fixed permutations of 0..255 that software loads into the
+index table::
+
+    u[k] = m[k >> 2]                        k = 0..255 (each symbol four times)
+    y[i] = u[pi1(i)]      a[i] = sum of y[0..i] mod p
+    z[j] = a[pi2(j)]      c[j] = sum of z[0..j] mod p
+
+Each accumulator computes acc = x on the first position and acc = (acc + x) mod
+p after it, in one cycle. We form s = acc + x and s' = acc + x + (2^32 - 1)
+side by side and take s' (mod 2^64) when s or s' carries out of 64 bits, else
+s. With canonical inputs this is exact. For example, acc = p - 1 and x = 2 give
+s = ``0xFFFF_FFFF_0000_0002`` with no carry, while s' carries and leaves 1,
+which is the right result. The adder sits in the ``gf_add`` wrapper and is used
+by both accumulate stages.
+
+An input element x at or above p is reduced to x - p when its word is
+assembled. The block computes this as x + 2^32 - 1 mod 2^64, so p + 5 becomes
+5, and it counts the element in ``NONCANON``.
+
+Worked example
+--------------
+
+Take one row with m[k] = k + 1, pi1 the identity and pi2 the reversal
+(pi2(j) = 255 - j). Then u = y = 1, 1, 1, 1, 2, 2, 2, 2, ..., the first prefix
+sum ends at a[255] = 4 x (1 + 2 + ... + 64) = 8320, and the reversal feeds that
+sum back first.
+
+.. list-table:: Worked example, one row
+   :header-rows: 1
+
+   * - position
+     - y
+     - a
+     - z
+     - c
+   * - 0
+     - 1
+     - 1
+     - 8320
+     - 8320
+   * - 1
+     - 1
+     - 2
+     - 8256
+     - 16576
+   * - 2
+     - 1
+     - 3
+     - 8192
+     - 24768
+   * - 3
+     - 1
+     - 4
+     - 8128
+     - 32896
+   * - 4
+     - 2
+     - 6
+     - 8064
+     - 40960
+   * - 5
+     - 2
+     - 8
+     - 8001
+     - 48961
+   * - 255
+     - 64
+     - 8320
+     - 1
+     - 719680
+
+The reference model prints the same example with its ``--example`` option.
+Its index table, built as described in the next section, starts with entries
+``0x0000FF00``, ``0x0000FE00``, ``0x0000FD00`` and ``0x0000FC00`` and ends
+with ``0x0000003F``.
+
+Second permutation and the index table
+======================================
+
+We apply the second permutation as a scatter on the write side. Stage 1 writes
+a[i] to intermediate address t(i), and stage 2 reads addresses 0 to 255 in
+order, so it sees v[j] = a[t^-1(j)]. With t = pi2^-1 this is a[pi2(j)] = z[j].
+The scatter keeps stage 2 free of any table, so only stage 1 reads the
+single-port index table, once per position, and the table never has two
+readers even when groups arrive back to back.
+
+Because u[k] = m[k >> 2], stage 1 needs only the message word pi1(i) >> 2 for
+position i. Entry i of the table (256 entries of 32 bits) therefore holds:
+
+.. list-table:: Index table entry i
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 5:0
+     - pi1(i) >> 2, the message word read for position i
+   * - 15:8
+     - pi2^-1(i), the intermediate address at which a[i] is stored
+   * - all others
+     - stored and read back as written, ignored by the datapath
+
+So software programs entry i as (pi2^-1(i) << 8) | (pi1(i) >> 2). Bits 15:8
+must form a permutation for the bit-exact result. What happens when they don't
+is given in *raa_enc interface*, section Conflicts.
+
+Formats
+=======
+
+A memory word holds one element of every row. Message word w holds element w of
+row r in bits 64r + 63 : 64r, and intermediate word t holds a[i] of every row
+in the same lane order. The input beat and the output word follow the same lane
+order, with row r on ``in_data[16r + 15 : 16r]`` and on ``out_data[64r + 63 :
+64r]`` (see *raa_enc interface*, section Input stream). A 16-bit slice per
+lane, rather than whole elements per beat, keeps every lane's pins inside its
+own band of the floorplan and works for any ``LANES``.
+
+Units and data flow
+===================
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_in_asm``
+     - ``in_asm``
+     - Registers the input port, checks the group protocol, collects four beats
+       into a word, reduces elements at or above p and writes the message bank
+   * - ``u_msg_bank``
+     - ``msg_bank``
+     - Message ping-pong, two banks of ``fakeram7_64x256``
+   * - ``u_idx_table``
+     - ``idx_table``
+     - Index table, one ``fakeram7_256x32``, with the APB port muxed in while
+       the core is idle
+   * - ``u_acc1``
+     - ``acc1``
+     - Stage 1: reads the message word that entry i names, accumulates each
+       lane and writes a[i] to the intermediate bank at address t(i)
+   * - ``u_mid_bank``
+     - ``mid_bank``
+     - Intermediate ping-pong, two banks of ``fakeram7_256x256``
+   * - ``u_acc2``
+     - ``acc2``
+     - Stage 2: reads the intermediate bank in address order, accumulates each
+       lane and drives the output register
+   * - ``u_seq_ctrl``
+     - ``seq_ctrl``
+     - Starts stage 1 when a group commits, runs both position counters and
+       bank selects on the fixed schedule, and drives the clock-gate enables
+   * - ``u_apb_regs``
+     - ``apb_regs``
+     - Registers on ``pclk``, the crossing to the core, status and counters
+   * - ``u_rst_sync``
+     - ``sync2``
+     - Core reset synchroniser
+
+The wrappers are ``sram_64x256``, ``sram_256x256`` and ``sram_256x32`` (one per
+macro type), ``clk_gate`` (integrated clock gate), ``sync2`` (two-flop
+synchroniser) and ``gf_add`` (modular adder).
+
+Data flows west to east. Beats enter ``in_q`` at the west edge and four of them
+fill the assembly register. The reduced word goes through the message write
+register into the fill bank. Once the group commits, stage 1 walks positions 0
+to 255: the index entry gives the message word to read and the address at
+which to store the sum. Stage 2 then reads the intermediate bank in order and
+the output register drives ``out_data`` at the east edge.
+
+The assembler has four states. After a core reset it waits for a start and
+ignores everything else. A start taken with ``CTRL.EN`` high opens a group,
+which either commits after beat 255 or is discarded on a protocol error. A
+start taken with ``CTRL.EN`` low opens a dropping period in which every valid
+beat is counted and discarded until the next start. After a completed or
+discarded group the assembler is outside a group, where a beat without a start
+is an error. The rules and their outcomes are given in *raa_enc interface*,
+section Group protocol.
+
+Schedule
+========
+
+Beat 0 of a group is presented in cycle 0, and "end of n" is the rising edge
+that closes cycle n. Every step from the commit on is a fixed number of cycles
+after it, so the latency doesn't depend on traffic.
+
+.. list-table:: Schedule of one group (word w, position i, address j)
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - ``in_q`` captures beat b
+     - end of b
+   * - assembly register holds beats 4w to 4w + 3
+     - end of 4w + 4
+   * - reduced word w in the message write register
+     - end of 4w + 5
+   * - message bank write of word w
+     - end of 4w + 6 (last at 258)
+   * - check of beat 255 registered as commit
+     - end of 256
+   * - index read of entry i
+     - end of 257 + i
+   * - index read register ``idx_q``
+     - end of 258 + i
+   * - message bank read at word ``idx_q[5:0]``
+     - end of 259 + i
+   * - message read register (gated)
+     - end of 260 + i
+   * - accumulator 1 holds a[i] (gated)
+     - end of 261 + i
+   * - intermediate bank write of a[i] at t(i)
+     - end of 262 + i (last at 517)
+   * - intermediate bank read of address j
+     - end of 518 + j
+   * - stage 2 read register (gated)
+     - end of 519 + j
+   * - accumulator 2 (gated)
+     - end of 520 + j
+   * - output register ``out_q``
+     - end of 521 + j
+   * - word j at the output ports
+     - cycle 522 + j
+
+The latency is 257 cycles to receive and check the group, 5 from the first
+index read to the first intermediate write, 256 until stage 1 has written every
+address, and 4 from the first intermediate read to the port, which is 257 + 5 +
+256 + 4 = 522 cycles. The limit is 524, so two stages can still be added for
+timing closure. Stage 2 reads the first intermediate address exactly 256 cycles
+after stage 1 writes the first one, and an added stage must move a bank's write
+and read windows together.
+
+At full load group g starts in cycle 256g. The message fill bank toggles at
+each commit, so a discarded group is overwritten by the next one in the same
+bank. A message bank is written from 6 to 258 and read from 259 to 514
+(relative to its group), and the next write into it comes at 518, which leaves
+three spare cycles. Stage 1 of successive committed groups alternates between
+the intermediate banks. An intermediate bank is written from 262 to 517 and
+read from 518 to 773, and the group after next writes it again from 774, with
+no spare cycle. The index table is read from 257 to 512 by each group in turn.
+No macro ever sees a read and a write in one cycle, and for a permutation every
+intermediate address that stage 2 reads was written by its own group.
+
+Memories
+========
+
+The macros are the kit's ``fakeram7`` memories behind the project's wrappers.
+Each has one port (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``,
+``rd_out``) and returns read data in the cycle after the edge that captured the
+address. A write replaces the whole word.
+
+.. list-table:: Macros at LANES = 8
+   :header-rows: 1
+
+   * - use
+     - macro
+     - words x bits
+     - count
+     - size (um)
+     - area (um^2)
+   * - message banks
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 2 banks x 2
+     - 33.25 x 46.8
+     - 4 x 1,556.1 = 6,224.4
+   * - intermediate banks
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - 2 banks x 2
+     - 33.25 x 84
+     - 4 x 2,793 = 11,172
+   * - index table
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 1
+     - 8.36 x 42
+     - 351.1
+
+Each bank is split into ceil(LANES / 4) macros of four lanes. Macro m of a bank
+holds lanes 4m to 4m + 3, with lane 4m + q in bits 64q + 63 : 64q. When
+``LANES`` is not a multiple of four, the spare bits of the upper macro are tied
+to 0. The instances are ``g_bank[b].g_part[m].u_sram.u_macro`` in ``msg_bank``
+and ``mid_bank`` (bank b, part m) and ``u_sram.u_macro`` in ``idx_table``.
+
+Every ``ce_in`` is asserted only in a cycle with an access, to save power, and
+is forced to 0 while ``scan_en_i`` is high. Simulation uses the project's own
+behavioural models of the three macros (in ``sim/models``), because the kit's
+model ORs a write into the old word and the 64x256 macro has no model.
+
+Clock gating
+============
+
+The data registers of each accumulate stage sit behind that stage's clock gate
+(``clk_gate`` around an ``ICGx*`` cell, one per lane band or per lane). Stage 1
+gates the message read register and accumulator 1, and stage 2 gates its read
+register, accumulator 2 and the ``out_data`` register. The sequencer enables a
+gate only in the cycles in which its registers load, so the stages draw no
+clock power in gaps and between groups. Every control flop (valid and start
+pipelines, counters, ``out_valid``, ``out_start``) is on the ungated clock,
+because a synchronous reset can't clear a flop whose clock is stopped. The
+gates' test enable is ``scan_en_i``, so every flop shifts.
+
+Clocks, resets and crossings
+============================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``clk``
+     - port ``clk``
+     - 1.0 ns (10 ns in scan shift)
+   * - ``pclk``
+     - port ``apb_pclk_i``, asynchronous to ``clk``
+     - 10 ns
+   * - ``pclk_out``
+     - generated on ``apb_pclk_o`` from ``pclk``
+     - 10 ns
+
+No flop has an asynchronous reset, because the ASAP7 scan flop has none. Each
+reset input passes through a ``sync2`` and acts synchronously, and each side
+also keeps a synchronised copy of the other side's reset.
+
+.. list-table:: Synchronisers
+   :header-rows: 1
+
+   * - signal
+     - into
+     - use
+   * - ``rst_n``
+     - ``clk``
+     - core reset (``u_rst_sync``)
+   * - ``rst_n``
+     - ``pclk``
+     - ``APB_STATUS.CORE_RESET``, and core-side accesses fail at once
+   * - ``apb_presetn_i``
+     - ``pclk``
+     - APB reset
+   * - ``apb_presetn_i``
+     - ``clk``
+     - APB reset as seen by the core
+   * - ``CTRL.EN``
+     - ``clk``
+     - ``STATUS.EN_SYNC``, sampled at each group start
+   * - request toggle
+     - ``clk``
+     - a new APB access for the core
+   * - acknowledge toggle
+     - ``pclk``
+     - the core has committed and answered
+
+Every core-side register and the index table are reached through one request
+and acknowledge handshake in ``apb_regs``. The APB side registers the payload
+(write, address, write data) and flips the request toggle. It holds the
+payload stable until the acknowledge comes back. The core decides the outcome,
+commits the access and flips the acknowledge toggle in the same edge, with the
+response (read data, error) registered in that edge and held until the next
+request. Multi-bit payload and response are therefore sampled only after their
+qualifying toggle has passed a synchroniser. The constraints bound each of
+these paths with a data-path-only maximum delay of one period of the receiving
+clock (1 ns into ``clk``, 10 ns into ``pclk``), which the two-flop delay of the
+toggle covers.
+
+The core side drives the index table for one cycle (``idx_apb_ce``,
+``idx_apb_we``, ``idx_apb_addr``, ``idx_apb_wdata``), and read data comes back
+through ``idx_q`` two cycles later. ``idx_table`` lets the APB port onto the
+macro only while the core is idle, when stage 1 never reads.
+
+Resets
+------
+
+.. list-table:: Reach of each reset
+   :header-rows: 1
+
+   * - reset
+     - units it clears
+     - left alone
+   * - core (``rst_n``)
+     - ``in_asm`` (back to waiting for a start), ``seq_ctrl``, the valid and
+       start pipelines of both stages with ``out_valid`` and ``out_start``, and
+       the core side of ``apb_regs`` (counters, flags, acknowledge)
+     - the macros, the gated data registers and the APB side
+   * - APB (``apb_presetn_i``)
+     - the ``pclk`` side of ``apb_regs`` (``CTRL``, state machine, request
+       toggle, own response registers)
+     - every core unit, which keeps running
+
+While the core is in reset its acknowledge loads the synchronised request, and
+a request that was still pending gets the response "refused". While the core's
+copy of the APB reset is asserted, the acknowledge also loads the synchronised
+request and the core performs no access, so the cleared request toggle can
+never look like a new request. No reset creates or loses a toggle.
+
+The minimum reset length of four ``pclk`` periods (40 ns, which is 40 ``clk``
+cycles) is set by the ``pclk`` synchronisers. A falling ``apb_presetn_i`` takes
+up to three ``pclk`` edges (30 ns) to act on the request toggle, and the
+cleared toggle then needs about 3 ns to cross into ``clk``. Four periods keep
+the core's copy of the APB reset asserted until the cleared toggle has arrived.
+Three periods would leave a race. The same length lets the APB side see a core
+reset for at least one full ``pclk`` period. The argument relies on ``clk``
+being the faster clock, as it is by ten times. The minimum length, both resets
+together and the port-visible outcome of each case are given in *raa_enc
+interface*, section Resets.
+
+Scan
+====
+
+The block has full scan in 16 chains, from ``scan_in[c]`` on the north edge to
+``scan_out[c]`` on the south edge. The flops are swapped for scan flops after
+the floorplan and stitched by location after a first placement, so the RTL ties
+``scan_out`` to 0. Shift runs at 100 MHz on ``clk`` and ``pclk``.
+
+Every chain starts and ends with ``clk`` flops. ``pclk`` flops sit only in the
+middle of a chain, with a lockup latch at each change of clock. Where stacked
+instances abut, one instance's ``scan_out`` therefore always meets a ``clk``
+flop at the next one's ``scan_in``, and no crossing between clocks is left
+without a latch. No chain ends on the first stage of a synchroniser. The macros
+are not scanned, and their ``ce_in`` is forced off while ``scan_en_i`` is high.
+Capture cycles can still write random entries into the index table, because the
+synchronous resets can't act then, so software rewrites the table after a scan
+test.
+
+Floorplan
+=========
+
+The floorplan is for ``LANES = 8``. Utilization is standard-cell area plus
+macro area over core area, and it is 53% at RTL freeze. The nine macros take
+6,224.4 + 11,172 + 351.1 = 17,748 um^2. The planning estimate for the logic is
+about 47,000 placed cells in about 6,000 um^2, until synthesis gives the
+measured figure.
+Together that is about 23,750 um^2, so the core is 23,750 / 0.53 = 44,800 um^2.
+The outline is 1.4 times as tall as wide, which gives a width of
+sqrt(44,800 / 1.4) = 179 um and a height of 250 um.
+
+The core is cut into two lane bands of 125 um, lanes 0 to 3 in the south half
+and lanes 4 to 7 in the north half, in the order of the pins. In each band the
+data runs west to east:
+
+* input registers along the west edge
+* the band's two message macros, stacked (93.6 um of the 125 um), pins facing
+  east
+* a central column with both accumulate stages of the band's four lanes
+* the band's two intermediate macros side by side (66.5 um wide), the inner
+  one's pins facing the central column
+* output registers in a strip along the east edge
+
+The macros take 33.25 + 66.5 = 99.75 um of the 179 um width, which leaves
+79.25 um for the two register strips, the central column and the channels. The
+index table and the sequencer sit on the centre line between the bands, where
+stage 1 reaches both bands' message macros.
+
+The macros block M1 to M4 only, and their pins are on M4 along one long edge.
+The outer intermediate macro either faces west into a channel of a few microns
+between the two macros, from which its 523 signals cross the inner macro on
+M5 and M6 (about 40% of the 1,312 M6 tracks over its 84 um height), or it is
+mirrored to face east. The choice is made from congestion and path reports.
+
+.. list-table:: Pin plan at LANES = 8
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``clk``, ``rst_n``, ``apb_psel``, ``in_valid``, ``in_start``,
+       ``in_data[127:0]`` (bit 0 at the south)
+     - 133
+   * - east
+     - ``out_valid``, ``out_start``, ``out_data[511:0]`` (lane 0 at the south,
+       over the same span as the input)
+     - 514
+   * - north
+     - APB inputs ``apb_*_i`` (82 pins), ``scan_en_i``, ``scan_in[15:0]``
+     - 99
+   * - south
+     - APB outputs ``apb_*_o``, each at the x of its ``_i`` twin,
+       ``scan_en_o``, and ``scan_out[15:0]`` at the x of ``scan_in``
+     - 99
+
+The block has 845 signal pins in all, and the east edge is the dense one. Its
+514 pins over 250 um give an average pitch of 0.49 um, and within a lane's 31
+um span the 64 output pins of that lane sit at the same pitch, about ten M4
+tracks (48 nm) apart. Even at one pin every second track the pins would need
+only 49 um, so the edge has about five times the room it needs. The west edge
+carries 16 input pins per lane at about 1.9 um, and the north and south edges
+99 pins each over 179 um.
+
+The APB and scan-enable feedthroughs run straight north to south on M7, and
+the OR that merges this instance's read data, ready and error sits near
+mid-height, where it also serves as a repeater. Signals use M1 to M7. Power
+comes from the top on M8 and M9 straps, which are the block's supply pins,
+with straps on lower layers over the macros to reach their M4 power pins.
+
+Timing budgets
+==============
+
+The core clock has 1,000 ps less 30 ps of setup uncertainty, so 970 ps per
+cycle at SS. Hold has 8 ps of uncertainty and is met at FF as well as at SS.
+Every corner carries 5% OCV. The macros have a typical-only timing view, so
+their access time gets a further 10% derate. All figures below are planning
+estimates until synthesis and placement give measured ones.
+
+.. list-table:: Main budgets at SS (estimates)
+   :header-rows: 1
+
+   * - path
+     - time available
+     - planned use
+   * - accumulator loop (clock to Q, first mask, 64-bit add with correction,
+       setup, 5% derate)
+     - 970 ps
+     - 550 to 590 ps
+   * - index register to macro input (50 ps macro setup)
+     - 970 ps
+     - about 800 ps for wire after clock to Q and setup
+   * - macro read to the read register (218 ps access, 240 ps with derate)
+     - 970 ps
+     - about 700 ps for wire and setup after the access
+   * - input port to ``in_q`` (450 ps outside)
+     - 1,000 - 450 - 30 = 520 ps
+     - about 470 ps for pin to flop after setup
+   * - ``out_q`` to output port (400 ps outside)
+     - 1,000 - 400 - 30 = 570 ps
+     - at most 350 ps clock insertion, leaving about 220 ps for clock to Q
+       and wire
+   * - APB register paths against ``pclk``
+     - 5 ns in and out
+     - a few gates
+   * - APB and scan-enable feedthrough, pin to pin
+     - 150 ps
+     - about 140 ps over 250 um on M7, and about 160 ps with the OR at one
+       end in LVT
+
+The external delays are given against the clock at the ``clk`` pin, so the
+clock insertion of the port registers counts against the output budget and
+against input hold, where the minimum external delay is 0. The output strip
+sits at the east edge to keep the wire short, and input hold is met with delay
+cells. The feedthroughs get a port-to-port exception of 150 ps because the two
+5 ns APB budgets of the register paths already fill the whole 10 ns period, so
+a pin-to-pin path would have no time at all. The OR-merged outputs are the
+tightest. With the OR at one end they would miss the 150 ps by about 10 ps,
+which is why the OR sits at mid-height.
+
+The ``clk`` tree has at most 350 ps insertion at SS and at most 80 ps skew over
+all ``clk`` sinks, macros included. The macros' 50 ps input hold at FF (58 ps
+with uncertainty) is met with delay cells on about 1,100 write-data, address
+and control nets, not with an early macro clock, which would use up most of the
+skew budget. These delay cells are counted in the 47,000 cells.
+
+Power and IR drop
+=================
+
+Static IR drop is at most 2% per rail, which is 14 mV at TT (0.7 V). For the
+analysis each macro gets a fixed power on top of its Liberty power: 5 mW per
+256x256 macro, 3 mW per 64x256 and 1 mW for the 256x32, 33 mW in all. The
+macros' Liberty puts 1.345 pJ on each clock edge, which is about 24 mW for the
+nine at 1 GHz. Adding both counts the macros twice, which errs on the safe
+side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
+logic, the block draws 90 to 110 mW at TT, about 160 mA from each rail. All of
+these are estimates, and the measured figures will come from the power and IR
+runs on the routed block.
