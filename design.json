@@ -1,0 +1,42 @@
+{
+  "top": "raa_enc",
+  "files": [
+    "rtl/sync2.sv",
+    "rtl/clk_gate.sv",
+    "rtl/gf_add.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/sram_256x256.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/in_asm.sv",
+    "rtl/msg_bank.sv",
+    "rtl/idx_table.sv",
+    "rtl/acc1.sv",
+    "rtl/mid_bank.sv",
+    "rtl/acc2.sv",
+    "rtl/seq_ctrl.sv",
+    "rtl/apb_regs.sv",
+    "rtl/raa_enc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "apb_pclk_i", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "apb_presetn_i", "active": "low", "sync": true}],
+  "bench": {
+    "top": "raa_enc_tb",
+    "files": ["tb/raa_enc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/raa_model.py",
+  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_out_bits_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
