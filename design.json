@@ -36,7 +36,7 @@
   "model": "model/raa_model.py",
   "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_out_bits_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
