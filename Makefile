@@ -1,0 +1,132 @@
+# raa_enc implementation flow: synthesis, floorplan, power grid, placement
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN ?= raa_enc
+LANES ?= 8
+BUILD_DIR ?= build/flow
+SDC ?= constraints/flow.sdc
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+RTL_FILELIST ?= rtl/files.f
+
+B := $(BUILD_DIR)
+LOGS := $(B)/logs
+RTL_LISTED := $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILELIST) 2>/dev/null)
+RTL_FILES := $(foreach file,$(RTL_LISTED),$(if $(wildcard $(file)),$(file),$(dir $(RTL_FILELIST))$(file)))
+SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl))
+
+export DESIGN LANES BUILD_DIR SDC PLATFORM_DIR THREADS RTL_FILELIST
+
+# synthesis libraries: slow corner, LVT, macros last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram7_64x256 fakeram7_256x256 fakeram7_256x32
+SYNTH_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*)))) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SYNTH_LIBS SYNTH_LEFS TECH_LEF SYNTH_DONT_USE
+export SYNTH_DIR := $(B)
+
+# inputs of each stage and of each stage gate
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
+STAGE_INPUTS_1_synth := $(RTL_FILELIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+STAGE_INPUTS_2_floorplan := $(B)/1_synth.v $(B)/1_synth.gate flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+STAGE_INPUTS_3_pdn := $(B)/2_floorplan.odb $(B)/2_floorplan.gate flow/pdn.tcl $(FLOW_COMMON)
+STAGE_INPUTS_4_1_global_place := $(B)/3_pdn.odb $(B)/3_pdn.gate flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+STAGE_INPUTS_4_2_place := $(B)/4_1_global_place.odb $(B)/4_1_global_place.gate flow/place.tcl $(FLOW_COMMON)
+STAGE_INPUTS_1_synth.gate := $(B)/1_synth.v flow/checks.tcl $(FLOW_COMMON)
+STAGE_INPUTS_2_floorplan.gate := $(B)/2_floorplan.odb flow/checks.tcl $(FLOW_COMMON)
+STAGE_INPUTS_3_pdn.gate := $(B)/3_pdn.odb flow/checks.tcl $(FLOW_COMMON)
+STAGE_INPUTS_4_1_global_place.gate := $(B)/4_1_global_place.odb flow/checks.tcl $(FLOW_COMMON)
+
+# A new stage adds its inputs above, its name here and a rule below.
+STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place
+GATED := 1_synth 2_floorplan 3_pdn 4_1_global_place
+
+.PHONY: all synth floorplan pdn global-place place ci ci-place check-gates check-tools picture clean versions FORCE
+
+all: place
+
+synth: $(B)/1_synth.v $(B)/synth/$(DESIGN).v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+global-place: $(B)/4_1_global_place.odb
+place: $(B)/4_2_place.odb
+ci-place: $(B)/synth/$(DESIGN).v $(B)/4_1_global_place.gate check-gates
+ci: ci-place
+picture: $(B)/4_2_place.png
+
+# The stamp holds a hash of the stage's inputs and settings. It is
+# rewritten only when that hash changes, so dates alone redo nothing.
+define stamp_rule
+$(B)/$(1).stamp: $$(STAGE_INPUTS_$(1)) FORCE
+	@mkdir -p $(LOGS)
+	@{ echo "$$(DESIGN) $$(LANES) $$(SDC) $$(THREADS) $$(SYNTH_LIBS)"; sha256sum $$(STAGE_INPUTS_$(1)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+# a stage gate fails the build on a constraint, macro, supply or scan fault
+define gate_rule
+$(B)/$(1).gate: $(B)/$(1).gate.stamp
+	CHECK_STAGE=$(1) $$(PNR_RUN) flow/checks.tcl 2>&1 | tee $(LOGS)/$(1).checks.log
+	touch $$@
+endef
+
+$(foreach stage,$(STAGES) $(addsuffix .gate,$(GATED)),$(eval $(call stamp_rule,$(stage))))
+$(foreach stage,$(GATED),$(eval $(call gate_rule,$(stage))))
+
+$(B)/1_synth.v: $(B)/1_synth.stamp
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/1_synth.log
+
+# the synthesized netlist where sign-off reads it
+$(B)/synth/$(DESIGN).v: $(B)/1_synth.v
+	mkdir -p $(dir $@) && cp $< $@
+
+$(B)/2_floorplan.odb: $(B)/2_floorplan.stamp
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(B)/3_pdn.odb: $(B)/3_pdn.stamp
+	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(B)/4_1_global_place.odb: $(B)/4_1_global_place.stamp
+	STEP=global $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/4_1_global_place.log
+
+$(B)/4_2_place.odb: $(B)/4_2_place.stamp
+	STEP=detail $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/4_2_place.log
+	cat $(B)/4_2_place.summary >> $(B)/runs.txt
+
+# Each bad input must make the gate fail with a report of its fault.
+GATE_CASES := sdc_unmatched unconstrained macro_overlap macro_off_track supply_open scan_broken
+check-gates: $(B)/4_1_global_place.gate
+	@for case in $(GATE_CASES); do \
+	  dir=$(B)/gate_cases/$$case; rm -rf $$dir; \
+	  GATE_CASE=$$case $(PNR_RUN) flow/gate_cases.tcl > $(LOGS)/gate_$$case.log 2>&1 || { echo "gate case $$case: not built"; exit 1; }; \
+	  if CHECK_STAGE=4_1_global_place BUILD_DIR=$$dir SDC=$$dir/case.sdc $(PNR_RUN) flow/checks.tcl >> $(LOGS)/gate_$$case.log 2>&1; then \
+	    echo "gate case $$case: passed the gate, which is wrong"; exit 1; \
+	  fi; \
+	  grep -q "^stage 4_1_global_place: [1-9]" $$dir/4_1_global_place.checks.rpt || { echo "gate case $$case: no fault reported"; exit 1; }; \
+	  echo "gate case $$case: failed as it must ($$(sed -n 2p $$dir/4_1_global_place.checks.rpt))"; \
+	done
+
+# a picture of any saved stage, drawn by OpenROAD's viewer from its DEF
+$(B)/%.png: $(B)/%.odb flow/picture.tcl
+	mkdir -p -m 700 $(B)/viewer
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(B))/viewer \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/$*.picture.log
+
+versions:
+	@$(TOOL_VERSIONS)
+
+check-tools:
+	@for tool in $(TOOLS_NEEDED) openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+clean:
+	rm -rf $(B)/*.v $(B)/*.odb $(B)/*.def $(B)/*.stamp $(B)/*.gate $(B)/*.rpt $(B)/*.png $(B)/*.summary $(B)/scan_chains.txt $(B)/gate_cases $(B)/synth $(B)/viewer $(LOGS)
+
+FORCE:
