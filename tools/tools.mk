@@ -20,3 +20,7 @@ export FLOW_HOOKS
 
 TOOLS_NEEDED = $(SYNTH) $(PNR)
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version
+
+# simulation and equivalence commands
+-include tools/sim.mk
+-include tools/equiv.mk
