@@ -1,6 +1,7 @@
 # raa_enc implementation flow: synthesis, floorplan, power grid, placement
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -130,3 +131,6 @@ clean:
 	rm -rf $(B)/*.v $(B)/*.odb $(B)/*.def $(B)/*.stamp $(B)/*.gate $(B)/*.rpt $(B)/*.png $(B)/*.summary $(B)/scan_chains.txt $(B)/gate_cases $(B)/synth $(B)/viewer $(LOGS)
 
 FORCE:
+
+# project checks of the targets that sign-off does not measure
+-include checks/checks.mk
