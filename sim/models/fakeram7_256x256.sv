@@ -33,7 +33,9 @@ module fakeram7_256x256 (
 
   // Age check: each read must return a word written at most 511 edges earlier. With a permutation
   // in the index table stage 2 reads a word 1 to 511 cycles after stage 1 wrote it, so an older or
-  // never-written word means the bank schedule is broken.
+  // never-written word means the bank schedule is broken. It is compiled only where the run starts
+  // from zeros, because a random start state fills the bookkeeping arrays too.
+`ifdef BANK_AGE_CHECK
   localparam longint unsigned MAX_AGE = 511;
 
   longint unsigned edges;
@@ -60,5 +62,6 @@ module fakeram7_256x256 (
                   written[addr_in] ? $sformatf("written %0d cycles ago", edges - written_at[addr_in]) : "never written");
     end
   end
+`endif
 
 endmodule

@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+# Build the top-level testbench with Verilator and run every entry.
+# Usage: tb/run_bench.sh [LANES] [--faults]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+lanes=8
+faults=0
+for arg in "$@"; do
+  case $arg in
+    --faults) faults=1 ;;
+    [4-8]) lanes=$arg ;;
+    *) echo "usage: tb/run_bench.sh [LANES] [--faults]" >&2; exit 2 ;;
+  esac
+done
+
+# the signoff bench entries, in order
+runs=(
+  "+test=workload +seed=1"
+  "+test=vectors +seed=2"
+  "+test=gaps +seed=3"
+  "+test=gaps +seed=4"
+  "+test=protocol +seed=5"
+  "+test=apb +seed=6"
+  "+test=core_reset +seed=7"
+  "+test=apb_reset +seed=8"
+  "+test=reset_sweep_write +seed=9"
+  "+test=reset_sweep_read +seed=10"
+)
+
+out=build/tb/lanes$lanes
+mkdir -p "$out"
+
+# The clock gate wrapper names the L flavour; the kit's Verilog has the R flavour only.
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+[ -f "$kit" ] || { echo "missing $kit" >&2; exit 1; }
+cat > "$out/icg_cell.v" <<'VERILOG'
+module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  ICGx2_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+VERILOG
+
+# Vectors for another lane count are written from the reference model into the build folder.
+cases=tests/cases
+if [ "$lanes" != 8 ]; then
+  cases=$out/cases
+  python3 model/write_cases.py --lanes "$lanes" --out "$cases" > /dev/null || exit 1
+fi
+
+# build DIR FILELIST
+build() {
+  verilator --binary --timing -j 4 --top-module raa_enc_tb -GLANES="$lanes" +define+BANK_AGE_CHECK \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+    -Mdir "$1/obj" -o raa_enc_tb \
+    -f "$2" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" tb/raa_enc_tb.sv \
+    > "$1/build.log" 2>&1
+}
+
+# run_all DIR QUIET: runs every entry, prints one line each unless QUIET, returns the failure count
+run_all() {
+  local dir=$1 quiet=$2 failed=0 total_ms=0
+  for args in "${runs[@]}"; do
+    local name log t0 t1 ms last
+    name=$(echo "$args" | sed 's/+//g; s/ /,/g')
+    log="$dir/${name//[=,]/_}.log"
+    t0=$(date +%s%N)
+    # shellcheck disable=SC2086
+    timeout 300 "$dir/obj/raa_enc_tb" $args +cases="$cases" +period_ns=1 > "$log" 2>&1
+    t1=$(date +%s%N)
+    ms=$(( (t1 - t0) / 1000000 ))
+    total_ms=$((total_ms + ms))
+    # the simulator's own report lines start with "- "
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+      [ "$quiet" = 1 ] || printf "pass  %-34s %6d ms\n" "$name" "$ms"
+    else
+      failed=$((failed + 1))
+      [ "$quiet" = 1 ] || printf "FAIL  %-34s %6d ms\n" "$name" "$ms"
+      [ "$quiet" = 1 ] || grep -m 1 "BENCH FAIL" "$log" | sed 's/^/      /'
+    fi
+    [ "$quiet" = 1 ] || grep "^FIGURE" "$log" | sed 's/^/      /'
+  done
+  [ "$quiet" = 1 ] || echo "run time $((total_ms / 1000)).$(( (total_ms % 1000) / 100 )) s for ${#runs[@]} runs"
+  return "$failed"
+}
+
+if [ "$faults" = 0 ]; then
+  start=$SECONDS
+  build "$out" rtl/files.f || { tail -n 40 "$out/build.log"; exit 1; }
+  echo "built in $((SECONDS - start)) s"
+  run_all "$out" 0
+  failed=$?
+  echo "$(( ${#runs[@]} - failed )) passed, $failed failed"
+  [ "$failed" = 0 ]
+  exit
+fi
+
+# Fault injection: each fault goes into its own copy of the RTL, and at least one
+# run must fail on it. A fault whose line is no longer in the RTL counts as missed.
+fault_list=(
+  "adder_no_reduction|rtl/gf_add.sv|s/assign sum = corrected\[64\] ? corrected\[63:0\] : plain;/assign sum = plain;/"
+  "commit_at_beat_254|rtl/in_asm.sv|s/(beat == 8'd255);/(beat == 8'd254);/"
+  "stray_beat_no_error|rtl/in_asm.sv|s/| ((mode == OUTSIDE) & group_beat);/;/"
+  "index_write_while_busy|rtl/apb_regs.sv|s/assign idx_go = exec && cmd_index_q && status_idle;/assign idx_go = exec \&\& cmd_index_q;/"
+  "input_register_not_reset|rtl/in_asm.sv|s/valid_q <= 1'b0;/valid_q <= in_valid;/; s/start_q <= 1'b0;/start_q <= in_start;/"
+  "unmapped_okay|rtl/apb_regs.sv|s/pslverr_own <= !(sel_ctrl || sel_apb_status || sel_config);/pslverr_own <= 1'b0;/"
+)
+missed=0
+for entry in "${fault_list[@]}"; do
+  IFS='|' read -r name file expr <<< "$entry"
+  dir=$out/faults/$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp rtl/*.sv "$dir/rtl/"
+  sed -i "$expr" "$dir/$file"
+  if cmp -s "$file" "$dir/$file"; then
+    echo "MISSED  $name: the line to change is not in $file"
+    missed=$((missed + 1))
+    continue
+  fi
+  sed "s|^rtl/|$dir/rtl/|" rtl/files.f > "$dir/files.f"
+  build "$dir" "$dir/files.f" || { echo "MISSED  $name: build failed"; missed=$((missed + 1)); continue; }
+  run_all "$dir" 1
+  caught=$?
+  if [ "$caught" -gt 0 ]; then
+    echo "caught  $name: $caught of ${#runs[@]} runs fail"
+  else
+    echo "MISSED  $name: every run passes"
+    missed=$((missed + 1))
+  fi
+done
+echo "$(( ${#fault_list[@]} - missed )) faults caught, $missed missed"
+[ "$missed" = 0 ]
