@@ -93,9 +93,9 @@ module raa_enc_tb #(
   logic [15:0]         scan_in;
   logic [15:0]         scan_out;
 
-  raa_enc #(
-    .LANES(LANES)
-  ) dut (
+  // The design stands with its default LANES here. Runs at other lane counts build a copy of
+  // this file in which the instance passes LANES on (tb/run_bench.sh).
+  raa_enc dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .apb_psel      (apb_psel),

@@ -49,12 +49,20 @@ if [ "$lanes" != 8 ]; then
   python3 model/write_cases.py --lanes "$lanes" --out "$cases" > /dev/null || exit 1
 fi
 
+# At another lane count the bench passes LANES on to the design, in a copy.
+bench=tb/raa_enc_tb.sv
+if [ "$lanes" != 8 ]; then
+  bench=$out/raa_enc_tb.sv
+  sed 's/^  raa_enc dut (/  raa_enc #(.LANES(LANES)) dut (/' tb/raa_enc_tb.sv > "$bench"
+  grep -q 'raa_enc #(.LANES(LANES)) dut' "$bench" || { echo "cannot pass LANES to the design" >&2; exit 1; }
+fi
+
 # build DIR FILELIST
 build() {
   verilator --binary --timing -j 4 --top-module raa_enc_tb -GLANES="$lanes" +define+BANK_AGE_CHECK \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     -Mdir "$1/obj" -o raa_enc_tb \
-    -f "$2" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" tb/raa_enc_tb.sv \
+    -f "$2" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" "$bench" \
     > "$1/build.log" 2>&1
 }
 
