@@ -15,7 +15,6 @@ source $constraints_dir/apb_ports.tcl
 source $constraints_dir/scan_ports.tcl
 source $constraints_dir/crossings.tcl
 
-# The scan enable feedthrough is held to 150 ps pin to pin like the APB ones. Its bound adds
-# back both half-period port delays and the mean clk insertion that the reference pin adds.
-# The sign-off modes hold scan_en_i constant, so only this file can time it.
-set_max_delay -ignore_clock_latency [expr {2 * $scan_budget + 150 + [clock_insertion clk]}] -from [get_ports scan_en_i] -to [get_ports scan_en_o]
+# The scan enable feedthrough is held to 150 ps pin to pin like the APB ones. The sign-off
+# modes hold scan_en_i constant, so only this file can time it.
+bound_feedthroughs scan_en_i $scan_budget 150 $scan_budget
