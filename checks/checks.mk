@@ -1,0 +1,137 @@
+# Project checks of the targets that sign-off does not measure, and their bad inputs
+
+CHECKS_OUT := build/checks
+CHECK_LOG_DIR ?= $(CHECKS_OUT)
+CHECK_RUN = $(PNR_RUN)
+KIT_CELLS := $(CHECKS_OUT)/cells/asap7_cells.v
+SRAM_MODELS := $(sort $(wildcard sim/models/fakeram7_*.sv))
+
+# inputs: the stage that CI checks, the placed design, and the final layout
+FINAL_DIR ?= $(B)/final
+FINAL_LAYOUT ?= $(FINAL_DIR)/$(DESIGN).def
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+FLOORPLAN_LAYOUT ?= $(B)/4_1_global_place.def
+FLOORPLAN_SETTINGS ?= flow/settings.tcl
+FLOORPLAN_LEGALIZED ?= $(if $(findstring 4_1_global_place,$(FLOORPLAN_LAYOUT)),0,1)
+FLOORPLAN_ROUTED ?= 0
+TIMING_LAYOUT ?= $(B)/4_2_place.def
+TIMING_SPEF ?= none
+TIMING_SDC ?= constraints/flow.sdc
+XPROP_FILELIST ?= $(RTL_FILELIST)
+SCAN_LAYOUT ?= $(B)/4_2_place.def
+SCAN_NETLIST ?=
+SCAN_CHAINS ?= $(B)/scan_chains.txt
+
+# The tool's full output goes to the log; the check's own lines are shown.
+CHECK_LINES := grep -E '^(PASS|FAIL|INFO|      |layout|timing|floorplan check|scan shift|xprop|Error|ERROR)'
+
+.PHONY: check-floorplan check-timing check-xprop check-scan-shift project-checks check-faults
+
+check-floorplan:
+	@mkdir -p $(CHECK_LOG_DIR)
+	@CHECK_LAYOUT=$(FLOORPLAN_LAYOUT) CHECK_SETTINGS=$(FLOORPLAN_SETTINGS) CHECK_LEGALIZED=$(FLOORPLAN_LEGALIZED) \
+	  CHECK_ROUTED=$(FLOORPLAN_ROUTED) CHECK_SYNTH=$(B)/1_synth.v CHECK_CHAINS=$(SCAN_CHAINS) \
+	  $(CHECK_RUN) checks/floorplan.tcl > $(CHECK_LOG_DIR)/floorplan.log 2>&1; \
+	  status=$$?; $(CHECK_LINES) $(CHECK_LOG_DIR)/floorplan.log; exit $$status
+
+# slow corner against the limits, then typical and fast for the record
+check-timing:
+	@mkdir -p $(CHECK_LOG_DIR)
+	@status=0; for corner in ss tt ff; do \
+	  CHECK_LAYOUT=$(TIMING_LAYOUT) CHECK_CORNER=$$corner CHECK_SDC=$(TIMING_SDC) CHECK_SPEF=$(TIMING_SPEF) \
+	    CHECK_WORK=$(CHECK_LOG_DIR) $(CHECK_RUN) checks/timing.tcl > $(CHECK_LOG_DIR)/timing_$$corner.log 2>&1 || status=1; \
+	  $(CHECK_LINES) $(CHECK_LOG_DIR)/timing_$$corner.log; \
+	done; exit $$status
+
+$(KIT_CELLS): checks/kit_cells.py
+	python3 checks/kit_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+check-xprop: $(KIT_CELLS)
+	@mkdir -p $(CHECK_LOG_DIR)
+	@$(SIM) $(SIM_OPTIONS) $(SIM_FILELIST) $(XPROP_FILELIST) $(SRAM_MODELS) $(SIM_LIBRARY) $(KIT_CELLS) \
+	  checks/xprop_tb.sv $(SIM_TOP) xprop_tb > $(CHECK_LOG_DIR)/xprop.log 2>&1; \
+	  status=$$?; grep -E '^xprop:' $(CHECK_LOG_DIR)/xprop.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS' $(CHECK_LOG_DIR)/xprop.log; then \
+	    echo "four-state check failed (log $(CHECK_LOG_DIR)/xprop.log)"; exit 1; fi
+
+# the netlist of SCAN_NETLIST, or else one written from SCAN_LAYOUT
+check-scan-shift: $(KIT_CELLS)
+	@mkdir -p $(CHECK_LOG_DIR)/scan
+	@netlist=$(SCAN_NETLIST); \
+	if [ -z "$$netlist" ]; then \
+	  netlist=$(CHECK_LOG_DIR)/scan/netlist.v; \
+	  CHECK_LAYOUT=$(SCAN_LAYOUT) CHECK_NETLIST=$$netlist $(CHECK_RUN) checks/write_netlist.tcl \
+	    > $(CHECK_LOG_DIR)/scan/netlist.log 2>&1 || { echo "no netlist from $(SCAN_LAYOUT)"; exit 1; }; \
+	fi; \
+	python3 checks/scan_shift.py --netlist $$netlist --chains $(SCAN_CHAINS) --cells $(KIT_CELLS) \
+	  --models $(SRAM_MODELS) --out $(CHECK_LOG_DIR)/scan \
+	  --simulator "$(SIM) $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS)" --library-option=$(SIM_LIBRARY) --top-option=$(SIM_TOP)
+
+# every check on the final layout; each runs even when an earlier one fails
+project-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LAYOUT=$(FINAL_LAYOUT) FLOORPLAN_ROUTED=1 || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-timing TIMING_LAYOUT=$(FINAL_LAYOUT) || failed="$$failed check-timing"; \
+	$(MAKE) --no-print-directory check-xprop || failed="$$failed check-xprop"; \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-scan-shift"; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "project checks: all passed"
+
+# Bad inputs: each is built from the placed design, and the check given it
+# must fail with the line that names the fault.
+FAULT_BASE ?= $(B)/4_2_place.def
+FAULTS_OUT := $(CHECKS_OUT)/faults
+
+# $(1) fault, $(2) check target and its inputs, $(3) line the check must print
+define fault_case
+	@mkdir -p $(FAULTS_OUT)/$(1)
+	@if $(MAKE) --no-print-directory $(2) CHECK_LOG_DIR=$(FAULTS_OUT)/$(1) > $(FAULTS_OUT)/$(1)/make.log 2>&1; then \
+	  echo "fault $(1): the check passed, which is wrong"; exit 1; fi; \
+	line=$$(grep -h -m1 -E '$(3)' $(FAULTS_OUT)/$(1)/make.log); \
+	if [ -z "$$line" ]; then echo "fault $(1): the check failed without naming the fault"; exit 1; fi; \
+	echo "fault $(1): failed as it must: $$line"
+
+endef
+
+# $(1) fault: a layout from the generator tests/faults/$(1).tcl
+define fault_layout
+	@mkdir -p $(FAULTS_OUT)/$(1)
+	@FAULT_LAYOUT=$(FAULT_BASE) FAULT_CHAINS=$(SCAN_CHAINS) FAULT_OUTPUT=$(FAULTS_OUT)/$(1)/layout.def \
+	  $(CHECK_RUN) tests/faults/$(1).tcl > $(FAULTS_OUT)/$(1)/generate.log 2>&1 \
+	  || { echo "fault $(1): not built (log $(FAULTS_OUT)/$(1)/generate.log)"; exit 1; }
+
+endef
+
+# $(1) fault: a copy of the files that tests/faults/$(1).patch changes
+define fault_patch
+	@rm -rf $(FAULTS_OUT)/$(1)/tree && mkdir -p $(FAULTS_OUT)/$(1)/tree
+	@cp -r rtl flow $(FAULTS_OUT)/$(1)/tree/
+	@patch -s -p1 -d $(FAULTS_OUT)/$(1)/tree < tests/faults/$(1).patch \
+	  || { echo "fault $(1): the patch does not apply"; exit 1; }
+	@sed 's:^rtl/:$(FAULTS_OUT)/$(1)/tree/rtl/:' $(RTL_FILELIST) > $(FAULTS_OUT)/$(1)/files.f
+
+endef
+
+LAYOUT_FAULTS := pin_side pin_layer lane_order macro_rotated keepout chain_broken \
+  slow_feedthrough late_clock_sink slvt_share scan_chain_short
+PATCH_FAULTS := utilization xprop_out_valid
+
+check-faults:
+	@echo "base layout $(FAULT_BASE): the floorplan check must pass on it"
+	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LAYOUT=$(FAULT_BASE) CHECK_LOG_DIR=$(FAULTS_OUT)/base > /dev/null \
+	  || { echo "the floorplan check fails on the base layout, so its faults prove nothing"; exit 1; }
+	$(foreach fault,$(LAYOUT_FAULTS),$(call fault_layout,$(fault)))
+	$(foreach fault,$(PATCH_FAULTS),$(call fault_patch,$(fault)))
+	$(call fault_case,pin_side,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/pin_side/layout.def,^FAIL  pin sides .*apb_pready_o on north)
+	$(call fault_case,pin_layer,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/pin_layer/layout.def,^FAIL  signal pin layers .*scan_in\[3\] on M8)
+	$(call fault_case,lane_order,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/lane_order/layout.def,^FAIL  stream lane bands)
+	$(call fault_case,macro_rotated,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/macro_rotated/layout.def,^FAIL  macro pin facing .*u_msg_bank)
+	$(call fault_case,keepout,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/keepout/layout.def,^FAIL  macro keep-outs. cells)
+	$(call fault_case,chain_broken,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/chain_broken/layout.def,^FAIL  scan chains .*chain 3 does not reach)
+	$(call fault_case,utilization,check-floorplan FLOORPLAN_LAYOUT=$(FAULT_BASE) FLOORPLAN_SETTINGS=$(FAULTS_OUT)/utilization/tree/flow/settings.tcl,^FAIL  utilization setting)
+	$(call fault_case,slow_feedthrough,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slow_feedthrough/layout.def,^FAIL  feedthroughs. SS .*apb_pwrite_i)
+	$(call fault_case,late_clock_sink,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/late_clock_sink/layout.def,^FAIL  clk insertion. SS .*u_idx_table.u_sram.u_macro/clk)
+	$(call fault_case,slvt_share,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slvt_share/layout.def,^FAIL  SLVT share)
+	$(call fault_case,xprop_out_valid,check-xprop XPROP_FILELIST=$(FAULTS_OUT)/xprop_out_valid/files.f,^xprop: out_valid bit 0 unknown)
+	$(call fault_case,scan_chain_short,check-scan-shift SCAN_LAYOUT=$(FAULTS_OUT)/scan_chain_short/layout.def,^FAIL  chain  5)
+	@echo "check-faults: every check failed on its bad input"
