@@ -566,6 +566,11 @@ module raa_enc_tb #(
     end else if (apb_penable !== 1'b1) begin
       if (apb_pready_o !== apb_pready_i) fail("own pready high in a setup phase");
       if (apb_pslverr_o !== apb_pslverr_i) fail("own pslverr high in a setup phase");
+    end else if (apb_pready_o !== 1'b1) begin
+      if (apb_prdata_o !== apb_prdata_i) fail("own read data not zero during a wait state");
+      if (apb_pslverr_o !== apb_pslverr_i) fail("own pslverr high during a wait state");
+    end else if (apb_pwrite === 1'b1) begin
+      if (apb_prdata_o !== apb_prdata_i) fail("own read data not zero at the end of a write");
     end
   endtask
 
