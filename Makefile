@@ -1,4 +1,4 @@
-# raa_enc implementation flow: synthesis, floorplan, power grid, placement
+# raa_enc implementation flow: synthesis to GDS, hand-off views and sign-off
 
 include tools/tools.mk
 .DEFAULT_GOAL := all
@@ -32,6 +32,25 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SYNTH_LIBS SYNTH_LEFS TECH_LEF SYNTH_DONT_USE
 export SYNTH_DIR := $(B)
 
+# final outputs, where sign-off reads them
+FINAL := $(B)/final
+VIEWS := $(B)/views
+VIEW_SDC ?= constraints/func.sdc
+VIEW_CORNERS := ss tt ff
+export VIEW_SDC
+
+# The ECO reads sign-off's parasitics where a whole run left them, and
+# its stamp then holds them too.
+ECO_PARASITICS ?= $(wildcard build/signoff/$(DESIGN)/parasitics)
+ECO_SPEF_FILES := $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
+export ECO_PARASITICS
+
+# GDS: the kit's cells (tap cells are RVT), the memories as their LEF pins
+GDS_LEFS := $(TECH_LEF) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 # inputs of each stage and of each stage gate
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
 STAGE_INPUTS_1_synth := $(RTL_FILELIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
@@ -39,16 +58,25 @@ STAGE_INPUTS_2_floorplan := $(B)/1_synth.v $(B)/1_synth.gate flow/floorplan.tcl 
 STAGE_INPUTS_3_pdn := $(B)/2_floorplan.odb $(B)/2_floorplan.gate flow/pdn.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_1_global_place := $(B)/3_pdn.odb $(B)/3_pdn.gate flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_2_place := $(B)/4_1_global_place.odb $(B)/4_1_global_place.gate flow/place.tcl $(FLOW_COMMON)
+STAGE_INPUTS_5_cts := $(B)/4_2_place.odb flow/cts.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_6_1_global_route := $(B)/5_cts.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_6_2_route := $(B)/6_1_global_route.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_6_3_fill := $(B)/6_2_route.odb flow/route.tcl $(FLOW_COMMON)
+STAGE_INPUTS_7_eco := $(B)/6_3_fill.odb flow/eco.tcl flow/report.tcl $(ECO_SPEF_FILES) $(FLOW_COMMON)
+STAGE_INPUTS_8_final := $(B)/7_eco.odb flow/final.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_9_gds := $(FINAL)/$(DESIGN).def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
+STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON)
 STAGE_INPUTS_1_synth.gate := $(B)/1_synth.v flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_2_floorplan.gate := $(B)/2_floorplan.odb flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_3_pdn.gate := $(B)/3_pdn.odb flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_1_global_place.gate := $(B)/4_1_global_place.odb flow/checks.tcl $(FLOW_COMMON)
 
 # A new stage adds its inputs above, its name here and a rule below.
-STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place
+STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place 5_cts 6_1_global_route 6_2_route 6_3_fill 7_eco 8_final 9_gds 9_views
 GATED := 1_synth 2_floorplan 3_pdn 4_1_global_place
 
-.PHONY: all synth floorplan pdn global-place place ci ci-place check-gates check-tools picture clean versions FORCE
+.PHONY: all synth floorplan pdn global-place place cts global-route route fill eco final gds views signoff signoff-slack \
+  ci ci-place check-gates check-tools picture clean versions FORCE
 
 all: place
 
@@ -58,8 +86,17 @@ pdn: $(B)/3_pdn.odb
 global-place: $(B)/4_1_global_place.odb
 place: $(B)/4_2_place.odb
 ci-place: $(B)/synth/$(DESIGN).v $(B)/4_1_global_place.gate check-gates
-ci: ci-place
+ci:
+	bash tests/ci.sh
 picture: $(B)/4_2_place.png
+cts: $(B)/5_cts.odb
+global-route: $(B)/6_1_global_route.odb
+route: $(B)/6_3_fill.odb
+fill: $(B)/6_3_fill.odb
+eco: $(B)/7_eco.odb
+final: $(FINAL)/$(DESIGN).def
+gds: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef
 
 # The stamp holds a hash of the stage's inputs and settings. It is
 # rewritten only when that hash changes, so dates alone redo nothing.
@@ -100,6 +137,67 @@ $(B)/4_2_place.odb: $(B)/4_2_place.stamp
 	STEP=detail $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/4_2_place.log
 	cat $(B)/4_2_place.summary >> $(B)/runs.txt
 
+# Each stage from the clock tree on adds its summary to the run log, also
+# when it fails its own bounds; its database is then kept as NAME.failed.odb.
+define logged_stage
+	status=0; $(1) 2>&1 | tee $(LOGS)/$(2).log || status=$$?; \
+	  if [ -f $(B)/$(2).summary ]; then cat $(B)/$(2).summary >> $(B)/runs.txt; rm $(B)/$(2).summary; fi; \
+	  if [ $$status -ne 0 ] && [ -f $(B)/$(2).odb ]; then mv $(B)/$(2).odb $(B)/$(2).failed.odb; fi; \
+	  exit $$status
+endef
+
+$(B)/5_cts.odb: $(B)/5_cts.stamp
+	$(call logged_stage,$(PNR_RUN) flow/cts.tcl,5_cts)
+
+$(B)/6_1_global_route.odb: $(B)/6_1_global_route.stamp
+	$(call logged_stage,STEP=global $(PNR_RUN) flow/route.tcl,6_1_global_route)
+
+$(B)/6_2_route.odb: $(B)/6_2_route.stamp
+	$(call logged_stage,STEP=detail $(PNR_RUN) flow/route.tcl,6_2_route)
+
+$(B)/6_3_fill.odb: $(B)/6_3_fill.stamp
+	$(call logged_stage,STEP=fill $(PNR_RUN) flow/route.tcl,6_3_fill)
+
+$(B)/7_eco.odb: $(B)/7_eco.stamp
+	$(call logged_stage,$(PNR_RUN) flow/eco.tcl,7_eco)
+
+$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef &: $(B)/8_final.stamp
+	mkdir -p $(FINAL)
+	$(call logged_stage,$(PNR_RUN) flow/final.tcl,8_final)
+
+$(FINAL)/$(DESIGN).gds: $(B)/9_gds.stamp
+	$(PYTHON) flow/gds.py --def $(FINAL)/$(DESIGN).def --top $(DESIGN) --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	  --abstract 'fakeram7_.*' --out $@ 2>&1 | tee $(LOGS)/9_gds.log
+
+# pictures of the routed block: full size and about 600 px tall for the README
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	mkdir -p -m 700 $(B)/viewer
+	PICTURE_STAGE=final/$(DESIGN) PICTURE_RESOLUTION=0.05 QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(B))/viewer \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/final.picture.log
+	PICTURE_STAGE=final/$(DESIGN) PICTURE_HEIGHT=600 PICTURE_NAME=$(DESIGN).small QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(B))/viewer \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee -a $(LOGS)/final.picture.log
+
+# views: the abstract, netlist, pins, SDC and SPEF first, then one
+# session for each corner's timing model
+$(VIEWS)/$(DESIGN).lef: $(B)/9_views.stamp
+	VIEW_STEP=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views.log
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
+	VIEW_STEP=liberty VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
+
+# Sign-off: every stage to GDS and views, then the whole run and the
+# project's own checks. One whole run at a time: it takes up to 36 GB.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 4
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff.log
+	@$(MAKE) -n project-checks > /dev/null 2>&1 || { echo "signoff: no project-checks target (checks/checks.mk is missing), so the project's own checks did not run"; exit 1; }
+	$(MAKE) project-checks
+
+# slack and electrical checks alone, between layouts
+signoff-slack: gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_slack -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff_slack.log
+
 # Each bad input must make the gate fail with a report of its fault.
 GATE_CASES := sdc_unmatched unconstrained macro_overlap macro_off_track supply_open scan_broken
 check-gates: $(B)/4_1_global_place.gate
@@ -128,7 +226,8 @@ check-tools:
 	done
 
 clean:
-	rm -rf $(B)/*.v $(B)/*.odb $(B)/*.def $(B)/*.stamp $(B)/*.gate $(B)/*.rpt $(B)/*.png $(B)/*.summary $(B)/scan_chains.txt $(B)/gate_cases $(B)/synth $(B)/viewer $(LOGS)
+	rm -rf $(B)/*.v $(B)/*.odb $(B)/*.def $(B)/*.stamp $(B)/*.gate $(B)/*.rpt $(B)/*.png $(B)/*.summary $(B)/scan_chains.txt \
+	  $(B)/gate_cases $(B)/synth $(B)/viewer $(FINAL) $(VIEWS) $(LOGS)
 
 FORCE:
 

@@ -243,7 +243,11 @@ APB-side registers and unmapped addresses answer without a wait state, with
 ``pready`` in the first access-phase cycle. A core-side access waits for the
 request to cross into ``clk`` and the acknowledge to cross back, which holds
 ``pready`` low for a few ``pclk`` cycles (typically three to five). The number
-varies with the phase of the two clocks, and the master must accept any number.
+varies with the phase of the two clocks. At the specified clocks (``clk`` at
+1.0 GHz, ``pclk`` at 100 MHz) it is never more than six, because the request
+crosses exactly once per access. An answer from the core always has at least
+two wait states, since the acknowledge must cross back. The testbench holds
+every access to both bounds.
 Read data that comes with ``PSLVERR`` is 0 for an unmapped address and has no
 meaning otherwise.
 

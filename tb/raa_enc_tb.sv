@@ -598,6 +598,10 @@ module raa_enc_tb #(
     end
   end
 
+  function automatic bit core_side(input logic [11:0] addr);
+    return (addr[11:10] == 2'b01) || (addr[11:2] >= 10'h004 && addr[11:2] <= 10'h009);
+  endfunction
+
   task automatic apb_transfer();
     rsp_waits = 0;
     rsp_rdata = '0;
@@ -628,6 +632,13 @@ module raa_enc_tb #(
       @(negedge pclk);
     end
     rsp_rdata = apb_prdata_o;
+    // At 1 GHz and 100 MHz no access takes more than six wait states (interface, APB timing).
+    // A seventh means the request crossed twice.
+    if (rsp_waits > 6)
+      fail($sformatf("APB transfer to 0x%03h took %0d wait states", req_addr, rsp_waits));
+    // An answer from the core needs the request and the acknowledge to cross, two wait states at least.
+    if (apb_pslverr_o === 1'b0 && core_side(req_addr) && rsp_waits < 2)
+      fail($sformatf("core-side transfer to 0x%03h answered after %0d wait states", req_addr, rsp_waits));
     if (apb_pslverr_o === 1'b1) rsp_outcome = XFER_ERROR;
     else if (apb_pslverr_o === 1'b0) rsp_outcome = XFER_OKAY;
     else fail("apb_pslverr_o unknown at the end of a transfer");
