@@ -1107,8 +1107,10 @@ module raa_enc_tb #(
       if (lat_min != lat_max) fail($sformatf("latency varies from %0d to %0d", lat_min, lat_max));
     end
 
-    // Scan enable goes last: it opens the clock gates, so out_data may move.
+    // Scan enable goes last: it opens the clock gates, and in a netlist with scan chains it
+    // shifts every register, so only the feedthroughs are checked from here on.
     mon_on = 1'b0;
+    bus_check_on = 1'b0;
     @(negedge pclk);
     scan_en = 1'b1;
     wait_pclk(2);
