@@ -41,3 +41,39 @@ mode = "func"
 macro_mw.fakeram7_256x256 = 5.0
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram7_256x32 = 1.0
+
+# crossings between clk and pclk, and the asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn_i"]
+modes = ["func"]
+reason = "both reset pins are asynchronous; each reaches only two-flop synchronisers, rst_n one in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_en_q*", "u_apb_regs.req_q*", "u_apb_regs.ack_q*", "u_apb_regs.u_presetn_sync.stage2_q*"]
+reason = "CTRL.EN, the request and acknowledge toggles, and the APB reset's copy for the core, each through sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.pay_*"]
+reason = "request payload, held while the request toggle is outstanding and loaded on clk only once the synchronised toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.resp_*"]
+reason = "response words, written with the acknowledge toggle and read on pclk only after the synchronised acknowledge matches the request"
+
+# Scan shift passes between the clocks only through the two lockup latches, which hold
+# the last clk bit for half a cycle before the pclk flops take it and the other way round.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["shift"]
+reason = "scan shift path through a lockup latch; both clocks run at 100 MHz in shift and the latch gives the half-cycle hold margin"
+
+# lockup latches between the clk and pclk parts of chain 6
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock; they are transparent only while their clock is low and hold the shifted bit across the change"
