@@ -18,6 +18,10 @@ foreach input [get_ports {apb_*_i scan_en_i}] {
     }
   }
 }
+# the forwarded pclk, once the clock tree stage has given it a buffer of its own
+foreach net [get_nets -quiet pclk_forward*] {
+  lappend feedthrough_nets $net
+}
 if {[llength $feedthrough_nets] > 0} {
   set_net_routing -layers M7 [lsort -unique $feedthrough_nets]
 }
