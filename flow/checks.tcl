@@ -33,10 +33,35 @@ foreach line [split $sdc_log "\n"] {
 with_output_to_variable setup_log {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
-foreach line [split $setup_log "\n"] {
-  if {[string trim $line] ne ""} {
-    fault "check_setup: [string trim $line]"
+# A forwarded clock's output port (apb_pclk_o) carries the clock itself and
+# no data, so it is the one unconstrained endpoint that passes.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
+}
+set setup_lines {}
+set unconstrained_header ""
+foreach line [split $setup_log "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
+  }
+  if {[regexp {unconstrained endpoint} $line]} {
+    set unconstrained_header $line
+    continue
+  }
+  if {$unconstrained_header ne "" && $line in $clock_ports} {
+    continue
+  }
+  lappend setup_lines $line
+}
+if {$unconstrained_header ne "" && [llength $setup_lines] > 0} {
+  set setup_lines [linsert $setup_lines 0 $unconstrained_header]
+}
+foreach line $setup_lines {
+  fault "check_setup: $line"
 }
 
 set block [ord::get_db_block]

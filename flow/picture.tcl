@@ -11,7 +11,21 @@ foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_{L,SL,R}_1x_220121a.lef] 
 }
 read_def $build_dir/$stage.def
 
-# supply straps hidden, so the cells show
-save_image -resolution 0.1 \
+# microns per pixel: given, or from the height wanted in pixels
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+if {[info exists ::env(PICTURE_HEIGHT)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set resolution [expr {[ord::dbu_to_microns [$die dy]] / double($::env(PICTURE_HEIGHT))}]
+}
+set name [file tail $stage]
+if {[info exists ::env(PICTURE_NAME)]} {
+  set name $::env(PICTURE_NAME)
+}
+
+# supply straps hidden, so the cells and signal wires show
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/$stage.png
+  [file join [file dirname $build_dir/$stage] $name.png]

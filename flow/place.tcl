@@ -19,8 +19,13 @@ if {$::env(STEP) eq "global"} {
 }
 
 load_stage $build_dir/4_1_global_place.odb
-estimate_parasitics -placement
+refresh_timing -placement
 set global_wns [sta::worst_slack -max]
+
+# A buffer at each port that switches, which sign-off asks for; the
+# repairs keep them (repair hook).
+run_hook repair_set_up
+buffer_ports -inputs -outputs
 
 # slew, load and fanout, which also builds the scan enable tree
 repair_design
@@ -28,17 +33,17 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 
 # setup at the slow corner
-estimate_parasitics -placement
+refresh_timing -placement
 repair_timing -setup -setup_margin $setup_margin
 
 # hold at the fast corner, the macros' 50 ps input hold included
-estimate_parasitics -placement
+refresh_timing -placement
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 global_connect
 check_placement -verbose
-estimate_parasitics -placement
+refresh_timing -placement
 
 # reports
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $build_dir/4_2_place.setup.rpt

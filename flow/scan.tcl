@@ -64,7 +64,25 @@ proc scan_swap_flops {} {
     # timed pin of zero wire length.
     [$scan_inst findITerm SI] connect [scan_output_net $scan_inst]
   }
-  puts "scan: [llength $flops] flops swapped to scan flops"
+
+  # The APB flops get a scan enable branch of their own at the port. The
+  # flow constraints time scan_en_i into them as a crossing to pclk, with
+  # less room than the path through the core's tree would take.
+  set apb_net [odb::dbNet_create $block scan_en_apb]
+  set apb_buffer [odb::dbInst_create $block [$db findMaster $scan_en_buffer] scan_en_apb_buf]
+  [$apb_buffer findITerm A] connect $port_net
+  [$apb_buffer findITerm Y] connect $apb_net
+  $apb_buffer setDoNotTouch 1
+  set apb_count 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [scan_clock_root [$inst findITerm CLK]] eq "apb_pclk_i"} {
+      set enable [$inst findITerm SE]
+      $enable disconnect
+      $enable connect $apb_net
+      incr apb_count
+    }
+  }
+  puts "scan: [llength $flops] flops swapped to scan flops, $apb_count APB flops on their own scan enable branch"
 }
 
 # the clock port that a clock pin traces back to, through buffers,

@@ -17,8 +17,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* I
 set slvt_share_max 0.25
 set repair_with_slvt 0
 
-# routing
-set signal_layers M1-M7
+# Routing: M8 and M9 carry power alone. M1 holds the cells' pins and rails,
+# so signals start on M2.
+set signal_layers M2-M7
 set clock_layers  M4-M7
 
 # floorplan: utilization counts standard cells and macros over the core
@@ -61,3 +62,44 @@ set place_density    0.62
 set place_seed       1
 set setup_margin     0.0
 set hold_margin      5.0
+
+# clock tree (ps): both clocks from one cell list, skew bounded so the
+# builder does not trade it for slack
+set cts_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer    BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set clock_forward_buffer BUFx12_ASAP7_75t_L
+set macro_buffer_delay   45
+set macro_feed_ps_per_um 0.3
+set macro_wire_ps_per_um 0.15
+set macro_clock_lead     15
+set cts_max_skew       30
+set cts_sink_slew      45
+set cts_setup_margin   0.0
+set cts_hold_margin    5.0
+set clock_insertion_max 350
+set clock_skew_max      80
+
+# global and detailed routing, fill
+set route_layer_adjustment 0.25
+set route_overflow_max     0
+# Detailed routing starts only with timing nearly met on global-route
+# estimates, which came out 10 to 20 ps worse than extraction here.
+set route_wns_floor        -15.0
+set feedthrough_max        150.0
+set route_setup_margin     5.0
+set route_hold_margin      3.0
+set route_threads          8
+set route_end_iter         64
+# Fill: decap cells first, which keeps the count of fill instances down,
+# then plain fill of each threshold voltage, since the placer matches the
+# cells beside a gap and the tap cells are RVT.
+set fill_cells [concat \
+  {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L} \
+  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}]
+set antenna_diode          ""
+
+# ECO on the filled database. Sign-off's own extraction read the APB
+# feedthroughs 6 ps slower than ours, so setup keeps 10 ps in hand.
+set eco_setup_margin 10.0
+set eco_hold_margin  0.0

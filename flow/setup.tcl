@@ -3,6 +3,13 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# A session of one corner, for the timing views of the block
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
+  set corners [list $::env(VIEW_CORNER)]
+  set setup_corner $::env(VIEW_CORNER)
+  set hold_corner $::env(VIEW_CORNER)
+}
+
 set design    $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set sdc_file  $::env(SDC)
@@ -104,6 +111,81 @@ proc run_hook {name} {
   if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
     source $::env(FLOW_HOOKS)/$name.tcl
   }
+}
+
+# The feedthrough bounds are measured from the timing when the SDC is
+# read, so it is read again once the netlist or the wires have changed.
+# Without an argument the extracted parasitics stay as they are.
+proc refresh_timing {{parasitics ""}} {
+  global sdc_file
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
+  read_sdc $sdc_file
+  run_hook timing_set_up
+  if {$parasitics ne ""} {
+    estimate_parasitics $parasitics
+  }
+}
+
+# Wires extracted by the kit's rules, timed through a SPEF file
+proc time_extracted {spef_file} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+  refresh_timing
+}
+
+# The count of router violations left: the hook's check where the router
+# has one, else the last count in the router's own log.
+proc router_violations {route_log} {
+  set ::router_violations ""
+  run_hook route_check
+  if {$::router_violations ne ""} {
+    return $::router_violations
+  }
+  set count -1
+  foreach line [split $route_log "\n"] {
+    regexp {Number of violations = (\d+)} $line -> count
+  }
+  return $count
+}
+
+# Cells of the _i to _o feedthroughs take the SLVT twin of their LVT cell,
+# same footprint and pins. Returns how many were swapped.
+proc feedthrough_cells_to_slvt {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach input [get_ports {apb_*_i scan_en_i}] {
+    set name [get_full_name $input]
+    if {$name eq "apb_pclk_i"} {
+      continue
+    }
+    set output [get_ports [regsub {_i(\[\d+\])?$} $name {_o\1}]]
+    foreach path [find_timing_paths -from $input -to $output -path_delay max] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+          set twin_master [$db findMaster $twin]
+          if {$twin_master ne "NULL"} {
+            $inst swapMaster $twin_master
+            incr swapped
+          }
+        }
+      }
+    }
+  }
+  return $swapped
 }
 
 proc load_stage {db_file} {

@@ -1,0 +1,130 @@
+# ECO on the filled, routed database: timing repair on extracted wires,
+# then only what the repair touched is routed again
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+set ::clock_tree_built 1
+
+load_stage $build_dir/6_3_fill.odb
+set block [ord::get_db_block]
+
+# Parasitics: sign-off's, where a run left them for both corners, else
+# our own extraction. ECO_PARASITICS names sign-off's folder.
+set spef_files {}
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+  foreach corner $corners {
+    set pattern [dict get {ss {*ss* *SS* *slow*} ff {*ff* *FF* *fast*}} $corner]
+    set found {}
+    foreach glob_pattern $pattern {
+      lappend found {*}[glob -nocomplain $::env(ECO_PARASITICS)/$glob_pattern.spef]
+    }
+    if {[llength $found] == 1} {
+      dict set spef_files $corner [lindex $found 0]
+    }
+  }
+}
+if {[dict size $spef_files] == [llength $corners]} {
+  dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
+  }
+  set parasitics "sign-off SPEF"
+  refresh_timing
+} else {
+  time_extracted $build_dir/7_eco.input.spef
+  set parasitics "own extraction"
+}
+set before_wns [sta::worst_slack -max]
+set before_hold [sta::worst_slack -min]
+puts [format "eco: %s, setup %.1f ps, hold %.1f ps before repair" $parasitics $before_wns $before_hold]
+
+# each instance's master and place, to find what the repair touched
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+remove_fillers
+set before [instance_states]
+global_route -start_incremental
+
+# The APB feedthroughs span the die: their cells take SLVT, which the
+# 150 ps from pin to pin needs at the slow corner.
+set slvt_swapped [feedthrough_cells_to_slvt]
+puts "eco: $slvt_swapped feedthrough cells swapped to SLVT"
+refresh_timing
+run_hook repair_set_up
+repair_timing -setup -setup_margin $eco_setup_margin
+refresh_timing
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+set after [instance_states]
+
+set touched {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend touched $name
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {![dict exists $after $name] && ![regexp {^FILLER} [lindex $state 0]]} {
+    incr removed
+  }
+}
+
+if {[llength $touched] == 0 && $removed == 0} {
+  # Nothing to mend: the routed database goes on as it was.
+  global_route -end_incremental
+  puts "eco: nothing to repair, the filled database is kept"
+  file copy -force $build_dir/6_3_fill.odb $build_dir/7_eco.odb
+  file copy -force $build_dir/6_3_fill.def $build_dir/7_eco.def
+  set fh [open $build_dir/7_eco.summary w]
+  puts $fh [format "%s  7_eco  %s | nothing to repair: setup WNS %.1f ps, hold WNS %.1f ps" \
+    [clock format [clock seconds] -format {%Y-%m-%d %H:%M}] $parasitics $before_wns $before_hold]
+  close $fh
+  exit 0
+}
+
+# Wires of every net on a touched cell are taken away; the incremental
+# global route and the detailed route then lay them again.
+set nets {}
+foreach name $touched {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] cells new, resized or moved, $removed removed, [dict size $nets] nets routed again"
+global_route -end_incremental
+set_thread_count $route_threads
+with_output_to_variable route_log {
+  detailed_route -output_drc $build_dir/7_eco.drc.rpt -droute_end_iter $route_end_iter -verbose 1
+}
+puts $route_log
+set violations [router_violations $route_log]
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage 7_eco
+
+time_extracted $build_dir/7_eco.spef
+write_stage_reports 7_eco
+set extra [format "before repair setup %.1f hold %.1f (%s) | %d feedthrough cells to SLVT, %d cells touched, %d nets rerouted | router violations %s" \
+  $before_wns $before_hold $parasitics $slvt_swapped [llength $touched] [dict size $nets] $violations]
+write_stage_summary 7_eco "setup margin $eco_setup_margin hold margin $eco_hold_margin" $extra
+if {$violations != 0} {
+  puts "Error: the ECO's detailed route ends with $violations violations, see $build_dir/7_eco.drc.rpt"
+  exit 1
+}

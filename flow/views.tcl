@@ -1,0 +1,82 @@
+# Hand-off views of the routed block: LEF, netlist, pin order, SDC and
+# SPEF (VIEW_STEP abstract), and a Liberty model for one corner a session
+# (VIEW_STEP liberty, VIEW_CORNER ss, tt or ff)
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+set final_dir $build_dir/final
+set views_dir $build_dir/views
+file mkdir $views_dir
+set view_sdc $views_dir/$design.views.sdc
+
+if {$::env(VIEW_STEP) eq "abstract"} {
+  read_db $final_dir/$design.odb
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  file copy -force $final_dir/$design.v $views_dir/$design.v
+  file copy -force $final_dir/$design.spef $views_dir/$design.spef
+
+  # the functional constraints as the router reads them, and a copy without
+  # driving cells for the timing models
+  read_sdc $::env(VIEW_SDC)
+  set_wire_parasitics
+  write_sdc $views_dir/$design.sdc
+  set in [open $views_dir/$design.sdc]
+  set out [open $view_sdc w]
+  set dropped 0
+  foreach line [split [read $in] "\n"] {
+    if {[string match "set_driving_cell *" $line]} {
+      incr dropped
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  puts "views: $dropped set_driving_cell lines left out of [file tail $view_sdc]"
+
+  # pin order: side, then position along it
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set layer [[$box getTechLayer] getName]
+        if {$x <= [$die xMin] + 1000} {
+          set side west; set position $y
+        } elseif {$x >= [$die xMax] - 1000} {
+          set side east; set position $y
+        } elseif {$y >= [$die yMax] - 1000} {
+          set side north; set position $x
+        } elseif {$y <= [$die yMin] + 1000} {
+          set side south; set position $x
+        } else {
+          set side top; set position $x
+        }
+        lappend pins [list $side $position [$bterm getName] [string tolower [$bterm getIoType]] $layer \
+          [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        break
+      }
+    }
+  }
+  set fh [open $views_dir/$design.pins w]
+  puts $fh "# side name direction layer x_um y_um, west and east from south, north and south from west"
+  foreach side {west east north south top} {
+    foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $side]] {
+      lassign $pin side position name direction layer x y
+      puts $fh [format "%-5s %-24s %-6s %-3s %9.3f %9.3f" $side $name $direction $layer $x $y]
+    }
+  }
+  close $fh
+  exit 0
+}
+
+# one corner's timing model, from the routed parasitics
+set corner $::env(VIEW_CORNER)
+read_db $final_dir/$design.odb
+read_sdc $view_sdc
+set_wire_parasitics
+read_spef $final_dir/$design.spef
+write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
