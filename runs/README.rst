@@ -1,0 +1,79 @@
+====
+Runs
+====
+
+One line per run that decided something, newest last. Setup is at SS in func
+(flow constraints before sign-off, sign-off constraints after), hold at FF.
+Placement figures use ideal clocks and placement wire estimates. Area is the
+standard-cell area from the layout tool, macros apart. Cells are logic cells
+without taps, endcaps and fill. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um^2)
+     - cells
+     - record
+   * - synth-1
+     - 2fc743a
+     - synthesis
+     - -97.8 (ideal)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,710
+     - 22,596
+     - `sizing <sizing.rst>`_
+   * - place-B
+     - 2fc743a
+     - detailed placement
+     - -79.8
+     - -1,877
+     - -8.0
+     - not routed
+     - not routed
+     - 3,849
+     - 25,735
+     - `place-1 <place-1.rst>`_
+   * - place-D
+     - 2fc743a
+     - detailed placement
+     - -30.0
+     - -38
+     - -8.0
+     - not routed
+     - not routed
+     - 3,849
+     - 25,952
+     - `place-1 <place-1.rst>`_
+   * - route-1
+     - 7534e86
+     - final (GDS)
+     - +16.7
+     - 0
+     - +8.6
+     - 0 edges short
+     - not judged
+     - 4,306
+     - 31,381
+     - `route-1 <route-1.rst>`_
+   * - signoff-1
+     - 7534e86
+     - whole sign-off
+     - +8.1
+     - 0
+     - +8.5
+     - 0 edges short
+     - 709
+     - 4,140
+     - 31,381
+     - `signoff-1 <signoff-1.rst>`_
