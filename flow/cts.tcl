@@ -134,8 +134,8 @@ puts [format "cts: mean clk arrival at %d registers %.1f ps" $registers $registe
 # Each macro gets a buffer of its own, set beside a buffer of the tree
 # and driving the wire to the macro's clock pin, so the tree's nets carry
 # no long branch. The feed is the tree net whose arrival, with that
-# buffer's delay, best meets the registers' mean less a lead; distance
-# counts against it. The lead is for the macros' 50 ps input hold, which
+# buffer's delay, best meets the registers' mean less an advance; distance
+# counts against it. The advance is for the macros' 50 ps input hold, which
 # extracted wires made worse than the estimates; reads and writes have
 # setup to spare.
 proc box_centre {box} {
