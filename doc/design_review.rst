@@ -2,9 +2,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and a later review of the changed design added S1
-to S3.
+The plan was reviewed before any design work, from the requirements and the
+plan alone, and a later review of the changed design added S1 to S3. The last
+column gives the tests and runs that cover each case and their status on the
+RTL frozen at commit 7534e86 and its first whole sign-off run (signoff-1).
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +23,14 @@ to S3.
      - serious
      - ceil(LANES / 4) macros per bank. Each beat carries a 16-bit slice of
        every row, and elements are reduced after the word is assembled.
-     - LANES 4 and 6 simulation against the model in CI (planned)
+     - Testbench at LANES 4 and 6 against the model's vectors, in CI.
+       Passing.
    * - R2
      - With two rows per beat, ``in_data[0]`` carries row 4 in beat 4w + 2, so
        every input bit has to cross into the other lane band.
      - minor
      - The sliced beat of R1 keeps each lane's input pins in its own band.
-     - floorplan check in CI, lane pins in their band (planned)
+     - check-floorplan (pin order and lane bands), in CI. Passing.
    * - R3
      - Counting "stage 2 starts 256 cycles after stage 1" from the index read
        puts stage 2's reads at 511 + j, on top of stage 1's last writes to the
@@ -36,9 +38,10 @@ to S3.
      - minor
      - The 256 cycles are counted from stage 1's first intermediate write to
        stage 2's first intermediate read.
-     - bench assertions in the workload and gaps runs: no macro reads and
-       writes in one cycle, and every address read was written by its own
-       group (planned)
+     - Assertions in the message and intermediate bank RTL (no read and
+       write on one macro in a cycle), the age check of the intermediate SRAM
+       model in the project's simulations, and the bench's bit-exact outputs.
+       Passing.
    * - R4
      - With ``rst_n`` low a ``STATUS`` read waits forever for its acknowledge
        and blocks the bus of all four copies. An index write caught by
@@ -48,10 +51,8 @@ to S3.
      - Core-side accesses fail at once while the APB side sees the core in
        reset. The core commits and acknowledges in one edge. A core in reset
        refuses what is pending. (The APB reset side was changed again by S1.)
-     - bench runs reset_sweep_write and reset_sweep_read (each reset alone in
-       each cycle of an index write and of a status read), core_reset and
-       apb_reset (both resets together, an access in the first cycle after
-       each reset) (planned)
+     - Bench runs core_reset, apb_reset, reset_sweep_write and
+       reset_sweep_read. Passing.
    * - R5
      - ``out_valid`` sat in the output register behind the stage-2 clock gate.
        A synchronous reset can't clear it there, so random valid words can
@@ -59,8 +60,8 @@ to S3.
      - serious
      - ``out_valid``, ``out_start`` and every flop that a reset clears are on
        the ungated clock. Only data registers are gated.
-     - four-state reset simulation (planned), signoff gatesim from random
-       start states (planned)
+     - check-xprop (four-state simulation), and sign-off gatesim from random
+       and all-ones starts. Passing.
    * - R6
      - A core reset ending in mid-traffic, or ``CTRL.EN`` rising mid-group,
        sees a beat without a start and sets a false sticky error. Dropped beats
@@ -68,9 +69,7 @@ to S3.
      - minor
      - After a core reset beats are ignored until the next start. Only beats
        dropped because ``EN`` was low at their start are counted.
-     - bench runs core_reset and protocol: reset ending mid-group at full
-       load, ``EN`` raised mid-group, no error and the next whole group
-       correct (planned)
+     - Bench runs core_reset and protocol. Passing.
    * - R7
      - Reading index entry 0 at the end of cycle 255 starts stage 1 before
        beat 255 has been checked. A restart on beat 255 then collides with the
@@ -78,8 +77,7 @@ to S3.
      - minor
      - Stage 1 starts only after the check of beat 255. With the message write
        register the fixed latency became 522 cycles.
-     - bench run protocol: start on beat 255 discards the group, and the new
-       group comes out at the fixed latency (planned)
+     - Bench run protocol (start on beat 255). Passing.
    * - R8
      - An index table whose second field repeats an address leaves an
        intermediate address unwritten, and stage 2 reads stale data, possibly
@@ -88,13 +86,13 @@ to S3.
      - No hardware fix. The specification states that the later position
        wins, that an unwritten address reads what the bank last held, and
        that only a permutation gives the bit-exact result.
-     - specification and model. The bench programs permutations only.
+     - Specification and model. The bench programs permutations only.
    * - R9
      - Capture cycles of a scan test write random entries into the index
        table, and synchronous resets can't prevent it.
      - minor
      - No hardware fix. Software rewrites the table after a scan test.
-     - specification and integration notes, no test
+     - Specification and integration notes. No test.
    * - R10
      - ``apb_prdata_i`` has 5 ns of input delay and ``apb_prdata_o`` 5 ns of
        output delay, which leaves 10 - 5 - 5 - 0.03 = -0.03 ns for the merged
@@ -102,8 +100,8 @@ to S3.
      - serious
      - Every ``_i`` to ``_o`` path gets a 150 ps pin-to-pin exception with a
        written reason. The 5 ns budgets apply to register paths only.
-     - signoff timing in both modes (planned), feedthrough delay script on
-       the routed layout at SS (planned)
+     - Sign-off timing in func and shift (setup +8.1 ps, hold +8.5 ps), and
+       check-timing's feedthrough pin-to-pin check. Passing.
    * - R11
      - The macros' Liberty puts 1.345 pJ on every clock edge, about 24 mW for
        the nine at 1 GHz, which the IR analysis adds to the stated macro
@@ -112,26 +110,29 @@ to S3.
      - minor
      - IR is analysed with the stated powers on top of Liberty power, about
        110 mW in all.
-     - signoff ir with the stated macro powers (planned)
+     - Sign-off ir with the stated macro powers. Open, failing in signoff-1
+       at 2.72% on VDD and 4.38% on VSS against 2%.
    * - R12
      - Meeting the macros' 50 ps input hold with an early macro clock needs it
        30 to 35 ps early at FF, which is 55 to 64 ps at SS, and leaves under
        25 ps of the 80 ps skew for everything else.
      - minor
-     - Macro input hold is met with delay cells, counted in the cell budget.
-     - signoff timing, hold at FF (planned), clock insertion and skew script
-       (planned)
+     - Macro input hold is met with hold buffers. The macro clocks lead the
+       registers' mean by only 15 ps.
+     - Sign-off hold at FF (+8.5 ps) and sign-off clocks (225 ps insertion,
+       21.7 ps skew at SS), with check-timing's insertion and skew check on
+       the same layout. Passing.
    * - S1
      - An APB reset during a core-side access loads the request toggle from
        the acknowledge while the core keeps answering, so the core performs
        the access again on every round trip while the reset lasts.
      - serious
-     - The APB reset clears the request toggle. The raw APB reset is
-       synchronised into ``clk``, and while that copy is asserted the core
-       loads its acknowledge from the synchronised request and performs no
-       access.
-     - bench runs apb_reset and the two reset sweeps: APB reset in each cycle
-       of a core-side access, no access performed twice (planned)
+     - The APB reset clears the request toggle. The ``pclk``-synchronised APB
+       reset passes through a second synchroniser into ``clk``, and while that
+       copy is asserted the core loads its acknowledge from the synchronised
+       request and performs no access. A copy from the raw pin could replay a
+       stale request when the ``pclk`` synchroniser resolved one edge late.
+     - Bench reset sweeps. Passing.
    * - S2
      - ``CTRL.EN`` falls at beat 100 of an enabled group. One rule finishes
        the group that has started, the other drops and counts beats 100 to
@@ -139,8 +140,7 @@ to S3.
      - minor
      - ``EN`` is sampled at each ``in_start``, and that value alone decides for
        every beat up to the next start.
-     - bench run protocol: ``EN`` changed inside enabled and disabled groups
-       (planned)
+     - Bench run protocol (``EN`` cleared and raised mid-group). Passing.
    * - S3
      - Where stacked copies abut, a chain that ends on a ``pclk`` flop can feed
        a ``clk`` flop at the next copy's scan input, a crossing between clocks
@@ -148,6 +148,9 @@ to S3.
      - serious
      - In the scan plan every chain starts and ends with ``clk`` flops, and
        ``pclk`` flops sit only in the middle, between lockup latches.
-     - scan stitching check (not built yet)
+     - check-floorplan's scan chain rules. Every chain starts and ends with
+       ``clk`` flops, and the 91 APB flops sit in the middle of chain 6
+       between two lockup latches. Passing.
 
-A test or run marked planned has not been run yet.
+R11 stays open until a sign-off run passes static IR drop. The grid is being
+widened over the macros, where the drop builds up.

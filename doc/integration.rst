@@ -22,7 +22,8 @@ is 0 unless its own ``apb_psel`` (on the west edge) has selected it. The select
 decoder must therefore select at most one copy of a stack at a time.
 
 Each copy adds at most 150 ps from an ``_i`` pin to its ``_o`` pin at SS,
-``apb_pclk_o`` included. Down a stack of four the bus and ``pclk`` reach the
+``apb_pclk_o`` included (141.0 ps worst in check-timing on the layout of
+signoff-1). Down a stack of four the bus and ``pclk`` reach the
 last copy up to 450 ps after the first, and the read path passes all four. The
 chip times the whole stack from the Liberty views, because the block's own
 5 ns APB budgets hold only at its pins.
@@ -31,6 +32,22 @@ The scan chains run the same way. ``scan_out[c]`` of one copy sits under
 ``scan_in[c]`` of the next, so a stack forms 16 chains of four copies each.
 Every chain starts and ends on ``clk`` flops, so no lockup latch is needed
 between copies.
+
+Scan chains
+===========
+
+In each copy the 4,296 flops form 16 chains of 268 or 269 flops, each a stripe
+of the block from ``scan_in[c]`` on the north edge to ``scan_out[c]`` below
+it. The 91 ``pclk`` flops sit together in the middle of chain 6, between two
+lockup latches, and every other chain holds ``clk`` flops only. A chain of a
+stack of four is therefore at most 1,076 flops long, and chain 6 changes clock
+eight times, each time at a latch inside a copy. The chains are stitched from
+each flop's inverted output, so a bit is inverted once per flop on its way
+through, as the netlist shows.
+
+Shift runs with ``scan_en_i`` high and both ``clk`` and ``pclk`` at 100 MHz.
+The macros are disabled during shift, but capture cycles can write the index
+table (see Programming).
 
 Streams and pins
 ================
@@ -47,7 +64,8 @@ Clocks, resets and power
 ========================
 
 ``clk`` runs at 1.0 GHz and enters each copy on the west edge. The block's
-insertion delay (at most 350 ps at SS) is in its Liberty views, and the chip's
+insertion delay (225 ps at SS in signoff-1, limit 350 ps) is in its Liberty
+views, and the chip's
 clock tree must balance it against the stager's and hasher's registers.
 ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters the top of each
 stack. In scan shift both clocks run at 100 MHz.
@@ -95,15 +113,41 @@ counts input elements at or above p, which the block reduces.
 Hand-off
 ========
 
-The hand-off contains:
+``make views gds`` builds the hand-off from the final routed database.
 
-* GDS of the routed block
-* LEF abstract with pins and obstructions
-* gate-level netlist
-* pin order
-* Liberty timing models at SS, TT and FF, whose boundary arcs must match flat
-  STA of the routed block within 10 ps or 3%
-* the SPEF and SDC that the build writes with them
+.. list-table:: Hand-off views
+   :header-rows: 1
 
-The block is not signed off yet. The README carries its current status and the
-figures measured so far.
+   * - view
+     - contents
+   * - GDS
+     - the routed block with the kit's cells merged in. The memories are
+       drawn from their LEF pins, because the kit has no layout for them.
+   * - LEF
+     - abstract with the pins and obstructions over every layer that the
+       block uses
+   * - Liberty
+     - timing models at SS, TT and FF, written one corner per session from
+       the routed parasitics and the functional constraints
+   * - netlist
+     - gate-level netlist of the routed block, scan chains included
+   * - pin order
+     - every pin with its side, direction, layer and position, the west and
+       east edges listed from the south and the north and south edges from
+       the west
+   * - SDC
+     - the functional constraints as the flow reads them, and the copy
+       without driving cells from which the Liberty models were written
+   * - SPEF
+     - parasitics of the routed block from the flow's extraction
+
+The boundary arcs of the Liberty models must agree with flat timing of the
+routed block within 10 ps or 3% at each corner. That match has not been
+checked yet.
+
+The block is not signed off yet. The first whole sign-off run (signoff-1, on
+the layout of commit 7534e86) passes timing, clocks, gate-level simulation and
+LVS, but static IR drop and DRC were open at the time of writing. IR drop is
+2.72% on VDD and 4.38% on VSS against 2%. DRC reports 709 markers, M4.S.2 at
+the memories' pin edges and V1.S.3 at via corners. The views of that layout
+will change with the fixes.

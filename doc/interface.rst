@@ -206,7 +206,9 @@ protocol error sets ``STATUS.PROTO_ERR`` and adds one to ``PROTO_ERRORS``.
      - counted in ``DROPPED_BEATS``, discarded
    * - input element at or above p in an enabled group
      - reduced to x - p when its word is assembled, and counted in
-       ``NONCANON``, even if the group is discarded later
+       ``NONCANON``, even if the group is discarded later. Elements of a word
+       that is never completed, and elements in a dropping period, are not
+       counted.
 
 Output stream
 =============
@@ -239,17 +241,21 @@ registers. All three are 0 except in the cycle in which it answers an access
 that selected it with ``apb_psel``, so ORing them into the bus leaves the other
 copies' answers untouched.
 
-APB-side registers and unmapped addresses answer without a wait state, with
-``pready`` in the first access-phase cycle. A core-side access waits for the
-request to cross into ``clk`` and the acknowledge to cross back, which holds
-``pready`` low for a few ``pclk`` cycles (typically three to five). The number
-varies with the phase of the two clocks. At the specified clocks (``clk`` at
-1.0 GHz, ``pclk`` at 100 MHz) it is never more than six, because the request
-crosses exactly once per access. An answer from the core always has at least
-two wait states, since the acknowledge must cross back. The testbench holds
-every access to both bounds.
-Read data that comes with ``PSLVERR`` is 0 for an unmapped address and has no
-meaning otherwise.
+The block takes up a transfer in its first selected cycle, which is normally
+the setup phase. APB-side registers and unmapped addresses answer without a
+wait state, with ``pready`` in the first access-phase cycle, and a write to
+``CTRL`` takes effect at the ``pclk`` edge that ends the setup phase. A
+core-side access sends its request into ``clk`` at that edge and waits for the
+acknowledge to cross back. At the specified clocks (``clk`` at 1.0 GHz,
+``pclk`` at 100 MHz) an access answered by the core has two to six wait
+states, because the request crosses exactly once and the acknowledge must
+cross back. The core answers well within one ``pclk`` period, so in practice
+the round trip takes three wait states, index reads included. A transfer whose
+setup phase falls in the last cycles of an APB reset is taken up in its access
+phase and takes one wait state more (see Resets).
+
+Read data is 0 on every write and with every ``PSLVERR``, and it is 0 in wait
+states.
 
 Register map
 ============
@@ -276,7 +282,7 @@ Register map
      - ``CONFIG``
      - APB
      - RO
-     - constant, ``0x0100_4008`` at LANES = 8
+     - constant, ``0x0100_4000`` + LANES (``0x0100_4008`` at LANES = 8)
    * - ``0x010``
      - ``STATUS``
      - core
@@ -368,13 +374,39 @@ Register map
      - index entry i, read back exactly as written
 
 All bits not listed read 0. Writes to the read-only APB-side registers and to
-the read-only bits of ``STATUS`` are ignored and answered with OKAY.
-``GROUPS_IN`` counts commits, ``GROUPS_OUT`` counts groups whose last word has
-been presented, ``DROPPED_BEATS`` counts valid beats dropped because
-``EN_SYNC`` was 0 at their start, ``NONCANON`` counts reduced input elements
-(up to ``LANES`` in one cycle) and ``PROTO_ERRORS`` counts protocol error
-events. A core-side read returns the value at the edge at which the core
-commits it.
+the read-only bits of ``STATUS`` are ignored and answered with OKAY, and a
+write to ``STATUS`` with bit 1 at 0 has no effect. ``GROUPS_IN`` counts
+commits, ``GROUPS_OUT`` counts groups whose last word has been presented,
+``DROPPED_BEATS`` counts valid beats dropped because ``EN_SYNC`` was 0 at their
+start, ``NONCANON`` counts reduced input elements (up to ``LANES`` in one
+cycle) and ``PROTO_ERRORS`` counts protocol error events.
+
+The table gives the edge at which each event is counted, with beat 0 of a
+group presented in cycle 0 and a single beat presented in cycle b. A core-side
+read returns the value held in the cycle that its commit edge ends, so it
+includes every event counted by the edge before.
+
+.. list-table:: When events are counted
+   :header-rows: 1
+
+   * - register
+     - event
+     - counted at the end of cycle
+   * - ``GROUPS_IN``
+     - commit (beat 255 checked)
+     - 258
+   * - ``GROUPS_OUT``
+     - last word presented (cycle 777)
+     - 778
+   * - ``NONCANON``
+     - elements of word w (beats 4w to 4w + 3)
+     - 4w + 8
+   * - ``DROPPED_BEATS``
+     - beat dropped
+     - b + 3
+   * - ``PROTO_ERRORS`` and ``STATUS.PROTO_ERR``
+     - protocol error on the beat of cycle b (or on a missing beat)
+     - b + 3
 
 Conflicts
 =========
@@ -389,19 +421,20 @@ Conflicts
    * - any core-side access while ``APB_STATUS.CORE_RESET`` = 1
      - ``PSLVERR`` at once, with no wait state and no effect
    * - index access and an enabled group start close together
-     - ordered by the edge at which the core commits the access. An access
-       committed by the edge that captures the start beat is performed, and
-       that group uses a written entry. One committed three or more cycles
-       after that edge is refused with ``PSLVERR``. In between either outcome
-       may occur. Stage 1 reads the table no earlier than 257 cycles after the
-       start.
+     - ordered by the edge at which the core commits the access, with the
+       start beat presented in cycle 0. An access committed at the end of
+       cycle 0, 1 or 2 is performed, and that group uses the entry as written.
+       One committed at the end of cycle 3 or later is refused with
+       ``PSLVERR`` until ``IDLE`` returns. Stage 1 reads the table no earlier
+       than 257 cycles after the start.
    * - ``CTRL.EN`` written close to a start
-     - the start takes ``EN_SYNC`` as it stands in the cycle in which the
-       start is checked. ``EN_SYNC`` follows ``CTRL.EN`` two to three ``clk``
-       cycles after the ``pclk`` edge that writes it.
-   * - counter clear and a counted event in one cycle
-     - the counter restarts from 0 and counts that cycle's events
-   * - ``PROTO_ERR`` cleared and set in one cycle
+     - the start takes ``EN_SYNC`` as it stands in the cycle after it is
+       presented, when the start is checked. ``EN_SYNC`` follows ``CTRL.EN``
+       two or three ``clk`` edges after the ``pclk`` edge that ends the
+       write's setup phase.
+   * - counter written at the edge that counts an event
+     - the counter restarts from that edge's events, so none is lost
+   * - ``PROTO_ERR`` cleared at the edge that sets it
      - stays set
    * - two positions with the same intermediate address (bits 15:8)
      - the later position (higher i) wins, and an address that no position
@@ -412,8 +445,10 @@ Resets
 ======
 
 Each reset input (``rst_n``, ``apb_presetn_i``) must be held low for at least
-four ``pclk`` periods (40 ns) with both clocks running. The two may be asserted
-together and released in either order, and each then acts as it does alone.
+four ``pclk`` periods (40 ns) with both clocks running, and both must be
+asserted once after power-up. The two may be asserted together and released in
+either order, and each then acts as it does alone. The lengths are derived in
+*raa_enc specification*, section Resets.
 
 .. list-table:: Effect of each reset at the ports and registers
    :header-rows: 1

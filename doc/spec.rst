@@ -340,8 +340,8 @@ and ``mid_bank`` (bank b, part m) and ``u_sram.u_macro`` in ``idx_table``.
 
 Every ``ce_in`` is asserted only in a cycle with an access, to save power, and
 is forced to 0 while ``scan_en_i`` is high. Simulation uses the project's own
-behavioural models of the three macros (in ``sim/models``), because the kit's
-model ORs a write into the old word and the 64x256 macro has no model.
+behavioural models of the three macros, because the kit's model ORs a write
+into the old word and the 64x256 macro has no model.
 
 Clock gating
 ============
@@ -394,7 +394,7 @@ also keeps a synchronised copy of the other side's reset.
    * - ``apb_presetn_i``
      - ``pclk``
      - APB reset
-   * - ``apb_presetn_i``
+   * - APB reset (output of the ``pclk`` synchroniser above)
      - ``clk``
      - APB reset as seen by the core
    * - ``CTRL.EN``
@@ -408,16 +408,27 @@ also keeps a synchronised copy of the other side's reset.
      - the core has committed and answered
 
 Every core-side register and the index table are reached through one request
-and acknowledge handshake in ``apb_regs``. The APB side registers the payload
-(write, address, write data) and flips the request toggle. It holds the
-payload stable until the acknowledge comes back. The core decides the outcome,
-commits the access and flips the acknowledge toggle in the same edge, with the
-response (read data, error) registered in that edge and held until the next
-request. Multi-bit payload and response are therefore sampled only after their
-qualifying toggle has passed a synchroniser. The constraints bound each of
-these paths with a data-path-only maximum delay of one period of the receiving
-clock (1 ns into ``clk``, 10 ns into ``pclk``), which the two-flop delay of the
-toggle covers.
+and acknowledge handshake in ``apb_regs``. The APB side takes up a transfer in
+its first selected cycle, which is normally the setup phase. For a core-side
+address it registers the payload (write, address, write data) and flips the
+request toggle, and it holds the payload stable until the acknowledge comes
+back. The core decides the outcome, commits the access and flips the
+acknowledge toggle in the same edge, with the response (read data, error)
+registered in that edge and held until the next request. An index read is the
+one exception in timing, because its entry reaches ``idx_q`` two cycles after
+the macro read, and the acknowledge flips then. Multi-bit payload and response
+are sampled only after their qualifying toggle has passed a synchroniser. The
+constraints bound each of these paths with a data-path-only maximum delay of
+one ``clk`` period (1 ns) in both directions, which the two-flop delay of the
+toggle covers with room to spare.
+
+The event pulses of the core units (commit, group out, dropped beat, protocol
+error, reduced elements) are registered once in ``apb_regs`` before they reach
+the counters and ``STATUS.PROTO_ERR``, to keep the counter adders off the
+units' own paths. Each count therefore appears one cycle after the unit's
+pulse. A write to a counter loads it with the increment of that same edge, so
+no event is lost to a clear, and a new protocol error wins over a write-1 clear
+of ``PROTO_ERR`` in the same cycle.
 
 The core side drives the index table for one cycle (``idx_apb_ce``,
 ``idx_apb_we``, ``idx_apb_addr``, ``idx_apb_wdata``), and read data comes back
@@ -444,21 +455,47 @@ Resets
      - every core unit, which keeps running
 
 While the core is in reset its acknowledge loads the synchronised request, and
-a request that was still pending gets the response "refused". While the core's
-copy of the APB reset is asserted, the acknowledge also loads the synchronised
-request and the core performs no access, so the cleared request toggle can
-never look like a new request. No reset creates or loses a toggle.
+a request that was still pending gets the response "refused". The core also
+keeps a copy of the APB reset. While that copy is asserted, the acknowledge
+loads the synchronised request as well and the core performs no access, so the
+request toggle, which the APB reset clears, can never look like a new request.
+No reset creates or loses a toggle.
 
-The minimum reset length of four ``pclk`` periods (40 ns, which is 40 ``clk``
-cycles) is set by the ``pclk`` synchronisers. A falling ``apb_presetn_i`` takes
-up to three ``pclk`` edges (30 ns) to act on the request toggle, and the
-cleared toggle then needs about 3 ns to cross into ``clk``. Four periods keep
-the core's copy of the APB reset asserted until the cleared toggle has arrived.
-Three periods would leave a race. The same length lets the APB side see a core
-reset for at least one full ``pclk`` period. The argument relies on ``clk``
-being the faster clock, as it is by ten times. The minimum length, both resets
-together and the port-visible outcome of each case are given in *raa_enc
-interface*, section Resets.
+The core's copy is taken from the APB side's synchronised reset, through a
+second synchroniser into ``clk``, and not from the pin. It is therefore
+asserted two or three ``clk`` edges after the APB side enters reset, which is
+about a ``pclk`` period before the cleared toggle can reach ``clk``. It is
+released two or three ``clk`` edges after the APB side leaves reset, long
+before the first new request, which comes a ``pclk`` period later at the
+earliest. So the core stays in its APB reset state until the APB side has left
+reset. A copy taken from the pin was released two or three ``clk`` edges after
+the pin rose, whatever the ``pclk`` synchroniser did. When that synchroniser
+resolved the falling pin one edge late, the cleared toggle could reach ``clk``
+just after the release and replay the stale request.
+
+Both resets must be low for at least four ``pclk`` periods (40 ns, which is 40
+``clk`` cycles), with both clocks running. A pin held low that long is sampled
+low by at least three ``pclk`` edges, because only the edges at its two ends
+can resolve either way, so each ``pclk`` copy is asserted for at least three
+cycles.
+
+* The APB side clears ``CTRL``, its state machine and the request toggle at its
+  first edge in reset. The cleared toggle reaches ``clk`` two or three ``clk``
+  edges after that edge, and the core's copy is released two or three ``clk``
+  edges after the APB side leaves reset. Two ``pclk`` cycles in reset put a
+  whole ``pclk`` period between the two. With one cycle the two crossings would
+  race through identical synchronisers. Three periods at the pin just give the
+  two cycles, and the fourth period is margin.
+* The core needs only one ``clk`` edge in reset, because every unit clears in
+  one edge. The length serves the ``pclk`` copy, so that every core reset
+  shows in ``APB_STATUS.CORE_RESET`` for at least three ``pclk`` cycles.
+
+The argument relies on ``clk`` being much the faster clock (ten times at the
+specified clocks), so that a crossing into ``clk`` takes a small part of a
+``pclk`` period. Both resets must be asserted once after power-up, because the
+toggles and synchronisers start in unknown states. The outcome at the ports of
+each reset, alone and together, is given in *raa_enc interface*, section
+Resets.
 
 Scan
 ====
@@ -472,7 +509,14 @@ Every chain starts and ends with ``clk`` flops. ``pclk`` flops sit only in the
 middle of a chain, with a lockup latch at each change of clock. Where stacked
 instances abut, one instance's ``scan_out`` therefore always meets a ``clk``
 flop at the next one's ``scan_in``, and no crossing between clocks is left
-without a latch. No chain ends on the first stage of a synchroniser. The macros
+without a latch. No chain ends on the first stage of a synchroniser.
+
+As built, the 4,296 flops are cut by x into 16 stripes of 268 or 269 flops,
+each stitched from north to south under its own ``scan_in`` pin. The 91
+``pclk`` flops form one segment in the middle of chain 6, the chain nearest to
+them, between two lockup latches (``DLLx1``, each clocked like the flop before
+it). Chain 6 takes correspondingly fewer ``clk`` flops, 89 before the segment
+and 89 after it. The macros
 are not scanned, and their ``ce_in`` is forced off while ``scan_en_i`` is high.
 Capture cycles can still write random entries into the index table, because the
 synchronous resets can't act then, so software rewrites the table after a scan
@@ -481,37 +525,74 @@ test.
 Floorplan
 =========
 
-The floorplan is for ``LANES = 8``. Utilization is standard-cell area plus
-macro area over core area, and it is 53% at RTL freeze. The nine macros take
-6,224.4 + 11,172 + 351.1 = 17,748 um^2. The planning estimate for the logic is
-about 47,000 placed cells in about 6,000 um^2, until synthesis gives the
-measured figure.
-Together that is about 23,750 um^2, so the core is 23,750 / 0.53 = 44,800 um^2.
-The outline is 1.4 times as tall as wide, which gives a width of
-sqrt(44,800 / 1.4) = 179 um and a height of 250 um.
+The floorplan is for ``LANES = 8``, and the floorplan script derives it from
+the synthesized netlist, so it follows the design. Utilization is
+standard-cell area plus macro area over core area. The specification sets it
+at 53% at RTL freeze, with an outline about 1.4 times as tall as wide.
 
-The core is cut into two lane bands of 125 um, lanes 0 to 3 in the south half
-and lanes 4 to 7 in the north half, in the order of the pins. In each band the
-data runs west to east:
+The core is sized from that definition with the netlist's own area. The nine
+macros take 6,224.4 + 11,172 + 351.1 = 17,747.5 um^2, and the standard cells
+of the flow's synthesized netlist 3,049 um^2 by their outlines. The core
+therefore needs (3,049 + 17,747.5) / 0.53 = 39,240 um^2. The width is
+sqrt(39,240 / 1.4) = 167.4 um, which snaps to 167.616 um on the macro grid
+(0.432 um). The height is 1.4 x 167.616 = 234.7 um, which snaps to 233.28 um
+on pairs of macro-grid rows (4.32 um). A margin of 2.16 um on each side gives
+the die. The table holds the figures of the whole sign-off run of commit
+7534e86 (signoff-1), with the synthesized utilization from check-floorplan on
+the same layout.
 
-* input registers along the west edge
-* the band's two message macros, stacked (93.6 um of the 125 um), pins facing
+.. list-table:: Floorplan and sizes as built (signoff-1, commit 7534e86)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 171.936 x 237.6 um (40,852 um^2)
+   * - core
+     - 167.616 x 233.28 um (39,101 um^2), aspect 1.39
+   * - utilization with the synthesized netlist
+     - 53.2%
+   * - synthesis (sign-off's own)
+     - 22,587 cells, 4,296 of them registers
+   * - macros
+     - nine, 17,747.5 um^2
+   * - placed cells after routing (taps, end caps and fill apart)
+     - 31,381
+   * - cell area after routing (taps, end caps and fill apart)
+     - 4,140 um^2
+   * - placed utilization (taps and end caps included)
+     - 56.4%
+
+The plan estimated about 47,000 placed cells in about 6,000 um^2 of logic,
+which would have made the core about 179 x 250 um. Both figures were
+estimates. ``LANES`` can only go from 4 to 8 and every part of the datapath
+scales with it, so ``LANES = 8``, the top of the range, is the setting nearest
+the estimate. The design is neither padded nor cut to reach it. Placement ends
+above 53% because the clock tree, hold buffers and timing repair add cells
+after synthesis.
+
+The core is cut into two lane bands of 116.64 um, lanes 0 to 3 in the south
+half and lanes 4 to 7 in the north half, in the order of the pins. In each band
+the data runs west to east:
+
+* input registers in a 16.2 um strip along the west edge
+* the band's two message macros, stacked and centred in the band (95.8 um of
+  the 116.6 um with their halos), mirrored so that their pins face east
+* a central column of about 33 um with both accumulate stages of the band's
+  four lanes
+* the band's two intermediate macros back to back, the inner one's pins facing
+  west into the central column and the outer one mirrored so that its pins face
   east
-* a central column with both accumulate stages of the band's four lanes
-* the band's two intermediate macros side by side (66.5 um wide), the inner
-  one's pins facing the central column
-* output registers in a strip along the east edge
+* output registers in a 16.2 um strip along the east edge
 
-The macros take 33.25 + 66.5 = 99.75 um of the 179 um width, which leaves
-79.25 um for the two register strips, the central column and the channels. The
-index table and the sequencer sit on the centre line between the bands, where
-stage 1 reaches both bands' message macros.
-
-The macros block M1 to M4 only, and their pins are on M4 along one long edge.
-The outer intermediate macro either faces west into a channel of a few microns
-between the two macros, from which its 523 signals cross the inner macro on
-M5 and M6 (about 40% of the 1,312 M6 tracks over its 84 um height), or it is
-mirrored to face east. The choice is made from congestion and path reports.
+The outer intermediate macro is mirrored to face the output strip. Its pins
+then open into that strip and need no pin channel between the two macros, so
+the pair sits back to back with only their halos (2.16 um) between them. The
+index table sits on the centre line between the bands, 8.64 um east of the
+message macros, with its pins facing the central column, where stage 1 reaches
+both bands' message macros. Every macro has a 1.08 um halo free of rows and
+cells. The macros block M1 to M4 only, and their pins are on M4 along one long
+edge.
 
 .. list-table:: Pin plan at LANES = 8
    :header-rows: 1
@@ -535,19 +616,19 @@ mirrored to face east. The choice is made from congestion and path reports.
        ``scan_en_o``, and ``scan_out[15:0]`` at the x of ``scan_in``
      - 99
 
-The block has 845 signal pins in all, and the east edge is the dense one. Its
-514 pins over 250 um give an average pitch of 0.49 um, and within a lane's 31
-um span the 64 output pins of that lane sit at the same pitch, about ten M4
-tracks (48 nm) apart. Even at one pin every second track the pins would need
-only 49 um, so the edge has about five times the room it needs. The west edge
-carries 16 input pins per lane at about 1.9 um, and the north and south edges
-99 pins each over 179 um.
+The block has 845 signal pins in all. Pins are on M4 on the west and east
+edges and on M5 on the north and south edges. Each lane has a span of 28.4 um
+in its band, with its 16 input pins at 1.78 um and its 64 output pins at
+0.44 um, about nine M4 tracks (48 nm) apart. The control pins sit at the centre
+line, in a gap of 6 um between the bands. The 83 APB and scan-enable inputs are
+spread evenly over the middle 64% of the north edge (1.29 um apart), with their
+twins at the same x on the south edge, and ``scan_in[c]`` sits near the c-th
+sixteenth of the width, over the stripe of its chain.
 
-The APB and scan-enable feedthroughs run straight north to south on M7, and
-the OR that merges this instance's read data, ready and error sits near
-mid-height, where it also serves as a repeater. Signals use M1 to M7. Power
-comes from the top on M8 and M9 straps, which are the block's supply pins,
-with straps on lower layers over the macros to reach their M4 power pins.
+The APB and scan-enable feedthroughs run north to south on M7, and their cells
+are SLVT, which the 150 ps from pin to pin needs at SS. Signals use M1 to M7.
+Power comes from the top on M8 and M9 straps, which are the block's supply
+pins, with straps on M5 and M6 over the macros to reach their M4 power pins.
 
 Timing budgets
 ==============
@@ -555,10 +636,10 @@ Timing budgets
 The core clock has 1,000 ps less 30 ps of setup uncertainty, so 970 ps per
 cycle at SS. Hold has 8 ps of uncertainty and is met at FF as well as at SS.
 Every corner carries 5% OCV. The macros have a typical-only timing view, so
-their access time gets a further 10% derate. All figures below are planning
-estimates until synthesis and placement give measured ones.
+their access time gets a further 10% derate. The budgets below were planned
+before synthesis, and the measured figures follow them.
 
-.. list-table:: Main budgets at SS (estimates)
+.. list-table:: Main budgets at SS (plan)
    :header-rows: 1
 
    * - path
@@ -586,24 +667,50 @@ estimates until synthesis and placement give measured ones.
      - a few gates
    * - APB and scan-enable feedthrough, pin to pin
      - 150 ps
-     - about 140 ps over 250 um on M7, and about 160 ps with the OR at one
-       end in LVT
+     - about 140 ps over the height on M7
 
 The external delays are given against the clock at the ``clk`` pin, so the
 clock insertion of the port registers counts against the output budget and
 against input hold, where the minimum external delay is 0. The output strip
-sits at the east edge to keep the wire short, and input hold is met with delay
-cells. The feedthroughs get a port-to-port exception of 150 ps because the two
-5 ns APB budgets of the register paths already fill the whole 10 ns period, so
-a pin-to-pin path would have no time at all. The OR-merged outputs are the
-tightest. With the OR at one end they would miss the 150 ps by about 10 ps,
-which is why the OR sits at mid-height.
+sits at the east edge to keep the wire short. The feedthroughs get a
+port-to-port exception of 150 ps because the two 5 ns APB budgets of the
+register paths already fill the whole 10 ns period, so a pin-to-pin path would
+have no time at all. The OR-merged outputs are the tightest, and the flow gives
+the feedthrough cells SLVT to meet the bound.
 
 The ``clk`` tree has at most 350 ps insertion at SS and at most 80 ps skew over
 all ``clk`` sinks, macros included. The macros' 50 ps input hold at FF (58 ps
-with uncertainty) is met with delay cells on about 1,100 write-data, address
-and control nets, not with an early macro clock, which would use up most of the
-skew budget. These delay cells are counted in the 47,000 cells.
+with uncertainty) is met with hold buffers. Each macro's clock is taken from
+the tree 15 ps ahead of the registers' mean arrival, which is far less than the
+lead that would meet the hold alone and uses little of the skew budget. The
+kit's delay cells are not used for hold, because on the write-data nets shared
+by two stacked message macros they broke the slew limits.
+
+.. list-table:: Measured timing (signoff-1, commit 7534e86)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - setup slack at SS, func and shift
+     - +8.1 ps
+     - sign-off timing
+   * - hold slack at FF
+     - +8.5 ps
+     - sign-off timing
+   * - ``clk`` insertion and skew at SS
+     - 225 ps, 21.7 ps
+     - sign-off clocks
+   * - ``clk`` insertion and skew at SS over every sink, macros included,
+       with the 5% late derate
+     - 255 ps, 54.5 ps
+     - check-timing on the same layout
+   * - worst feedthrough at SS
+     - 141.0 ps (``apb_pwrite``)
+     - check-timing on the same layout
+   * - SLVT share
+     - 1.0% (300 of 31,381 cells)
+     - check-timing on the same layout
 
 Power and IR drop
 =================
@@ -614,6 +721,22 @@ analysis each macro gets a fixed power on top of its Liberty power: 5 mW per
 macros' Liberty puts 1.345 pJ on each clock edge, which is about 24 mW for the
 nine at 1 GHz. Adding both counts the macros twice, which errs on the safe
 side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
-logic, the block draws 90 to 110 mW at TT, about 160 mA from each rail. All of
-these are estimates, and the measured figures will come from the power and IR
-runs on the routed block.
+logic, the plan put the block at 90 to 110 mW at TT, about 160 mA from each
+rail.
+
+The first whole sign-off run (signoff-1) measured 65.4 mW at TT on the
+testbench workload, 58.5 mW of it in the macros. Both rest on the macros'
+typical-only views and are estimates. Static IR drop is still over the limit
+in that run, at 2.72% on VDD (19 mV at the clock root) and 4.38% on VSS
+(30.6 mV beside the north message macros). The macros draw most of the
+current and reach the grid only through their M4 pins and the M5 and M6 straps
+over them, while the supply enters at eight M9 straps. The grid is being
+widened, and the drop stays open until a sign-off run passes it.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7534e86. The RTL files have not changed since
+commits f52f8c4 and f8e3317, and the outline at freeze is the die of section
+Floorplan (171.936 x 237.6 um). A later change to the RTL needs a reason from
+a run record, a review or a failing test.
