@@ -74,6 +74,7 @@ project-checks:
 	$(MAKE) --no-print-directory check-timing TIMING_LAYOUT=$(FINAL_LAYOUT) || failed="$$failed check-timing"; \
 	$(MAKE) --no-print-directory check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-scan-shift"; \
+	$(MAKE) --no-print-directory check-models || failed="$$failed check-models"; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks: all passed"
 
@@ -134,4 +135,9 @@ check-faults:
 	$(call fault_case,slvt_share,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slvt_share/layout.def,^FAIL  SLVT share)
 	$(call fault_case,xprop_out_valid,check-xprop XPROP_FILELIST=$(FAULTS_OUT)/xprop_out_valid/files.f,^xprop: out_valid bit 0 unknown)
 	$(call fault_case,scan_chain_short,check-scan-shift SCAN_LAYOUT=$(FAULTS_OUT)/scan_chain_short/layout.def,^FAIL  chain  5)
+	@$(MAKE) --no-print-directory $(MODEL_FAULT_LIB)
+	$(call fault_case,model_arc_scaled,check-models MODEL_LIB_tt=$(MODEL_FAULT_LIB) MODEL_WORK=$(FAULTS_OUT)/model_arc_scaled/run,FAIL +clk to out_valid rise late)
 	@echo "check-faults: every check failed on its bad input"
+
+# Liberty views against flat timing of the routed block
+include checks/model_match.mk
