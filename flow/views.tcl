@@ -15,8 +15,10 @@ if {$::env(VIEW_STEP) eq "abstract"} {
   file copy -force $final_dir/$design.v $views_dir/$design.v
   file copy -force $final_dir/$design.spef $views_dir/$design.spef
 
-  # the functional constraints as the router reads them, and a copy without
-  # driving cells for the timing models
+  # The functional constraints as the router reads them, and a copy for the
+  # timing models without driving cells, derates and case analysis. The
+  # chip-level run applies its own drivers and derates, and the scan enable
+  # needs its arcs in the models.
   read_sdc $::env(VIEW_SDC)
   set_wire_parasitics
   write_sdc $views_dir/$design.sdc
@@ -24,7 +26,7 @@ if {$::env(VIEW_STEP) eq "abstract"} {
   set out [open $view_sdc w]
   set dropped 0
   foreach line [split [read $in] "\n"] {
-    if {[string match "set_driving_cell *" $line]} {
+    if {[regexp {^(set_driving_cell|set_timing_derate|set_case_analysis) } $line]} {
       incr dropped
       continue
     }
@@ -32,7 +34,7 @@ if {$::env(VIEW_STEP) eq "abstract"} {
   }
   close $in
   close $out
-  puts "views: $dropped set_driving_cell lines left out of [file tail $view_sdc]"
+  puts "views: $dropped driving cell, derate and case analysis lines left out of [file tail $view_sdc]"
 
   # pin order: side, then position along it
   set block [ord::get_db_block]
