@@ -45,7 +45,7 @@ ECO_PARASITICS ?= $(wildcard build/signoff/$(DESIGN)/parasitics)
 ECO_SPEF_FILES := $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 export ECO_PARASITICS
 
-# GDS: the kit's cells (tap cells are RVT), the memories as their LEF pins
+# GDS: the kit's cells (tap cells are RVT), the memories as black boxes
 GDS_LEFS := $(TECH_LEF) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -167,7 +167,7 @@ $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DE
 
 $(FINAL)/$(DESIGN).gds: $(B)/9_gds.stamp
 	$(PYTHON) flow/gds.py --def $(FINAL)/$(DESIGN).def --top $(DESIGN) --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	  --abstract 'fakeram7_.*' --out $@ 2>&1 | tee $(LOGS)/9_gds.log
+	  --black-box 'fakeram7_.*' --out $@ 2>&1 | tee $(LOGS)/9_gds.log
 
 # pictures of the routed block: full size and about 600 px tall for the README
 $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl

@@ -9,14 +9,21 @@ load_stage $build_dir/6_3_fill.odb
 set block [ord::get_db_block]
 
 # Parasitics: sign-off's, where a run left them for both corners, else
-# our own extraction. ECO_PARASITICS names sign-off's folder.
+# our own extraction. ECO_PARASITICS names sign-off's folder. Files older
+# than the filled database were extracted from an earlier route and are
+# passed over.
 set spef_files {}
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+  set routed_time [file mtime $build_dir/6_3_fill.odb]
   foreach corner $corners {
     set pattern [dict get {ss {*ss* *SS* *slow*} ff {*ff* *FF* *fast*}} $corner]
     set found {}
     foreach glob_pattern $pattern {
-      lappend found {*}[glob -nocomplain $::env(ECO_PARASITICS)/$glob_pattern.spef]
+      foreach file [glob -nocomplain $::env(ECO_PARASITICS)/$glob_pattern.spef] {
+        if {[file mtime $file] > $routed_time} {
+          lappend found $file
+        }
+      }
     }
     if {[llength $found] == 1} {
       dict set spef_files $corner [lindex $found 0]

@@ -1,5 +1,5 @@
 """Stream the final DEF to GDS with KLayout: the kit's cell layouts merged in,
-the memories as their LEF pins, top-level pins and labels on the kit's layers."""
+the memories as empty cells, top-level pins and labels on the kit's layers."""
 
 import argparse
 import re
@@ -26,7 +26,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", nargs="+", required=True, help="the kit's cell layouts")
-    parser.add_argument("--abstract", default="", help="cells kept as their LEF pins (regular expression)")
+    parser.add_argument("--black-box", default="", help="cells written empty, having no layout (regular expression)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -62,16 +62,16 @@ def main():
     if top is None:
         sys.exit(f"gds: no cell {args.top} in {args.def_file}")
 
-    # The cells' LEF views give way to their layouts; vias and the
-    # abstract macros stay as read.
-    abstract = re.compile(args.abstract) if args.abstract else None
-    kept = []
+    # The cells' LEF views give way to their layouts, and vias stay as
+    # read. The kit has no layout for the memories: their cells stay empty,
+    # which sign-off takes as black boxes and checks against their LEF pins.
+    black_box = re.compile(args.black_box) if args.black_box else None
+    empty = []
     for cell in layout.each_cell():
         if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA") or "_DEF_" in cell.name:
             continue
-        if abstract and abstract.fullmatch(cell.name):
-            kept.append(cell.name)
-            continue
+        if black_box and black_box.fullmatch(cell.name):
+            empty.append(cell.name)
         cell.clear()
     for gds in args.gds:
         layout.read(gds)
@@ -83,7 +83,7 @@ def main():
 
     errors = 0
     for cell in final.each_cell():
-        if cell.is_empty() and cell.name != args.top:
+        if cell.is_empty() and cell.name != args.top and cell.name not in empty:
             print(f"gds: error: cell {cell.name} has no layout")
             errors += 1
     for cell in final.top_cells():
@@ -91,7 +91,7 @@ def main():
             print(f"gds: error: orphan cell {cell.name}")
             errors += 1
     final.write(args.out)
-    print(f"gds: {args.out}, {sum(1 for _ in final.each_cell())} cells, {', '.join(kept) or 'no'} kept as LEF pins")
+    print(f"gds: {args.out}, {sum(1 for _ in final.each_cell())} cells, black boxes: {', '.join(sorted(empty)) or 'none'}")
     return 1 if errors else 0
 
 

@@ -1,4 +1,4 @@
-# Power grid: M1 rails, M5 to M7 straps, M8 and M9 from the top as the block's supply pins
+# Power grid: M1 and M2 rails, M5 to M7 straps, M8 and M9 from the top as the block's supply pins
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $build_dir/2_floorplan.odb
@@ -10,12 +10,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}]
-add_pdn_connect -grid core -layers {M1 M5}
+
+# The M2 rails double the M1 rails, whose resistance set most of the
+# drop at the cells, and cap their V1 cuts with M2. Single V1 arrays
+# from M1 straight to M5 sat within the deck's 30 nm corner spacing of
+# the scan flops' own V1 cuts (V1.S.3).
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The stock via arrays break the cut spacing of V6 and V8 in the kit's

@@ -33,6 +33,12 @@ if {$::env(STEP) eq "global"} {
   set first_hold [sta::worst_slack -min]
   puts [format "route: after global route setup %.1f ps, hold %.1f ps" $first_wns $first_hold]
 
+  # The feedthrough cells take the SLVT that the ECO gives them anyway,
+  # so that repair and the feedthrough bound below see their real delay.
+  set slvt_swapped [feedthrough_cells_to_slvt]
+  puts "route: $slvt_swapped feedthrough cells swapped to SLVT"
+  refresh_timing -global_routing
+
   # repair on global-route parasitics; moved cells are routed again
   run_hook repair_set_up
   repair_design

@@ -40,10 +40,12 @@ set pins_north_south_layer M5
 set pin_centre_gap 6.0
 set pins_north_span {0.18 0.82}
 
-# power grid (um)
+# power grid (um). The M5 pitch bounds the run of rail from a cell to
+# its nearest strap; at 10.8 um the rails beside the macros alone
+# dropped up to 30 mV.
 set rail_width    0.018
 set m5_width      0.12
-set m5_pitch      10.8
+set m5_pitch      5.4
 set m6_width      0.288
 set m6_pitch      10.8
 set m7_width      0.544
@@ -89,7 +91,7 @@ set route_wns_floor        -15.0
 set feedthrough_max        150.0
 set route_setup_margin     5.0
 set route_hold_margin      3.0
-set route_threads          8
+set route_threads          4
 set route_end_iter         64
 # Fill: decap cells first, which keeps the count of fill instances down,
 # then plain fill of each threshold voltage, since the placer matches the
