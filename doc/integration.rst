@@ -122,7 +122,9 @@ Hand-off
      - contents
    * - GDS
      - the routed block with the kit's cells merged in. The memories are
-       drawn from their LEF pins, because the kit has no layout for them.
+       empty cells, because the kit has no layout for them. The chip's GDS
+       merge must bring in their layout, or treat them as black boxes as
+       the block's DRC does.
    * - LEF
      - abstract with the pins and obstructions over every layer that the
        block uses

@@ -726,12 +726,15 @@ rail.
 
 The first whole sign-off run (signoff-1) measured 65.4 mW at TT on the
 testbench workload, 58.5 mW of it in the macros. Both rest on the macros'
-typical-only views and are estimates. Static IR drop is still over the limit
-in that run, at 2.72% on VDD (19 mV at the clock root) and 4.38% on VSS
-(30.6 mV beside the north message macros). The macros draw most of the
-current and reach the grid only through their M4 pins and the M5 and M6 straps
-over them, while the supply enters at eight M9 straps. The grid is being
-widened, and the drop stays open until a sign-off run passes it.
+typical-only views and are estimates. Static IR drop was over the limit in
+that run, at 2.72% on VDD and 4.38% on VSS. The drop built up in the 18 nm M1
+rails (about 70 ohm per um), which ran up to 5.4 um to an M5 strap, or up to
+8.7 um as a dead end beside a macro. The grid now has M2 rails beside the M1
+rails and M5 straps every 5.4 um instead of 10.8 um, and the drop fell to
+1.20% on VDD and 1.70% on VSS (run ir-drc-1). M6 stays at a 10.8 um pitch
+because it is the busiest signal layer. The index-table macro is now the worst
+point, with about 0.3% to spare. Since the levels of a chip add their drops,
+the chip's own grid must leave room for this 1.7%.
 
 RTL freeze
 ==========

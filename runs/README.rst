@@ -77,3 +77,14 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,140
      - 31,381
      - `signoff-1 <signoff-1.rst>`_
+   * - ir-drc-1
+     - 3395094
+     - sign-off, ir and drc only
+     - +18.4
+     - 0
+     - +8.6
+     - 0 edges short
+     - 0
+     - 4,277
+     - 30,520
+     - `ir-drc-1 <ir-drc-1.rst>`_
