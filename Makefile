@@ -193,7 +193,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 # The sign-off run's status waits in a file, so that the project's checks
 # run as well; no line with the run calls make, which "make -n" would run.
-signoff: gds views
+signoff: gds views $(B)/synth/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
 	@$(MAKE) -n project-checks > /dev/null 2>&1 || { echo "signoff: no project-checks target (checks/checks.mk is missing), so the project's own checks did not run"; exit 1; }
 	$(MAKE) project-checks

@@ -204,6 +204,15 @@ proc scan_stitch_chains {order_file} {
     }}} $stripe]
   }
 
+  # APB flops north to south, then every synchroniser's second stage right behind its
+  # first, so that in shift mode too a first stage feeds its own second stage alone
+  set apb_sorted [lsort -command {apply {{a b} {
+    expr {[lindex [scan_location $a] 1] > [lindex [scan_location $b] 1] ? -1 : 1}
+  }}} $apb_flops]
+  dict set stripes apb $apb_sorted
+  set stripes [scan_pair_synchronisers $stripes]
+  set apb_sorted [dict get $stripes apb]
+
   set fh [open $order_file w]
   puts $fh "# chain position instance cell clock (each SDFH inverts from SI to QN, a latch does not)"
   set latch_master [$db findMaster $lockup_latch]
@@ -211,25 +220,15 @@ proc scan_stitch_chains {order_file} {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [dict get $stripes $chain]
 
-    # never end on a synchroniser's first stage
-    set last [expr {[llength $flops] - 1}]
-    for {set index $last} {$index > 0 && [string match $scan_sync_stage1 [[lindex $flops $last] getName]]} {incr index -1} {
-      if {![string match $scan_sync_stage1 [[lindex $flops $index] getName]]} {
-        set swap [lindex $flops $index]
-        lset flops $index [lindex $flops $last]
-        lset flops $last $swap
-      }
-    }
-
     # elements in chain order: {flop instance clock} or {latch launching-flop}
     set elements {}
     if {$chain == $apb_chain} {
       set half [expr {[llength $flops] / 2}]
+      if {[string match $scan_sync_stage1 [[lindex $flops [expr {$half - 1}]] getName]]} {
+        incr half
+      }
       set north [lrange $flops 0 [expr {$half - 1}]]
       set south [lrange $flops $half end]
-      set apb_sorted [lsort -command {apply {{a b} {
-        expr {[lindex [scan_location $a] 1] > [lindex [scan_location $b] 1] ? -1 : 1}
-      }}} $apb_flops]
       foreach inst $north { lappend elements [list flop $inst clk] }
       lappend elements [list latch [lindex $north end]]
       foreach inst $apb_sorted { lappend elements [list flop $inst pclk] }
@@ -286,6 +285,69 @@ proc scan_stitch_chains {order_file} {
   puts "scan: $total flops in $scan_chains chains ([join $lengths { }] core flops), [llength $apb_flops] APB flops in chain $apb_chain, $latch_count lockup latches"
 }
 
+# Reorders the chains' flop lists (a dict of lists) so that every synchroniser's first
+# stage is followed by its own second stage and never ends a list. Swaps keep each list's
+# length; a displaced flop takes the second stage's old place.
+proc scan_pair_synchronisers {lists} {
+  global scan_sync_stage1
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set changed 0
+    dict for {key flops} $lists {
+      set count [llength $flops]
+      for {set index 0} {$index < $count} {incr index} {
+        set flops [dict get $lists $key]
+        set name [[lindex $flops $index] getName]
+        if {![string match $scan_sync_stage1 $name]} {
+          continue
+        }
+        if {$index == $count - 1} {
+          set first [lindex $flops $index]
+          lset flops $index [lindex $flops [expr {$index - 1}]]
+          lset flops [expr {$index - 1}] $first
+          dict set lists $key $flops
+          set changed 1
+          continue
+        }
+        set second [$block findInst [string map {stage1_q stage2_q} $name]]
+        if {$second eq "NULL"} {
+          puts "Error: no second stage for the synchroniser stage $name"
+          exit 1
+        }
+        if {[lindex $flops [expr {$index + 1}]] eq $second} {
+          continue
+        }
+        dict for {other other_flops} $lists {
+          set at [lsearch -exact $other_flops $second]
+          if {$at >= 0} {
+            break
+          }
+        }
+        if {$at < 0} {
+          puts "Error: the second stage [$second getName] is in no chain of its clock"
+          exit 1
+        }
+        set displaced [lindex $flops [expr {$index + 1}]]
+        lset flops [expr {$index + 1}] $second
+        dict set lists $key $flops
+        set other_flops [dict get $lists $other]
+        lset other_flops [lsearch -exact $other_flops $second] $displaced
+        if {$other eq $key} {
+          set other_flops $flops
+          lset other_flops $at $displaced
+        }
+        dict set lists $other $other_flops
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      return $lists
+    }
+  }
+  puts "Error: the synchronisers could not be paired in the scan chains"
+  exit 1
+}
+
 # the scan element that a net reaches, through buffers and inverters
 proc scan_next_element {net} {
   set found {}
@@ -340,6 +402,10 @@ proc scan_check_chains {} {
         break
       }
       dict set seen [$inst getName] $chain
+      if {$last ne "" && [string match $scan_sync_stage1 [$last getName]]
+          && [$inst getName] ne [string map {stage1_q stage2_q} [$last getName]]} {
+        lappend faults "chain $chain: the synchroniser stage [$last getName] feeds [$inst getName], not its second stage"
+      }
       if {[string match DLL* [[$inst getMaster] getName]]} {
         lappend clocks latch
         set net [[$inst findITerm Q] getNet]
