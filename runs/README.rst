@@ -88,3 +88,14 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,277
      - 30,520
      - `ir-drc-1 <ir-drc-1.rst>`_
+   * - release-1
+     - 3395094
+     - whole sign-off, clean checkout
+     - +18.4
+     - 0
+     - +8.6
+     - 0 edges short
+     - 0
+     - 4,110
+     - 30,520
+     - `release-1 <release-1.rst>`_
