@@ -99,3 +99,14 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,110
      - 30,520
      - `release-1 <release-1.rst>`_
+   * - release-2
+     - 6172a19
+     - whole sign-off, clean checkout, PASS
+     - +4.2
+     - 0
+     - +9.2
+     - 0 edges short
+     - 0
+     - 4,226
+     - 32,203
+     - `release-2 <release-2.rst>`_
