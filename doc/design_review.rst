@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone, and a later review of the changed design added S1 to S3. The last
-column gives the tests and runs that cover each case and their status on the
-RTL frozen at commit 7534e86 and its first whole sign-off run (signoff-1).
+column gives the tests and runs that cover each case, with their status in
+the release run (release-2, commit 6172a19) on the RTL frozen at commit
+7534e86.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +101,9 @@ RTL frozen at commit 7534e86 and its first whole sign-off run (signoff-1).
      - serious
      - Every ``_i`` to ``_o`` path gets a 150 ps pin-to-pin exception with a
        written reason. The 5 ns budgets apply to register paths only.
-     - Sign-off timing in func and shift (setup +8.1 ps, hold +8.5 ps), and
-       check-timing's feedthrough pin-to-pin check. Passing.
+     - Sign-off timing in func and shift (setup +4.2 ps, hold +9.2 ps), and
+       check-timing's feedthrough pin-to-pin check (146.2 ps worst, at
+       ``apb_prdata_i[15]``). Passing.
    * - R11
      - The macros' Liberty puts 1.345 pJ on every clock edge, about 24 mW for
        the nine at 1 GHz, which the IR analysis adds to the stated macro
@@ -109,9 +111,10 @@ RTL frozen at commit 7534e86 and its first whole sign-off run (signoff-1).
        about 35%.
      - minor
      - IR is analysed with the stated powers on top of Liberty power, about
-       110 mW in all.
-     - Sign-off ir with the stated macro powers. Open, failing in signoff-1
-       at 2.72% on VDD and 4.38% on VSS against 2%.
+       110 mW in all. The grid has M2 rails beside the M1 rails and M5
+       straps every 5.4 um to carry it.
+     - Sign-off ir with the stated macro powers, 1.70% on VSS and 1.25% on
+       VDD against 2%. Passing.
    * - R12
      - Meeting the macros' 50 ps input hold with an early macro clock needs it
        30 to 35 ps early at FF, which is 55 to 64 ps at SS, and leaves under
@@ -119,9 +122,10 @@ RTL frozen at commit 7534e86 and its first whole sign-off run (signoff-1).
      - minor
      - Macro input hold is met with hold buffers. The macro clocks lead the
        registers' mean by only 15 ps.
-     - Sign-off hold at FF (+8.5 ps) and sign-off clocks (225 ps insertion,
-       21.7 ps skew at SS), with check-timing's insertion and skew check on
-       the same layout. Passing.
+     - Sign-off hold at FF (+9.2 ps) and sign-off clocks (224 ps insertion,
+       23.8 ps skew at SS over the registers), with check-timing's insertion
+       and skew check on the same layout (257.5 ps, 34.5 ps over all 4,215
+       sinks, the nine macro clock pins included). Passing.
    * - S1
      - An APB reset during a core-side access loads the request toggle from
        the acknowledge while the core keeps answering, so the core performs
@@ -151,6 +155,3 @@ RTL frozen at commit 7534e86 and its first whole sign-off run (signoff-1).
      - check-floorplan's scan chain rules. Every chain starts and ends with
        ``clk`` flops, and the 91 APB flops sit in the middle of chain 6
        between two lockup latches. Passing.
-
-R11 stays open until a sign-off run passes static IR drop. The grid is being
-widened over the macros, where the drop builds up.

@@ -22,11 +22,11 @@ is 0 unless its own ``apb_psel`` (on the west edge) has selected it. The select
 decoder must therefore select at most one copy of a stack at a time.
 
 Each copy adds at most 150 ps from an ``_i`` pin to its ``_o`` pin at SS,
-``apb_pclk_o`` included (141.0 ps worst in check-timing on the layout of
-signoff-1). Down a stack of four the bus and ``pclk`` reach the
-last copy up to 450 ps after the first, and the read path passes all four. The
-chip times the whole stack from the Liberty views, because the block's own
-5 ns APB budgets hold only at its pins.
+``apb_pclk_o`` included (146.2 ps worst, at ``apb_prdata_i[15]``, in
+check-timing on the layout of release-2). Down a stack of four the bus and
+``pclk`` reach the last copy up to 450 ps after the first, and the read path
+passes all four. The chip times the whole stack from the Liberty views,
+because the block's own 5 ns APB budgets hold only at its pins.
 
 The scan chains run the same way. ``scan_out[c]`` of one copy sits under
 ``scan_in[c]`` of the next, so a stack forms 16 chains of four copies each.
@@ -64,9 +64,12 @@ Clocks, resets and power
 ========================
 
 ``clk`` runs at 1.0 GHz and enters each copy on the west edge. The block's
-insertion delay (225 ps at SS in signoff-1, limit 350 ps) is in its Liberty
-views, and the chip's
-clock tree must balance it against the stager's and hasher's registers.
+insertion delay is in its Liberty views, and the chip's clock tree must
+balance it against the stager's and hasher's registers. At SS in release-2 it
+is 224 ps on average at the registers, with 13.1 ps of skew over the port
+registers, and at most 257.5 ps over all 4,215 sinks, the nine macro clock
+pins included, against a limit of 350 ps.
+
 ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters the top of each
 stack. In scan shift both clocks run at 100 MHz.
 
@@ -77,8 +80,12 @@ inside the block, and each must stay low for the minimum length given in
 *raa_enc interface*, section Resets, with both clocks running.
 
 The block's supply pins are its M8 and M9 straps. Its static IR drop budget of
-2% per rail is measured from those pins. The chip grid's own drop to them adds
-to it, so the chip must budget its share separately.
+2% per rail is measured from those pins, and in release-2 the block uses 1.70%
+on VSS and 1.25% on VDD of it. The drops of the chip's levels add, so the
+chip-level grid must keep its own drop to these pins within what the chip's
+total budget leaves after the block's 1.7%. The block draws 65.4 mW at TT,
+58.5 mW of it in the memories. Both figures are estimates, because the
+memories have typical-only views.
 
 Programming
 ===========
@@ -130,7 +137,8 @@ Hand-off
        block uses
    * - Liberty
      - timing models at SS, TT and FF, written one corner per session from
-       the routed parasitics and the functional constraints
+       the routed parasitics and the functional constraints, without the
+       block's derates and case analysis
    * - netlist
      - gate-level netlist of the routed block, scan chains included
    * - pin order
@@ -144,12 +152,15 @@ Hand-off
      - parasitics of the routed block from the flow's extraction
 
 The boundary arcs of the Liberty models must agree with flat timing of the
-routed block within 10 ps or 3% at each corner. That match has not been
-checked yet.
+routed block within 10 ps or 3% at each corner. The project check
+check-models compares them at two table points (20 ps and 10 fF, 80 ps and
+40 fF), and in release-2 all 3,372 arcs agree at SS, TT and FF. The chip's
+timing must apply its own derates, because the models carry none of the
+block's.
 
-The block is not signed off yet. The first whole sign-off run (signoff-1, on
-the layout of commit 7534e86) passes timing, clocks, gate-level simulation and
-LVS, but static IR drop and DRC were open at the time of writing. IR drop is
-2.72% on VDD and 4.38% on VSS against 2%. DRC reports 709 markers, M4.S.2 at
-the memories' pin edges and V1.S.3 at via corners. The views of that layout
-will change with the fixes.
+The block is signed off by the release run release-2, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6172a19. Sign-off gave
+SIGNOFF PASS, and every project check passed, the Liberty match at all three
+corners included. Setup slack is +4.2 ps at SS and hold slack +9.2 ps at FF.
+DRC has no judged markers and LVS is clean, both with the memories as black
+boxes. The hand-off views are those that run built.

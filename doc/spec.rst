@@ -516,8 +516,10 @@ each stitched from north to south under its own ``scan_in`` pin. The 91
 ``pclk`` flops form one segment in the middle of chain 6, the chain nearest to
 them, between two lockup latches (``DLLx1``, each clocked like the flop before
 it). Chain 6 takes correspondingly fewer ``clk`` flops, 89 before the segment
-and 89 after it. The macros
-are not scanned, and their ``ce_in`` is forced off while ``scan_en_i`` is high.
+and 89 after it. Each synchroniser's second stage follows its first stage
+directly in its chain, because the crossing check of sign-off needs a first
+stage to feed its second stage alone, in shift mode as well. The macros are not
+scanned, and their ``ce_in`` is forced off while ``scan_en_i`` is high.
 Capture cycles can still write random entries into the index table, because the
 synchronous resets can't act then, so software rewrites the table after a scan
 test.
@@ -537,11 +539,11 @@ therefore needs (3,049 + 17,747.5) / 0.53 = 39,240 um^2. The width is
 sqrt(39,240 / 1.4) = 167.4 um, which snaps to 167.616 um on the macro grid
 (0.432 um). The height is 1.4 x 167.616 = 234.7 um, which snaps to 233.28 um
 on pairs of macro-grid rows (4.32 um). A margin of 2.16 um on each side gives
-the die. The table holds the figures of the whole sign-off run of commit
-7534e86 (signoff-1), with the synthesized utilization from check-floorplan on
-the same layout.
+the die. The table holds the figures of the release run (release-2, commit
+6172a19), with the synthesized utilization from check-floorplan on the same
+layout.
 
-.. list-table:: Floorplan and sizes as built (signoff-1, commit 7534e86)
+.. list-table:: Floorplan and sizes as built (release-2, commit 6172a19)
    :header-rows: 1
 
    * - figure
@@ -553,15 +555,17 @@ the same layout.
    * - utilization with the synthesized netlist
      - 53.2%
    * - synthesis (sign-off's own)
-     - 22,587 cells, 4,296 of them registers
+     - 23,019 cells, 4,296 of them registers
    * - macros
      - nine, 17,747.5 um^2
    * - placed cells after routing (taps, end caps and fill apart)
-     - 31,381
+     - 32,203
    * - cell area after routing (taps, end caps and fill apart)
-     - 4,140 um^2
+     - 4,226 um^2
    * - placed utilization (taps and end caps included)
-     - 56.4%
+     - 56.6%
+   * - routed signal wire
+     - 308 mm
 
 The plan estimated about 47,000 placed cells in about 6,000 um^2 of logic,
 which would have made the core about 179 x 250 um. Both figures were
@@ -686,31 +690,45 @@ lead that would meet the hold alone and uses little of the skew budget. The
 kit's delay cells are not used for hold, because on the write-data nets shared
 by two stacked message macros they broke the slew limits.
 
-.. list-table:: Measured timing (signoff-1, commit 7534e86)
+.. list-table:: Measured timing (release-2, commit 6172a19)
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - setup slack at SS, func and shift
-     - +8.1 ps
+     - +4.2 ps
      - sign-off timing
    * - hold slack at FF
-     - +8.5 ps
+     - +9.2 ps
      - sign-off timing
-   * - ``clk`` insertion and skew at SS
-     - 225 ps, 21.7 ps
+   * - ``clk`` insertion (mean) and skew at SS over the registers
+     - 224 ps, 23.8 ps
      - sign-off clocks
-   * - ``clk`` insertion and skew at SS over every sink, macros included,
-       with the 5% late derate
-     - 255 ps, 54.5 ps
+   * - ``clk`` skew at SS over the port registers
+     - 13.1 ps
+     - sign-off clocks
+   * - ``clk`` slew at the registers at TT
+     - 24.3 ps
+     - sign-off clocks
+   * - ``clk`` insertion and skew at SS over all 4,215 sinks, the nine macro
+       clock pins included, with the 5% late derate
+     - 257.5 ps, 34.5 ps
      - check-timing on the same layout
-   * - worst feedthrough at SS
-     - 141.0 ps (``apb_pwrite``)
+   * - worst feedthrough at SS, pin to pin
+     - 146.2 ps (``apb_prdata_i[15]``)
      - check-timing on the same layout
    * - SLVT share
-     - 1.0% (300 of 31,381 cells)
+     - 0.8% (264 of 32,203 cells)
      - check-timing on the same layout
+   * - Liberty views against flat timing of the routed block at SS, TT and
+       FF, two table points
+     - 3,372 arcs, all within 10 ps or 3%
+     - check-models on the same layout
+
+Setup slack at SS is only 4.2 ps, so a later change to the layout must be
+timed against it. The Liberty views are written without the block's derates
+and case analysis, so the chip's timing applies its own.
 
 Power and IR drop
 =================
@@ -724,22 +742,57 @@ side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
 logic, the plan put the block at 90 to 110 mW at TT, about 160 mA from each
 rail.
 
-The first whole sign-off run (signoff-1) measured 65.4 mW at TT on the
-testbench workload, 58.5 mW of it in the macros. Both rest on the macros'
-typical-only views and are estimates. Static IR drop was over the limit in
-that run, at 2.72% on VDD and 4.38% on VSS. The drop built up in the 18 nm M1
-rails (about 70 ohm per um), which ran up to 5.4 um to an M5 strap, or up to
-8.7 um as a dead end beside a macro. The grid now has M2 rails beside the M1
-rails and M5 straps every 5.4 um instead of 10.8 um, and the drop fell to
-1.20% on VDD and 1.70% on VSS (run ir-drc-1). M6 stays at a 10.8 um pitch
-because it is the busiest signal layer. The index-table macro is now the worst
-point, with about 0.3% to spare. Since the levels of a chip add their drops,
-the chip's own grid must leave room for this 1.7%.
+The release run (release-2) measured 65.4 mW at TT on the testbench
+workload, 58.5 mW of it in the macros. Both rest on the macros' typical-only
+views and are estimates.
+
+Static IR drop was over the limit in the first whole sign-off run
+(signoff-1), at 2.72% on VDD and 4.38% on VSS. The drop built up in the 18 nm
+M1 rails (about 70 ohm per um), which ran up to 5.4 um to an M5 strap, or up
+to 8.7 um as a dead end beside a macro. The grid now has M2 rails beside the
+M1 rails and M5 straps every 5.4 um instead of 10.8 um. M6 stays at a 10.8 um
+pitch because it is the busiest signal layer. With this grid the drop in
+release-2 is 1.70% on VSS (11.9 mV) and 1.25% on VDD, against 2%. The worst
+point is the index-table macro, with 0.3% to spare. Since the levels of a chip
+add their drops, the chip's own grid must leave room for this 1.7%.
+
+Sign-off
+========
+
+The block is signed off by the release run release-2. It ran ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6172a19, which builds
+the flow from RTL to GDS and views and then runs the whole sign-off and the
+project checks. Sign-off gave SIGNOFF PASS with 28 checks passed, and the
+checks frozen, antenna, rebuilt, levels, faults and record did not apply.
+Every project check passed. The timing, size and power figures of that run
+are in the sections above, and the others follow.
+
+.. list-table:: Further results (release-2, commit 6172a19)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - DRC
+     - 0 judged markers. The 37,390 markers in 12 rules that stock blocks
+       also break are not judged, and the deck ran on 87 of the die's 432
+       windows.
+   * - router violations
+     - 0
+   * - LVS
+     - clean, with the memories as black boxes. The kit has no LVS deck, so
+       the GDS wiring was traced to the cells' pins and no devices were
+       extracted.
+   * - mutants caught
+     - 96.7% overall, 100% in the control logic
+   * - code coverage
+     - 100% of lines and branches
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit 7534e86. The RTL files have not changed since
 commits f52f8c4 and f8e3317, and the outline at freeze is the die of section
-Floorplan (171.936 x 237.6 um). A later change to the RTL needs a reason from
-a run record, a review or a failing test.
+Floorplan (171.936 x 237.6 um). The layout has changed since the freeze, in
+the power grid and the scan order for example, but the RTL has not, so
+release-2 signs off the frozen RTL. A later change to the RTL needs a reason
+from a run record, a review or a failing test.
