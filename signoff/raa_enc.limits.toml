@@ -1,7 +1,7 @@
 # Dotterel-ENC row encoder (raa_enc): limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 94000                   # ceiling: twice the planned 47,000 placed cells
+cells = 64000                   # ceiling: twice the corrected plan of about 32,000 placed cells at LANES = 8
 
 [limits]
 ir_drop_pct = 2                 # static drop per rail
@@ -75,3 +75,8 @@ max = 524
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 53% utilization, die 171.936 x 237.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 40852
