@@ -137,19 +137,30 @@ puts [format "cts: mean clk arrival at %d registers %.1f ps" $registers $registe
 # buffer's delay, best meets the registers' mean less an advance; distance
 # counts against it. The advance is for the macros' 50 ps input hold, which
 # extracted wires made worse than the estimates; reads and writes have
-# setup to spare.
+# setup to spare. Feeds lie within a bound distance: one fed over 113 um
+# was timed late by the estimates, and hold repair then gave its inputs
+# about 1,100 buffers that the extracted layout did not need.
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc best_feed {pin_x pin_y intrinsic} {
-  global tree_buffers register_mean macro_clock_lead macro_feed_ps_per_um macro_wire_ps_per_um
+  global tree_buffers register_mean macro_clock_lead macro_feed_ps_per_um macro_wire_ps_per_um macro_feed_max_um
   set dbu [[ord::get_db_block] getDefUnits]
   set best_cost 1e18
   set best ""
+  set nearest_distance 1e18
+  foreach candidate $tree_buffers {
+    lassign [$candidate getLocation] x y
+    set nearest_distance [expr {min($nearest_distance, double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu)}]
+  }
+  set reach [expr {max($macro_feed_max_um, $nearest_distance)}]
   foreach candidate $tree_buffers {
     lassign [$candidate getLocation] x y
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$distance > $reach} {
+      continue
+    }
     set arrival [get_property [get_pins [$candidate getName]/A] arrival_max_rise]
     set delay [expr {$intrinsic + $macro_wire_ps_per_um * $distance}]
     set cost [expr {abs($arrival + $delay + $macro_clock_lead - $register_mean) + $macro_feed_ps_per_um * $distance}]

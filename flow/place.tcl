@@ -27,6 +27,10 @@ set global_wns [sta::worst_slack -max]
 run_hook repair_set_up
 buffer_ports -inputs -outputs
 
+source $flow_dir/feedthroughs.tcl
+build_feedthroughs
+refresh_timing -placement
+
 # slew, load and fanout, which also builds the scan enable tree
 repair_design
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H

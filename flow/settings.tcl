@@ -65,6 +65,12 @@ set place_seed       1
 set setup_margin     0.0
 set hold_margin      5.0
 
+# APB and scan-enable feedthroughs: a strong buffer at each pin and a
+# repeater at mid-height, each about 115 um of M7 apart
+set feedthrough_buffer BUFx12f_ASAP7_75t_SL
+set feedthrough_branch_buffer BUFx6f_ASAP7_75t_L
+set feedthrough_edge_gap 2.0
+
 # clock tree (ps): both clocks from one cell list, skew bounded so the
 # builder does not trade it for slack
 set cts_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -73,6 +79,7 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_forward_buffer BUFx12_ASAP7_75t_L
 set macro_buffer_delay   45
 set macro_feed_ps_per_um 0.3
+set macro_feed_max_um    40
 set macro_wire_ps_per_um 0.15
 set macro_clock_lead     15
 set cts_max_skew       30
