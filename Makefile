@@ -36,8 +36,9 @@ export SYNTH_DIR := $(B)
 FINAL := $(B)/final
 VIEWS := $(B)/views
 VIEW_SDC ?= constraints/func.sdc
+VIEW_SHIFT_SDC ?= constraints/shift.sdc
 VIEW_CORNERS := ss tt ff
-export VIEW_SDC
+export VIEW_SDC VIEW_SHIFT_SDC
 
 # The ECO reads sign-off's parasitics where a whole run left them, and
 # its stamp then holds them too.
@@ -65,7 +66,7 @@ STAGE_INPUTS_6_3_fill := $(B)/6_2_route.odb flow/route.tcl $(FLOW_COMMON)
 STAGE_INPUTS_7_eco := $(B)/6_3_fill.odb flow/eco.tcl flow/report.tcl $(ECO_SPEF_FILES) $(FLOW_COMMON)
 STAGE_INPUTS_8_final := $(B)/7_eco.odb flow/final.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_9_gds := $(FINAL)/$(DESIGN).def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
-STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON)
+STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl $(VIEW_SDC) $(VIEW_SHIFT_SDC) $(FLOW_COMMON)
 STAGE_INPUTS_1_synth.gate := $(B)/1_synth.v flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_2_floorplan.gate := $(B)/2_floorplan.odb flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_3_pdn.gate := $(B)/3_pdn.odb flow/checks.tcl $(FLOW_COMMON)
@@ -75,7 +76,7 @@ STAGE_INPUTS_4_1_global_place.gate := $(B)/4_1_global_place.odb flow/checks.tcl 
 STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place 5_cts 6_1_global_route 6_2_route 6_3_fill 7_eco 8_final 9_gds 9_views
 GATED := 1_synth 2_floorplan 3_pdn 4_1_global_place
 
-.PHONY: all synth floorplan pdn global-place place cts global-route route fill eco final gds views signoff signoff-slack \
+.PHONY: all synth floorplan pdn global-place place cts global-route route fill eco final gds views paths signoff signoff-slack \
   ci ci-place check-gates check-tools picture clean versions FORCE
 
 all: place
@@ -96,7 +97,8 @@ fill: $(B)/6_3_fill.odb
 eco: $(B)/7_eco.odb
 final: $(FINAL)/$(DESIGN).def
 gds: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).shift.sdc \
+  $(VIEWS)/$(DESIGN).gds
 
 # The stamp holds a hash of the stage's inputs and settings. It is
 # rewritten only when that hash changes, so dates alone redo nothing.
@@ -182,8 +184,32 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 $(VIEWS)/$(DESIGN).lef: $(B)/9_views.stamp
 	VIEW_STEP=abstract $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views.log
 
+$(VIEWS)/$(DESIGN).shift.sdc: $(VIEWS)/$(DESIGN).lef
+	VIEW_STEP=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_shift.log
+
+# the GDS beside the other views, so that one folder holds the hand-off
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+	mkdir -p $(VIEWS) && cp $< $@
+
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
 	VIEW_STEP=liberty VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
+
+# Worst endpoints by path class on the routed block: setup at SS and
+# hold at FF, in each mode, with sign-off's extracted parasitics where a
+# whole run left them and the flow's own extraction otherwise
+PATHS_DIR := $(FINAL)/paths
+SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+PATH_TABLES := func_ss_setup shift_ss_setup func_ff_hold shift_ff_hold
+
+paths: $(foreach table,$(PATH_TABLES),$(PATHS_DIR)/$(table).rpt)
+
+$(PATHS_DIR)/%.rpt: $(FINAL)/$(DESIGN).odb flow/paths.tcl FORCE
+	@mkdir -p $(PATHS_DIR)
+	@set -- $(subst _, ,$*); corner=$$2; tag=$$(echo $$corner | tr a-z A-Z); \
+	  spef=$(FINAL)/$(DESIGN).spef; [ -f $(SIGNOFF_PARASITICS)/$$tag.spef ] && spef=$(SIGNOFF_PARASITICS)/$$tag.spef; \
+	  PATHS_MODE=$$1 PATHS_CHECK=$$3 VIEW_CORNER=$$corner PATHS_DB=$(FINAL)/$(DESIGN).odb PATHS_SPEF=$$spef PATHS_REPORT=$@ \
+	  $(PNR_RUN) flow/paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
+	@sed -n '1p;/by class/,$$p' $@
 
 # Sign-off: every stage to GDS and views, then the whole run and the
 # project's own checks. One whole run at a time: it takes up to 36 GB.

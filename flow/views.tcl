@@ -1,6 +1,7 @@
 # Hand-off views of the routed block: LEF, netlist, pin order, SDC and
-# SPEF (VIEW_STEP abstract), and a Liberty model for one corner a session
-# (VIEW_STEP liberty, VIEW_CORNER ss, tt or ff)
+# SPEF (VIEW_STEP abstract), the shift-mode SDC (VIEW_STEP shift), and a
+# Liberty model for one corner a session (VIEW_STEP liberty, VIEW_CORNER
+# ss, tt or ff)
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
@@ -8,6 +9,15 @@ set final_dir $build_dir/final
 set views_dir $build_dir/views
 file mkdir $views_dir
 set view_sdc $views_dir/$design.views.sdc
+
+# the scan shift constraints as the router reads them, in a session of their own
+if {$::env(VIEW_STEP) eq "shift"} {
+  read_db $final_dir/$design.odb
+  read_sdc $::env(VIEW_SHIFT_SDC)
+  set_wire_parasitics
+  write_sdc $views_dir/$design.shift.sdc
+  exit 0
+}
 
 if {$::env(VIEW_STEP) eq "abstract"} {
   read_db $final_dir/$design.odb
