@@ -75,6 +75,7 @@ project-checks:
 	$(MAKE) --no-print-directory check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-scan-shift"; \
 	$(MAKE) --no-print-directory check-models || failed="$$failed check-models"; \
+	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks: all passed"
 
@@ -137,7 +138,11 @@ check-faults:
 	$(call fault_case,scan_chain_short,check-scan-shift SCAN_LAYOUT=$(FAULTS_OUT)/scan_chain_short/layout.def,^FAIL  chain  5)
 	@$(MAKE) --no-print-directory $(MODEL_FAULT_LIB)
 	$(call fault_case,model_arc_scaled,check-models MODEL_LIB_tt=$(MODEL_FAULT_LIB) MODEL_WORK=$(FAULTS_OUT)/model_arc_scaled/run,FAIL +clk to out_valid rise late)
+	@$(MAKE) --no-print-directory check-stack-faults
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block
 include checks/model_match.mk
+
+# four stacked copies from the hand-off views
+include checks/stack.mk

@@ -1,0 +1,72 @@
+# Four stacked copies from the hand-off views: pin abutment and stack timing
+
+STACK_OUT ?= build/checks/stack
+STACK_VIEWS ?= $(B)/views
+STACK_LEF ?= $(STACK_VIEWS)/$(DESIGN).lef
+STACK_CORNERS := ss ff
+STACK_LIB_ss ?= $(STACK_VIEWS)/$(DESIGN)_ss.lib
+STACK_LIB_ff ?= $(STACK_VIEWS)/$(DESIGN)_ff.lib
+STACK_LINES := grep -E '^(PASS|FAIL|INFO|abstract|model|stack check|Error|ERROR)'
+
+.PHONY: check-stack check-stack-faults
+
+# $(1) log, $(2) the step's settings; a run without its summary line fails too
+stack_run = $(2) $(PNR_RUN) checks/stack.tcl > $(1) 2>&1 || status=1; $(STACK_LINES) $(1); \
+  grep -q '^stack check, ' $(1) || { echo "FAIL  no summary in $(1)"; status=1; };
+
+# every step runs, so that all faults are listed
+check-stack:
+	@mkdir -p $(STACK_OUT)
+	@status=0; \
+	$(call stack_run,$(STACK_OUT)/pins.log,STACK_STEP=pins STACK_WORK=$(STACK_OUT) STACK_LEF=$(STACK_LEF)) \
+	$(foreach corner,$(STACK_CORNERS),$(call stack_run,$(STACK_OUT)/timing_$(corner).log,STACK_STEP=timing \
+	  STACK_CORNER=$(corner) STACK_WORK=$(STACK_OUT) STACK_LEF=$(STACK_LEF) STACK_LIB=$(STACK_LIB_$(corner)))) \
+	exit $$status
+
+# Bad inputs: a copy of the abstract with one south pin moved by one M5 track
+# (48 nm), and copies of the SS model that each lack the arcs of one pin pair
+# (a feedthrough, one copy's own ready, a scan output).
+STACK_FAULTS_OUT := $(STACK_OUT)/faults
+STACK_TRACK := 0.048
+
+# $(1) fault, $(2) make arguments, $(3) line the check must print
+define stack_fault_case
+	@if $(MAKE) --no-print-directory check-stack $(2) STACK_OUT=$(STACK_FAULTS_OUT)/$(1) > $(STACK_FAULTS_OUT)/$(1).log 2>&1; then \
+	  echo "fault $(1): the stack check passed, which is wrong"; exit 1; fi; \
+	line=$$(grep -h -m1 -E '$(3)' $(STACK_FAULTS_OUT)/$(1).log); \
+	if [ -z "$$line" ]; then echo "fault $(1): the stack check failed without naming the fault"; exit 1; fi; \
+	echo "fault $(1): failed as it must: $$line"
+
+endef
+
+# $(1) fault, $(2) pin, $(3) related pin whose timing groups are dropped
+define stack_fault_model
+	@awk -v pin='$(2)' -v related='related_pin : "$(3)";' ' \
+	  /^    pin\("/ { inside = index($$0, "pin(\"" pin "\")") > 0 } \
+	  inside && /^      timing\(\) \{/ { group = $$0; open = 1; next } \
+	  open { group = group "\n" $$0; if ($$0 ~ /^      \}/) { open = 0; if (index(group, related) == 0) print group; else dropped++ } next } \
+	  { print } \
+	  END { exit dropped == 0 }' $(STACK_LIB_ss) > $(STACK_FAULTS_OUT)/$(1).lib \
+	  || { echo "fault $(1): no arc from $(3) to $(2) in $(STACK_LIB_ss)"; exit 1; }
+
+endef
+
+check-stack-faults:
+	@rm -rf $(STACK_FAULTS_OUT) && mkdir -p $(STACK_FAULTS_OUT)
+	@$(MAKE) --no-print-directory check-stack STACK_OUT=$(STACK_FAULTS_OUT)/base > $(STACK_FAULTS_OUT)/base.log 2>&1 \
+	  || { echo "the stack check fails on the unchanged views, so its faults prove nothing"; exit 1; }
+	@awk -v pin=apb_pwrite_o -v shift=$(STACK_TRACK) ' \
+	  $$1 == "PIN" { inside = ($$2 == pin) } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } \
+	  inside && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + shift); $$4 = sprintf("%.3f", $$4 + shift); moved++ } \
+	  { print } \
+	  END { exit moved == 0 }' $(STACK_LEF) > $(STACK_FAULTS_OUT)/pin_moved.lef \
+	  || { echo "fault pin_moved: apb_pwrite_o has no shape in $(STACK_LEF)"; exit 1; }
+	$(call stack_fault_model,feedthrough_arc,apb_pwdata_o[7],apb_pwdata_i[7])
+	$(call stack_fault_model,read_data_arc,apb_pready_o,apb_pclk_i)
+	$(call stack_fault_model,scan_arc,scan_out[0],clk)
+	$(call stack_fault_case,pin_moved,STACK_LEF=$(STACK_FAULTS_OUT)/pin_moved.lef,^FAIL  stack pin apb_pwrite_o +apb_pwrite_o at M5 x )
+	$(call stack_fault_case,feedthrough_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/feedthrough_arc.lib,^FAIL  single copy feedthroughs. SS .*apb_pwdata_i\[7\])
+	$(call stack_fault_case,read_data_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/read_data_arc.lib,^FAIL  own read data. SS +copy 0: no max path .*apb_pready_o)
+	$(call stack_fault_case,scan_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/scan_arc.lib,^FAIL  scan link. SS +chain 0. copy 0 to 1: no max path)
+	@echo "check-stack-faults: the stack check failed on every bad input"
