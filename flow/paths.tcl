@@ -36,8 +36,10 @@ proc unit_of {pin} {
     return port
   }
   foreach {pattern unit} {
+    {^u_acc1\.g_lane\[\d+\]\.data_q} acc1_read
     {^u_acc1\.}                    acc1
     {^u_acc2\.g_lane\[\d+\]\.out_q} out_q
+    {^u_acc2\.g_lane\[\d+\]\.data_q} acc2_read
     {^u_acc2\.}                    acc2
     {^u_msg_bank\..*u_macro/}      msg_macro
     {^u_msg_bank\.}                msg_bank
@@ -56,7 +58,7 @@ proc unit_of {pin} {
   return other
 }
 
-# classes of the closure record, first match wins
+# classes of the closure record by the endpoint's register, first match wins
 proc path_class {start end from to from_clock to_clock} {
   if {[string match *scan_in* $start] || [string match *scan_out* $end] || [string match */SI $end]} {
     return scan
@@ -70,26 +72,31 @@ proc path_class {start end from to from_clock to_clock} {
   if {$from_clock ne $to_clock} {
     return crossings
   }
-  if {$from in {acc1 acc2} && $to eq $from} {
-    return "accumulator loop"
-  }
-  if {$from in {idx_macro idx_table} && $to in {msg_bank msg_macro mid_bank mid_macro idx_table seq_ctrl}} {
-    return "index gather"
-  }
-  if {$from eq "msg_macro" && $to eq "acc1"} {
-    return "message read to acc1"
-  }
-  if {$from eq "acc1" && $to in {mid_bank mid_macro}} {
-    return "acc1 to intermediate write"
-  }
-  if {$from eq "mid_macro" && $to eq "acc2"} {
-    return "intermediate read to acc2"
-  }
-  if {$from eq "acc2" && $to eq "out_q"} {
-    return "acc2 to output register"
-  }
-  if {$to in {msg_macro mid_macro idx_macro}} {
-    return "other to macro"
+  switch -- $to {
+    acc1 - acc2 {
+      return "accumulator loop"
+    }
+    acc1_read {
+      return "message read to acc1"
+    }
+    acc2_read {
+      return "intermediate read to acc2"
+    }
+    out_q {
+      return "acc2 to output register"
+    }
+    mid_bank - mid_macro {
+      return "acc1 to intermediate write"
+    }
+    msg_bank - msg_macro {
+      if {$from in {idx_macro idx_table seq_ctrl}} {
+        return "index gather to message macros"
+      }
+      return "input to message macros"
+    }
+    idx_table - idx_macro {
+      return "index table"
+    }
   }
   return other
 }
