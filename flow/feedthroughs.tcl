@@ -146,6 +146,7 @@ proc build_feedthroughs {} {
   set removed 0
   set merges 0
   set branches 0
+  set long_nets {}
   set index 0
   foreach input [get_ports {apb_*_i scan_en_i}] {
     set name [get_full_name $input]
@@ -192,6 +193,7 @@ proc build_feedthroughs {} {
     }
     $top_net setDoNotTouch 1
     [[single_pin $repeater output] getNet] setDoNotTouch 1
+    lappend long_nets [$top_net getName] [[[single_pin $repeater output] getNet] getName]
 
     foreach {inst y} [list $first $top_y $repeater $repeater_y $last $bottom_y] {
       $inst swapMaster $buffer_master
@@ -207,6 +209,13 @@ proc build_feedthroughs {} {
       incr merges
     }
     incr index
+  }
+  # The long nets run on M7 at twice its width and spacing: at the least
+  # spacing, neighbours on the next tracks gave some nets twice the median
+  # capacitance.
+  create_ndr -name feedthrough_rule -width {M7 *2} -spacing {M7 *2}
+  foreach net $long_nets {
+    assign_ndr -ndr feedthrough_rule -net $net
   }
   puts "feedthroughs: $index rebuilt, $merges with a read-data merge, $branches with a branch buffer, $removed buffers and inverters taken out"
 }
