@@ -198,16 +198,17 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
 # hold at FF, in each mode, with sign-off's extracted parasitics where a
 # whole run left them and the flow's own extraction otherwise
 PATHS_DIR := $(FINAL)/paths
+PATHS_LAYOUT ?= $(FINAL)/$(DESIGN).def
 SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
 PATH_TABLES := func_ss_setup shift_ss_setup func_ff_hold shift_ff_hold
 
 paths: $(foreach table,$(PATH_TABLES),$(PATHS_DIR)/$(table).rpt)
 
-$(PATHS_DIR)/%.rpt: $(FINAL)/$(DESIGN).odb flow/paths.tcl FORCE
+$(PATHS_DIR)/%.rpt: flow/paths.tcl FORCE
 	@mkdir -p $(PATHS_DIR)
 	@set -- $(subst _, ,$*); corner=$$2; tag=$$(echo $$corner | tr a-z A-Z); \
 	  spef=$(FINAL)/$(DESIGN).spef; [ -f $(SIGNOFF_PARASITICS)/$$tag.spef ] && spef=$(SIGNOFF_PARASITICS)/$$tag.spef; \
-	  PATHS_MODE=$$1 PATHS_CHECK=$$3 VIEW_CORNER=$$corner PATHS_DB=$(FINAL)/$(DESIGN).odb PATHS_SPEF=$$spef PATHS_REPORT=$@ \
+	  PATHS_MODE=$$1 PATHS_CHECK=$$3 VIEW_CORNER=$$corner PATHS_DB=$(PATHS_LAYOUT) PATHS_SPEF=$$spef PATHS_REPORT=$@ \
 	  $(PNR_RUN) flow/paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
 	@sed -n '1p;/by class/,$$p' $@
 

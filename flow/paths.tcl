@@ -13,7 +13,12 @@ set near 20.0
 
 # Parasitics come before the constraints, since the feedthrough bounds
 # are measured when the constraints are read.
-read_db $layout
+if {[file extension $layout] eq ".def"} {
+  read_physical_libraries
+  read_def $layout
+} else {
+  read_db $layout
+}
 set_wire_parasitics
 read_spef $spef
 read_sdc [file join [file dirname $sdc_file] $mode.sdc]
