@@ -110,3 +110,47 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,226
      - 32,203
      - `release-2 <release-2.rst>`_
+   * - release-1 rebuilt
+     - 3395094
+     - final (GDS), own extraction
+     - +23.0
+     - 0
+     - +8.7
+     - 10 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,276 (design area less macros)
+     - 30,520
+     - `closure-1 <closure-1.rst>`_
+   * - trial, macro feeds bounded
+     - 6172a19 and fix
+     - final (GDS), own extraction
+     - +10.6
+     - 0
+     - +8.8
+     - 1 edge over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,279 (design area less macros)
+     - 30,586
+     - `closure-1 <closure-1.rst>`_
+   * - closure-1
+     - 2c9cbf5
+     - whole sign-off, FAIL on record only
+     - +19.1
+     - 0
+     - +8.4
+     - 1 edge over derated capacity, 0 without free tracks
+     - 0
+     - 4,103
+     - 30,582
+     - `closure-1 <closure-1.rst>`_
+   * - trial, M7 rule on feedthroughs
+     - ccebb40
+     - final (GDS), own extraction
+     - +21.1
+     - 0
+     - +8.6
+     - 8 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,309 (design area less macros)
+     - 31,208
+     - `closure-1 <closure-1.rst>`_
