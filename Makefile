@@ -77,6 +77,7 @@ STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place 5_cts 6_1_global_
 GATED := 1_synth 2_floorplan 3_pdn 4_1_global_place
 
 .PHONY: all synth floorplan pdn global-place place cts global-route route fill eco final gds views paths signoff signoff-slack \
+  mutant-proof mutant-proof-fault \
   ci ci-place check-gates check-tools picture clean versions FORCE
 
 all: place
@@ -89,6 +90,20 @@ place: $(B)/4_2_place.odb
 ci-place: $(B)/synth/$(DESIGN).v $(B)/4_1_global_place.gate check-gates
 ci:
 	bash tests/ci.sh
+
+# The sign-off draw's surviving mutant, proved invisible at its unit's
+# ports, and a visible mutant on which the same proof must fail
+FORMAL_OUT := build/formal
+mutant-proof:
+	bash tests/formal/apb_mutant/run.sh $(FORMAL_OUT)/apb_mutant
+
+mutant-proof-fault:
+	@mkdir -p $(FORMAL_OUT)
+	@if bash tests/formal/apb_mutant/run.sh $(FORMAL_OUT)/apb_visible visible > $(FORMAL_OUT)/apb_visible.log 2>&1; then \
+	  echo "fault visible: the proof passed, which is wrong"; exit 1; fi; \
+	grep -q '^counterexample: ' $(FORMAL_OUT)/apb_visible.log \
+	  || { echo "fault visible: the proof failed without a counterexample (log $(FORMAL_OUT)/apb_visible.log)"; exit 1; }; \
+	echo "fault visible: failed as it must: $$(grep -m1 'failed assertion' $(FORMAL_OUT)/apb_visible.log)"
 picture: $(B)/4_2_place.png
 cts: $(B)/5_cts.odb
 global-route: $(B)/6_1_global_route.odb

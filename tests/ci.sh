@@ -41,6 +41,9 @@ step lanes6 bash tb/run_bench.sh 6
 # sign-off: lock, design, bench
 step signoff_function signoff_only lock,design,bench,coverage,mutants function
 
+# the draw's surviving mutant, proved invisible at its unit's ports
+step mutant_proof make mutant-proof
+
 # flow through global placement, with its gates
 step flow make ci-place
 
