@@ -487,6 +487,39 @@ for {set copy 0} {$copy < $copies} {incr copy} {
   item [judged hold $hold_slack] "own read data hold, copy $copy, $tag" [format "%+.1f ps at %s" $hold_slack $hold_port]
 }
 
+# Hold of the APB inputs at each copy's pins, with the bus and the selects changing 0 ps
+# after the pclk edge at the top copy. The chip must give the bus that hold, so the
+# figure is listed, not judged.
+set bus_inputs {}
+foreach port [get_ports {apb_*}] {
+  if {[get_property $port direction] eq "input" && [get_full_name $port] ne "apb_pclk_i"} {
+    lappend bus_inputs $port
+  }
+}
+set_input_delay -clock pclk -max $apb_budget $bus_inputs
+set_input_delay -clock pclk -min 0 $bus_inputs
+set worst_hold [dict create]
+foreach path [find_timing_paths -from $bus_inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  set end [get_full_name [get_property $path endpoint]]
+  if {[regexp {^copy(\d+)/(\w+)} $end -> copy pin] && [get_property $path endpoint_clock] ne ""} {
+    set key [list $copy [expr {$pin eq "apb_psel" ? "select" : "bus"}]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst_hold $key] || $slack < [lindex [dict get $worst_hold $key] 0]} {
+      dict set worst_hold $key [list $slack $end]
+    }
+  }
+}
+for {set copy 0} {$copy < $copies} {incr copy} {
+  foreach kind {bus select} {
+    if {![dict exists $worst_hold [list $copy $kind]]} {
+      item 0 "APB $kind hold, copy $copy, $tag" "no hold check at the copy's APB $kind pins"
+      continue
+    }
+    lassign [dict get $worst_hold [list $copy $kind]] slack end
+    item info "APB $kind hold, copy $copy, $tag" [format "%+.1f ps at %s, held 0 ps after the top copy's pclk" $slack $end]
+  }
+}
+
 # Scan chains in shift, with one clock reaching the four clk pins at the same time, as
 # the chip's tree balances them. The clock is propagated from the pins: left ideal, the
 # timer would move each copy's clk pin back by the model's own clock-tree insertion, the
