@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, and a later review of the changed design added S1 to S3. The last
 column gives the tests and runs that cover each case, with their status in
-the release run (release-2, commit 6172a19) on the RTL frozen at commit
+the release run (release-3, commit 16c0acd) on the RTL frozen at commit
 7534e86.
 
 .. list-table::

@@ -539,11 +539,11 @@ therefore needs (3,049 + 17,747.5) / 0.53 = 39,240 um^2. The width is
 sqrt(39,240 / 1.4) = 167.4 um, which snaps to 167.616 um on the macro grid
 (0.432 um). The height is 1.4 x 167.616 = 234.7 um, which snaps to 233.28 um
 on pairs of macro-grid rows (4.32 um). A margin of 2.16 um on each side gives
-the die. The table holds the figures of the release run (release-2, commit
-6172a19), with the synthesized utilization from check-floorplan on the same
+the die. The table holds the figures of the release run (release-3, commit
+16c0acd), with the synthesized utilization from check-floorplan on the same
 layout.
 
-.. list-table:: Floorplan and sizes as built (release-2, commit 6172a19)
+.. list-table:: Floorplan and sizes as built (release-3, commit 16c0acd)
    :header-rows: 1
 
    * - figure
@@ -559,17 +559,18 @@ layout.
    * - macros
      - nine, 17,747.5 um^2
    * - placed cells after routing (taps, end caps and fill apart)
-     - 32,203
+     - 31,208
    * - cell area after routing (taps, end caps and fill apart)
-     - 4,226 um^2
+     - 4,142 um^2
    * - placed utilization (taps and end caps included)
-     - 56.6%
+     - 56.4%
    * - routed signal wire
-     - 308 mm
+     - 309 mm
 
-The plan estimated about 47,000 placed cells in about 6,000 um^2 of logic,
-which would have made the core about 179 x 250 um. Both figures were
-estimates. ``LANES`` can only go from 4 to 8 and every part of the datapath
+The first plan estimated about 47,000 placed cells in about 6,000 um^2 of
+logic, which would have made the core about 179 x 250 um. Both figures were
+estimates, and the plan is now corrected to about 32,000 placed cells, with a
+ceiling of 64,000 in the limits. ``LANES`` can only go from 4 to 8 and every part of the datapath
 scales with it, so ``LANES = 8``, the top of the range, is the setting nearest
 the estimate. The design is neither padded nor cut to reach it. Placement ends
 above 53% because the clock tree, hold buffers and timing repair add cells
@@ -690,44 +691,46 @@ lead that would meet the hold alone and uses little of the skew budget. The
 kit's delay cells are not used for hold, because on the write-data nets shared
 by two stacked message macros they broke the slew limits.
 
-.. list-table:: Measured timing (release-2, commit 6172a19)
+.. list-table:: Measured timing (release-3, commit 16c0acd)
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - setup slack at SS, func and shift
-     - +4.2 ps
+     - +21.5 ps (feedthrough ``apb_prdata_i[0]``), register paths +36.1 ps
      - sign-off timing
    * - hold slack at FF
-     - +9.2 ps
+     - +8.8 ps
      - sign-off timing
    * - ``clk`` insertion (mean) and skew at SS over the registers
-     - 224 ps, 23.8 ps
+     - 227.5 ps, 30.1 ps
      - sign-off clocks
    * - ``clk`` skew at SS over the port registers
-     - 13.1 ps
+     - 15.7 ps
      - sign-off clocks
    * - ``clk`` slew at the registers at TT
-     - 24.3 ps
+     - 24.5 ps
      - sign-off clocks
    * - ``clk`` insertion and skew at SS over all 4,215 sinks, the nine macro
        clock pins included, with the 5% late derate
-     - 257.5 ps, 34.5 ps
+     - 263.6 ps, 48.3 ps
      - check-timing on the same layout
    * - worst feedthrough at SS, pin to pin
-     - 146.2 ps (``apb_prdata_i[15]``)
-     - check-timing on the same layout
+     - 138.5 ps (``apb_pclk_i``), 128.5 ps for the worst APB data bit
+     - check-timing and sign-off timing on the same layout
    * - SLVT share
-     - 0.8% (264 of 32,203 cells)
+     - 1.0% (302 of 31,208 cells)
      - check-timing on the same layout
    * - Liberty views against flat timing of the routed block at SS, TT and
        FF, two table points
      - 3,372 arcs, all within 10 ps or 3%
      - check-models on the same layout
 
-Setup slack at SS is only 4.2 ps, so a later change to the layout must be
-timed against it. The Liberty views are written without the block's derates
+The worst setup paths are the APB feedthroughs. Each is built to one pattern
+by the placement script (strong port buffers, one repeater at mid-height, the
+long nets on M7 at twice the width and spacing), because the repairs alone
+left them 20 to 45 ps slower from one layout to the next (runs/closure-1.rst). The Liberty views are written without the block's derates
 and case analysis, so the chip's timing applies its own.
 
 Power and IR drop
@@ -742,7 +745,7 @@ side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
 logic, the plan put the block at 90 to 110 mW at TT, about 160 mA from each
 rail.
 
-The release run (release-2) measured 65.4 mW at TT on the testbench
+The release run (release-3) measured 65.4 mW at TT on the testbench
 workload, 58.5 mW of it in the macros. Both rest on the macros' typical-only
 views and are estimates.
 
@@ -752,28 +755,28 @@ M1 rails (about 70 ohm per um), which ran up to 5.4 um to an M5 strap, or up
 to 8.7 um as a dead end beside a macro. The grid now has M2 rails beside the
 M1 rails and M5 straps every 5.4 um instead of 10.8 um. M6 stays at a 10.8 um
 pitch because it is the busiest signal layer. With this grid the drop in
-release-2 is 1.70% on VSS (11.9 mV) and 1.25% on VDD, against 2%. The worst
+release-3 is 1.70% on VSS (11.9 mV) and 1.20% on VDD, against 2%. The worst
 point is the index-table macro, with 0.3% to spare. Since the levels of a chip
 add their drops, the chip's own grid must leave room for this 1.7%.
 
 Sign-off
 ========
 
-The block is signed off by the release run release-2. It ran ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6172a19, which builds
+The block is signed off by the release run release-3. It ran ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 16c0acd, which builds
 the flow from RTL to GDS and views and then runs the whole sign-off and the
 project checks. Sign-off gave SIGNOFF PASS with 28 checks passed, and the
 checks frozen, antenna, rebuilt, levels, faults and record did not apply.
 Every project check passed. The timing, size and power figures of that run
 are in the sections above, and the others follow.
 
-.. list-table:: Further results (release-2, commit 6172a19)
+.. list-table:: Further results (release-3, commit 16c0acd)
    :header-rows: 1
 
    * - check
      - result
    * - DRC
-     - 0 judged markers. The 37,390 markers in 12 rules that stock blocks
+     - 0 judged markers. The 37,941 markers in 12 rules that stock blocks
        also break are not judged, and the deck ran on 87 of the die's 432
        windows.
    * - router violations
@@ -794,5 +797,5 @@ The RTL is frozen at commit 7534e86. The RTL files have not changed since
 commits f52f8c4 and f8e3317, and the outline at freeze is the die of section
 Floorplan (171.936 x 237.6 um). The layout has changed since the freeze, in
 the power grid and the scan order for example, but the RTL has not, so
-release-2 signs off the frozen RTL. A later change to the RTL needs a reason
+release-3 signs off the frozen RTL. A later change to the RTL needs a reason
 from a run record, a review or a failing test.

@@ -154,3 +154,14 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,309 (design area less macros)
      - 31,208
      - `closure-1 <closure-1.rst>`_
+   * - release-3
+     - 16c0acd
+     - whole sign-off, clean checkout, PASS (release 1.0)
+     - +21.5
+     - 0
+     - +8.8
+     - 0 edges short
+     - 0
+     - 4,142
+     - 31,208
+     - `release-3 <release-3.rst>`_

@@ -1,0 +1,88 @@
+=====================================================================
+release-3: release 1.0, make signoff from a clean checkout, PASS
+=====================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 16c0acd,
+with an empty build folder. The flow ran from RTL to GDS and the hand-off
+views in about two minutes on four threads, then the whole sign-off run
+(17 minutes at -j 4) and the project checks. The recorded figures are in
+runs/signoff.csv, and the layout picture of the run is release-3_layout.png.
+This is the release run of release 1.0.
+
+Sign-off's summary lines::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  crossings    9 of 9 items passed
+  PASS  gatesim      20 of 20 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        5 of 5 items passed
+  figures: ... cell_area_um2=4142.1 ... power_mw=65.373 period_ns=1
+           setup_slack_ns=0.021517 hold_slack_ns=0.008779 ...
+  SIGNOFF PASS raa_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the project checks::
+
+  PASS  utilization setting            0.530 (0.53 +- 0.01)
+  PASS  south pins under their twins   99 pairs, worst 0.000 um (0.5 um allowed)
+  PASS  clk insertion, SS              263.6 ps (max 350 ps at SS); 4215 sinks, 9 macro pins at 215.3 to 262.1 ps
+  PASS  clk skew, SS                   48.3 ps (max 80 ps at SS)
+  PASS  feedthroughs, SS               83 ports, worst 138.5 ps at apb_pclk_i (max 150 ps)
+  PASS  SLVT share                     1.0% (302 of 31208 logic cells; max 25%)
+  PASS  model SS, TT, FF at 20 ps, 10 fF and 80 ps, 40 fF   3372 arcs, 0 outside the limit
+  PASS  stack pin abutment             99 of 99 twin pairs meet at the same x, layer and width (M5)
+  PASS  stack feedthroughs, SS         worst 485.9 ps at apb_pclk_i (fall), 83 of 83 bits timed; max 600 ps
+  PASS  scan links hold, FF            worst +84.7 ps in chain 8, copy 0 to 1, 48 of 48 links timed
+  project checks: all passed
+
+The layout scripts are those of closure-1 with the M7 rule on the feedthroughs'
+long nets (runs/closure-1.rst). The worst setup path is the feedthrough
+``apb_prdata_i[0]`` at +21.5 ps, and the worst register path has +36.1 ps.
+CI (``.ci/run`` with an empty HOME, in a fresh clone of the same commit)
+passed all nine steps in about eight minutes, the proof of the surviving
+mutant included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-2
+     - closure-1
+     - release-3
+   * - verdict
+     - PASS
+     - FAIL (record only)
+     - PASS
+   * - setup slack at SS, hold slack at FF
+     - +4.2 ps, +9.2 ps
+     - +19.1 ps, +8.4 ps
+     - +21.5 ps, +8.8 ps
+   * - worst APB feedthrough, pin to pin at SS
+     - 145.8 ps
+     - 130.9 ps
+     - 128.5 ps
+   * - static IR drop, VSS and VDD
+     - 1.70%, 1.25%
+     - 1.70%, 1.21%
+     - 1.70%, 1.20%
+   * - placed cells, cell area
+     - 32,203, 4,226 um^2
+     - 30,582, 4,103 um^2
+     - 31,208, 4,142 um^2
+   * - power at TT (estimate)
+     - 65.4 mW
+     - 65.3 mW
+     - 65.4 mW
+   * - DRC judged markers, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The check-stack figures of the docs (the APB input hold down the stack) come
+from the stack check of commit c09f3d2, run on this run's views; the release
+commit's own stack check ran without those listed items and passed. The DRC
+deck sampled 87 of the die's 432 windows, as sign-off does, and no other seed
+was run. ``clk`` skew over all sinks with the macros rose to 48.3 ps (limit
+80 ps), the earliest sink being a macro clock pin.
