@@ -19,20 +19,6 @@ set chain_tolerance 1
 # The outer intermediate macro is mirrored towards the output strip by the floorplan script.
 set outer_facing east
 
-set failures 0
-proc item {ok name figure} {
-  global failures
-  if {$ok eq "info"} {
-    set verdict INFO
-  } elseif {$ok} {
-    set verdict PASS
-  } else {
-    set verdict FAIL
-    incr failures
-  }
-  puts [format "%-4s  %-30s %s" $verdict $name $figure]
-}
-
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }

@@ -1,4 +1,20 @@
-# Loads the kit's LEF views and one layout (DEF) into OpenROAD
+# Shared by the project checks: one line per item, settings from the
+# environment, and the kit's LEF views and one layout (DEF or database)
+
+# PASS, FAIL or INFO with the item's figure; failures are counted for the exit code
+set failures 0
+proc item {ok name figure} {
+  global failures
+  if {$ok eq "info"} {
+    set verdict INFO
+  } elseif {$ok} {
+    set verdict PASS
+  } else {
+    set verdict FAIL
+    incr failures
+  }
+  puts [format "%-4s  %-30s %s" $verdict $name $figure]
+}
 
 proc check_env {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

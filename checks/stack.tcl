@@ -22,20 +22,6 @@ set twins {
 set merged {apb_prdata_o apb_pready_o apb_pslverr_o}
 set copies 4
 
-set failures 0
-proc item {ok name figure} {
-  global failures
-  if {$ok eq "info"} {
-    set verdict INFO
-  } elseif {$ok} {
-    set verdict PASS
-  } else {
-    set verdict FAIL
-    incr failures
-  }
-  puts [format "%-4s  %-30s %s" $verdict $name $figure]
-}
-
 proc bits {name width} {
   if {$width == 1} {
     return [list $name]

@@ -14,20 +14,6 @@ set feedthrough_max 150.0
 set slvt_share_max 0.25
 set limit_corner ss
 
-set failures 0
-proc item {ok name figure} {
-  global failures
-  if {$ok eq "info"} {
-    set verdict INFO
-  } elseif {$ok} {
-    set verdict PASS
-  } else {
-    set verdict FAIL
-    incr failures
-  }
-  puts [format "%-4s  %-30s %s" $verdict $name $figure]
-}
-
 proc bare {name} {
   string map {\\ {}} $name
 }
