@@ -87,12 +87,196 @@ since the 150 ps bound is the same in both modes, and the worst scan path has
 +893.7 ps at 100 MHz. The 20 worst hold endpoints at FF are 18 scan links into
 ``SI`` pins, from +9.2 ps (``u_apb_regs.cmd_entry_q[3]`` to ``u_apb_regs.ack_q``)
 up, and the stream inputs ``in_valid`` and ``in_start`` at +9.8 and +9.9 ps.
-The first lines of the setup table::
+The endpoint tables below are the reports of ``make paths`` on that layout.
 
-     4.2  "ports, feedthrough"  apb_pwdata_i[15] -> apb_pwdata_o[15] (pclk -> none)
-     5.9  "ports, feedthrough"  apb_pwdata_i[18] -> apb_pwdata_o[18] (pclk -> none)
-     6.6  "ports, feedthrough"  apb_prdata_i[19] -> apb_prdata_o[19] (pclk -> none)
-     6.9  "ports, feedthrough"  apb_prdata_i[15] -> apb_prdata_o[15] (pclk -> none)
+.. list-table:: release-2: 20 worst setup endpoints, SS, func
+   :header-rows: 1
+
+   * - slack (ps)
+     - class
+     - startpoint
+     - endpoint
+   * - +4.2
+     - ports, feedthrough
+     - ``apb_pwdata_i[15]``
+     - ``apb_pwdata_o[15]``
+   * - +5.9
+     - ports, feedthrough
+     - ``apb_pwdata_i[18]``
+     - ``apb_pwdata_o[18]``
+   * - +6.6
+     - ports, feedthrough
+     - ``apb_prdata_i[19]``
+     - ``apb_prdata_o[19]``
+   * - +6.9
+     - ports, feedthrough
+     - ``apb_prdata_i[15]``
+     - ``apb_prdata_o[15]``
+   * - +6.9
+     - ports, feedthrough
+     - ``apb_prdata_i[30]``
+     - ``apb_prdata_o[30]``
+   * - +7.0
+     - ports, feedthrough
+     - ``apb_prdata_i[12]``
+     - ``apb_prdata_o[12]``
+   * - +7.1
+     - ports, feedthrough
+     - ``apb_prdata_i[14]``
+     - ``apb_prdata_o[14]``
+   * - +7.2
+     - ports, feedthrough
+     - ``apb_prdata_i[21]``
+     - ``apb_prdata_o[21]``
+   * - +7.3
+     - ports, feedthrough
+     - ``apb_prdata_i[31]``
+     - ``apb_prdata_o[31]``
+   * - +7.3
+     - ports, feedthrough
+     - ``apb_prdata_i[18]``
+     - ``apb_prdata_o[18]``
+   * - +8.2
+     - ports, feedthrough
+     - ``apb_pwdata_i[27]``
+     - ``apb_pwdata_o[27]``
+   * - +8.3
+     - ports, feedthrough
+     - ``apb_prdata_i[3]``
+     - ``apb_prdata_o[3]``
+   * - +8.4
+     - ports, feedthrough
+     - ``apb_prdata_i[20]``
+     - ``apb_prdata_o[20]``
+   * - +9.7
+     - ports, feedthrough
+     - ``apb_prdata_i[29]``
+     - ``apb_prdata_o[29]``
+   * - +10.8
+     - ports, feedthrough
+     - ``apb_prdata_i[1]``
+     - ``apb_prdata_o[1]``
+   * - +10.9
+     - ports, feedthrough
+     - ``apb_pwdata_i[20]``
+     - ``apb_pwdata_o[20]``
+   * - +10.9
+     - ports, feedthrough
+     - ``apb_prdata_i[2]``
+     - ``apb_prdata_o[2]``
+   * - +11.0
+     - ports, feedthrough
+     - ``apb_pwdata_i[8]``
+     - ``apb_pwdata_o[8]``
+   * - +11.2
+     - ports, feedthrough
+     - ``apb_prdata_i[23]``
+     - ``apb_prdata_o[23]``
+   * - +11.6
+     - ports, feedthrough
+     - ``apb_prdata_i[26]``
+     - ``apb_prdata_o[26]``
+
+.. list-table:: release-2: worst setup endpoint, SS, shift
+   :header-rows: 1
+
+   * - slack (ps)
+     - class
+     - startpoint
+     - endpoint
+   * - +4.2
+     - ports, feedthrough
+     - ``apb_pwdata_i[15]``
+     - ``apb_pwdata_o[15]``
+
+.. list-table:: release-2: 20 worst hold endpoints, FF, func
+   :header-rows: 1
+
+   * - slack (ps)
+     - class
+     - startpoint
+     - endpoint
+   * - +9.2
+     - scan
+     - ``u_apb_regs.cmd_entry_q[3]$_DFFE_PP_/QN``
+     - ``u_apb_regs.ack_q$_DFFE_PP_/SI``
+   * - +9.2
+     - scan
+     - ``u_in_asm.shift_q[2][1]$_DFF_P_/QN``
+     - ``u_acc1.g_lane[1].data_q[11]$_DFF_P_/SI``
+   * - +9.7
+     - scan
+     - ``u_in_asm.data_q[11]$_DFF_P_/QN``
+     - ``u_in_asm.data_q[10]$_DFF_P_/SI``
+   * - +9.8
+     - ports
+     - ``in_valid``
+     - ``u_in_asm.valid_q$_DFF_P_/D``
+   * - +9.9
+     - scan
+     - ``u_in_asm.data_q[30]$_DFF_P_/QN``
+     - ``u_in_asm.shift_q[3][19]$_DFF_P_/SI``
+   * - +9.9
+     - ports
+     - ``in_start``
+     - ``u_in_asm.start_q$_SDFF_PP0_/D``
+   * - +10.0
+     - scan
+     - ``u_acc2.g_lane[5].out_q[32]$_DFF_P_/QN``
+     - ``u_acc2.g_lane[5].out_q[31]$_DFF_P_/SI``
+   * - +10.0
+     - scan
+     - ``u_in_asm.shift_q[2][0]$_DFF_P_/QN``
+     - ``u_acc1.g_lane[1].data_q[3]$_DFF_P_/SI``
+   * - +10.1
+     - scan
+     - ``u_in_asm.word_addr_q[1]$_DFF_P_/QN``
+     - ``u_in_asm.word_addr_q[4]$_DFF_P_/SI``
+   * - +10.2
+     - scan
+     - ``u_in_asm.evt_noncanon[1]$_DFF_P_/QN``
+     - ``u_apb_regs.cmd_wdata_q[5]$_DFFE_PP_/SI``
+   * - +10.2
+     - scan
+     - ``u_apb_regs.core_state_q[0]$_DFFE_PP_/QN``
+     - ``u_apb_regs.cmd_sel_q[4]$_DFFE_PP_/SI``
+   * - +10.3
+     - scan
+     - ``u_in_asm.write_data[123]$_DFFE_PP_/QN``
+     - ``u_in_asm.write_data[120]$_DFFE_PP_/SI``
+   * - +10.4
+     - scan
+     - ``u_acc1.g_lane[4].data_q[59]$_DFF_P_/QN``
+     - ``u_acc1.g_lane[4].data_q[58]$_DFF_P_/SI``
+   * - +10.5
+     - scan
+     - ``u_in_asm.word_addr_q[5]$_DFF_P_/QN``
+     - ``u_in_asm.beat[6]$_DFFE_PP_/SI``
+   * - +10.6
+     - scan
+     - ``u_in_asm.write_data[126]$_DFFE_PP_/QN``
+     - ``u_in_asm.shift_q[2][27]$_DFF_P_/SI``
+   * - +10.7
+     - scan
+     - ``u_acc2.g_lane[6].out_q[34]$_DFF_P_/QN``
+     - ``u_acc2.g_lane[6].out_q[36]$_DFF_P_/SI``
+   * - +10.7
+     - scan
+     - ``u_in_asm.write_data[478]$_DFFE_PP_/QN``
+     - ``u_in_asm.write_data[475]$_DFFE_PP_/SI``
+   * - +10.8
+     - scan
+     - ``u_in_asm.write_data[31]$_DFFE_PP_/QN``
+     - ``u_in_asm.shift_q[1][6]$_DFF_P_/SI``
+   * - +10.9
+     - scan
+     - ``u_acc2.g_lane[3].data_q[22]$_DFF_P_/QN``
+     - ``u_acc2.g_lane[2].data_q[53]$_DFF_P_/SI``
+   * - +11.0
+     - scan
+     - ``u_in_asm.shift_q[1][95]$_DFF_P_/QN``
+     - ``u_in_asm.shift_q[1][94]$_DFF_P_/SI``
+
 
 Cause of the loss
 =================
