@@ -630,8 +630,11 @@ spread evenly over the middle 64% of the north edge (1.29 um apart), with their
 twins at the same x on the south edge, and ``scan_in[c]`` sits near the c-th
 sixteenth of the width, over the stripe of its chain.
 
-The APB and scan-enable feedthroughs run north to south on M7, and their cells
-are SLVT, which the 150 ps from pin to pin needs at SS. Signals use M1 to M7.
+The APB and scan-enable feedthroughs run north to south on M7, at twice its
+width and spacing, and their cells are SLVT, which the 150 ps from pin to pin
+needs at SS. Each has a strong buffer at both pins and one repeater at
+mid-height, moved clear of the index table where a pin lies over it, and the
+merged read data is ORed just ahead of that repeater. Signals use M1 to M7.
 Power comes from the top on M8 and M9 straps, which are the block's supply
 pins, with straps on M5 and M6 over the macros to reach their M4 power pins.
 
@@ -686,7 +689,8 @@ the feedthrough cells SLVT to meet the bound.
 The ``clk`` tree has at most 350 ps insertion at SS and at most 80 ps skew over
 all ``clk`` sinks, macros included. The macros' 50 ps input hold at FF (58 ps
 with uncertainty) is met with hold buffers. Each macro's clock is taken from
-the tree 15 ps ahead of the registers' mean arrival, which is far less than the
+a tree buffer within 40 um of the macro, 15 ps ahead of the registers' mean
+arrival, which is far less than the
 lead that would meet the hold alone and uses little of the skew budget. The
 kit's delay cells are not used for hold, because on the write-data nets shared
 by two stacked message macros they broke the slew limits.
