@@ -304,11 +304,17 @@ foreach {north south} $pairs {
   }
 }
 
-link_design ${design}_single
-create_clock -name bus -period $pclk_period
-boundary
-set_input_delay 0 -clock bus [all_inputs]
-set_output_delay 0 -clock bus [all_outputs]
+# one netlist linked for pin-to-pin delays, every port on an ideal bus clock
+proc pin_to_pin_session {top} {
+  global pclk_period
+  link_design $top
+  create_clock -name bus -period $pclk_period
+  boundary
+  set_input_delay 0 -clock bus [all_inputs]
+  set_output_delay 0 -clock bus [all_outputs]
+}
+
+pin_to_pin_session ${design}_single
 set lost {}
 foreach {north south} $feedthroughs {
   set single($north) [pin_to_pin $north $south [list copy/$north copy/$south]]
@@ -320,11 +326,7 @@ if {[llength $lost] > 0} {
   item 0 "single copy feedthroughs, $tag" "no timed arc to the twin from [join $lost {, }]"
 }
 
-link_design ${design}_stack
-create_clock -name bus -period $pclk_period
-boundary
-set_input_delay 0 -clock bus [all_inputs]
-set_output_delay 0 -clock bus [all_outputs]
+pin_to_pin_session ${design}_stack
 set lost {}
 foreach {north south} $feedthroughs {
   set pins {}
