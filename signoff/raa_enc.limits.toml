@@ -42,14 +42,17 @@ name = ["out_*"]
 modes = ["func"]
 output_ns = [0.0, 0.40]
 
-# APB, against pclk
+# APB, against pclk at the block's own pins in both modes: the bus runs
+# through abutted copies with pclk forwarded beside it, so each copy's
+# budgets must compose pin to pin down a stack
 [[timing.port]]
 name = ["apb_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+against = "pin"
 
-# scan ports, and every port in scan shift: half the period of the delay's clock
+# scan ports, and every other port in scan shift: half the period of the delay's clock
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 50]
