@@ -1,4 +1,5 @@
-# Four stacked copies from the hand-off views: pin abutment and stack timing
+# Four stacked copies: pin abutment and stack timing from the hand-off views, and the
+# final netlist timed flat four times
 
 STACK_OUT ?= build/checks/stack
 STACK_VIEWS ?= $(B)/views
@@ -6,7 +7,12 @@ STACK_LEF ?= $(STACK_VIEWS)/$(DESIGN).lef
 STACK_CORNERS := ss ff
 STACK_LIB_ss ?= $(STACK_VIEWS)/$(DESIGN)_ss.lib
 STACK_LIB_ff ?= $(STACK_VIEWS)/$(DESIGN)_ff.lib
-STACK_LINES := grep -E '^(PASS|FAIL|INFO|abstract|model|stack check|Error|ERROR)'
+STACK_NETLIST ?= $(B)/final/$(DESIGN).v
+STACK_SPEF ?= $(B)/final/$(DESIGN).spef
+# The flat step compares the views with flat timing from figures that the timing step
+# writes, so it runs after it.
+STACK_STEPS ?= pins timing flat
+STACK_LINES := grep -E '^(PASS|FAIL|INFO|abstract|model|flat|stack check|Error|ERROR)'
 
 .PHONY: check-stack check-stack-faults
 
@@ -14,20 +20,33 @@ STACK_LINES := grep -E '^(PASS|FAIL|INFO|abstract|model|stack check|Error|ERROR)
 stack_run = $(2) $(PNR_RUN) checks/stack.tcl > $(1) 2>&1 || status=1; $(STACK_LINES) $(1); \
   grep -q '^stack check, ' $(1) || { echo "FAIL  no summary in $(1)"; status=1; };
 
+stack_step = $(filter $(1),$(STACK_STEPS))
+
 # every step runs, so that all faults are listed
 check-stack:
+	$(if $(filter-out pins timing flat,$(STACK_STEPS))$(if $(strip $(STACK_STEPS)),,none),\
+	  $(error STACK_STEPS must list pins, timing or flat, not '$(STACK_STEPS)'))
 	@mkdir -p $(STACK_OUT)
 	@status=0; \
-	$(call stack_run,$(STACK_OUT)/pins.log,STACK_STEP=pins STACK_WORK=$(STACK_OUT) STACK_LEF=$(STACK_LEF)) \
-	$(foreach corner,$(STACK_CORNERS),$(call stack_run,$(STACK_OUT)/timing_$(corner).log,STACK_STEP=timing \
-	  STACK_CORNER=$(corner) STACK_WORK=$(STACK_OUT) STACK_LEF=$(STACK_LEF) STACK_LIB=$(STACK_LIB_$(corner)))) \
+	$(if $(call stack_step,pins),$(call stack_run,$(STACK_OUT)/pins.log,STACK_STEP=pins STACK_WORK=$(STACK_OUT) \
+	  STACK_LEF=$(STACK_LEF))) \
+	$(if $(call stack_step,timing),$(foreach corner,$(STACK_CORNERS),$(call stack_run,$(STACK_OUT)/timing_$(corner).log,\
+	  STACK_STEP=timing STACK_CORNER=$(corner) STACK_WORK=$(STACK_OUT) STACK_LEF=$(STACK_LEF) \
+	  STACK_LIB=$(STACK_LIB_$(corner))))) \
+	$(if $(call stack_step,flat),$(foreach corner,$(STACK_CORNERS),$(call stack_run,$(STACK_OUT)/flat_$(corner).log,\
+	  STACK_STEP=flat STACK_CORNER=$(corner) STACK_WORK=$(STACK_OUT) STACK_LIB=$(STACK_LIB_$(corner)) \
+	  STACK_NETLIST=$(STACK_NETLIST) STACK_SPEF=$(STACK_SPEF)))) \
 	exit $$status
 
 # Bad inputs: a copy of the abstract with one south pin moved by one M5 track
-# (48 nm), and copies of the SS model that each lack the arcs of one pin pair
-# (a feedthrough, one copy's own ready, a scan output).
+# (48 nm), copies of the SS model that each lack the arcs of one pin pair
+# (a feedthrough, one copy's own ready, a scan output), and a copy of the final
+# netlist whose last pclk forwarding buffer is the kit's weakest hold buffer, which
+# has the same pins, so the SPEF still fits. Each case runs only where its step is
+# among STACK_STEPS, and the unchanged inputs must pass those steps first.
 STACK_FAULTS_OUT := $(STACK_OUT)/faults
 STACK_TRACK := 0.048
+STACK_WEAK_CELL := HB1xp67_ASAP7_75t_L
 
 # $(1) fault, $(2) make arguments, $(3) line the check must print
 define stack_fault_case
@@ -54,7 +73,7 @@ endef
 check-stack-faults:
 	@rm -rf $(STACK_FAULTS_OUT) && mkdir -p $(STACK_FAULTS_OUT)
 	@$(MAKE) --no-print-directory check-stack STACK_OUT=$(STACK_FAULTS_OUT)/base > $(STACK_FAULTS_OUT)/base.log 2>&1 \
-	  || { echo "the stack check fails on the unchanged views, so its faults prove nothing"; exit 1; }
+	  || { echo "the stack check fails on the unchanged inputs, so its faults prove nothing"; exit 1; }
 	@awk -v pin=apb_pwrite_o -v shift=$(STACK_TRACK) ' \
 	  $$1 == "PIN" { inside = ($$2 == pin) } \
 	  $$1 == "END" && $$2 == pin { inside = 0 } \
@@ -65,8 +84,18 @@ check-stack-faults:
 	$(call stack_fault_model,feedthrough_arc,apb_pwdata_o[7],apb_pwdata_i[7])
 	$(call stack_fault_model,read_data_arc,apb_pready_o,apb_pclk_i)
 	$(call stack_fault_model,scan_arc,scan_out[0],clk)
-	$(call stack_fault_case,pin_moved,STACK_LEF=$(STACK_FAULTS_OUT)/pin_moved.lef,^FAIL  stack pin apb_pwrite_o +apb_pwrite_o at M5 x )
-	$(call stack_fault_case,feedthrough_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/feedthrough_arc.lib,^FAIL  single copy feedthroughs. SS .*apb_pwdata_i\[7\])
-	$(call stack_fault_case,read_data_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/read_data_arc.lib,^FAIL  own read data. SS +copy 0: no max path .*apb_pready_o)
-	$(call stack_fault_case,scan_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/scan_arc.lib,^FAIL  scan link. SS +chain 0. copy 0 to 1: no max path)
-	@echo "check-stack-faults: the stack check failed on every bad input"
+	@awk -v weak=$(STACK_WEAK_CELL) ' \
+	  { line[NR] = $$0 } \
+	  /^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { start = NR } \
+	  /\.Y\(apb_pclk_o\)/ { driver = start } \
+	  END { \
+	    if (!driver || line[driver] !~ /^ *BUF/) exit 1; \
+	    sub(/[A-Za-z0-9_]+/, weak, line[driver]); \
+	    for (i = 1; i <= NR; i++) print line[i] }' $(STACK_NETLIST) > $(STACK_FAULTS_OUT)/slow_pclk_forward.v \
+	  || { echo "fault slow_pclk_forward: no buffer drives apb_pclk_o in $(STACK_NETLIST)"; exit 1; }
+	$(if $(call stack_step,pins),$(call stack_fault_case,pin_moved,STACK_LEF=$(STACK_FAULTS_OUT)/pin_moved.lef,^FAIL  stack pin apb_pwrite_o +apb_pwrite_o at M5 x ))
+	$(if $(call stack_step,timing),$(call stack_fault_case,feedthrough_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/feedthrough_arc.lib,^FAIL  single copy feedthroughs. SS .*apb_pwdata_i\[7\]))
+	$(if $(call stack_step,timing),$(call stack_fault_case,read_data_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/read_data_arc.lib,^FAIL  own read data. SS +copy 0: no max path .*apb_pready_o))
+	$(if $(call stack_step,timing),$(call stack_fault_case,scan_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/scan_arc.lib,^FAIL  scan link. SS +chain 0. copy 0 to 1: no max path))
+	$(if $(call stack_step,flat),$(call stack_fault_case,slow_pclk_forward,STACK_NETLIST=$(STACK_FAULTS_OUT)/slow_pclk_forward.v,^FAIL  flat pin hold. copy 0. SS ))
+	@echo "check-stack-faults: the stack check failed on every bad input of its steps ($(STACK_STEPS))"

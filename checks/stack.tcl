@@ -1,4 +1,4 @@
-# Pin abutment and timing of a stack of four copies, from the abstract and one corner's Liberty view
+# Pin abutment and timing of a stack of four copies, from the abstract and Liberty views, or flat
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
@@ -144,8 +144,8 @@ if {$step eq "pins"} {
   finish
 }
 
-if {$step ne "timing"} {
-  error "STACK_STEP must be pins or timing, not $step"
+if {$step ni {timing flat}} {
+  error "STACK_STEP must be pins, timing or flat, not $step"
 }
 
 set corner [check_env STACK_CORNER]
@@ -153,15 +153,9 @@ if {![dict exists {ss SS tt TT ff FF} $corner]} {
   error "STACK_CORNER must be ss, tt or ff, not $corner"
 }
 set tag [dict get {ss SS tt TT ff FF} $corner]
-set lef [check_env STACK_LEF]
 set lib [check_env STACK_LIB]
 set work [check_env STACK_WORK]
 file mkdir $work
-foreach file [list $lef $lib] {
-  if {![file readable $file]} {
-    error "cannot read $file"
-  }
-}
 
 # limits and boundary conditions, as in the block's own constraints
 set feedthrough_max 150
@@ -174,6 +168,78 @@ set setup_uncertainty 30
 set hold_uncertainty 8
 set driving_cell BUFx4_ASAP7_75t_L
 set port_load 10
+
+# APB feedthroughs by kind, as the views are compared with flat timing
+set arc_classes {
+  pclk     apb_pclk_i
+  paddr    apb_paddr_i
+  pwdata   apb_pwdata_i
+  prdata   apb_prdata_i
+  response {apb_pready_i apb_pslverr_i}
+  control  {apb_presetn_i apb_pwrite_i apb_penable_i}
+}
+# the view step's figures, which the flat step reads
+set view_arcs $work/view_arcs_$corner.txt
+
+# on-chip variation, as in the block's own constraints
+proc derate_variation {} {
+  global macro_types
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -late -net_delay 1.05
+  set memories [get_lib_cells -quiet [lmap macro $macro_types {string cat */ $macro}]]
+  if {[llength $memories] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $memories
+    set_timing_derate -late -cell_delay 1.10 $memories
+  }
+}
+
+# Earliest and latest pin-to-pin delay of one kind of feedthrough, over its bits and
+# both edges, as arrival at the output port less arrival at the input port. Every port
+# must be on a clock. Returns early, its bit, late, its bit, or "" if a bit has no path.
+proc class_delays {inputs} {
+  global pairs
+  set early ""
+  set late ""
+  foreach {north south} $pairs {
+    if {[regsub {\[\d+\]$} $north {}] ni $inputs} {
+      continue
+    }
+    foreach delay {min max} {
+      foreach edge {rise fall} {
+        set paths [find_timing_paths -${edge}_from [get_ports $north] -to [get_ports $south] -path_delay $delay]
+        if {[llength $paths] != 1} {
+          return ""
+        }
+        set points [get_property [lindex $paths 0] points]
+        set value [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        if {$delay eq "min" && ($early eq "" || $value < [lindex $early 0])} {
+          set early [list $value $north]
+        } elseif {$delay eq "max" && ($late eq "" || $value > [lindex $late 0])} {
+          set late [list $value $north]
+        }
+      }
+    }
+  }
+  if {$early eq "" || $late eq ""} {
+    return ""
+  }
+  return [concat $early $late]
+}
+
+if {$step eq "flat"} {
+  source [file join [file dirname [info script]] stack_flat.tcl]
+  finish
+}
+
+set lef [check_env STACK_LEF]
+foreach file [list $lef $lib] {
+  if {![file readable $file]} {
+    error "cannot read $file"
+  }
+}
+file delete $view_arcs
 
 # The kit's buffer drives every input port, so its view of this corner is read too.
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -570,6 +636,24 @@ foreach {delay check} {max setup min hold} {
       [format "worst %+.1f ps in chain %d, %s, %d of %d links timed" $slack $chain $link $timed_links($delay) $links]
   }
 }
+
+# Single-copy arcs of the view under the on-chip variation derates, which the flat step
+# applies too, so that the two are compared like for like
+pin_to_pin_session ${design}_single
+derate_variation
+set arc_lines [list "view $lib"]
+foreach {class inputs} $arc_classes {
+  set delays [class_delays $inputs]
+  if {$delays eq ""} {
+    item 0 "view arcs, $tag" "no path in the view from a bit of [join $inputs {, }] to its twin"
+    continue
+  }
+  lassign $delays early - late -
+  lappend arc_lines [format "%s %.3f %.3f" $class $early $late]
+}
+set file [open $view_arcs w]
+puts $file [join $arc_lines "\n"]
+close $file
 
 close $report_file
 finish
