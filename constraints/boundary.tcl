@@ -3,11 +3,10 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers. These calls must follow
-# the clocks, case analysis, loads and derates, and precede every port delay.
+# The core ports' budgets count from the mean clock arrival at the registers. These calls
+# must follow the clocks, case analysis, loads and derates, and precede every port delay.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
-set apb_clock [at_mean_arrival pclk]
 
 # Feedthroughs are held pin to pin. Ahead of the input pin, set_max_delay counts the input
 # delay, the driving cell and, once the tree is built, the reference pin's latency. Each
