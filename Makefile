@@ -59,12 +59,13 @@ STAGE_INPUTS_2_floorplan := $(B)/1_synth.v $(B)/1_synth.gate flow/floorplan.tcl 
 STAGE_INPUTS_3_pdn := $(B)/2_floorplan.odb $(B)/2_floorplan.gate flow/pdn.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_1_global_place := $(B)/3_pdn.odb $(B)/3_pdn.gate flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_2_place := $(B)/4_1_global_place.odb $(B)/4_1_global_place.gate flow/place.tcl flow/feedthroughs.tcl $(FLOW_COMMON)
-STAGE_INPUTS_5_cts := $(B)/4_2_place.odb flow/cts.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_5_cts := $(B)/4_2_place.odb flow/cts.tcl flow/feedthroughs.tcl flow/window.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_6_1_global_route := $(B)/5_cts.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_6_2_route := $(B)/6_1_global_route.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_6_3_fill := $(B)/6_2_route.odb flow/route.tcl $(FLOW_COMMON)
-STAGE_INPUTS_7_eco := $(B)/6_3_fill.odb flow/eco.tcl flow/report.tcl $(ECO_SPEF_FILES) $(FLOW_COMMON)
-STAGE_INPUTS_8_final := $(B)/7_eco.odb flow/final.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_7_eco := $(B)/6_3_fill.odb flow/eco.tcl flow/window.tcl flow/feedthroughs.tcl flow/report.tcl $(ECO_SPEF_FILES) $(FLOW_COMMON)
+STAGE_INPUTS_7_2_eco := $(B)/7_eco.odb flow/eco.tcl flow/window.tcl flow/feedthroughs.tcl flow/report.tcl $(ECO_SPEF_FILES) $(FLOW_COMMON)
+STAGE_INPUTS_8_final := $(B)/7_2_eco.odb flow/final.tcl flow/window.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_9_gds := $(FINAL)/$(DESIGN).def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
 STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl $(VIEW_SDC) $(VIEW_SHIFT_SDC) $(FLOW_COMMON)
 STAGE_INPUTS_1_synth.gate := $(B)/1_synth.v flow/checks.tcl $(FLOW_COMMON)
@@ -73,7 +74,7 @@ STAGE_INPUTS_3_pdn.gate := $(B)/3_pdn.odb flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_1_global_place.gate := $(B)/4_1_global_place.odb flow/checks.tcl $(FLOW_COMMON)
 
 # A new stage adds its inputs above, its name here and a rule below.
-STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place 5_cts 6_1_global_route 6_2_route 6_3_fill 7_eco 8_final 9_gds 9_views
+STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place 5_cts 6_1_global_route 6_2_route 6_3_fill 7_eco 7_2_eco 8_final 9_gds 9_views
 GATED := 1_synth 2_floorplan 3_pdn 4_1_global_place
 
 .PHONY: all synth floorplan pdn global-place place cts global-route route fill eco final gds views paths signoff signoff-slack \
@@ -109,7 +110,7 @@ cts: $(B)/5_cts.odb
 global-route: $(B)/6_1_global_route.odb
 route: $(B)/6_3_fill.odb
 fill: $(B)/6_3_fill.odb
-eco: $(B)/7_eco.odb
+eco: $(B)/7_2_eco.odb
 final: $(FINAL)/$(DESIGN).def
 gds: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).shift.sdc \
@@ -163,8 +164,20 @@ define logged_stage
 	  exit $$status
 endef
 
+
+# The feedthrough window is timed one corner to a session, since with both
+# corners loaded the forwarded clock gets the slow latency at the fast one.
+# $(1) layout stage, $(2) corner, $(3) parasitics (placement, extract or a SPEF)
+window = VIEW_CORNER=$(2) WINDOW_DB=$(B)/$(1).odb WINDOW_PARASITICS=$(3) WINDOW_OUT=$(B)/$(1).window_$(2).tsv \
+  $(PNR_RUN) flow/window.tcl > $(LOGS)/$(subst /,_,$(1)).window_$(2).log 2>&1 \
+  || { tail -5 $(LOGS)/$(subst /,_,$(1)).window_$(2).log; exit 1; }
+
+# The tree stage reports the window with placement parasitics; the pads
+# go in at the ECO, timed on extracted wires.
 $(B)/5_cts.odb: $(B)/5_cts.stamp
 	$(call logged_stage,$(PNR_RUN) flow/cts.tcl,5_cts)
+	$(call window,5_cts,ss,placement)
+	$(call window,5_cts,ff,placement)
 
 $(B)/6_1_global_route.odb: $(B)/6_1_global_route.stamp
 	$(call logged_stage,STEP=global $(PNR_RUN) flow/route.tcl,6_1_global_route)
@@ -176,11 +189,20 @@ $(B)/6_3_fill.odb: $(B)/6_3_fill.stamp
 	$(call logged_stage,STEP=fill $(PNR_RUN) flow/route.tcl,6_3_fill)
 
 $(B)/7_eco.odb: $(B)/7_eco.stamp
-	$(call logged_stage,$(PNR_RUN) flow/eco.tcl,7_eco)
+	$(call window,6_3_fill,ss,extract)
+	$(call window,6_3_fill,ff,extract)
+	$(call logged_stage,ECO_FROM=6_3_fill ECO_TO=7_eco $(PNR_RUN) flow/eco.tcl,7_eco)
+
+$(B)/7_2_eco.odb: $(B)/7_2_eco.stamp
+	$(call window,7_eco,ss,extract)
+	$(call window,7_eco,ff,extract)
+	$(call logged_stage,ECO_FROM=7_eco ECO_TO=7_2_eco $(PNR_RUN) flow/eco.tcl,7_2_eco)
 
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef &: $(B)/8_final.stamp
 	mkdir -p $(FINAL)
 	$(call logged_stage,$(PNR_RUN) flow/final.tcl,8_final)
+	$(call window,final/$(DESIGN),ss,$(FINAL)/$(DESIGN).spef)
+	$(call window,final/$(DESIGN),ff,$(FINAL)/$(DESIGN).spef)
 
 $(FINAL)/$(DESIGN).gds: $(B)/9_gds.stamp
 	$(PYTHON) flow/gds.py --def $(FINAL)/$(DESIGN).def --top $(DESIGN) --lef $(GDS_LEFS) --gds $(GDS_CELLS) \

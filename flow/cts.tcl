@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/feedthroughs.tcl
 
 load_stage $build_dir/4_2_place.odb
 set block [ord::get_db_block]
@@ -220,8 +221,8 @@ foreach entry $macro_buffers {
 }
 
 # The forwarded clock's chain shrinks to its last buffer, the one at
-# apb_pclk_o, which is then fed from the port behind a buffer at the north
-# edge: two strong buffers and one wire on M7.
+# apb_pclk_o, which goes back on the port's net and is then built to the
+# data feedthroughs' pattern (feedthroughs.tcl).
 proc forward_chain {term} {
   set chain {}
   set inst [$term getInst]
@@ -238,42 +239,26 @@ proc forward_chain {term} {
     }
   }
 }
-set forward_pins {}
-set kept {}
-foreach term $forwarded {
-  set chain [forward_chain $term]
-  set last [lindex $chain end]
-  foreach inst [lrange $chain 0 end-1] {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      [lindex [$net getITerms] 0] disconnect
-      odb::dbNet_destroy $net
-    }
-  }
-  set input [$last findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect $pclk_port_net
-  lappend forward_pins "[$last getName]/A"
-  lappend kept $input
+if {[llength $forwarded] != 1} {
+  puts "Error: apb_pclk_i reaches apb_pclk_o through [llength $forwarded] chains, not one"
+  exit 1
 }
-set forwarded $kept
-set port_box [[lindex [[$block findBTerm apb_pclk_i] getBPins] 0] getBBox]
-lassign [box_centre $port_box] port_x port_y
-set forward_buffer [insert_buffer -buffer_cell $clock_forward_buffer -load_pins [get_pins $forward_pins] \
-  -location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] - 3.0}]] \
-  -buffer_name pclk_forward -net_name pclk_forward]
-foreach term $forwarded {
-  set inst [$term getInst]
-  if {[string match BUF* [[$inst getMaster] getName]]} {
-    $inst swapMaster [$db findMaster $clock_forward_buffer]
+set chain [forward_chain [lindex $forwarded 0]]
+set last [lindex $chain end]
+foreach inst [lrange $chain 0 end-1] {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    [lindex [$net getITerms] 0] disconnect
+    odb::dbNet_destroy $net
   }
-  $inst setDoNotTouch 1
 }
-[$block findInst [get_full_name $forward_buffer]] setDoNotTouch 1
-puts "cts: apb_pclk_o fed by [get_full_name $forward_buffer] and [join [lmap term $forwarded {[$term getInst] getName}]]"
+set input [$last findITerm A]
+if {[$input getNet] ne "NULL"} {
+  $input disconnect
+}
+$input connect $pclk_port_net
+build_clock_forward $last
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers, so the

@@ -3,9 +3,14 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/feedthroughs.tcl
 set ::clock_tree_built 1
 
-load_stage $build_dir/6_3_fill.odb
+# The first round takes the filled database, the second the first's: the
+# first reroutes the feedthroughs that it pads, which moves their timing.
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+load_stage $build_dir/$eco_from.odb
 set block [ord::get_db_block]
 
 # Parasitics: sign-off's, where a run left them for both corners, else
@@ -14,7 +19,7 @@ set block [ord::get_db_block]
 # passed over.
 set spef_files {}
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-  set routed_time [file mtime $build_dir/6_3_fill.odb]
+  set routed_time [file mtime $build_dir/$eco_from.odb]
   foreach corner $corners {
     set pattern [dict get {ss {*ss* *SS* *slow*} ff {*ff* *FF* *fast*}} $corner]
     set found {}
@@ -37,7 +42,7 @@ if {[dict size $spef_files] == [llength $corners]} {
   set parasitics "sign-off SPEF"
   refresh_timing
 } else {
-  time_extracted $build_dir/7_eco.input.spef
+  time_extracted $build_dir/$eco_to.input.spef
   set parasitics "own extraction"
 }
 set before_wns [sta::worst_slack -max]
@@ -56,6 +61,9 @@ proc instance_states {} {
 remove_fillers
 set before [instance_states]
 global_route -start_incremental
+
+# feedthrough pads from the filled layout's window tables, one corner each
+lassign [balance_feedthroughs $build_dir/$eco_from.window_ss.tsv $build_dir/$eco_from.window_ff.tsv] pads_added pads_removed pads_outside
 
 # The APB feedthroughs span the die: their cells take SLVT, which the
 # 150 ps from pin to pin needs at the slow corner.
@@ -86,10 +94,10 @@ if {[llength $touched] == 0 && $removed == 0} {
   # Nothing to mend: the routed database goes on as it was.
   global_route -end_incremental
   puts "eco: nothing to repair, the filled database is kept"
-  file copy -force $build_dir/6_3_fill.odb $build_dir/7_eco.odb
-  file copy -force $build_dir/6_3_fill.def $build_dir/7_eco.def
-  set fh [open $build_dir/7_eco.summary w]
-  puts $fh [format "%s  7_eco  %s | nothing to repair: setup WNS %.1f ps, hold WNS %.1f ps" \
+  file copy -force $build_dir/$eco_from.odb $build_dir/$eco_to.odb
+  file copy -force $build_dir/$eco_from.def $build_dir/$eco_to.def
+  set fh [open $build_dir/$eco_to.summary w]
+  puts $fh [format "%s  $eco_to  %s | nothing to repair: setup WNS %.1f ps, hold WNS %.1f ps" \
     [clock format [clock seconds] -format {%Y-%m-%d %H:%M}] $parasitics $before_wns $before_hold]
   close $fh
   exit 0
@@ -116,7 +124,7 @@ puts "eco: [llength $touched] cells new, resized or moved, $removed removed, [di
 global_route -end_incremental
 set_thread_count $route_threads
 with_output_to_variable route_log {
-  detailed_route -output_drc $build_dir/7_eco.drc.rpt -droute_end_iter $route_end_iter -verbose 1
+  detailed_route -output_drc $build_dir/$eco_to.drc.rpt -droute_end_iter $route_end_iter -verbose 1
 }
 puts $route_log
 set violations [router_violations $route_log]
@@ -124,14 +132,14 @@ set violations [router_violations $route_log]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-save_stage 7_eco
+save_stage $eco_to
 
-time_extracted $build_dir/7_eco.spef
-write_stage_reports 7_eco
-set extra [format "before repair setup %.1f hold %.1f (%s) | %d feedthrough cells to SLVT, %d cells touched, %d nets rerouted | router violations %s" \
-  $before_wns $before_hold $parasitics $slvt_swapped [llength $touched] [dict size $nets] $violations]
-write_stage_summary 7_eco "setup margin $eco_setup_margin hold margin $eco_hold_margin" $extra
+time_extracted $build_dir/$eco_to.spef
+write_stage_reports $eco_to
+set extra [format "before repair setup %.1f hold %.1f (%s) | %d feedthrough cells to SLVT, feedthrough pads %d added %d removed, %d bits outside the window as estimated | %d cells touched, %d nets rerouted | router violations %s" \
+  $before_wns $before_hold $parasitics $slvt_swapped $pads_added $pads_removed [llength $pads_outside] [llength $touched] [dict size $nets] $violations]
+write_stage_summary $eco_to "setup margin $eco_setup_margin hold margin $eco_hold_margin" $extra
 if {$violations != 0} {
-  puts "Error: the ECO's detailed route ends with $violations violations, see $build_dir/7_eco.drc.rpt"
+  puts "Error: the ECO's detailed route ends with $violations violations, see $build_dir/$eco_to.drc.rpt"
   exit 1
 }

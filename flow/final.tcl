@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 set ::clock_tree_built 1
 
-load_stage $build_dir/7_eco.odb
+load_stage $build_dir/7_2_eco.odb
 set final_dir $build_dir/final
 file mkdir $final_dir
 
@@ -19,10 +19,10 @@ write_verilog -include_pwr_gnd -remove_cells [concat $fill_cells $tap_master] $f
 time_extracted $final_dir/$design.spef
 
 # Checks of the routed block. Without the router's own check, the count
-# is the ECO's, or the detailed route's where the ECO changed nothing.
+# is the last ECO round's that routed, or the detailed route's.
 set antennas [check_antennas -report_file $final_dir/$design.antenna.rpt]
 set route_log ""
-foreach log [list $build_dir/logs/7_eco.log $build_dir/logs/6_2_route.log] {
+foreach log [list $build_dir/logs/7_2_eco.log $build_dir/logs/7_eco.log $build_dir/logs/6_2_route.log] {
   if {[file exists $log]} {
     set fh [open $log]
     set text [read $fh]

@@ -95,7 +95,7 @@ proc feedthrough_worst {} {
     set output [regsub {_i(\[\d+\])?$} $name {_o\1}]
     set delay 0.0
     if {$name eq "apb_pclk_i"} {
-      set first [get_pins -quiet pclk_forward*/A]
+      set first [get_pins -quiet pclk_pin_buffer/A]
       if {[llength $first] == 1} {
         set delay [expr {[get_property [get_ports apb_pclk_o] arrival_max_rise] - [get_property $first arrival_max_rise]}]
       }

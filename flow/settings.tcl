@@ -71,12 +71,38 @@ set feedthrough_buffer BUFx12f_ASAP7_75t_SL
 set feedthrough_branch_buffer BUFx6f_ASAP7_75t_L
 set feedthrough_edge_gap 2.0
 
+# Feedthrough window: every bit's early delay above the forwarded clock's
+# late delay plus 8 ps at SS and FF, and its late delay within the 150 ps
+# bound at SS. Each fast bit gets the chain of pad cells, between the long
+# wire and the output buffer, that gives the largest of the three margins'
+# least after these biases. Setup keeps the larger bias, since sign-off's
+# extraction read the feedthroughs up to 6 ps slower than ours; the clock's
+# path is alike, so hold moves less. Each chain's effect on the path (ps:
+# early at SS, late at SS, early at FF) was read on the routed block, as
+# medians over the bits of runs trial-w2 and trial-w4. It is less than the
+# cells' own delay, because the long wire then drives a smaller pin, and
+# late gains more than early, since the cells' rise and fall differ. SLVT
+# pads keep more of their SS delay at FF than LVT ones. The ECO places the
+# pads and reroutes, which moves a bit by up to 8 ps, so a second round
+# changes only the chains of bits then outside the biased window.
+set feedthrough_pad_chains {
+  {BUFx4f_ASAP7_75t_SL}                       {13.9 13.9  7.2}
+  {BUFx2_ASAP7_75t_SL}                        {16.4 19.7  8.8}
+  {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}   {23.4 28.5 12.6}
+  {HB1xp67_ASAP7_75t_SL}                      {26.0 30.9 13.5}
+  {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}    {27.0 33.1 15.3}
+  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}     {29.5 35.9 16.4}
+  {BUFx4f_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}  {31.5 38.0 17.1}
+  {HB2xp67_ASAP7_75t_SL}                      {36.3 45.9 20.4}
+}
+set window_hold_margin  2.0
+set window_setup_margin 7.0
+
 # clock tree (ps): both clocks from one cell list, skew bounded so the
 # builder does not trade it for slack
 set cts_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer    BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
-set clock_forward_buffer BUFx12_ASAP7_75t_L
 set macro_buffer_delay   45
 set macro_feed_ps_per_um 0.3
 set macro_feed_max_um    40
