@@ -151,6 +151,17 @@ foreach {class inputs} $arc_classes {
   }
 }
 
+# The window below counts the forwarded clock's rising edge alone, the one that the next
+# copy's registers and the output hold check take.
+set clock_paths [find_timing_paths -rise_from [get_ports apb_pclk_i] -to [get_ports apb_pclk_o] -path_delay max]
+if {[llength $clock_paths] != 1} {
+  item 0 "flat single copy arcs, $tag" "no rising path from apb_pclk_i to apb_pclk_o"
+  set clock_rise_late ""
+} else {
+  set clock_points [get_property [lindex $clock_paths 0] points]
+  set clock_rise_late [expr {[get_property [lindex $clock_points end] arrival] - [get_property [lindex $clock_points 0] arrival]}]
+}
+
 # The stack netlist: each _o pin drives the _i pin of the copy below, and every other pin
 # of a copy has its own port (clk_0, apb_psel_0, ...). Each top net is listed with the
 # copies' pins on it, for the joined parasitics below.
@@ -682,7 +693,8 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 }
 
 # The views against flat timing, one copy each, both under the derates. The window is
-# the flat copy's earliest data less its latest forwarded clock less the hold uncertainty.
+# the flat copy's earliest data less its latest rising forwarded clock less the hold
+# uncertainty.
 set view_figures [dict create]
 set view_source ""
 if {[file readable $view_arcs] && [file readable $lib] && [file mtime $view_arcs] >= [file mtime $lib]} {
@@ -698,8 +710,8 @@ if {[file readable $view_arcs] && [file readable $lib] && [file mtime $view_arcs
 }
 if {$view_source ne $lib} {
   item 0 "flat against views, $tag" "no figures of $lib from a timing step run since it was written ($view_arcs)"
-} elseif {$flat_arcs(pclk) ne ""} {
-  set clock_late [lindex $flat_arcs(pclk) 2]
+} elseif {$flat_arcs(pclk) ne "" && $clock_rise_late ne ""} {
+  set clock_late $clock_rise_late
   set narrowest ""
   foreach {class inputs} $arc_classes {
     if {$class ne "pclk" && $flat_arcs($class) ne ""} {
