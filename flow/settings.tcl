@@ -75,28 +75,33 @@ set feedthrough_edge_gap 2.0
 # late delay plus 8 ps at SS and FF, and its late delay within the 150 ps
 # bound at SS. Each fast bit gets the chain of pad cells, between the long
 # wire and the output buffer, that gives the largest of the three margins'
-# least after these biases. Setup keeps the larger bias, since sign-off's
-# extraction read the feedthroughs up to 6 ps slower than ours; the clock's
-# path is alike, so hold moves less. Each chain's effect on the path (ps:
-# early at SS, late at SS, early at FF) was read on the routed block, as
-# medians over the bits of runs trial-w2 and trial-w4. It is less than the
-# cells' own delay, because the long wire then drives a smaller pin, and
-# late gains more than early, since the cells' rise and fall differ. SLVT
-# pads keep more of their SS delay at FF than LVT ones. The ECO places the
-# pads and reroutes, which moves a bit by up to 8 ps, so a second round
-# changes only the chains of bits then outside the biased window.
+# least after these biases; setup keeps the larger one, since sign-off's
+# extraction reads these paths about 5 ps slower than ours. Strong SLVT
+# buffers keep 51 to 59% of what they cost at SS as early delay at FF,
+# against 44% for the delay cells. Each chain's effect on the path (ps:
+# early at SS, late at SS, early at FF) is the median over its bits in
+# run trial-w6, or read there by swapping the pads of a routed bit where
+# fewer than five bits had the chain. It is less than the cells' own delay,
+# because the long wire then drives a smaller pin, and late gains more than
+# early, since the cells' rise and fall differ. The first cell is next to
+# the output buffer. The ECO places the pads and reroutes the long wire,
+# which moves a bit by up to 8 ps, so a second round changes the chains of
+# the bits then outside the biased window.
 set feedthrough_pad_chains {
-  {BUFx4f_ASAP7_75t_SL}                       {13.9 13.9  7.2}
-  {BUFx2_ASAP7_75t_SL}                        {16.4 19.7  8.8}
-  {BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}   {23.4 28.5 12.6}
-  {HB1xp67_ASAP7_75t_SL}                      {26.0 30.9 13.5}
-  {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}    {27.0 33.1 15.3}
-  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}     {29.5 35.9 16.4}
-  {BUFx4f_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}  {31.5 38.0 17.1}
-  {HB2xp67_ASAP7_75t_SL}                      {36.3 45.9 20.4}
+  {BUFx6f_ASAP7_75t_SL}                       {12.7 12.4  6.8}
+  {BUFx12f_ASAP7_75t_SL}                      {13.0 16.1  8.6}
+  {BUFx16f_ASAP7_75t_SL}                      {16.1 20.3 10.8}
+  {BUFx10_ASAP7_75t_SL}                       {17.6 18.7 10.4}
+  {BUFx12_ASAP7_75t_SL}                       {19.2 23.4 12.1}
+  {BUFx4_ASAP7_75t_SL}                        {19.3 23.0 10.5}
+  {BUFx6f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}   {31.6 38.9 19.9}
+  {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {30.7 38.9 20.6}
+  {BUFx10_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}   {31.6 39.7 19.8}
+  {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}  {33.8 42.0 21.9}
+  {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}   {37.2 46.6 23.9}
 }
-set window_hold_margin  2.0
-set window_setup_margin 7.0
+set window_hold_margin  4.0
+set window_setup_margin 8.0
 
 # clock tree (ps): both clocks from one cell list, skew bounded so the
 # builder does not trade it for slack
