@@ -165,3 +165,91 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,142
      - 31,208
      - `release-3 <release-3.rst>`_
+   * - trial-w1
+     - working tree after 0c33987
+     - final (GDS), own extraction
+     - -17.6
+     - -96
+     - +3.8
+     - 2 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,373 (design area less macros)
+     - 31,898
+     - `window-1 <window-1.rst>`_
+   * - trial-f1
+     - working tree after 0c33987
+     - final (GDS), own extraction
+     - -4.5
+     - -9
+     - -2.5
+     - not read
+     - 0 router violations
+     - 4,432 (design area less macros)
+     - 32,300
+     - `window-1 <window-1.rst>`_
+   * - trial-w2
+     - working tree after 0c33987
+     - final (GDS), own extraction
+     - -2.6
+     - -3
+     - +1.4
+     - 2 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,356 (design area less macros)
+     - 31,734
+     - `window-1 <window-1.rst>`_
+   * - trial-w3
+     - working tree after 0c33987
+     - final (GDS), own extraction
+     - +0.1
+     - 0
+     - +0.8
+     - 2 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,357 (design area less macros)
+     - 31,727
+     - `window-1 <window-1.rst>`_
+   * - trial-w4
+     - working tree after 0c33987
+     - final (GDS), own extraction
+     - +8.5
+     - 0
+     - +0.1
+     - 12 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,358 (design area less macros)
+     - 31,583
+     - `window-1 <window-1.rst>`_
+   * - trial-w5
+     - 50c0bbc
+     - final (GDS), own extraction; sign-off slack +2.5 / +4.1 (FF)
+     - +7.8
+     - 0
+     - +2.6
+     - 12 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,358 (design area less macros)
+     - 31,577
+     - `window-1 <window-1.rst>`_
+   * - trial-w6
+     - working tree after 356de2d
+     - final (GDS), own extraction
+     - +10.2
+     - 0
+     - +2.6
+     - 12 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,382 (design area less macros)
+     - 31,589
+     - `window-1 <window-1.rst>`_
+   * - trial-w7
+     - 915ceaa
+     - final (GDS), own extraction; sign-off slack +6.3 / +6.5 (FF)
+     - +9.8
+     - 0
+     - +5.4
+     - 12 edges over derated capacity, 0 without free tracks
+     - 0 router violations
+     - 4,381 (design area less macros)
+     - 31,590
+     - `window-1 <window-1.rst>`_
