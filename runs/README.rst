@@ -253,3 +253,25 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,381 (design area less macros)
      - 31,590
      - `window-1 <window-1.rst>`_
+   * - release-4
+     - 356de2d
+     - whole sign-off, clean checkout, PASS (superseded by release-5)
+     - +2.5
+     - 0
+     - +4.1
+     - 12 edges over derated capacity, 0 without free tracks
+     - 0
+     - 4,194
+     - 31,577
+     - `release-5 <release-5.rst>`_
+   * - release-5
+     - 2243d06
+     - whole sign-off, clean checkout, PASS (release 1.1)
+     - +6.3
+     - 0
+     - +6.5
+     - 12 edges over derated capacity, 0 without free tracks
+     - 0
+     - 4,217
+     - 31,590
+     - `release-5 <release-5.rst>`_

@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 window-1: the APB feedthrough window under pin timing of the APB ports
-=====================================================================
+======================================================================
 
 Release 1.0 timed the APB ports from the mean clock arrival at the
 registers. Down a stack of four that does not compose, so the limits now
