@@ -3,10 +3,13 @@ Design review
 =============
 
 The plan was reviewed before any design work, from the requirements and the
-plan alone, and a later review of the changed design added S1 to S3. The last
-column gives the tests and runs that cover each case, with their status in
-the release run (release-3, commit 16c0acd) on the RTL frozen at commit
-7534e86.
+plan alone, and a later review of the changed design added S1 to S3. The
+change of the APB port budgets from the registers' mean clock arrival to the
+block's own pins was reviewed before release 1.1, from the requirements, the
+plan, the limits and the change, and added A1 to A5. The last column gives
+the tests and runs that cover each case, with their status in the release
+run on the RTL frozen at commit 7534e86: release-3 (commit 16c0acd) for
+R1 to S3, release-5 (commit 2243d06) for A1 to A5.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +158,60 @@ the release run (release-3, commit 16c0acd) on the RTL frozen at commit
      - check-floorplan's scan chain rules. Every chain starts and ends with
        ``clk`` flops, and the 91 APB flops sit in the middle of chain 6
        between two lockup latches. Passing.
+   * - A1
+     - With sign-off's BUFx4 driver and 10 fF load the forwarded ``pclk`` of
+       release-3 is 136.9 ps late at SS. Hold at an ``_o`` pin then needs at
+       least 144.9 ps of early delay, which is 160.1 ps late, over the 150 ps
+       bound, so no bit has a window.
+     - serious
+     - The forward path is built like a data feedthrough, with the pclk tree
+       on a branch behind its pin buffer: 91.2 ps late at SS and 64.8 ps at
+       FF. The fast bits get chains of one or two strong SLVT buffers, chosen
+       from their timing at SS and at FF. Delay cells were tried first, but
+       keep only 44% of their SS cost as early delay at FF, against 51 to
+       59% for these buffers.
+     - Sign-off slack at SS, TT and FF (output hold on every ``_o`` pin and
+       the 150 ps bound): +6.3 ps to the bound at SS, output hold +11.6 ps
+       (SS), +8.6 ps (TT) and +6.5 ps (FF). The window per class is in run
+       record window-1. Passing.
+   * - A2
+     - The flow repairs hold with SS and FF in one session, where the
+       generated clock ``pclk_out`` gets the slow corner's latency at both.
+       Repair would then pad the feedthroughs against a wrong clock.
+     - serious
+     - The forward path and the feedthroughs are built by script and timed
+       one corner to a session (``flow/window.tcl``). Every net of a
+       feedthrough is kept from the two-corner repairs, and the read-data
+       merge cells too, after trial-w3 found hold buffers inside them.
+     - The flow's one-corner window at FF against sign-off's output hold at
+       FF on the same layout: +5.4 and +6.5 ps worst. Passing.
+   * - A3
+     - The ``apb_*`` entry of the limits named only func, so in shift the
+       catch-all, counted from the mean, bound the APB ports while the
+       constraints, shared by both modes, count from the pins.
+     - serious
+     - The locked entry names func and shift. 5 ns is half the pclk period
+       in both, so nothing is eased.
+     - Sign-off ``sdc`` and slack in shift, with the same APB figures as in
+       func. Passing.
+   * - A4
+     - The views may differ from flat timing by 10 ps or 3% on every arc,
+       which is wider than the window, while the stack check timed only the
+       views.
+     - serious
+     - The stack check also times four copies flat, from the final netlist
+       and SPEF with 5% OCV, at SS and FF, and compares the views with flat
+       timing on the forward arc and each class of feedthrough.
+     - check-stack, flat, at SS and FF. The views differ from flat timing by
+       at most 0.2 ps on these arcs, 2% of the narrowest class window
+       (5.9 ps at FF). Passing.
+   * - A5
+     - Setup no longer composes down a stack: each copy adds its data's late
+       delay less its clock's early delay to the inputs' arrival, so the last
+       copy sees the bus later than the 5 ns at which each copy was signed
+       off.
+     - minor
+     - The stack check judges setup at every copy's APB input registers with
+       the bus 5 ns after the top copy's edge.
+     - check-stack, flat, at SS and FF: +3,629.6 ps at the last copy at SS.
+       Passing.

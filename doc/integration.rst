@@ -7,7 +7,8 @@ the row stager on the west of each stack and the column hasher on the east.
 Copies in a stack abut directly, with no routing between them at the top level.
 The ports and registers are given in *raa_enc interface*, and the floorplan and
 pin plan in *raa_enc specification*, section Floorplan. The figures below come
-from the release run release-3 (commit 16c0acd) unless another run is named.
+from the release run release-5 (commit 2243d06, release 1.1) unless another
+run is named.
 
 Hand-off
 ========
@@ -45,7 +46,8 @@ sign-off run.
    * - ``raa_enc.v``
      - all
      - gate-level netlist of the routed block, scan chains included
-     - sign-off equivalence and gate-level simulation; check-scan-shift
+     - sign-off equivalence and gate-level simulation; check-scan-shift;
+       check-stack times four copies of it flat
    * - ``raa_enc.pins``
      - all
      - pin order: every pin with side, direction, layer and position, west
@@ -68,11 +70,14 @@ sign-off run.
    * - ``raa_enc.spef``
      - typical extraction
      - parasitics of the routed block from the flow's extraction
-     - check-models reads it for the flat timing
+     - check-models and check-stack read it for their flat timing
 
 The chip's timing must apply its own derates, because the models carry none of
-the block's. In release-3 all 3,372 boundary arcs of the models agree with
-flat timing at SS, TT and FF.
+the block's. In release-5 all 3,372 boundary arcs of the models agree with
+flat timing at SS, TT and FF. On the arcs that set the APB window, the
+forwarded clock and each class of feedthrough, the SS and FF models differ
+from flat timing by at most 0.2 ps, 2% of the narrowest class window (5.9 ps
+at FF), so a chip timed from the views sees the window as it is.
 
 Clocks
 ======
@@ -80,32 +85,46 @@ Clocks
 ``clk`` runs at 1.0 GHz and enters each copy on the west edge, next to
 ``rst_n`` and ``apb_psel``. The block's insertion delay is in its Liberty
 views, and the chip's clock tree must balance it against the stager's and
-hasher's registers. At SS it is 227.5 ps on average at the port
-registers, with 15.7 ps of skew over them, and at most 263.6 ps
+hasher's registers. At SS it is 227.1 ps on average at the port
+registers, with 14.0 ps of skew over them, and at most 263.0 ps
 over all 4,215 sinks, the nine macro clock pins included, against a limit of
 350 ps. The four copies of a stack are separate sinks of the chip's tree.
 
 ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters the top copy of
 a stack on ``apb_pclk_i``. Each copy forwards it on ``apb_pclk_o``, straight
-below, through two strong buffers on M7 that stay off the block's own ``pclk``
-tree, so a copy's ``pclk`` lags the one above by the forwarding delay (about
-115 ps at SS inside a stack). The bottom copy's ``apb_pclk_i`` follows the top
-copy's by 338.5 ps, and its ``apb_pclk_o`` by 449.0 ps. The APB
-outputs of each copy are timed against its forwarded clock, as the copy below
-samples them. Note that ``apb_psel`` of copy k is sampled on copy k's own
-``pclk``, so the chip's select decoder must be timed against the forwarded
-clock of that copy, up to 338.5 ps after the top copy's at SS.
+below, through a buffer at each pin and one at mid-height on wide M7 wires,
+the same pattern as the APB data feedthroughs. The block's own ``pclk`` tree
+hangs behind the pin buffer on a branch of its own. Inside a stack a copy's
+``pclk`` lags the one above by 81.0 ps at SS (59.5 ps at FF), and the bottom
+copy's ``apb_pclk_o`` follows the top copy's ``apb_pclk_i`` by 334.2 ps at SS
+(flat timing of four copies).
 
-The APB inputs of a copy need hold at its pins against its own ``pclk`` pin,
-because the block's ``pclk`` tree has about 130 ps of insertion. Down a stack
-the need grows, because each copy's forwarded clock is slower than its data
-feedthroughs. With the bus changing 0 ps after the
-``pclk`` edge at the top copy, the hold slack at the APB pins is -93.9 ps at
-the top copy and -188.2 ps at the bottom one at SS (-60.6 and -116.4 ps at
-FF). The chip must therefore keep the bus stable for about 190 ps after the
-``pclk`` edge at the top of each stack, with hold buffers at the stack's input
-if its master does not. The selects need the same against each copy's own
-forwarded clock.
+The APB ports are timed at the block's own pins. Inputs may change from 0 ps
+after the ``pclk`` edge at the copy's ``apb_pclk_i`` and must be valid 5 ns
+after it; outputs change from 0 ps after the edge at ``apb_pclk_o`` and are
+valid 5 ns before the next one. Each data feedthrough is slower than the
+forwarded clock by at least the 8 ps hold margin, at SS and at FF, and at
+most 150 ps pin to pin at SS, so what a copy gives at its ``_o`` pins is what
+the copy below needs at its ``_i`` pins, and the chip adds nothing inside a
+stack. At the top of each stack the chip must give the bus exactly what one
+copy needs at its pins:
+
+==================================== ======================================
+at the top copy's pins               the chip must give
+==================================== ======================================
+``apb_pclk_i``                       100 MHz, the stack's reference edge
+``apb_paddr_i`` to ``apb_pslverr_i`` no change before the edge at
+                                     ``apb_pclk_i``, valid 5 ns after it
+``apb_prdata_i``, ``apb_pready_i``,  as above (tie low where no other
+``apb_pslverr_i``                    slave shares the bus)
+==================================== ======================================
+
+Each copy's ``apb_psel`` enters on the west edge from the chip's decoder and
+is sampled on that copy's own ``pclk``. Measured from the ``pclk`` edge at the
+top copy's ``apb_pclk_i``, it must not change before 36.0 ps at SS and 87.7 ps
+at FF for the bottom copy (the other copies need less), and must be valid by
+8,990 ps for the top copy at SS. The check-stack run of each release lists
+these figures for every copy.
 
 In scan shift both clocks run at 100 MHz.
 
@@ -162,73 +181,87 @@ phase, as APB requires. A transfer that selects no copy of the stack gets no
 ``pready`` from it, so the decoder must not start one.
 
 Each copy adds at most 150 ps from an ``_i`` pin to its ``_o`` pin at SS
-(138.5 ps worst, at ``apb_pclk_i``, in check-timing on the final
-layout). Down a stack of four the bus and ``pclk`` reach the last copy up to
-450 ps after the first, and the read path passes all four.
+(144.4 ps worst, at ``apb_paddr_i[8]``, in check-timing on the final layout)
+and at least the forwarded clock's delay plus 8 ps, at SS and FF. Down a stack
+of four the forwarded clock reaches the bottom copy's ``apb_pclk_o`` 334.2 ps
+after the top copy's ``apb_pclk_i`` at SS, the slowest bit 544.8 ps after it
+(flat timing), and the read path passes all four.
 
 Stack timing
 ============
 
-``make check-stack`` checks a stack of four from the hand-off views alone.
-The abstract must place every south pin at the x of its north twin, on the
-same layer and with the same width, with both shapes on the macro's edges.
-The stack is then timed at SS and at FF, each corner in its own session with
-only its own Liberty view, on a netlist of four copies with copy 0 at the top
-and every ``_o`` pin driving the ``_i`` pin of the copy below. The stack's ports
-are driven by BUFx4_ASAP7_75t_L and loaded with 10 fF as in the block's
-constraints, and setup and hold use the block's uncertainty of 30 ps and 8 ps.
-The models carry no derates and none are added.
+``make check-stack`` checks a stack of four in three steps. The abstract must
+place every south pin at the x of its north twin, on the same layer and with
+the same width, with both shapes on the macro's edges. The hand-off views
+are then timed as a stack, and four copies of the final netlist are timed
+flat. Each timing step runs at SS and at FF, each corner in a session of its
+own, on a netlist of four copies with copy 0 at the top and every ``_o`` pin
+driving the ``_i`` pin of the copy below. The stack's ports are driven by
+BUFx4_ASAP7_75t_L and loaded with 10 fF as in the block's constraints, and
+setup and hold use the block's uncertainty of 30 ps and 8 ps.
 
-The feedthroughs are timed pin to pin from the top copy's ``_i`` pins to the
-bottom copy's ``_o`` pins, ``apb_pclk`` and the merged read data, ready and
-error included. At SS the worst bit must stay within 600 ps, four times the
-block's own limit. Each copy's own read data is launched at its ``apb_pclk_i``,
-which below the top copy is the forwarded clock, and passes the copies below
-it. The bottom copy's ``apb_prdata_o``, ``apb_pready_o`` and ``apb_pslverr_o``
-are timed against a clock generated at its ``apb_pclk_o``, as the next device
-samples them, with half the ``pclk`` period as maximum output delay and 0 as
-minimum. The scan links from ``scan_out[c]`` of one copy to ``scan_in[c]`` of
-the next are timed at 100 MHz on ``clk``. We assume that the chip's clock tree
-brings ``clk`` to the four copies' pins at the same time, and each copy's own
-insertion comes from its model. Setup is judged at SS and hold at FF.
+The views step reads only the LEF and one corner's Liberty, which carry no
+derates, and none are added. It times the feedthroughs from the top copy's
+``_i`` pins to the bottom copy's ``_o`` pins, each copy's own read data, which
+is launched at its ``apb_pclk_i`` and passes the copies below it, and the
+scan links from ``scan_out[c]`` of one copy to ``scan_in[c]`` of the next at
+100 MHz on ``clk``. We assume that the chip's clock tree brings ``clk`` to the
+four copies' pins at the same time. Setup is judged at SS and hold at FF.
 
-.. list-table:: Stack of four copies, release-3 views (check-stack)
+The flat step reads the final netlist four times with the final SPEF under
+each copy and the block's 5% derates, and joins the nets that cross the
+copies' edges from their port nets. With the APB bus changing 0 ps after the
+``pclk`` edge at the top copy's pins and arriving 5 ns after it, it judges
+hold at every copy's south pins against the forwarded clock there, hold and
+setup at every copy's APB registers, and lists the feedthroughs and each
+select's window. It also compares the views with flat timing of one copy.
+
+.. list-table:: Stack of four copies, release-5 (check-stack)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
-   * - worst feedthrough through four copies
-     - 485.9 ps (``apb_pclk``), four single copies 491.8 ps
-     - 333.1 ps (``scan_en``), four single copies 339.4 ps
-   * - ``pclk`` from the top ``apb_pclk_i`` to each copy below
-     - 115.7, 227.1, 338.5 ps; 449.0 ps to the bottom ``apb_pclk_o``
-     - 83.0 ps a copy, 331.6 ps through four
-   * - own read data of copy 0 at the bottom pins, after the top copy's
-       ``pclk`` edge
-     - 637.3 ps (``apb_pready_o``)
-     - 413.5 ps
-   * - own read data, worst setup and hold slack (copy 0)
-     - +4,773.7 ps, +80.2 ps
-     - +4,857.4 ps, +38.9 ps
+   * - APB hold at the south pins of copies 0 to 3, flat
+     - +11.0, +30.9, +50.7, +70.4 ps
+     - +5.7, +19.7, +33.7, +47.5 ps
+   * - APB hold at the registers of copies 0 to 3, flat
+     - +172.8, +200.0, +225.0, +250.0 ps
+     - +80.2, +100.3, +117.6, +134.1 ps
+   * - setup at the APB input registers of copies 0 to 3, flat
+     - +3,819.2 to +3,629.6 ps
+     - +4,391.6 to +4,269.5 ps
+   * - forwarded ``pclk`` through copies 0 to 3, flat
+     - 86.4, 81.0, 81.0, 83.9 ps
+     - 61.7, 59.5, 59.5, 60.8 ps
+   * - worst feedthrough through four copies, flat
+     - 544.8 ps (``apb_paddr``), 4 x 150 ps allowed
+     - 392.7 ps
+   * - worst feedthrough through four copies, views
+     - 519.3 ps, four single copies 536.3 ps
+     - 374.5 ps
+   * - views against flat timing, forwarded clock and every class of
+       feedthrough
+     - within 0.2 ps
+     - within 0.1 ps
+   * - own read data, worst setup slack (copy 0) and hold slack
+     - +4,481.0 ps
+     - +121.5 ps (copy 3)
    * - scan links, worst setup and hold slack over all 48
-     - +9,649.9 ps, +170.5 ps
-     - +9,799.3 ps, +84.7 ps
-   * - APB bus inputs, hold slack with the bus held 0 ps after the top
-       copy's ``pclk`` (copy 0 to copy 3; listed, not judged)
-     - -93.9, -125.5, -156.4, -188.2 ps
-     - -60.6, -78.7, -96.6, -116.4 ps
-   * - ``apb_psel`` of each copy, the same (listed, not judged)
-     - -74.1, -186.1, -297.5, -408.8 ps
-     - -49.7, -126.3, -202.7, -279.1 ps
+     - +9,669.4 ps
+     - +80.9 ps
 
 Inside the stack a copy drives only the next copy's input pin instead of
-10 fF, so most bits are close to four single copies.
-``make check-stack-faults`` shows the check failing on a copy of the abstract
-with ``apb_pwrite_o`` moved by one M5 track, and on copies of the SS model
-without the arcs of ``apb_pwdata[7]``, of a copy's own ``apb_pready_o`` or of
-``scan_out[0]``. The hold of the APB inputs and selects is listed by the check
-but not judged, since the chip sets it (see Clocks).
+10 fF, so most bits are a little faster than four single copies, and copy
+0's figures include the BUFx4 that drives the stack's top ports. The pin
+hold grows down the stack because every bit is slower than the forwarded
+clock, and setup at the registers shrinks by about 63 ps a copy at SS for
+the same reason. ``make check-stack-faults`` shows the check failing on a
+copy of the abstract with ``apb_pwrite_o`` moved by one M5 track, on copies of
+the SS model without the arcs of ``apb_pwdata[7]``, of a copy's own
+``apb_pready_o`` or of ``scan_out[0]``, and on a copy of the netlist whose
+``apb_pclk_o`` driver is a weak delay cell, so that the forwarded clock is
+slower than a data bit.
 
 Scan chains
 ===========
@@ -318,10 +351,11 @@ counts input elements at or above p, which the block reduces.
 Sign-off
 ========
 
-The block is signed off by the release run release-3, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 16c0acd. Sign-off
+The block is signed off by the release run release-5, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06. Sign-off
 gave SIGNOFF PASS, and every project check passed, the Liberty match at all
-three corners and the stack check included. Setup slack is +21.5 ps at SS
-and hold slack +8.8 ps at FF. DRC has no judged markers and LVS is clean,
+three corners and the stack check included. Setup slack is +6.3 ps at SS, at
+the 150 ps bound of an APB feedthrough (register paths +38.4 ps), and hold
+slack +6.5 ps at FF, at the output hold of an APB feedthrough. DRC has no judged markers and LVS is clean,
 both with the memories as black boxes. The hand-off views are those that run
 built.

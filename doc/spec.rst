@@ -539,11 +539,11 @@ therefore needs (3,049 + 17,747.5) / 0.53 = 39,240 um^2. The width is
 sqrt(39,240 / 1.4) = 167.4 um, which snaps to 167.616 um on the macro grid
 (0.432 um). The height is 1.4 x 167.616 = 234.7 um, which snaps to 233.28 um
 on pairs of macro-grid rows (4.32 um). A margin of 2.16 um on each side gives
-the die. The table holds the figures of the release run (release-3, commit
-16c0acd), with the synthesized utilization from check-floorplan on the same
+the die. The table holds the figures of the release run (release-5, commit
+2243d06), with the synthesized utilization from check-floorplan on the same
 layout.
 
-.. list-table:: Floorplan and sizes as built (release-3, commit 16c0acd)
+.. list-table:: Floorplan and sizes as built (release-5, commit 2243d06)
    :header-rows: 1
 
    * - figure
@@ -559,13 +559,13 @@ layout.
    * - macros
      - nine, 17,747.5 um^2
    * - placed cells after routing (taps, end caps and fill apart)
-     - 31,208
+     - 31,590
    * - cell area after routing (taps, end caps and fill apart)
-     - 4,142 um^2
+     - 4,217 um^2
    * - placed utilization (taps and end caps included)
-     - 56.4%
+     - 56.6%
    * - routed signal wire
-     - 309 mm
+     - 322 mm
 
 The first plan estimated about 47,000 placed cells in about 6,000 um^2 of
 logic, which would have made the core about 179 x 250 um. Both figures were
@@ -634,7 +634,11 @@ The APB and scan-enable feedthroughs run north to south on M7, at twice its
 width and spacing, and their cells are SLVT, which the 150 ps from pin to pin
 needs at SS. Each has a strong buffer at both pins and one repeater at
 mid-height, moved clear of the index table where a pin lies over it, and the
-merged read data is ORed just ahead of that repeater. Signals use M1 to M7.
+merged read data is ORed just ahead of that repeater. The forwarded ``pclk``
+takes the same pattern, with the block's own ``pclk`` tree on a branch buffer
+beside its pin buffer, so it is the fastest path through the block. Each APB
+data bit that would otherwise be faster than the clock allows has one or two
+pad buffers just above its output buffer (see Timing budgets). Signals use M1 to M7.
 Power comes from the top on M8 and M9 straps, which are the block's supply
 pins, with straps on M5 and M6 over the macros to reach their M4 power pins.
 
@@ -670,9 +674,11 @@ before synthesis, and the measured figures follow them.
      - 1,000 - 400 - 30 = 570 ps
      - at most 350 ps clock insertion, leaving about 220 ps for clock to Q
        and wire
-   * - APB register paths against ``pclk``
+   * - APB register paths, inputs against ``pclk`` at ``apb_pclk_i`` and
+       outputs against ``pclk_out`` at ``apb_pclk_o``
      - 5 ns in and out
-     - a few gates
+     - a few gates, and hold buffers behind the inputs for the ``pclk``
+       tree's insertion
    * - APB and scan-enable feedthrough, pin to pin
      - 150 ps
      - about 140 ps over the height on M7
@@ -683,8 +689,19 @@ against input hold, where the minimum external delay is 0. The output strip
 sits at the east edge to keep the wire short. The feedthroughs get a
 port-to-port exception of 150 ps because the two 5 ns APB budgets of the
 register paths already fill the whole 10 ns period, so a pin-to-pin path would
-have no time at all. The OR-merged outputs are the tightest, and the flow gives
-the feedthrough cells SLVT to meet the bound.
+have no time at all. The flow gives the feedthrough cells SLVT to meet the
+bound.
+
+The APB budgets count from the block's own pins, so that they compose down a
+stack: a copy's ``_o`` pins, timed against its forwarded clock, are the next
+copy's ``_i`` pins. Each feedthrough bit then also has an output hold check.
+Its early delay through the copy must be at least the forwarded clock's late
+delay plus 8 ps, at SS and at FF, while its late delay stays within 150 ps at
+SS. With the derates a path's late delay is 1.105 times its early one, so with
+the clock at 91.2 ps (SS) a bit's late delay must lie between 109.6 and
+150 ps, and its early delay at FF must reach 72.8 ps. The plain bits, built
+like the clock, are about 20 ps too fast and get pad buffers from the ECO
+(*Timing constraints*, section APB pin timing, derives the window).
 
 The ``clk`` tree has at most 350 ps insertion at SS and at most 80 ps skew over
 all ``clk`` sinks, macros included. The macros' 50 ps input hold at FF (58 ps
@@ -695,46 +712,49 @@ lead that would meet the hold alone and uses little of the skew budget. The
 kit's delay cells are not used for hold, because on the write-data nets shared
 by two stacked message macros they broke the slew limits.
 
-.. list-table:: Measured timing (release-3, commit 16c0acd)
+.. list-table:: Measured timing (release-5, commit 2243d06)
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - setup slack at SS, func and shift
-     - +21.5 ps (feedthrough ``apb_prdata_i[0]``), register paths +36.1 ps
+     - +6.3 ps (the 150 ps bound of ``apb_pwdata_i[14]``), register paths
+       +38.4 ps
      - sign-off timing
    * - hold slack at FF
-     - +8.8 ps
+     - +6.5 ps (output hold of ``apb_prdata_o[26]``), register paths +7.9 ps
      - sign-off timing
    * - ``clk`` insertion (mean) and skew at SS over the registers
-     - 227.5 ps, 30.1 ps
+     - 227.1 ps, 29.4 ps
      - sign-off clocks
    * - ``clk`` skew at SS over the port registers
-     - 15.7 ps
+     - 14.0 ps
      - sign-off clocks
    * - ``clk`` slew at the registers at TT
-     - 24.5 ps
+     - 24.1 ps
      - sign-off clocks
    * - ``clk`` insertion and skew at SS over all 4,215 sinks, the nine macro
        clock pins included, with the 5% late derate
-     - 263.6 ps, 48.3 ps
+     - 263.0 ps, 48.9 ps
      - check-timing on the same layout
    * - worst feedthrough at SS, pin to pin
-     - 138.5 ps (``apb_pclk_i``), 128.5 ps for the worst APB data bit
+     - 144.4 ps (``apb_paddr_i[8]``), forwarded clock 93.3 ps
      - check-timing and sign-off timing on the same layout
    * - SLVT share
-     - 1.0% (302 of 31,208 cells)
+     - 1.3% (420 of 31,590 cells)
      - check-timing on the same layout
    * - Liberty views against flat timing of the routed block at SS, TT and
        FF, two table points
      - 3,372 arcs, all within 10 ps or 3%
      - check-models on the same layout
 
-The worst setup paths are the APB feedthroughs. Each is built to one pattern
-by the placement script (strong port buffers, one repeater at mid-height, the
-long nets on M7 at twice the width and spacing), because the repairs alone
-left them 20 to 45 ps slower from one layout to the next (runs/closure-1.rst). The Liberty views are written without the block's derates
+The worst setup and hold paths are the APB feedthroughs, each between the
+150 ps bound and the forwarded clock. Each is built to one pattern by the
+placement script (strong port buffers, one repeater at mid-height, the long
+nets on M7 at twice the width and spacing), because the repairs alone left
+them 20 to 45 ps slower from one layout to the next (run record closure-1),
+and the ECO pads the fast ones into the window (run record window-1). The Liberty views are written without the block's derates
 and case analysis, so the chip's timing applies its own.
 
 Power and IR drop
@@ -749,7 +769,7 @@ side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
 logic, the plan put the block at 90 to 110 mW at TT, about 160 mA from each
 rail.
 
-The release run (release-3) measured 65.4 mW at TT on the testbench
+The release run (release-5) measured 65.4 mW at TT on the testbench
 workload, 58.5 mW of it in the macros. Both rest on the macros' typical-only
 views and are estimates.
 
@@ -759,28 +779,30 @@ M1 rails (about 70 ohm per um), which ran up to 5.4 um to an M5 strap, or up
 to 8.7 um as a dead end beside a macro. The grid now has M2 rails beside the
 M1 rails and M5 straps every 5.4 um instead of 10.8 um. M6 stays at a 10.8 um
 pitch because it is the busiest signal layer. With this grid the drop in
-release-3 is 1.70% on VSS (11.9 mV) and 1.20% on VDD, against 2%. The worst
+release-5 is 1.70% on VSS (11.9 mV) and 1.20% on VDD, against 2%. The worst
 point is the index-table macro, with 0.3% to spare. Since the levels of a chip
 add their drops, the chip's own grid must leave room for this 1.7%.
 
 Sign-off
 ========
 
-The block is signed off by the release run release-3. It ran ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 16c0acd, which builds
+The block is signed off by the release run release-5 (release 1.1). It ran
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06,
+under the locked limits that time the APB ports at the block's pins, which
+builds
 the flow from RTL to GDS and views and then runs the whole sign-off and the
 project checks. Sign-off gave SIGNOFF PASS with 28 checks passed, and the
 checks frozen, antenna, rebuilt, levels, faults and record did not apply.
 Every project check passed. The timing, size and power figures of that run
 are in the sections above, and the others follow.
 
-.. list-table:: Further results (release-3, commit 16c0acd)
+.. list-table:: Further results (release-5, commit 2243d06)
    :header-rows: 1
 
    * - check
      - result
    * - DRC
-     - 0 judged markers. The 37,941 markers in 12 rules that stock blocks
+     - 0 judged markers. The 38,838 markers in 12 rules that stock blocks
        also break are not judged, and the deck ran on 87 of the die's 432
        windows.
    * - router violations
@@ -801,5 +823,5 @@ The RTL is frozen at commit 7534e86. The RTL files have not changed since
 commits f52f8c4 and f8e3317, and the outline at freeze is the die of section
 Floorplan (171.936 x 237.6 um). The layout has changed since the freeze, in
 the power grid and the scan order for example, but the RTL has not, so
-release-3 signs off the frozen RTL. A later change to the RTL needs a reason
+release-5 signs off the frozen RTL. A later change to the RTL needs a reason
 from a run record, a review or a failing test.
