@@ -174,54 +174,43 @@ Window by class, before and after
    :header-rows: 1
 
    * - class (bits)
-     - release-3 early SS
-     - release-3 late SS
-     - release-3 early FF
-     - trial-w7 early SS
-     - trial-w7 late SS
-     - trial-w7 early FF
-   * - forwarded clock (late)
-     - 
+     - release-3 SS early, late
+     - release-3 FF early, late
+     - release-5 SS early, late
+     - release-5 FF early, late
+   * - forwarded clock, late
      - 136.9
-     - 87.7 (late)
-     - 
+     - 87.7
      - 91.2
-     - 64.8 (late)
+     - 64.8
    * - address (12)
-     - 79.1 to 92.1
-     - 105.8
-     - 56.4 to 66.3
-     - 109.8 to 118.8
-     - 140.2
-     - 78.2 to 82.5
+     - 79.1 to 92.1, 105.8
+     - 56.4 to 66.3, 77.4
+     - 109.8 to 118.8, 140.2
+     - 78.2 to 82.5, 95.5
    * - write data (32)
-     - 79.8 to 100.6
-     - 114.5
-     - 56.6 to 73.1
-     - 113.5 to 117.2
-     - 138.4
-     - 79.7 to 83.3
+     - 79.8 to 100.6, 114.5
+     - 56.6 to 73.1, 85.3
+     - 113.5 to 117.2, 138.4
+     - 79.7 to 83.3, 99.9
    * - read data with merge (32)
-     - 97.6 to 106.9
-     - 126.2
-     - 66.9 to 72.2
-     - 114.5 to 119.3
-     - 139.4
-     - 79.0 to 81.9
+     - 97.6 to 106.9, 126.2
+     - 66.9 to 72.2, 85.1
+     - 114.5 to 119.3, 139.4
+     - 79.0 to 81.9, 95.8
    * - ready and error with merge (2)
-     - 104.0 to 106.9
-     - 120.4
-     - 70.6 to 71.5
-     - 114.6 to 117.7
-     - 138.1
-     - 79.8 to 80.6
+     - 104.0 to 106.9, 120.4
+     - 70.6 to 71.5, 82.5
+     - 114.6 to 117.7, 138.1
+     - 79.8 to 80.6, 95.3
    * - reset, write, enable (3)
-     - 80.3 to 98.4
-     - 111.7
-     - 57.0 to 71.5
-     - 112.2 to 117.2
-     - 139.3
-     - 80.1 to 81.1
+     - 80.3 to 98.4, 111.7
+     - 57.0 to 71.5, 82.8
+     - 112.2 to 117.2, 139.3
+     - 80.1 to 81.1, 94.6
+
+Late delays are the worst of the class, pin to pin. Release-5's tables are
+those of trial-w7, which it equals.
 
 A bit is inside the window when its early delay is at least the clock's
 late delay plus 8 ps at SS and at FF (99.2 and 72.8 ps) and its late delay
