@@ -235,5 +235,6 @@ What was not run
 ================
 
 The DRC deck sampled 87 of 432 windows, as sign-off does, and no other seed
-was run. Release 1.0's commit was not rebuilt in this session; under the new
-locked limits its sign-off would fail ``lock`` and its APB hold.
+was run. Release 1.0 was rebuilt from commit 16c0acd to GDS and views in a
+clean checkout (31,208 cells, as release-3); its sign-off was not rerun, and
+its copy of the limits differs from the new locked file.
