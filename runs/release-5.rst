@@ -231,6 +231,62 @@ established. The figure moves by about 10 ps whenever two port stubs happen
 to coincide or separate, so a re-layout can fail sign-off's ``record`` check
 with no change to the constraints, as closure-1 did.
 
+Worst paths by class
+====================
+
+``make paths`` on the release-5 layout, with sign-off's own parasitics of
+the run and the sign-off constraints (func; shift gives the same classes
+with its own period).
+
+.. list-table:: release-5, worst slack by class (ps) and endpoints within 20 ps of zero
+   :header-rows: 1
+
+   * - class
+     - setup, SS
+     - within 20 ps
+     - hold, FF
+     - within 20 ps
+   * - APB feedthroughs (ports, feedthrough)
+     - 6.3
+     - 81
+     - 6.5
+     - 81
+   * - accumulator loop
+     - 46.1
+     - 0
+     - 29.5
+     - 0
+   * - other (APB counters and control)
+     - 38.3
+     - 0
+     - 14.6
+     - 37
+   * - intermediate read to acc2
+     - 176.0
+     - 0
+     - 55.1
+     - 0
+   * - ports (stream and APB registers)
+     - 300.9
+     - 0
+     - 16.1
+     - 29
+   * - scan
+     - 251.4
+     - 0
+     - 8.0
+     - 2,423
+   * - acc2 to output register
+     - 799.4
+     - 0
+     - 12.8
+     - 253
+
+Every one of the 81 APB feedthroughs lies within 20 ps of both its bound
+and its hold check, as the window leaves it. The register paths keep their
+margin: the accumulator loop has +46.1 ps and the worst register path
++38.3 ps, against +36.1 ps in release-3.
+
 What was not run
 ================
 
