@@ -19,27 +19,10 @@ proc need_file {path} {
 # kit views of the corner: LVT and SLVT cells, then the macros, whose
 # only view is typical and stands for every corner
 set tag [dict get {ss SS tt TT ff FF} $corner]
-set lib_dir $platform/lib/NLDM
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_types {
-  read_lef $platform/lef/$macro.lef
-}
+read_cell_lefs
 suppress_message STA 1212
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
-    if {[llength $found] == 0} {
-      error "no $group $vt Liberty at $tag"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro $macro_types {
-  read_liberty $lib_dir/$macro.lib
-}
+read_kit_liberty $tag {LVT SLVT}
 
 # The model sits in a wrapper that connects its pins straight to the
 # ports. The flat block is timed at its own top, where its SPEF's port

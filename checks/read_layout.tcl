@@ -29,8 +29,41 @@ proc check_env {name {default ""}} {
 set platform [check_env PLATFORM_DIR "$::env(FLOW_HOME)/platforms/asap7"]
 set macro_types {fakeram7_64x256 fakeram7_256x256 fakeram7_256x32}
 
-proc read_layout {layout} {
+# LEF views of the kit's cells of every flavour and of the memories
+proc read_cell_lefs {} {
   global platform macro_types
+  foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_types {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# The kit's Liberty of one corner for each flavour given, then the memories,
+# last, since the first Liberty read sets the time unit
+proc read_kit_liberty {tag flavours} {
+  global platform macro_types
+  set lib_dir $platform/lib/NLDM
+  foreach vt $flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
+      if {[llength $found] == 0} {
+        error "no $group $vt Liberty at $tag"
+      }
+      read_liberty [lindex $found 0]
+    }
+  }
+  foreach macro $macro_types {
+    if {![file readable $lib_dir/$macro.lib]} {
+      error "cannot read $lib_dir/$macro.lib"
+    }
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+proc read_layout {layout} {
+  global platform
   if {![file readable $layout]} {
     error "cannot read layout $layout"
   }
@@ -39,12 +72,7 @@ proc read_layout {layout} {
     return
   }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L SL R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro $macro_types {
-    read_lef $platform/lef/$macro.lef
-  }
+  read_cell_lefs
   read_def $layout
   if {[ord::get_db_block] eq "NULL"} {
     error "no design in $layout"

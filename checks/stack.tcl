@@ -195,6 +195,16 @@ proc derate_variation {} {
   }
 }
 
+# pclk on the top port and its forwarded copy on the bottom copy's pin, propagated
+proc stack_clocks {} {
+  global pclk_period setup_uncertainty hold_uncertainty
+  create_clock -name pclk -period $pclk_period [get_ports apb_pclk_i]
+  create_generated_clock -name pclk_out -source [get_ports apb_pclk_i] -divide_by 1 [get_ports apb_pclk_o]
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+}
+
 # Earliest and latest pin-to-pin delay of one kind of feedthrough, over its bits and
 # both edges, as arrival at the output port less arrival at the input port. Every port
 # must be on a clock. Returns early, its bit, late, its bit, or "" if a bit has no path.
@@ -455,11 +465,7 @@ if {$timed > 0} {
 # copy but the top one) and sampled on the clock forwarded out of the bottom copy, with
 # half the pclk period as output delay, as the block's own outputs are constrained.
 link_design ${design}_stack
-create_clock -name pclk -period $pclk_period [get_ports apb_pclk_i]
-create_generated_clock -name pclk_out -source [get_ports apb_pclk_i] -divide_by 1 [get_ports apb_pclk_o]
-set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+stack_clocks
 boundary
 set read_ports {}
 foreach {north south} $pairs {

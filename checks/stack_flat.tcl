@@ -7,7 +7,6 @@ foreach file [list $netlist $spef] {
     error "cannot read $file"
   }
 }
-set lib_dir $platform/lib/NLDM
 set report_file [open $work/flat_$corner.rpt w]
 
 # threshold flavours that the netlist uses
@@ -26,30 +25,10 @@ foreach flavour [dict keys $used] {
   }
 }
 
-# LVT for the port drivers and SLVT always, RVT where used; the macros last, since the
-# first Liberty read sets the time unit
-foreach vt {L SL R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_types {
-  read_lef $platform/lef/$macro.lef
-}
+# LVT for the port drivers and SLVT always, RVT where used
+read_cell_lefs
 set vt_libs [expr {[dict exists $used R] ? {LVT SLVT RVT} : {LVT SLVT}}]
-foreach vt $vt_libs {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
-    if {[llength $found] == 0} {
-      error "no $group $vt Liberty at $tag"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro $macro_types {
-  if {![file readable $lib_dir/$macro.lib]} {
-    error "cannot read $lib_dir/$macro.lib"
-  }
-  read_liberty $lib_dir/$macro.lib
-}
+read_kit_liberty $tag $vt_libs
 puts [format "flat netlist %s: cells by flavour %s, Liberty %s at %s" $netlist \
   [join [lmap {flavour count} $used {string cat $flavour " " $count}] ", "] [join $vt_libs ", "] $tag]
 puts "flat parasitics $spef"
@@ -295,6 +274,23 @@ proc spef_port_nets {spef} {
   return [list $header [array get names] $nets]
 }
 
+# A node of one copy's port net, named in the joined net: the port, a pin of the copy's
+# cells, or an internal node numbered anew. Returns "" for a node of another net. Reads
+# and extends the caller's local, nodes, index, copy and net.
+proc joined_node {node} {
+  upvar 1 local local nodes nodes index index copy copy net net
+  if {[dict exists $local $node]} {
+    return [dict get $local $node]
+  }
+  if {[string first "$index:" $node] != 0} {
+    return ""
+  }
+  if {![dict exists $nodes $copy,$node]} {
+    dict set nodes $copy,$node "$net:[expr {[dict size $nodes] + 1}]"
+  }
+  return [dict get $nodes $copy,$node]
+}
+
 # One net of the stack, from the block's port nets of the copies on it. The copies' port
 # nodes become one node, the top port where there is one, and coupling capacitance is
 # grounded at this net's own node, as the timer counts it. Returns the SPEF lines.
@@ -340,13 +336,9 @@ proc joined_net {net direction halves} {
         *CAP {
           set own {}
           foreach node [lrange $fields 1 end-1] {
-            if {[dict exists $local $node]} {
-              lappend own [dict get $local $node]
-            } elseif {[string first "$index:" $node] == 0} {
-              if {![dict exists $nodes $copy,$node]} {
-                dict set nodes $copy,$node "$net:[expr {[dict size $nodes] + 1}]"
-              }
-              lappend own [dict get $nodes $copy,$node]
+            set mapped [joined_node $node]
+            if {$mapped ne ""} {
+              lappend own $mapped
             }
           }
           if {[llength $own] == 0} {
@@ -357,16 +349,11 @@ proc joined_net {net direction halves} {
         *RES {
           set ends {}
           foreach node [lrange $fields 1 2] {
-            if {[dict exists $local $node]} {
-              lappend ends [dict get $local $node]
-            } elseif {[string first "$index:" $node] == 0} {
-              if {![dict exists $nodes $copy,$node]} {
-                dict set nodes $copy,$node "$net:[expr {[dict size $nodes] + 1}]"
-              }
-              lappend ends [dict get $nodes $copy,$node]
-            } else {
+            set mapped [joined_node $node]
+            if {$mapped eq ""} {
               error "SPEF net of $port: resistor to a node of another net: $line"
             }
+            lappend ends $mapped
           }
           lappend resistors [list {*}$ends [lindex $fields 3]]
         }
@@ -421,11 +408,7 @@ item [expr {[llength $loaded] + [llength $partial] == 0}] "flat stack parasitics
 # bus changes 0 ps after the pclk edge at the top port at the earliest and settles 5 ns
 # after it. Each copy's select has its own port with the same budget. clk has no clock,
 # so the core's paths are not timed here.
-create_clock -name pclk -period $pclk_period [get_ports apb_pclk_i]
-create_generated_clock -name pclk_out -source [get_ports apb_pclk_i] -divide_by 1 [get_ports apb_pclk_o]
-set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+stack_clocks
 flat_boundary
 set bus_bits {}
 set bus_outputs {}

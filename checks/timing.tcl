@@ -24,20 +24,8 @@ set block [ord::get_db_block]
 # Liberty of the corner: LVT and SLVT cells, then the macros, whose
 # only view is typical and stands for every corner.
 set tag [dict get {ss SS tt TT ff FF} $corner]
-set lib_dir $platform/lib/NLDM
 suppress_message STA 1212
-foreach vt {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]]
-    if {[llength $found] == 0} {
-      error "no $group $vt Liberty at $tag"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach macro $macro_types {
-  read_liberty $lib_dir/$macro.lib
-}
+read_kit_liberty $tag {LVT SLVT}
 
 # propagated clocks through the layout's tree
 set ::clock_tree_built 1
