@@ -3,7 +3,10 @@ raa_enc interface
 =================
 
 The block has an input stream on its west edge and an output stream on its
-east edge, both on ``clk``, and an APB slave on ``pclk``. The APB bus runs
+east edge, both on ``clk``, and an APB slave on ``pclk``. This document
+describes release 1.2. It differs from releases 1.0 and 1.1 only in the
+register ``ERR_INFO`` and the field ``CONFIG.REVISION`` (see Changes from
+release 1.1). The APB bus runs
 through the block from north to south, so that four stacked copies form one
 bus and each copy answers only when its own ``apb_psel`` is high. Widths follow
 the parameter ``LANES`` (4 to 8), and the figures in parentheses are for
@@ -282,7 +285,7 @@ Register map
      - ``CONFIG``
      - APB
      - RO
-     - constant, ``0x0100_4000`` + LANES (``0x0100_4008`` at LANES = 8)
+     - constant, ``0x0100_4010`` + LANES (``0x0100_4018`` at LANES = 8)
    * - ``0x010``
      - ``STATUS``
      - core
@@ -312,6 +315,11 @@ Register map
      - ``PROTO_ERRORS``
      - core
      - RO, any write clears
+     - 0 (core reset)
+   * - ``0x028``
+     - ``ERR_INFO``
+     - core
+     - RO, writes have no effect
      - 0 (core reset)
    * - ``0x400 + 4i`` (i = 0 to 255)
      - ``INDEX[i]``
@@ -344,6 +352,10 @@ Register map
      - ``LANES``
      - the parameter ``LANES``
    * - ``CONFIG``
+     - 7:4
+     - ``REVISION``
+     - 1 in release 1.2, 0 in releases 1.0 and 1.1
+   * - ``CONFIG``
      - 15:8
      -
      - ``0x40``, message elements per row
@@ -368,6 +380,16 @@ Register map
      - 31:0
      -
      - events since the last clear, wrapping at 2^32
+   * - ``ERR_INFO``
+     - 7:0
+     - ``BEAT``
+     - beat number k (1 to 255) of the group position at which the first
+       protocol error was seen, 0 for a beat without a start outside a group
+   * - ``ERR_INFO``
+     - 9:8
+     - ``KIND``
+     - 0 no error held, 1 ``in_valid`` low inside a group, 2 start inside a
+       group, 3 beat without a start outside a group
    * - ``INDEX[i]``
      - 31:0
      -
@@ -407,6 +429,63 @@ includes every event counted by the edge before.
    * - ``PROTO_ERRORS`` and ``STATUS.PROTO_ERR``
      - protocol error on the beat of cycle b (or on a missing beat)
      - b + 3
+   * - ``ERR_INFO``
+     - the protocol error of cycle b that sets ``PROTO_ERR`` (see First error)
+     - b + 3
+
+First error
+-----------
+
+``ERR_INFO`` tells which rule of the group protocol was broken first and
+where. It is loaded at the edge at which ``STATUS.PROTO_ERR`` goes from 0 to 1,
+with the kind and position of the error that this edge counts, and then holds
+while ``PROTO_ERR`` stays 1. Later errors add to ``PROTO_ERRORS`` only. A write
+of 1 to ``STATUS`` bit 1 clears ``PROTO_ERR`` and ``ERR_INFO`` together, and a
+core reset clears both. ``KIND`` = 0 with ``BEAT`` = 0 means that no error is
+held.
+
+The position is the beat number k that the group expected next, counted from 0
+at the start beat. For example, if beat 0 of a group is presented in cycle 0
+and ``in_valid`` is low in cycle 37, the error is counted at the end of cycle
+40 and ``ERR_INFO`` reads ``0x125`` (``KIND`` = 1, ``BEAT`` = 37). A start in
+cycle 200 of the same group reads ``0x2C8`` (``KIND`` = 2, ``BEAT`` = 200). A
+valid beat without a start after a committed or discarded group reads
+``0x300``.
+
+.. list-table:: First-error cases
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - error while ``PROTO_ERR`` = 0
+     - ``PROTO_ERR`` = 1 and ``ERR_INFO`` holds this error, both from the end
+       of cycle b + 3
+   * - error while ``PROTO_ERR`` = 1
+     - ``PROTO_ERRORS`` counts it, ``ERR_INFO`` is unchanged
+   * - errors in consecutive cycles (for example ``in_valid`` low at beat k
+       and a valid beat without a start in the next cycle)
+     - ``ERR_INFO`` holds the first, ``PROTO_ERRORS`` counts both
+   * - clear (write of 1 to ``STATUS`` bit 1) committed at an edge that
+       counts no error
+     - ``PROTO_ERR`` = 0 and ``ERR_INFO`` = 0 from that edge
+   * - clear committed at the edge that counts an error
+     - the error wins: ``PROTO_ERR`` stays 1 and ``ERR_INFO`` holds that
+       error, whatever it held before
+   * - write to ``STATUS`` with bit 1 at 0
+     - no effect on ``PROTO_ERR`` or ``ERR_INFO``
+   * - read of ``ERR_INFO`` committed at its loading edge
+     - returns the value from before that edge (0 if ``PROTO_ERR`` was 0),
+       as for every core-side read
+   * - valid beat without a start while no group is in flight and both
+       accumulate stages are idle
+     - error of kind 3, ``ERR_INFO`` = ``0x300`` from the end of cycle b + 3
+   * - beats during a dropping period (``EN_SYNC`` = 0 at the start)
+     - no error, ``ERR_INFO`` unchanged
+   * - beats after a core reset, before the first start
+     - no error, ``ERR_INFO`` stays 0
+   * - write to ``ERR_INFO``
+     - no effect. It ends as any core-side write does: OKAY after the
+       handshake's wait states, or ``PSLVERR`` (see Conflicts and Resets)
 
 Conflicts
 =========
@@ -435,7 +514,12 @@ Conflicts
    * - counter written at the edge that counts an event
      - the counter restarts from that edge's events, so none is lost
    * - ``PROTO_ERR`` cleared at the edge that sets it
-     - stays set
+     - stays set, and ``ERR_INFO`` holds the error of that edge
+   * - write to ``ERR_INFO`` (``0x028``) while ``APB_STATUS.CORE_RESET`` = 1
+     - ``PSLVERR`` at once, no effect, as for every core-side address
+   * - read or write of ``ERR_INFO`` pending when ``rst_n`` falls
+     - ``PSLVERR`` and no effect if the core's reset refuses it, otherwise
+       OKAY (a read then returns the value held at its commit edge)
    * - two positions with the same intermediate address (bits 15:8)
      - the later position (higher i) wins, and an address that no position
        names reads whatever that bank last held. Only a permutation gives the
@@ -458,12 +542,14 @@ either order, and each then acts as it does alone. The lengths are derived in
    * - core (``rst_n``)
      - ``out_valid`` and ``out_start`` go low, ``out_data`` keeps its value.
        Groups in the assembler or in either stage are lost and never output.
-       Counters and ``STATUS.PROTO_ERR`` are cleared. ``APB_STATUS.CORE_RESET``
-       reads 1. ``CTRL`` and the index table keep their contents.
+       Counters, ``STATUS.PROTO_ERR`` and ``ERR_INFO`` are cleared.
+       ``APB_STATUS.CORE_RESET`` reads 1. ``CTRL`` and the index table keep
+       their contents.
    * - APB (``apb_presetn_i``)
      - ``CTRL`` is cleared, so ``EN`` = 0, and ``apb_psel`` is ignored while the
        reset lasts (no answer). The streams keep running, and groups already
-       started complete.
+       started complete. ``ERR_INFO`` and the counters are core-side and keep
+       their values.
 
 An access in flight when ``rst_n`` falls ends either with its effect and OKAY
 or with ``PSLVERR`` and no effect. An access in flight when ``apb_presetn_i``
@@ -476,6 +562,11 @@ The block's APB reset ends two or three ``pclk`` edges after
 ``apb_presetn_i`` rises. An access whose setup phase falls in that window is
 taken up at the first edge after the reset ends and completes normally,
 possibly with one more wait state.
+
+In the first cycle after the core leaves reset, ``ERR_INFO`` reads 0, and an
+access taken up in the first ``pclk`` cycle after either reset ends is served
+as any other, so a read of ``ERR_INFO`` then returns 0 after a core reset and
+the held value after an APB reset alone.
 
 The core leaves reset two or three ``clk`` edges after ``rst_n`` rises, while
 ``APB_STATUS.CORE_RESET`` clears two or three ``pclk`` edges after it, so
@@ -494,3 +585,28 @@ during shift. A scan test leaves every flop, both banks and the index table
 with random contents, because capture cycles can write the table. After a scan
 test both resets must be applied and the index table rewritten before the
 first group.
+
+Changes from release 1.1
+========================
+
+Release 1.2 is made as a change to the routed layout of release 1.1, so the
+ports, pins, timing at the ports and every other register keep their
+behaviour. Software tells the releases apart by ``CONFIG.REVISION``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address or field
+     - releases 1.0 and 1.1
+     - release 1.2
+   * - ``CONFIG`` (``0x008``)
+     - ``0x0100_4000`` + LANES, ``REVISION`` = 0
+     - ``0x0100_4010`` + LANES, ``REVISION`` = 1
+   * - ``0x028`` to ``0x02B``
+     - unmapped: ``PSLVERR`` at once, without a wait state, no effect
+     - ``ERR_INFO``, a core-side register: reached through the request and
+       acknowledge handshake with its wait states, OKAY, or ``PSLVERR`` at
+       once while ``APB_STATUS.CORE_RESET`` = 1
+   * - every other address
+     - as in this document
+     - unchanged
