@@ -40,9 +40,11 @@ VIEW_SHIFT_SDC ?= constraints/shift.sdc
 VIEW_CORNERS := ss tt ff
 export VIEW_SDC VIEW_SHIFT_SDC
 
-# The ECO reads sign-off's parasitics where a whole run left them, and
-# its stamp then holds them too.
-ECO_PARASITICS ?= $(wildcard build/signoff/$(DESIGN)/parasitics)
+# The ECO reads sign-off's parasitics only when ECO_PARASITICS names
+# their folder, and its stamp then holds them too. By default it takes
+# its own extraction, as the release runs did from an empty build folder,
+# so a sign-off run between two makes does not change the layout.
+ECO_PARASITICS ?=
 ECO_SPEF_FILES := $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 export ECO_PARASITICS
 
@@ -302,3 +304,6 @@ FORCE:
 
 # project checks of the targets that sign-off does not measure
 -include checks/checks.mk
+
+# change 1, made as an ECO on release 1.1
+include eco/eco.mk
