@@ -8,6 +8,9 @@ EQUIV_FILELIST = $(or $(RTL_FILELIST),rtl/files.f)
 EQUIV_RTL_LISTED := $(shell sed -e 's://.*::' -e 's:#.*::' $(EQUIV_FILELIST) 2>/dev/null)
 EQUIV_RTL := $(foreach file,$(EQUIV_RTL_LISTED),$(if $(wildcard $(file)),$(file),$(dir $(EQUIV_FILELIST))$(file)))
 EQUIV_TOP = $(or $(DESIGN),raa_enc)
+# the database whose netlist is compared, and the libraries of its cells
+EQUIV_DB ?= $(EQUIV_FLOW_DIR)/4_1_global_place.odb
+EQUIV_LIBS ?= $(SYNTH_LIBS)
 # The budget also shapes eqcheck's search: at 300 s the same netlist ended
 # with no answer after 202 s, at 900 s it was proved in 5 s.
 EQUIV_BUDGET_S ?= 900
@@ -30,10 +33,10 @@ equivalence: $(EQUIV_DIR)/in/raa_enc.v $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/job.ya
 	  echo "equivalence: eqcheck exit $$status after $$(( $$(date +%s) - start )) s, log $(EQUIV_DIR)/run.log"; \
 	  test $$status -eq 0
 
-# netlist of the global-placement database, and its copy without scan_out
-$(EQUIV_DIR)/in/raa_enc.v: $(EQUIV_FLOW_DIR)/4_1_global_place.odb $(EQUIV_WRITE_NETLIST) flow/setup.tcl tools/equiv.mk
+# netlist of the database (global placement by default), and its copy without scan_out
+$(EQUIV_DIR)/in/raa_enc.v: $(EQUIV_DB) $(EQUIV_WRITE_NETLIST) flow/setup.tcl tools/equiv.mk
 	mkdir -p $(EQUIV_DIR)/in
-	EQUIV_NETLIST=$(EQUIV_DIR)/4_1_global_place.v EQUIV_CANDIDATE=$@ \
+	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(EQUIV_DIR)/$(notdir $(basename $(EQUIV_DB))).v EQUIV_CANDIDATE=$@ \
 	  $(PNR_RUN) $(EQUIV_WRITE_NETLIST) 2>&1 | tee $(EQUIV_DIR)/write_netlist.log
 
 # reference from the RTL, flat, with the macros as boxes and scan_out removed
@@ -46,5 +49,5 @@ $(EQUIV_DIR)/in/ref.v: $(EQUIV_FILELIST) $(EQUIV_RTL) tools/equiv.mk
 $(EQUIV_DIR)/job.yaml: $(EQUIV_JOB_TEMPLATE) tools/equiv.mk
 	mkdir -p $(EQUIV_DIR)
 	sed -e "s|@TOP@|$(EQUIV_TOP)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
-	  -e "s|@LIBERTY@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(foreach lib,$(realpath $(SYNTH_LIBS)),'$(lib)'))|" \
+	  -e "s|@LIBERTY@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(foreach lib,$(realpath $(EQUIV_LIBS)),'$(lib)'))|" \
 	  $< > $@

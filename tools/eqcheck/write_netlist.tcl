@@ -1,8 +1,13 @@
-# Netlists of the global-placement database for the equivalence check
+# Netlists of a database for the equivalence check: global placement, or
+# the one that EQUIV_DB names
 
 source flow/setup.tcl
 
-read_db $build_dir/4_1_global_place.odb
+if {[info exists ::env(EQUIV_DB)] && $::env(EQUIV_DB) ne ""} {
+  read_db $::env(EQUIV_DB)
+} else {
+  read_db $build_dir/4_1_global_place.odb
+}
 
 # taps and fill have no function in the libraries
 set physical_cells {TAPCELL* FILLER* DECAP*}
