@@ -146,3 +146,4 @@ include checks/model_match.mk
 
 # four stacked copies from the hand-off views
 include checks/stack.mk
+-include checks/eco_compare.mk
