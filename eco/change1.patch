@@ -745,3 +745,55 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
  )
  
  out=build/tb/lanes$lanes
+diff -ruN a/tests/formal/apb_mutant/miter.sv b/tests/formal/apb_mutant/miter.sv
+--- a/tests/formal/apb_mutant/miter.sv
++++ b/tests/formal/apb_mutant/miter.sv
+@@ -23,6 +23,8 @@
+   input  logic        evt_group_out,
+   input  logic        evt_dropped,
+   input  logic        evt_proto_err,
++  input  logic [1:0]  evt_err_kind,
++  input  logic [7:0]  evt_err_beat,
+   input  logic [3:0]  evt_noncanon,
+   input  logic [31:0] idx_rdata
+ );
+@@ -69,6 +71,8 @@
+     .evt_group_out,
+     .evt_dropped,
+     .evt_proto_err,
++    .evt_err_kind,
++    .evt_err_beat,
+     .evt_noncanon,
+     .idx_apb_ce(design_idx_ce),
+     .idx_apb_we(design_idx_we),
+@@ -99,6 +103,8 @@
+     .evt_group_out,
+     .evt_dropped,
+     .evt_proto_err,
++    .evt_err_kind,
++    .evt_err_beat,
+     .evt_noncanon,
+     .idx_apb_ce(mutant_idx_ce),
+     .idx_apb_we(mutant_idx_we),
+@@ -167,6 +173,9 @@
+     `SAME(evt_dropped_q) &&
+     `SAME(evt_proto_err_q) &&
+     `SAME(evt_noncanon_q) &&
++    `SAME(evt_err_kind_q) &&
++    `SAME(evt_err_beat_q) &&
++    `SAME(err_info_q) &&
+     `SAME(g_count[0].value_q) &&
+     `SAME(g_count[1].value_q) &&
+     `SAME(g_count[2].value_q) &&
+diff -ruN a/tests/formal/apb_mutant/mutant.sby b/tests/formal/apb_mutant/mutant.sby
+--- a/tests/formal/apb_mutant/mutant.sby
++++ b/tests/formal/apb_mutant/mutant.sby
+@@ -22,7 +22,7 @@
+ outputs: read_slang -F params.f -G ProveCommon=0 --top apb_mutant_miter sync2.sv apb_regs.sv apb_regs_mutant.sv miter.sv
+ prep -flatten -top apb_mutant_miter
+ formalff -clk2ff w:step %co:+[CLK] t:$dff %i
+-select -assert-count 86 t:$dff
++select -assert-count 92 t:$dff
+ 
+ [files]
+ params.f
