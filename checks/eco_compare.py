@@ -366,7 +366,15 @@ def read_endpoints(path, mode, corner):
     return slacks, int(unannotated), untimed
 
 
-def compare_slack(table, release_path, eco_path, new_list):
+def read_rebuilt(path):
+    """Endpoints whose paths the change rebuilt, one pin a line."""
+    endpoints = {line.strip() for line in read_lines(path) if line.strip() and not line.startswith("#")}
+    if not endpoints:
+        raise Unreadable(f"{path}: no endpoint listed")
+    return endpoints
+
+
+def compare_slack(table, release_path, eco_path, new_list, rebuilt):
     mode, corner = table.split("_")
     name = f"slack {mode} {corner} {CHECKS[corner]}"
     try:
@@ -384,9 +392,19 @@ def compare_slack(table, release_path, eco_path, new_list):
     missing = sorted(set(old) - set(new))
     for endpoint in missing:
         problems.append(f"{endpoint}: in the release only ({old[endpoint]:.1f} ps)")
+    # Endpoints whose paths the change rebuilt (D of a register with new
+    # logic, SI after a new flop) must meet timing; their change is listed,
+    # not held to the limit.
     worst = None
+    rebuilt_worst = None
     for endpoint in sorted(set(old) & set(new)):
         loss = round(old[endpoint] - new[endpoint], 1)
+        if endpoint in rebuilt:
+            if rebuilt_worst is None or new[endpoint] < rebuilt_worst[0]:
+                rebuilt_worst = (new[endpoint], endpoint, loss)
+            if new[endpoint] < 0:
+                problems.append(f"{endpoint}: rebuilt by the patch, at {new[endpoint]:.1f} ps")
+            continue
         if worst is None or loss > worst[0]:
             worst = (loss, endpoint)
         if loss > SLACK_LOSS_LIMIT:
@@ -400,7 +418,10 @@ def compare_slack(table, release_path, eco_path, new_list):
 
     loss_text = "no endpoint in both" if worst is None else f"worst loss {worst[0]:.1f} ps at {worst[1]}"
     new_text = f"{len(added)} new" + (f", worst {new[added[0]]:.1f} ps at {added[0]}" if added else "")
-    figure = f"{len(old)} release endpoints, {loss_text} (limit {SLACK_LOSS_LIMIT} ps), {len(missing)} gone, {new_text}"
+    rebuilt_text = ("" if rebuilt_worst is None else
+                    f", rebuilt worst {rebuilt_worst[0]:.1f} ps at {rebuilt_worst[1]} (lost {rebuilt_worst[2]:.1f})")
+    figure = (f"{len(old)} release endpoints, {loss_text} (limit {SLACK_LOSS_LIMIT} ps), {len(missing)} gone, "
+              f"{new_text}{rebuilt_text}")
     item(not problems and worst is not None, name, figure)
     for problem in problems[:LISTED]:
         detail(problem)
@@ -416,7 +437,17 @@ def main():
     parser.add_argument("--endpoints", nargs=2, required=True, metavar=("RELEASE", "ECO"),
                         help="folders of the endpoint tables, one per mode and corner (func_ss.tsv ...)")
     parser.add_argument("--new-endpoints", required=True, help="list of the ECO's new endpoints, written")
+    parser.add_argument("--rebuilt", help="endpoints whose paths the change rebuilt, one pin a line")
     args = parser.parse_args()
+
+    rebuilt = set()
+    if args.rebuilt:
+        try:
+            rebuilt = read_rebuilt(args.rebuilt)
+        except Unreadable as error:
+            item(False, "rebuilt endpoints", str(error))
+        else:
+            item(None, "rebuilt endpoints", f"{len(rebuilt)} endpoints whose paths the change rebuilt ({args.rebuilt})")
 
     compare_layouts(args.held, *args.layouts)
 
@@ -429,7 +460,7 @@ def main():
     new_list = []
     for table in TABLES:
         compare_slack(table, os.path.join(args.endpoints[0], f"{table}.tsv"),
-                      os.path.join(args.endpoints[1], f"{table}.tsv"), new_list)
+                      os.path.join(args.endpoints[1], f"{table}.tsv"), new_list, rebuilt)
     with open(args.new_endpoints, "w", encoding="utf-8") as handle:
         handle.write("# new register endpoints of the ECO, written by checks/eco_compare.py\n")
         handle.write("# mode\tcorner\tcheck\tendpoint\tslack_ps\n")

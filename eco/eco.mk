@@ -79,7 +79,7 @@ $(ECO_FLOW)/change.stamp: $(ECO_CHANGE_INPUTS) FORCE
 $(ECO_FINAL)/$(DESIGN).odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef $(ECO_FLOW)/scan_chains.txt &: $(ECO_FLOW)/change.stamp
 	@mkdir -p $(ECO_FLOW)/logs
 	$(ECO_ENV) CHANGE_STEP=apply CHANGE_START=$(ECO_START) CHANGE_PROTECTED=$(ECO_FLOW)/protected.txt \
-	  CHANGE_PATCH=$(ECO_FLOW)/patch.tsv CHANGE_CHAINS_IN=$(B)/scan_chains.txt CHANGE_CHAINS_OUT=$(ECO_FLOW)/scan_chains.txt \
+	  CHANGE_PATCH=$(ECO_FLOW)/patch.tsv CHANGE_REPORT=$(ECO_FLOW)/patch.rpt CHANGE_CHAINS_IN=$(B)/scan_chains.txt CHANGE_CHAINS_OUT=$(ECO_FLOW)/scan_chains.txt \
 	  $(PNR_RUN) flow/change.tcl 2>&1 | tee $(ECO_FLOW)/logs/change.log
 	@if [ -f $(ECO_FLOW)/change.summary ]; then cat $(ECO_FLOW)/change.summary >> $(ECO_FLOW)/runs.txt; fi
 
