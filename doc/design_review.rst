@@ -9,7 +9,11 @@ block's own pins was reviewed before release 1.1, from the requirements, the
 plan, the limits and the change, and added A1 to A5. The last column gives
 the tests and runs that cover each case, with their status in the release
 run on the RTL frozen at commit 7534e86: release-3 (commit 16c0acd) for
-R1 to S3, release-5 (commit 2243d06) for A1 to A5.
+R1 to S3, release-5 (commit 2243d06) for A1 to A5. Change 1 (``ERR_INFO``
+and ``CONFIG.REVISION``, made as an ECO on release 1.1's routed layout) was
+reviewed from the requirements, the plan, the limits and the released
+interface specification, and added E1 to E3, covered in the release 1.2 run
+(release-6).
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +219,37 @@ R1 to S3, release-5 (commit 2243d06) for A1 to A5.
        the bus 5 ns after the top copy's edge.
      - check-stack, flat, at SS and FF: +3,629.6 ps at the last copy at SS.
        Passing.
+   * - E1
+     - "The nearest leaf of its own clock's tree" can be a leaf behind an
+       accumulate stage's clock gate, which is off whenever no group is in
+       flight. A stray beat then sets ``PROTO_ERR`` while ``ERR_INFO`` gets
+       no edge and reads kind 0, a core reset leaves it stale, and
+       equivalence sees an enable that the RTL lacks.
+     - serious
+     - New ``clk`` flops take a leaf of the ungated ``clk`` tree only, and
+       new ``pclk`` flops the APB register branch. The layout step traces
+       each new flop's clock back to its port and stops on a clock gate.
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of ``raa_enc_eco1``, and
+       the bench run ``err_info`` (a stray beat with both stages idle, kind 3
+       captured).
+   * - E2
+     - "Chains within a few flops" lets the ten flops of the assembler join
+       one chain (278 flops against 268), which the floorplan and scan check
+       fails, and stitching by nearest place in the APB block can land
+       between the two stages of a synchroniser.
+     - serious
+     - Each new flop joins the chain with the fewest flops among those that
+       hold its clock, between two flops of its own clock, and never after a
+       synchroniser's first stage.
+     - check-floorplan (chains within one flop, synchronisers paired) and
+       the scan shift simulation on the ECO's layout, sign-off
+       ``crossings``.
+   * - E3
+     - "Writes to ``ERR_INFO`` are ignored with OKAY" is false while
+       ``CORE_RESET`` = 1, where a core-side address answers ``PSLVERR`` at
+       once, and when a core reset refuses a pending write.
+     - minor
+     - Writes have no effect and end as any core-side write does.
+     - Bench run ``err_info``: a write to ``0x028`` while ``CORE_RESET`` = 1
+       (``PSLVERR``, no wait state), ten accesses pending when ``rst_n``
+       falls, and a normal write (OKAY after the handshake, no effect).
