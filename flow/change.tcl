@@ -154,6 +154,26 @@ if {$step eq "protect"} {
 
 # ---------------------------------------------------------------- patch
 
+# Each net's pins and wire before the change, to count at the end the nets
+# whose pins or wires it changed.
+proc net_signature {net} {
+  set pins [lsort [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list $pins none]
+  }
+  set box [$wire getBBox]
+  set extent [expr {$box eq "NULL" ? "" : [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+  list $pins [$wire length] [$wire count] $extent
+}
+
+set start_signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_signatures [$net getName] [net_signature $net]
+  }
+}
+
 set touched_nets [dict create]
 proc touch {net} {
   global touched_nets
@@ -287,6 +307,8 @@ dict for {name flag} $patch_removes {
     }
   }
 }
+# A kept cell keeps its own inputs driven: the removed cells that drive
+# it stay too, as the old logic without load.
 set grown 1
 while {$grown} {
   set grown 0
@@ -295,12 +317,24 @@ while {$grown} {
       continue
     }
     set inst [$block findInst $name]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      continue
+    set keep 0
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set input [[$inst findITerm A] getNet]
+      set driver [expr {$input eq "NULL" ? "NULL" : [net_driver $input]}]
+      if {$driver ne "NULL" && [dict exists $patch_kept [[$driver getInst] getName]]} {
+        set keep 1
+      }
     }
-    set input [[$inst findITerm A] getNet]
-    set driver [expr {$input eq "NULL" ? "NULL" : [net_driver $input]}]
-    if {$driver ne "NULL" && [dict exists $patch_kept [[$driver getInst] getName]]} {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        foreach load [[$term getNet] getITerms] {
+          if {[$load isInputSignal] && [dict exists $patch_kept [[$load getInst] getName]]} {
+            set keep 1
+          }
+        }
+      }
+    }
+    if {$keep} {
       dict set patch_kept $name 1
       set grown 1
     }
@@ -401,6 +435,71 @@ foreach command $commands {
   }
 }
 
+# A new cell that takes a branch net, where a kept old cell of the same
+# master takes that net on the same pin, is made by rewiring the old cell
+# in place: the branch net then keeps its pins and its wire.
+set reused {}
+foreach inst $new_insts {
+  set master [$inst getMaster]
+  set match ""
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || ![is_branch_net $net]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set old [$load getInst]
+      if {[dict exists $patch_kept [$old getName]] && [$old getMaster] eq $master
+          && [[$load getMTerm] getName] eq [[$term getMTerm] getName] && [lsearch -exact $reused $old] < 0} {
+        set match $old
+        break
+      }
+    }
+    if {$match ne ""} {
+      break
+    }
+  }
+  if {$match eq ""} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set pin [[$term getMTerm] getName]
+    set net [$term getNet]
+    set old_term [$match findITerm $pin]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $term disconnect
+    if {[$old_term getNet] ne $net} {
+      move_pin $old_term $net
+    }
+  }
+  lappend reused $match
+}
+set reused_names {}
+foreach old $reused {
+  lappend reused_names [$old getName]
+  set kept_unloaded [lsearch -all -inline -not -exact $kept_unloaded [$old getName]]
+}
+set dropped {}
+foreach inst $new_insts {
+  set unused 1
+  foreach term [$inst getITerms] {
+    if {[$term getNet] ne "NULL"} {
+      set unused 0
+    }
+  }
+  if {$unused} {
+    dict unset is_new_name [$inst getName]
+    odb::dbInst_destroy $inst
+  } else {
+    lappend dropped $inst
+  }
+}
+set new_insts $dropped
+set new_flops [lmap entry $new_flops {expr {[lsearch -exact $new_insts [lindex $entry 0]] >= 0 ? $entry : [continue]}}]
+puts "change: [llength $reused] new cells made by rewiring kept cells of the same master on branch nets"
+
 set removed_names {}
 foreach inst $removals {
   foreach term [$inst getITerms] {
@@ -409,6 +508,18 @@ foreach inst $removals {
   lappend removed_names [$inst getName]
   odb::dbInst_destroy $inst
 }
+
+# A net whose pins are as they were needs no new route.
+set untouched 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict exists $start_signatures $name]
+      && [lindex [net_signature $net] 0] eq [lindex [dict get $start_signatures $name] 0]} {
+    dict unset touched_nets $name
+    incr untouched
+  }
+}
+puts "change: $untouched nets have their old pins again and keep their wires"
 
 # The patch may touch no net that the layout holds: feedthroughs, the
 # forwarded clock, clock and scan nets, ports.
@@ -479,9 +590,32 @@ set position [dict create]
 foreach inst $new_insts {
   dict set position [$inst getName] $centre
 }
+# A new cell that takes a branch net sits at that net's old load, so the
+# router reaches it with a short stub from the wire that is there.
+set pinned [dict create]
+foreach inst $new_insts {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || ![is_branch_net $net]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {[$load isInputSignal] && ![dict exists $is_new [$other getName]]} {
+        dict set pinned [$inst getName] 1
+        dict set position [$inst getName] [inst_centre $other]
+        break
+      }
+    }
+  }
+}
+puts "change: [dict size $pinned] new cells placed at the old loads of branch nets"
 for {set pass 0} {$pass < $change_relax_passes} {incr pass} {
   foreach inst $new_insts {
     set name [$inst getName]
+    if {[dict exists $pinned $name]} {
+      continue
+    }
     set points [dict get $anchors $name]
     foreach other [dict get $neighbours $name] {
       lappend points [dict get $position [$other getName]]
@@ -1075,12 +1209,33 @@ foreach endpoint [lsort [concat $rebuilt $successors]] {
 }
 close $fh
 
+set nets_changed 0
+set end_names [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  dict set end_names $name 1
+  if {![dict exists $start_signatures $name] || [dict get $start_signatures $name] ne [net_signature $net]} {
+    incr nets_changed
+  }
+}
+dict for {name signature} $start_signatures {
+  if {![dict exists $end_names $name]} {
+    incr nets_changed
+  }
+}
+puts "change: $nets_changed nets with new pins or wires, new or taken out"
+
 set fh [open $build_dir/change.counts w]
 puts $fh "cells_added\t[llength $new_insts]"
 puts $fh "hold_cells_added\t$repair_cells"
 puts $fh "flops_added\t[llength $new_flops]"
 puts $fh "cells_removed\t[llength $removed_names]"
 puts $fh "nets_touched\t[dict size $touched_nets]"
+puts $fh "nets_changed\t$nets_changed"
+puts $fh "cells_renamed\t[expr {[llength $renames] / 2}]"
 puts $fh "removed\t[join $removed_names { }]"
 puts $fh "kept\t[join $kept_unloaded { }]"
 puts $fh "renamed\t[join [dict keys $renames] { }]"
