@@ -16,6 +16,8 @@ COMPARE_ECO_WINDOW_ff ?= build/eco/flow/final/$(DESIGN).window_ff.tsv
 COMPARE_HELD ?= $(COMPARE_OUT)/held.txt
 # endpoints whose paths the change rebuilt are held to zero slack, not to the loss limit
 COMPARE_REBUILT ?= build/eco/flow/change.rebuilt
+# registers that the change renamed are compared under their new names
+COMPARE_RENAMED ?= build/eco/flow/change.renamed
 COMPARE_RELEASE_SLACK ?= $(COMPARE_OUT)/release
 COMPARE_ECO_SLACK ?= $(COMPARE_OUT)/eco
 COMPARE_TABLES_OUT ?= $(COMPARE_OUT)
@@ -58,6 +60,7 @@ check-eco-compare-tables:
 	  --window ss $(COMPARE_RELEASE_WINDOW_ss) $(COMPARE_ECO_WINDOW_ss) --window ff $(COMPARE_RELEASE_WINDOW_ff) $(COMPARE_ECO_WINDOW_ff) \
 	  --endpoints $(COMPARE_RELEASE_SLACK) $(COMPARE_ECO_SLACK) --new-endpoints $(COMPARE_TABLES_OUT)/new_endpoints.tsv \
 	  $(if $(strip $(COMPARE_REBUILT)),--rebuilt $(COMPARE_REBUILT)) \
+	  $(if $(strip $(COMPARE_RENAMED)),--renamed $(COMPARE_RENAMED)) \
 	  > $(COMPARE_TABLES_OUT)/compare.log 2>&1; \
 	  status=$$?; $(COMPARE_LINES) $(COMPARE_TABLES_OUT)/compare.log; \
 	  grep -q '^PASS  eco comparison ' $(COMPARE_TABLES_OUT)/compare.log || status=1; \
@@ -71,7 +74,7 @@ check-eco-compare-tables:
 # comparison runs again.
 COMPARE_FAULTS_OUT = $(COMPARE_OUT)/faults
 COMPARE_FAULT_BASE = $(COMPARE_FAULTS_OUT)/base
-COMPARE_SELF = COMPARE_REBUILT= COMPARE_ECO_LAYOUT=$(COMPARE_RELEASE_LAYOUT) COMPARE_ECO_PARASITICS=$(COMPARE_RELEASE_PARASITICS) \
+COMPARE_SELF = COMPARE_REBUILT= COMPARE_RENAMED= COMPARE_ECO_LAYOUT=$(COMPARE_RELEASE_LAYOUT) COMPARE_ECO_PARASITICS=$(COMPARE_RELEASE_PARASITICS) \
   COMPARE_ECO_WINDOW_ss=$(COMPARE_RELEASE_WINDOW_ss) COMPARE_ECO_WINDOW_ff=$(COMPARE_RELEASE_WINDOW_ff)
 COMPARE_FAULT_TABLES = check-eco-compare-tables $(COMPARE_SELF) COMPARE_HELD=$(COMPARE_FAULT_BASE)/held.txt \
   COMPARE_RELEASE_SLACK=$(COMPARE_FAULT_BASE)/release COMPARE_ECO_SLACK=$(COMPARE_FAULT_BASE)/eco

@@ -374,11 +374,28 @@ def read_rebuilt(path):
     return endpoints
 
 
-def compare_slack(table, release_path, eco_path, new_list, rebuilt):
+def read_renamed(path):
+    """Registers that the change renamed: old name to new name."""
+    names = {}
+    for line in read_lines(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2:
+            raise Unreadable(f"{path}: unreadable line {line!r}")
+        names[fields[0]] = fields[1]
+    return names
+
+
+def compare_slack(table, release_path, eco_path, new_list, rebuilt, renamed):
     mode, corner = table.split("_")
     name = f"slack {mode} {corner} {CHECKS[corner]}"
     try:
         old, old_unannotated, old_untimed = read_endpoints(release_path, mode, corner)
+        # a renamed register's endpoints are compared under its new name
+        old = {(renamed[endpoint.rsplit("/", 1)[0]] + "/" + endpoint.rsplit("/", 1)[1]
+                if endpoint.rsplit("/", 1)[0] in renamed else endpoint): slack
+               for endpoint, slack in old.items()}
         new, new_unannotated, new_untimed = read_endpoints(eco_path, mode, corner)
     except Unreadable as error:
         item(False, name, str(error))
@@ -438,7 +455,17 @@ def main():
                         help="folders of the endpoint tables, one per mode and corner (func_ss.tsv ...)")
     parser.add_argument("--new-endpoints", required=True, help="list of the ECO's new endpoints, written")
     parser.add_argument("--rebuilt", help="endpoints whose paths the change rebuilt, one pin a line")
+    parser.add_argument("--renamed", help="registers that the change renamed, old and new name a line")
     args = parser.parse_args()
+
+    renamed = {}
+    if args.renamed:
+        try:
+            renamed = read_renamed(args.renamed)
+        except Unreadable as error:
+            item(False, "renamed registers", str(error))
+        else:
+            item(None, "renamed registers", f"{len(renamed)} registers compared under their new names ({args.renamed})")
 
     rebuilt = set()
     if args.rebuilt:
@@ -460,7 +487,7 @@ def main():
     new_list = []
     for table in TABLES:
         compare_slack(table, os.path.join(args.endpoints[0], f"{table}.tsv"),
-                      os.path.join(args.endpoints[1], f"{table}.tsv"), new_list, rebuilt)
+                      os.path.join(args.endpoints[1], f"{table}.tsv"), new_list, rebuilt, renamed)
     with open(args.new_endpoints, "w", encoding="utf-8") as handle:
         handle.write("# new register endpoints of the ECO, written by checks/eco_compare.py\n")
         handle.write("# mode\tcorner\tcheck\tendpoint\tslack_ps\n")

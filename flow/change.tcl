@@ -738,6 +738,16 @@ foreach inst [$block getInsts] {
   if {$clock_net eq "NULL" || [$clock_net isDoNotTouch] || [dict exists $macro_clock_nets [$clock_net getName]]} {
     continue
   }
+  # a leaf that also clocks a clock gate would move every register behind it
+  set feeds_gate 0
+  foreach sink [$clock_net getITerms] {
+    if {[$sink isInputSignal] && [string match ICG* [[[$sink getInst] getMaster] getName]]} {
+      set feeds_gate 1
+    }
+  }
+  if {$feeds_gate} {
+    continue
+  }
   lassign [clock_source [$inst findITerm CLK]] root gated
   if {!$gated && [dict exists $leaf_flops $root]} {
     dict lappend leaf_flops $root $inst
@@ -1227,6 +1237,13 @@ dict for {name signature} $start_signatures {
   }
 }
 puts "change: $nets_changed nets with new pins or wires, new or taken out"
+
+set fh [open $build_dir/change.renamed w]
+puts $fh "# registers renamed by change 1, old and new name, written by flow/change.tcl"
+foreach {old_name new_name} $renames {
+  puts $fh "[string map {\\[ [ \\] ]} $old_name]\t[string map {\\[ [ \\] ]} $new_name]"
+}
+close $fh
 
 set fh [open $build_dir/change.counts w]
 puts $fh "cells_added\t[llength $new_insts]"
