@@ -139,6 +139,7 @@ check-faults:
 	@$(MAKE) --no-print-directory $(MODEL_FAULT_LIB)
 	$(call fault_case,model_arc_scaled,check-models MODEL_LIB_tt=$(MODEL_FAULT_LIB) MODEL_WORK=$(FAULTS_OUT)/model_arc_scaled/run,FAIL +clk to out_valid rise late)
 	@$(MAKE) --no-print-directory check-stack-faults
+	@$(MAKE) --no-print-directory check-eco-compare-faults
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block
@@ -146,4 +147,5 @@ include checks/model_match.mk
 
 # four stacked copies from the hand-off views
 include checks/stack.mk
--include checks/eco_compare.mk
+# the ECO's layout against release 1.1's
+include checks/eco_compare.mk
