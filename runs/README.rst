@@ -275,3 +275,53 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,217
      - 31,590
      - `release-5 <release-5.rst>`_
+   * - eco-t4
+     - (trial, uncommitted script)
+     - change 1 on release 1.1's database, first whole sign-off of
+       ``raa_enc_eco1``: FAIL (undriven inputs, renamed registers unpaired,
+       51 slew misses); 81 feedthroughs moved over 0.5 ps
+     - -6.7 (output setup)
+     - -17
+     - (not read)
+     - n/a (ECO)
+     - 0
+     - 4,235
+     - 31,686
+     - `eco-1 <eco-1.rst>`_
+   * - eco-r10
+     - (trial of f1dbe2c)
+     - ECO, own extraction: buffers beside the drivers of tapped nets;
+       5 feedthroughs moved over 0.5 ps, up to 8.4 ps
+     - +5.5
+     - 0
+     - +5.4
+     - n/a (ECO)
+     - 2 router violations
+     - (not read)
+     - 31,842
+     - `eco-1 <eco-1.rst>`_
+   * - eco-r12
+     - (trial of 42ccea2)
+     - ECO, own extraction: buffers beside far scan predecessors; 9
+       feedthroughs moved over 0.5 ps, up to 8.9 ps
+     - +3.4
+     - 0
+     - +5.4
+     - n/a (ECO)
+     - 0
+     - (not read)
+     - 31,698
+     - `eco-1 <eco-1.rst>`_
+   * - release-6
+     - 2f5ea86
+     - whole sign-off, clean checkout: SIGNOFF PASS for ``raa_enc`` (as
+       release-5) and ``raa_enc_eco1`` (release 1.2); project checks pass but
+       the 5 ps loss limit of the ECO comparison
+     - +6.1
+     - 0
+     - +6.5
+     - n/a (ECO)
+     - 0
+     - 4,234
+     - 31,678
+     - `release-6 <release-6.rst>`_

@@ -86,6 +86,25 @@ columns count the feedthroughs whose early or late delay moved by more than
      - +5.4
      - 0, 0.5
      - 0
+   * - r10
+     - a buffer beside each driver takes the new loads off the layout's
+       nets (worst loss of a release 1.1 endpoint 48.9 ps; 2 router
+       violations)
+     - -4.0
+     - 5, 8.4
+     - 0
+   * - r11
+     - r9, and no new flop on a leaf that also clocks a gate (the same
+       layout as r9, bit for bit)
+     - +5.4
+     - 0, 0.5
+     - 0
+   * - r12
+     - r11, and a buffer beside each scan predecessor more than 8 um away
+       (217 endpoints over the 5 ps loss limit against 312)
+     - +5.4
+     - 9, 8.9
+     - 0
 
 The cause of every large move was one kind of net. Each APB input that
 reaches the core leaves its feedthrough through a branch buffer next to the
@@ -106,4 +125,6 @@ Sign-off of t4's layout (the r5 stage without the last two fixes) showed what
 the rest needed: the registers renamed above (equivalence), repair_design on
 the new cells (51 pins over the slew limit where one new gate drove the new
 ``start_core`` to 49 cells), and driven inputs on the kept cells (structure).
-The release run's figures are in release-6.
+Neither r10 nor r12 was kept, so the layout of r11 went into the release
+run, release-6, where the limit of 5 ps on the slack lost by release 1.1's
+register endpoints is missed (signoff/pending).
