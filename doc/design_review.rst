@@ -231,7 +231,7 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
        each new flop's clock back to its port and stops on a clock gate.
      - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of ``raa_enc_eco1``, and
        the bench run ``err_info`` (a stray beat with both stages idle, kind 3
-       captured).
+       captured). Passing in release-6.
    * - E2
      - "Chains within a few flops" lets the ten flops of the assembler join
        one chain (278 flops against 268), which the floorplan and scan check
@@ -243,7 +243,7 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
        synchroniser's first stage.
      - check-floorplan (chains within one flop, synchronisers paired) and
        the scan shift simulation on the ECO's layout, sign-off
-       ``crossings``.
+       ``crossings``. Passing in release-6: 270 to 271 flops a chain.
    * - E3
      - "Writes to ``ERR_INFO`` are ignored with OKAY" is false while
        ``CORE_RESET`` = 1, where a core-side address answers ``PSLVERR`` at
@@ -253,3 +253,4 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
      - Bench run ``err_info``: a write to ``0x028`` while ``CORE_RESET`` = 1
        (``PSLVERR``, no wait state), ten accesses pending when ``rst_n``
        falls, and a normal write (OKAY after the handshake, no effect).
+       Passing.

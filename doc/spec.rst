@@ -430,6 +430,18 @@ pulse. A write to a counter loads it with the increment of that same edge, so
 no event is lost to a clear, and a new protocol error wins over a write-1 clear
 of ``PROTO_ERR`` in the same cycle.
 
+From release 1.2 the assembler also registers the kind and beat of each
+cycle's protocol check beside the error pulse (``evt_err_kind``,
+``evt_err_beat``), and ``apb_regs`` registers them again beside its copy of the
+pulse, so they reach ``ERR_INFO`` at the edge that counts the error (b + 3).
+``ERR_INFO`` loads where ``PROTO_ERR`` is 0 or is being cleared, clears with a
+write-1 clear that meets no error, and resets with the core. The two
+pipeline stages load every cycle and are read only with the pulse. The
+APB-side decode sends ``0x028`` through the handshake as the seventh core
+register select. These 32 flops (31 on ``clk``, the payload select bit on
+``pclk``) and their logic were added to release 1.1's routed layout as an
+ECO (runs/eco-1.rst).
+
 The core side drives the index table for one cycle (``idx_apb_ce``,
 ``idx_apb_we``, ``idx_apb_addr``, ``idx_apb_wdata``), and read data comes back
 through ``idx_q`` two cycles later. ``idx_table`` lets the APB port onto the
@@ -786,7 +798,10 @@ add their drops, the chip's own grid must leave room for this 1.7%.
 Sign-off
 ========
 
-The block is signed off by the release run release-5 (release 1.1). It ran
+Release 1.2 (change 1, an ECO on release 1.1's layout) comes from the release
+run release-6, with SIGNOFF PASS at both levels and one open limit of the
+ECO comparison (runs/release-6.rst). Release 1.1 is signed off by the
+release run release-5. It ran
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06,
 under the locked limits that time the APB ports at the block's pins, which
 builds
