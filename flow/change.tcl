@@ -641,17 +641,27 @@ foreach inst $new_insts {
 
 # Existing cells are locked while the new ones are legalised into free
 # sites, and get their own status back afterwards, so none moves.
-set statuses {}
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lappend statuses $inst
-    $inst setPlacementStatus LOCKED
+proc lock_old_cells {} {
+  global is_new
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
+
+set statuses [lock_old_cells]
 detailed_placement
-foreach inst $statuses {
-  $inst setPlacementStatus PLACED
-}
+unlock_cells $statuses
 set moved 0
 foreach inst $new_insts {
   lassign [dict get $position [$inst getName]] x y
@@ -1131,13 +1141,7 @@ if {1} {
       lappend fenced_insts $inst
     }
   }
-  set statuses {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      lappend statuses $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  set statuses [lock_old_cells]
   remove_fillers
   global_route -start_incremental
   run_hook repair_set_up
@@ -1174,9 +1178,7 @@ if {1} {
   }
   puts "change: repair added $repair_cells cells and resized $resized new cells"
   detailed_placement
-  foreach inst $statuses {
-    $inst setPlacementStatus PLACED
-  }
+  unlock_cells $statuses
   if {$repair_cells > 0 || $resized > 0} {
     set violations [route_touched "repair, $repair_cells cells"]
   } else {
