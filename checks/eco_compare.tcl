@@ -119,6 +119,7 @@ if {$step ne "slack"} {
 
 # one corner: setup at ss, hold at ff
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 set ::clock_tree_built 1
 if {[llength $corners] != 1} {
   puts "Error: endpoint slack is timed one corner to a session; set VIEW_CORNER"
@@ -157,27 +158,9 @@ read_sdc $sdc
 
 # Drivers with loads but no parasitics are counted; the comparison
 # fails on any, since their slack would be optimistic.
-with_output_to_variable annotation {
-  report_parasitic_annotation -report_unannotated
-}
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  puts "Error: no parasitic annotation report"
+if {[catch {unannotated_drivers} unannotated]} {
+  puts "Error: $unannotated"
   exit 1
-}
-set unannotated 0
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  if {$pin eq "" || ($net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0)} {
-    incr unannotated
-  }
 }
 
 # every register endpoint's worst path; an endpoint in two path groups

@@ -43,28 +43,7 @@ if {$view eq "model"} {
   read_spef [need_file [check_env MODEL_SPEF]]
 
   # every net with a load must carry the SPEF's parasitics
-  with_output_to_variable annotation {
-    report_parasitic_annotation -report_unannotated
-  }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-    error "no parasitic annotation report: $annotation"
-  }
-  set unannotated 0
-  foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$pin eq "" || ($net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
-        + [llength [get_ports -quiet -of_objects $net]] > 0)} {
-      incr unannotated
-    }
-  }
+  set unannotated [unannotated_drivers]
   if {$unannotated > 0} {
     error "$unannotated loaded drivers have no parasitics in the SPEF"
   }

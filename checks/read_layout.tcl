@@ -82,3 +82,31 @@ proc read_layout {layout} {
 proc um {dbu} {
   expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }
+
+# Drivers with loads that carry no parasitics, from the timer's annotation
+# report; an open output (such as an adder's CON) is not counted.
+proc unannotated_drivers {} {
+  with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    error "no parasitic annotation report: $annotation"
+  }
+  set count 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin eq "" || ($net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+        + [llength [get_ports -quiet -of_objects $net]] > 0)} {
+      incr count
+    }
+  }
+  return $count
+}

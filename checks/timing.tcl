@@ -64,28 +64,8 @@ if {$spef ne "none"} {
 }
 
 # Every net with a load must carry parasitics, or the figures below mean
-# nothing. Outputs left open (such as an adder's CON) are listed too.
-with_output_to_variable annotation {
-  report_parasitic_annotation -report_unannotated
-}
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  error "no parasitic annotation report: $annotation"
-}
-set unannotated 0
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0)} {
-    incr unannotated
-  }
-}
+# nothing.
+set unannotated [unannotated_drivers]
 puts "timing of $layout at $tag with [file tail $sdc], parasitics $parasitics, $unannotated drivers without"
 if {$unannotated > 0 && $parasitics ne "estimated from placement (no wires in the layout)"} {
   error "$unannotated drivers have no parasitics"
