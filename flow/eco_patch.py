@@ -21,6 +21,15 @@ CELL_ITEM = re.compile(
     r'|clock_gating_integrated_cell|clock_gate_enable_pin|clock_gate_test_pin)\s*:\s*("[^"]*"|[^;\n]*)\s*;')
 
 
+def inversion(results, message):
+    """False for values (1, 0) of inputs 1 and 0, True for (0, 1), else an error."""
+    if results == [1, 0]:
+        return False
+    if results == [0, 1]:
+        return True
+    raise ValueError(message)
+
+
 class Cell:
     def __init__(self, name):
         self.name = name
@@ -595,11 +604,7 @@ class Model:
         for data in (1, 0):
             values = [data if variable == data_pin else 0 for variable in variables]
             results.append(evaluator(1, *values))
-        if results == [1, 0]:
-            return False
-        if results == [0, 1]:
-            return True
-        raise ValueError(f"{self.label}: {cell.name} state is no plain function of {data_pin}")
+        return inversion(results, f"{self.label}: {cell.name} state is no plain function of {data_pin}")
 
     def output_polarity(self, cell, pin, state_inverted):
         """Inversion from the register value to an output pin."""
@@ -612,11 +617,7 @@ class Model:
             if any(variable not in mapping for variable in variables):
                 raise ValueError(f"{self.label}: {cell.name} output {pin} depends on more than its state")
             results.append(evaluator(1, *[mapping[variable] for variable in variables]))
-        if results == [1, 0]:
-            return False
-        if results == [0, 1]:
-            return True
-        raise ValueError(f"{self.label}: {cell.name} output {pin} is constant")
+        return inversion(results, f"{self.label}: {cell.name} output {pin} is constant")
 
     def model_flop(self, index, instance, cell):
         if "D" not in cell.pins:
