@@ -19,11 +19,21 @@ set change_setup_margin  5.0
 set change_anchor_fanout 24
 set change_relax_passes  30
 set change_leaf_new_sinks 3
+# a link without a scan-only net counts as this much further away (dbu)
+set scan_link_penalty    1e9
 set change_signal_layers M2-M6
+# The kit's smallest input (0.31 fF). The flow bars the HB cells from
+# repair, where they crowded pins on long macro nets; a load buffer drives
+# only new cells near by.
+set change_load_buffer   HB1xp67_ASAP7_75t_L
 # A touched net keeps its wires, and the router adds what the new pins
 # need; taking them away let the router lay a branch net beside its
 # feedthrough, which moved that feedthrough by up to 9 ps (run eco-trials).
 set change_keep_wires    1
+# Untouched nets within this many tracks of a feedthrough on its layer are
+# held in place for the detailed route, with the feedthroughs' branch nets.
+set change_neighbour_layers {M7}
+set change_neighbour_tracks  4
 # Blocking the tracks beside the feedthroughs moved other nets away from
 # them instead (up to 9 ps faster), so it is off.
 set change_block_beside  0
@@ -500,6 +510,131 @@ set new_insts $dropped
 set new_flops [lmap entry $new_flops {expr {[lsearch -exact $new_insts [lindex $entry 0]] >= 0 ? $entry : [continue]}}]
 puts "change: [llength $reused] new cells made by rewiring kept cells of the same master on branch nets"
 
+# A new cell that still takes a branch net gets the signal from a cell that
+# is on that net already, so the branch net keeps its pins and its wire: a
+# kept cell whose other inputs are tied so that it passes the signal, or
+# else an inverter or buffer of the old logic on the net, behind which a new
+# inverter restores the polarity.
+proc output_function {master} {
+  foreach pin [get_lib_pins -of_objects [lindex [get_lib_cells */[$master getName]] 0]] {
+    if {[get_property $pin direction] eq "output"} {
+      return [list [get_name $pin] [get_property $pin function]]
+    }
+  }
+  return {}
+}
+
+proc evaluate {function values} {
+  dict for {pin value} $values {
+    regsub -all "\\m$pin\\M" $function $value function
+  }
+  expr [string map {* && + ||} $function] ? 1 : 0
+}
+
+# the constants on the other inputs that make the cell pass the pin, and
+# whether it then inverts
+proc pass_ties {inst pin} {
+  lassign [output_function [$inst getMaster]] output function
+  if {$function eq ""} {
+    return {}
+  }
+  set others {}
+  foreach term [$inst getITerms] {
+    set name [[$term getMTerm] getName]
+    if {[$term isInputSignal] && $name ne $pin} {
+      lappend others $name
+    }
+  }
+  foreach invert {0 1} {
+    for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+      set ties [dict create]
+      foreach other $others bit [lrange [split [format %08b $code] ""] end-[expr {[llength $others] - 1}] end] {
+        dict set ties $other $bit
+      }
+      set passes 1
+      foreach value {0 1} {
+        if {[evaluate $function [dict merge $ties [dict create $pin $value]]] != ($value ^ $invert)} {
+          set passes 0
+        }
+      }
+      if {$passes} {
+        return [list $ties $invert $output]
+      }
+    }
+  }
+  return {}
+}
+
+set pinned_beside [dict create]
+set branch_sources 0
+proc add_cell {master_name name beside} {
+  global new_insts is_new_name pinned_beside
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  lappend new_insts $inst
+  dict set is_new_name $name 1
+  dict set pinned_beside $name [$beside getName]
+  return $inst
+}
+
+set used_sources [dict create]
+foreach inst $new_insts {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isInputSignal] || $net eq "NULL" || ![is_branch_net $net]} {
+      continue
+    }
+    set source ""
+    foreach load [$net getITerms] {
+      set old [$load getInst]
+      if {![$load isInputSignal] || [dict exists $is_new_name [$old getName]] || [dict exists $used_sources [$old getName]]} {
+        continue
+      }
+      set pin [[$load getMTerm] getName]
+      if {[lsearch -exact $kept_unloaded [$old getName]] >= 0} {
+        set ties [pass_ties $old $pin]
+      } elseif {[regexp {^(INV|BUF)x} [[$old getMaster] getName]]} {
+        set ties [list {} [string match INV* [[$old getMaster] getName]] Y]
+      } else {
+        continue
+      }
+      if {$ties ne ""} {
+        set source [concat [list $old] $ties]
+        break
+      }
+    }
+    if {$source eq ""} {
+      continue
+    }
+    lassign $source old ties invert output
+    if {[lsearch -exact $kept_unloaded [$old getName]] >= 0} {
+      dict set used_sources [$old getName] 1
+    }
+    incr branch_sources
+    dict for {tie_pin value} $ties {
+      set tie [add_cell [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}] "eco_branch_tie_${branch_sources}_$tie_pin" $old]
+      set tie_net [odb::dbNet_create $block "eco_branch_tie_net_${branch_sources}_$tie_pin"]
+      [$tie findITerm [expr {$value ? "H" : "L"}]] connect $tie_net
+      move_pin [$old findITerm $tie_pin] $tie_net
+    }
+    set signal [[$old findITerm $output] getNet]
+    if {$signal eq "NULL"} {
+      set signal [odb::dbNet_create $block "eco_branch_net_$branch_sources"]
+      [$old findITerm $output] connect $signal
+      touch $signal
+    }
+    if {$invert} {
+      set inverter [add_cell INVx1_ASAP7_75t_L "eco_branch_inverter_$branch_sources" $old]
+      set inverted [odb::dbNet_create $block "eco_branch_net_${branch_sources}_inverted"]
+      move_pin [$inverter findITerm A] $signal
+      [$inverter findITerm Y] connect $inverted
+      set signal $inverted
+    }
+    move_pin $term $signal
+    set kept_unloaded [lsearch -all -inline -not -exact $kept_unloaded [$old getName]]
+  }
+}
+puts "change: $branch_sources new inputs take a branch net's signal from a cell already on it"
+
 set removed_names {}
 foreach inst $removals {
   foreach term [$inst getITerms] {
@@ -530,6 +665,51 @@ foreach name [dict keys $touched_nets] {
   }
 }
 puts "change: [llength $new_insts] cells added ([llength $new_flops] flops), [llength $removed_names] removed, [dict size $touched_nets] nets touched by the patch, $retapped inputs tapped where the replaced cells took them, [llength $kept_unloaded] cells kept on feedthrough branch nets"
+
+# A new cell that loads a net of the layout which still feeds old logic
+# hangs on a buffer beside that net's driver instead. The old paths then see
+# one small input close to the driver and not the new pins and their wire:
+# a flop's output gains about 6 ps per fF at SS, and a new load 30 um away
+# cost an old path over 20 ps (run record release-6).
+set load_buffers 0
+foreach name [expr {$change_load_buffer eq "" ? {} : [lsort [dict keys $touched_nets]]}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $start_signatures $name] || [dict exists $protected $name] || [is_branch_net $net]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [dict exists $is_new_name [[$driver getInst] getName]]} {
+    continue
+  }
+  set new_loads {}
+  set old_loads 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[dict exists $is_new_name [[$term getInst] getName]]} {
+      lappend new_loads $term
+    } else {
+      incr old_loads
+    }
+  }
+  if {$old_loads == 0 || [llength $new_loads] == 0} {
+    continue
+  }
+  incr load_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster $change_load_buffer] "eco_load_buffer_$load_buffers"]
+  set output [odb::dbNet_create $block "eco_load_net_$load_buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  touch $output
+  foreach term $new_loads {
+    move_pin $term $output
+  }
+  dict set is_new_name [$buffer getName] 1
+  lappend new_insts $buffer
+  dict set pinned_beside [$buffer getName] [[$driver getInst] getName]
+}
+puts "change: $load_buffers buffers take the new loads off nets of the layout"
 
 # ---------------------------------------------------------------- place
 
@@ -609,7 +789,11 @@ foreach inst $new_insts {
     }
   }
 }
-puts "change: [dict size $pinned] new cells placed at the old loads of branch nets"
+dict for {name beside} $pinned_beside {
+  dict set pinned $name 1
+  dict set position $name [inst_centre [$block findInst $beside]]
+}
+puts "change: [dict size $pinned] new cells placed at the old loads of branch nets or beside the drivers that they buffer"
 for {set pass 0} {$pass < $change_relax_passes} {incr pass} {
   foreach inst $new_insts {
     set name [$inst getName]
@@ -659,8 +843,41 @@ proc unlock_cells {locked} {
   }
 }
 
+# New cells stay off the sites under the held nets' M1 and M2 wires: the
+# router cannot move those wires to reach a new cell's pins there.
+proc block_held_sites {} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 0.2]
+  set itr [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  set blockages {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      set box [$shape getBox]
+      lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $blockages
+}
+
+proc unblock_sites {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 set statuses [lock_old_cells]
+set blockages [block_held_sites]
 detailed_placement
+unblock_sites $blockages
 unlock_cells $statuses
 set moved 0
 foreach inst $new_insts {
@@ -816,9 +1033,12 @@ foreach entry $new_flops {
 }
 
 # Scan: each new flop goes into the chain with the fewest flops among
-# those that hold its clock, after the nearest flop of that clock whose
-# successor has the same clock, and never after a synchroniser's first
-# stage, so every chain stays within one flop of the others.
+# those that hold its clock, between two flops of that clock, and never
+# after a synchroniser's first stage, so every chain stays within one flop
+# of the others. A link whose last stage is a buffer that feeds the
+# successor's SI alone is taken first, nearest first: the new flop then
+# hangs on that scan-only net, and no net of the old logic gets a load.
+# Only without such a link does the new flop take the predecessor's output.
 set chains [dict create]
 set fh [open $::env(CHANGE_CHAINS_IN)]
 while {[gets $fh line] >= 0} {
@@ -851,6 +1071,17 @@ proc scan_path_input {successor predecessor_net} {
   return "NULL"
 }
 
+# the net into a successor's SI when a buffer drives it for that SI alone
+proc scan_only_net {successor} {
+  set net [[$successor findITerm SI] getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    return "NULL"
+  }
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  expr {[llength $loads] == 1 ? $net : "NULL"}
+}
+
 set flop_clock [dict create clk clk apb_pclk_i pclk]
 set scan_successors {}
 set ordered [concat [lsearch -all -inline -index 1 $new_flops apb_pclk_i] [lsearch -all -inline -index 1 -not $new_flops apb_pclk_i]]
@@ -879,12 +1110,19 @@ foreach entry $ordered {
         continue
       }
       set candidate [$block findInst $name]
-      if {$candidate eq "NULL" || [dict exists $is_new $name]} {
+      set next [$block findInst $next_name]
+      if {$candidate eq "NULL" || $next eq "NULL" || [dict exists $is_new $name]} {
         continue
       }
-      set d [distance $inst $candidate]
+      set scan_net [scan_only_net $next]
+      if {$scan_net ne "NULL" && [scan_path_input $next [[$candidate findITerm QN] getNet]] ne "NULL"} {
+        set d [expr {[distance $inst [[net_driver $scan_net] getInst]] + [distance $inst $next]}]
+      } else {
+        set scan_net "NULL"
+        set d [expr {$scan_link_penalty + [distance $inst $candidate]}]
+      }
       if {$d < $best_distance} {
-        set best [list $chain $index $candidate [$block findInst $next_name]]
+        set best [list $chain $index $candidate $next $scan_net]
         set best_distance $d
       }
     }
@@ -893,26 +1131,35 @@ foreach entry $ordered {
     puts "Error: no place in a scan chain for [$inst getName]"
     exit 1
   }
-  lassign $best chain index predecessor successor
+  lassign $best chain index predecessor successor scan_net
   set predecessor_net [[$predecessor findITerm QN] getNet]
   set output_net [[$inst findITerm QN] getNet]
   if {$output_net eq "NULL"} {
     set output_net [odb::dbNet_create $block "[$inst getName]_scan_q"]
     [$inst findITerm QN] connect $output_net
   }
-  set input [scan_path_input $successor $predecessor_net]
+  if {$scan_net ne "NULL"} {
+    set input [$successor findITerm SI]
+    set input_net $scan_net
+    set link "scan-only net [$scan_net getName]"
+  } else {
+    set input [scan_path_input $successor $predecessor_net]
+    set input_net $predecessor_net
+    set link "output of [$predecessor getName]"
+    set best_distance [expr {$best_distance - $scan_link_penalty}]
+  }
   if {$input eq "NULL"} {
     puts "Error: no scan path from [$predecessor getName] to [$successor getName]"
     exit 1
   }
   move_pin $input $output_net
   lappend scan_successors "[$successor getName]/SI"
-  [$inst findITerm SI] connect $predecessor_net
-  touch $predecessor_net
+  [$inst findITerm SI] connect $input_net
+  touch $input_net
   dict set chains $chain [linsert [dict get $chains $chain] [expr {$index + 1}] \
     [list [$inst getName] [[$inst getMaster] getName] $tag]]
-  lappend stitched [format "%s chain %d after %s (%.1f um)" [$inst getName] $chain [$predecessor getName] \
-    [ord::dbu_to_microns [expr {int($best_distance)}]]]
+  lappend stitched [format "%s chain %d after %s on the %s (%.1f um)" [$inst getName] $chain [$predecessor getName] \
+    $link [ord::dbu_to_microns [expr {int($best_distance)}]]]
 }
 
 # Registers that the patched synthesis names with another type suffix
@@ -1039,6 +1286,75 @@ proc block_beside {names} {
   return $blockages
 }
 
+# Nets that run beside a feedthrough on its own layer, and the branch nets
+# that leave the feedthroughs: the router may move neither, since a wire
+# laid anew beside a feedthrough changes its delay.
+proc feedthrough_neighbours {layer_names tracks} {
+  set block [ord::get_db_block]
+  set reaches [dict create]
+  foreach name $layer_names {
+    set layer [[$block getTech] findLayer $name]
+    dict set reaches $layer [expr {$tracks * [$layer getPitch]}]
+  }
+  set itr [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  set bucket_size 1000
+  set trunks [dict create]
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia] || ![dict exists $reaches [$shape getTechLayer]]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set reach [dict get $reaches $layer]
+      set box [$shape getBox]
+      set low [expr {([$box xMin] - $reach) / $bucket_size}]
+      set high [expr {([$box xMax] + $reach) / $bucket_size}]
+      for {set bucket $low} {$bucket <= $high} {incr bucket} {
+        dict lappend trunks $layer,$bucket [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[is_branch_net $net]} {
+      lappend names [$net getName]
+      continue
+    }
+    $itr begin [$net getWire]
+    set near 0
+    while {!$near && [$itr next $shape]} {
+      if {[$shape isVia] || ![dict exists $reaches [$shape getTechLayer]]} {
+        continue
+      }
+      set box [$shape getBox]
+      set key "[$shape getTechLayer],[expr {[$box xMin] / $bucket_size}]"
+      if {![dict exists $trunks $key]} {
+        continue
+      }
+      foreach area [dict get $trunks $key] {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 proc release_wires {held} {
   foreach net $held {
     $net destroySWires
@@ -1051,6 +1367,7 @@ proc release_wires {held} {
 proc route_touched {label} {
   global touched_nets protected build_dir route_threads route_end_iter
   global change_signal_layers signal_layers clock_layers change_keep_wires change_block_beside
+  global change_neighbour_layers change_neighbour_tracks
   set block [ord::get_db_block]
   foreach name [lsort [dict keys $touched_nets]] {
     set net [$block findNet $name]
@@ -1089,6 +1406,11 @@ proc route_touched {label} {
       if {$reason eq "dont_touch"} {
         lappend feedthrough_names $name
       }
+    }
+  }
+  foreach name [expr {$change_neighbour_layers eq "" ? {} : [feedthrough_neighbours $change_neighbour_layers $change_neighbour_tracks]}] {
+    if {![dict exists $touched_nets $name]} {
+      lappend names $name
     }
   }
   set held [hold_wires $names]
@@ -1177,7 +1499,9 @@ if {1} {
     }
   }
   puts "change: repair added $repair_cells cells and resized $resized new cells"
+  set blockages [block_held_sites]
   detailed_placement
+  unblock_sites $blockages
   unlock_cells $statuses
   if {$repair_cells > 0 || $resized > 0} {
     set violations [route_touched "repair, $repair_cells cells"]
