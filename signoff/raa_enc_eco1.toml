@@ -41,12 +41,13 @@ except = [
 ]
 
 # the ECO's own count (flow/change.tcl, change.counts), set before the run:
-# 164 cells added (160 from the patch, 4 hold buffers) and 19 registers
-# renamed, so 183 under new names; no cell moved; 624 nets with new pins or
-# wires, new or taken out
+# 328 cells added (160 from the patch, 8 ties and inverters that take the
+# branch nets' signals from cells on them, 154 load buffers, 6 hold
+# buffers) and 19 registers renamed, so 347 under new names; no cell moved;
+# 766 nets with new pins or wires, new or taken out
 [[goal]]
 figure = "cells_added"
-max = 183
+max = 347
 
 [[goal]]
 figure = "cells_moved"
@@ -54,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 624
+max = 766
 
 # modes
 [[mode]]
