@@ -325,3 +325,42 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,234
      - 31,678
      - `release-6 <release-6.rst>`_
+   * - eco-r21
+     - a92d89d
+     - ECO, own extraction: load buffers beside tapped drivers, scan-only
+       links, no branch net touched; window 0.4 ps, worst loss of a
+       release 1.1 endpoint 13.3 ps
+     - +9.8
+     - 0
+     - +5.4
+     - n/a (ECO)
+     - 0
+     - (not read)
+     - 31,842
+     - `eco-1 <eco-1.rst>`_
+   * - eco-r24
+     - (trial of a92d89d, uncommitted)
+     - ECO, own extraction: r21 with the old logic kept without load; hold
+       losses within 5 ps, window 0.7 ps, 359 setup losses over 5 ps
+     - +9.8
+     - 0
+     - +5.4
+     - n/a (ECO)
+     - 0
+     - (not read)
+     - 31,936
+     - `eco-1 <eco-1.rst>`_
+   * - release-7
+     - b774904
+     - whole sign-off, clean checkout: SIGNOFF PASS for ``raa_enc`` (as
+       release-5) and ``raa_enc_eco1`` (release 1.2); project checks pass but
+       the 5 ps loss limit of the ECO comparison (worst 11.7 ps setup, 13.4
+       ps hold)
+     - +5.9
+     - 0
+     - +6.5
+     - n/a (ECO)
+     - 0
+     - 4,244
+     - 31,842
+     - `release-7 <release-7.rst>`_

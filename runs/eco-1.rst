@@ -105,6 +105,57 @@ columns count the feedthroughs whose early or late delay moved by more than
      - +5.4
      - 9, 8.9
      - 0
+   * - r15
+     - r11, with a load buffer beside the driver of each net of the layout
+       that new cells load, new flops on scan-only links, untouched branch
+       nets and M7 neighbours of the feedthroughs held (2 router violations)
+     - +3.0
+     - 31 rows
+     - 0
+   * - r16
+     - r15, neighbours held on M2 to M7, tracks beside held wires blocked
+     - +5.2
+     - 33 rows
+     - 6
+   * - r17
+     - r11, and new flops on scan-only links only
+     - +5.4
+     - 3 rows, 0.7
+     - 0
+   * - r18
+     - r15, and no new cell on the sites under held M1 and M2 wires
+     - +5.4
+     - 22 rows, 2.8
+     - 0
+   * - r19, r20
+     - r18 and r17 with the incremental route held to M2 to M6 from its
+       start
+     - +5.4
+     - 25 and 6 rows
+     - 0
+   * - r21
+     - r18, and new inputs on a branch net take its signal from a cell
+       already on it, so that no branch net is touched
+     - +5.4
+     - 0, 0.4
+     - 0
+   * - r22
+     - r21, the patch's old logic kept without load instead of removed,
+       and one new sink a clock leaf
+     - +1.8
+     - 20 rows
+     - 0
+   * - r23
+     - r22, and every untouched net held (router: 265,648 violations,
+       shorts in extraction)
+     -
+     -
+     -
+   * - r24
+     - r21, the patch's old logic kept without load
+     - +4.6
+     - 11 rows, 0.7
+     - 0
 
 The cause of every large move was one kind of net. Each APB input that
 reaches the core leaves its feedthrough through a branch buffer next to the
@@ -128,3 +179,74 @@ the new cells (51 pins over the slew limit where one new gate drove the new
 Neither r10 nor r12 was kept, so the layout of r11 went into the release
 run, release-6, where the limit of 5 ps on the slack lost by release 1.1's
 register endpoints is missed (signoff/pending).
+
+After release-6 the slack that release 1.1's endpoints lose was traced
+stage by stage (sign-off parasitics, the 38 worst endpoints of each kind).
+Every large loss came from new pins and wire on a weak driver of the
+layout. A new flop's SI hung on ``u_apb_regs.cmd_sel_q[3]`` took its QN
+from 1.3 to 10.3 fF and cost ``u_seq_ctrl.s1_last[3]`` 66 ps, and a flop
+output gains about 6 ps per fF at SS. The hold losses came the other way,
+from nets whose far scan load moved away. Trials r15 to r21 keep the new
+loads off those nets. A net of the layout that still feeds old logic and
+takes new cells gets one ``HB1xp67`` (0.31 fF) beside its driver, and the
+new cells hang on that buffer. A new flop joins its chain where the last
+buffer of a scan link feeds the successor's SI alone, so that its scan
+input loads no functional net. Those buffers moved the feedthroughs in
+r15 and r18, because the router laid the touched branch nets again beside
+their trunks (``feedthrough_branch_net_732375`` added 3.2 fF to its
+trunk) and ran a new net on M7 beside another trunk. Holding more nets or
+blocking the tracks beside held wires (r16) changed held wires, and
+holding the incremental route to M2 to M6 from its start (r19, r20) made
+the loss worse. In r21 the last four new inputs on branch nets take their
+signal from a cell already on the net: two kept cells of the old logic
+have their other inputs tied so that they pass the branch signal, and two
+live inverters get a new inverter behind them. No branch net is then
+touched, and the untouched ones are held.
+
+.. list-table:: Release 1.1 endpoints in the flow's own timing (flow parasitics, func at SS and FF)
+   :header-rows: 1
+
+   * - trial
+     - setup: endpoints losing over 5 ps, worst loss
+     - hold: endpoints losing over 5 ps, worst loss
+     - window, worst move
+   * - r11 (release-6's layout)
+     - 312, 67.6 ps
+     - 3, 12.9 ps
+     - 0.5 ps
+   * - r17 (scan-only links alone)
+     - 241, 66.8 ps
+     - 3, 12.9 ps
+     - 0.7 ps
+   * - r21
+     - 165, 13.3 ps
+     - 9, 13.4 ps
+     - 0.4 ps
+   * - r22
+     - 1,057, 20.7 ps
+     - 0, 3.8 ps
+     - 1.1 ps
+   * - r24
+     - 359, 13.7 ps
+     - 0, 2.6 ps
+     - 0.7 ps
+
+The hold losses of r21 come from nets that the patch makes lighter: it
+removes ten loads of ``u_apb_regs.cmd_sel_q[5]``, whose output then reaches
+``u_seq_ctrl.s1_mid_bank[3]`` 13.4 ps sooner. Keeping the old logic in place
+without load (r24) kept every old net's load and met the limit at FF (worst
+loss 2.6 ps), but the removed loads had been paying for the new ones, so
+setup lost more (359 endpoints) and the routes changed enough to move a
+feedthrough by 0.7 ps. One new sink a clock leaf (r22) spread the clock
+shifts over three times as many leaves and was worse. Holding every
+untouched net (r23) left the router no room, as in t5.
+
+The layout of r21 is the one that flow/change.tcl now makes, since it is
+the only one that keeps the window; it went into the release run
+release-7. It still misses the 5 ps limit: the losses that
+are left are a few ps on each of many stages (a load buffer's input, a clock
+leaf with three new sinks, new wires beside old ones), and they add up along
+a path. The largest, 13.3 ps at ``u_apb_regs.g_count[4].value_q[7]``, is
+0.3 to 1.2 fF more on each of five stages of the core reset's buffer tree,
+which the new registers' resets load, and a launch clock 2 ps later. A leaf
+with new sinks moved the launch of ``u_acc2.g_lane[2].first_q`` by 5.3 ps.
