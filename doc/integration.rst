@@ -364,11 +364,11 @@ then clears both by writing 1 to ``STATUS`` bit 1. On release 1.0 or 1.1
 Sign-off
 ========
 
-Release 1.2 comes from the release run release-6 (commit 2f5ea86), which
+Release 1.2 comes from the release run release-7 (commit b774904), which
 rebuilt release 1.1 bit for bit and gave SIGNOFF PASS for it and for the ECO
 of change 1 (``raa_enc_eco1``). Every project check passed on the ECO's
 layout but the ECO comparison's limit of 5 ps on the slack that release 1.1's
-register endpoints may lose, which stands open (runs/release-6.rst). The
+register endpoints may lose, which stands open (runs/release-7.rst). The
 figures below are release 1.1's, and release 1.2 changes none of them by
 more than a few tenths of a picosecond at the ports.
 
