@@ -68,6 +68,16 @@ scan predecessor ``u_apb_regs.cmd_sel_q[5]`` lost ten loads of the replaced
 decode logic. The causes and the trials behind this layout are in run record
 eco-1.
 
+The 148 setup losses were split after the run into clock and data, from
+each endpoint's worst path in both layouts with sign-off's parasitics. The
+median endpoint's launch clock arrives 1.8 ps later and its capture clock
+1.5 ps later, while its data path takes 5.7 ps longer. In 111 of them the
+data path adds more than the clock difference, and 66 would be within 5 ps
+without any clock shift. The data path grows by a few tenths of a fF on
+each of several stages: a load buffer's input and stub, and old nets that
+the router laid anew beside the new wires (``net249`` of the core reset's
+tree kept its 27 pins and went from 17.4 to 18.5 fF).
+
 .. list-table:: ECO against release 1.1 (sign-off figures unless named)
    :header-rows: 1
 
