@@ -156,6 +156,13 @@ columns count the feedthroughs whose early or late delay moved by more than
      - +4.6
      - 11 rows, 0.7
      - 0
+   * - r25, r26
+     - r21, the old logic kept without load only where a net of the layout
+       would lose three (r25) or two (r26) loads to the removals, with the
+       cells that drive it: 67 and 68 of 76 cells kept
+     - +2.6, +4.4
+     - 4 rows each, 1.2
+     - 0
 
 The cause of every large move was one kind of net. Each APB input that
 reaches the core leaves its feedthrough through a branch buffer next to the
@@ -230,6 +237,14 @@ touched, and the untouched ones are held.
      - 359, 13.7 ps
      - 0, 2.6 ps
      - 0.7 ps
+   * - r25
+     - 745, 14.2 ps
+     - 0, 2.6 ps
+     - 1.2 ps
+   * - r26
+     - 443, 14.1 ps
+     - 0, 3.2 ps
+     - 1.2 ps
 
 The hold losses of r21 come from nets that the patch makes lighter: it
 removes ten loads of ``u_apb_regs.cmd_sel_q[5]``, whose output then reaches
@@ -239,7 +254,10 @@ loss 2.6 ps), but the removed loads had been paying for the new ones, so
 setup lost more (359 endpoints) and the routes changed enough to move a
 feedthrough by 0.7 ps. One new sink a clock leaf (r22) spread the clock
 shifts over three times as many leaves and was worse. Holding every
-untouched net (r23) left the router no room, as in t5.
+untouched net (r23) left the router no room, as in t5. Keeping the old
+cells only where a net would lose several loads (r25, r26) kept nearly all
+of them, since most removed cells share their inputs with two or more
+others, and gave the same trade as r24 with a larger feedthrough move.
 
 The layout of r21 is the one that flow/change.tcl now makes, since it is
 the only one that keeps the window; it went into the release run
