@@ -163,6 +163,12 @@ columns count the feedthroughs whose early or late delay moved by more than
      - +2.6, +4.4
      - 4 rows each, 1.2
      - 0
+   * - r27
+     - r21, each load buffer beside the old cell of its net nearest to its
+       new loads instead of beside the driver
+     - +5.4
+     - 10 rows, 0.9
+     - 0
 
 The cause of every large move was one kind of net. Each APB input that
 reaches the core leaves its feedthrough through a branch buffer next to the
@@ -245,6 +251,10 @@ touched, and the untouched ones are held.
      - 443, 14.1 ps
      - 0, 3.2 ps
      - 1.2 ps
+   * - r27
+     - 93, 22.4 ps
+     - 8, 13.4 ps
+     - 0.9 ps
 
 The hold losses of r21 come from nets that the patch makes lighter: it
 removes ten loads of ``u_apb_regs.cmd_sel_q[5]``, whose output then reaches
@@ -258,6 +268,9 @@ untouched net (r23) left the router no room, as in t5. Keeping the old
 cells only where a net would lose several loads (r25, r26) kept nearly all
 of them, since most removed cells share their inputs with two or more
 others, and gave the same trade as r24 with a larger feedthrough move.
+Moving each load buffer along its old net towards its new loads (r27)
+shortened the new wires and halved the setup losses over the limit, but a
+far scan link then lost 22.4 ps and a feedthrough moved by 0.9 ps.
 
 The layout of r21 is the one that flow/change.tcl now makes, since it is
 the only one that keeps the window; it went into the release run
