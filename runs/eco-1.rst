@@ -269,8 +269,9 @@ cells only where a net would lose several loads (r25, r26) kept nearly all
 of them, since most removed cells share their inputs with two or more
 others, and gave the same trade as r24 with a larger feedthrough move.
 Moving each load buffer along its old net towards its new loads (r27)
-shortened the new wires and halved the setup losses over the limit, but a
-far scan link then lost 22.4 ps and a feedthrough moved by 0.9 ps.
+shortened the new wires and cut the setup losses over the limit from 165 to
+93, but a far scan link then lost 22.4 ps and a feedthrough moved by 0.9
+ps.
 
 The layout of r21 is the one that flow/change.tcl now makes, since it is
 the only one that keeps the window; it went into the release run
