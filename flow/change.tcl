@@ -28,7 +28,7 @@ set change_signal_layers M2-M6
 set change_load_buffer   HB1xp67_ASAP7_75t_L
 # A touched net keeps its wires, and the router adds what the new pins
 # need; taking them away let the router lay a branch net beside its
-# feedthrough, which moved that feedthrough by up to 9 ps (run eco-trials).
+# feedthrough, which moved that feedthrough by up to 9 ps (run record eco-1).
 set change_keep_wires    1
 # Untouched nets within this many tracks of a feedthrough on its layer are
 # held in place for the detailed route, with the feedthroughs' branch nets.
@@ -286,6 +286,18 @@ proc is_branch_net {net} {
   expr {$input ne "NULL" && [$input isDoNotTouch]}
 }
 
+# a cell's input pins on branch nets
+proc branch_inputs {inst} {
+  set terms {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isInputSignal] && $net ne "NULL" && [is_branch_net $net]} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+
 proc tap_for {net} {
   global replaced_taps
   set best $net
@@ -452,11 +464,8 @@ set reused {}
 foreach inst $new_insts {
   set master [$inst getMaster]
   set match ""
-  foreach term [$inst getITerms] {
+  foreach term [branch_inputs $inst] {
     set net [$term getNet]
-    if {![$term isInputSignal] || $net eq "NULL" || ![is_branch_net $net]} {
-      continue
-    }
     foreach load [$net getITerms] {
       set old [$load getInst]
       if {[dict exists $patch_kept [$old getName]] && [$old getMaster] eq $master
@@ -578,11 +587,8 @@ proc add_cell {master_name name beside} {
 
 set used_sources [dict create]
 foreach inst $new_insts {
-  foreach term [$inst getITerms] {
+  foreach term [branch_inputs $inst] {
     set net [$term getNet]
-    if {![$term isInputSignal] || $net eq "NULL" || ![is_branch_net $net]} {
-      continue
-    }
     set source ""
     foreach load [$net getITerms] {
       set old [$load getInst]
@@ -669,8 +675,9 @@ puts "change: [llength $new_insts] cells added ([llength $new_flops] flops), [ll
 # A new cell that loads a net of the layout which still feeds old logic
 # hangs on a buffer beside that net's driver instead. The old paths then see
 # one small input close to the driver and not the new pins and their wire:
-# a flop's output gains about 6 ps per fF at SS, and a new load 30 um away
-# cost an old path over 20 ps (run record release-6).
+# a flop's output gains about 6 ps per fF at SS, and one far scan load took
+# a register's output from 4.1 to 14.6 fF and cost an old path 58 ps (run
+# record release-6).
 set load_buffers 0
 foreach name [expr {$change_load_buffer eq "" ? {} : [lsort [dict keys $touched_nets]]}] {
   set net [$block findNet $name]
@@ -774,11 +781,8 @@ foreach inst $new_insts {
 # router reaches it with a short stub from the wire that is there.
 set pinned [dict create]
 foreach inst $new_insts {
-  foreach term [$inst getITerms] {
+  foreach term [branch_inputs $inst] {
     set net [$term getNet]
-    if {![$term isInputSignal] || $net eq "NULL" || ![is_branch_net $net]} {
-      continue
-    }
     foreach load [$net getITerms] {
       set other [$load getInst]
       if {[$load isInputSignal] && ![dict exists $is_new [$other getName]]} {
