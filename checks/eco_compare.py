@@ -387,6 +387,19 @@ def read_renamed(path):
     return names
 
 
+def read_optional(path, reader, empty, name, what):
+    """A list that the comparison may be given; an unreadable one fails its item."""
+    if not path:
+        return empty
+    try:
+        entries = reader(path)
+    except Unreadable as error:
+        item(False, name, str(error))
+        return empty
+    item(None, name, f"{len(entries)} {what} ({path})")
+    return entries
+
+
 def compare_slack(table, release_path, eco_path, new_list, rebuilt, renamed):
     mode, corner = table.split("_")
     name = f"slack {mode} {corner} {CHECKS[corner]}"
@@ -458,23 +471,10 @@ def main():
     parser.add_argument("--renamed", help="registers that the change renamed, old and new name a line")
     args = parser.parse_args()
 
-    renamed = {}
-    if args.renamed:
-        try:
-            renamed = read_renamed(args.renamed)
-        except Unreadable as error:
-            item(False, "renamed registers", str(error))
-        else:
-            item(None, "renamed registers", f"{len(renamed)} registers compared under their new names ({args.renamed})")
-
-    rebuilt = set()
-    if args.rebuilt:
-        try:
-            rebuilt = read_rebuilt(args.rebuilt)
-        except Unreadable as error:
-            item(False, "rebuilt endpoints", str(error))
-        else:
-            item(None, "rebuilt endpoints", f"{len(rebuilt)} endpoints whose paths the change rebuilt ({args.rebuilt})")
+    renamed = read_optional(args.renamed, read_renamed, {}, "renamed registers",
+                            "registers compared under their new names")
+    rebuilt = read_optional(args.rebuilt, read_rebuilt, set(), "rebuilt endpoints",
+                            "endpoints whose paths the change rebuilt")
 
     compare_layouts(args.held, *args.layouts)
 
