@@ -17,7 +17,8 @@ reason = "change 1 is made on release 1.1's routed layout; the chip keeps its pi
 # the registers whose logic it rebuilt, and the old names of the
 # registers that take the patched synthesis's names (flow/change.tcl writes
 # both lists to change.counts). Old cells on the feedthroughs' branch nets
-# are kept, or rewired in place, so that those nets keep their wires.
+# are kept, rewired in place, or tied to pass a branch signal to new logic,
+# so that those nets keep their wires.
 except = [
   "_28023_", "_28039_", "_28081_", "_28118_", "_28121_", "_28122_", "_28123_", "_28125_",
   "_28126_", "_28127_", "_28129_", "_28130_", "_28131_", "_28132_", "_28133_", "_28134_",
