@@ -53,6 +53,8 @@ GDS_LEFS := $(TECH_LEF) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+# parasitics as sign-off extracts them, for the ECO's register slack
+RCX_RUN = openroad -no_splash -threads $(THREADS) -exit
 
 # inputs of each stage and of each stage gate
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)

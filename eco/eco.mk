@@ -69,19 +69,75 @@ $(ECO_FLOW)/patch.tsv: $(ECO_FLOW)/patch.stamp
 
 eco-patch: $(ECO_FLOW)/patch.tsv
 
+# Release 1.1's endpoint slack: with the router's parasitics and the
+# flow's constraints at the fast corner for the change's hold check, and
+# with parasitics extracted as sign-off extracts them, in each mode and
+# corner, for the flavour swaps. Sessions run side by side, two threads each.
+ECO_REFERENCE := $(ECO_FLOW)/reference
+ECO_REFERENCE_TABLES := flow_ff func_ss func_ff shift_ss shift_ff
+ECO_REFERENCE_INPUTS := $(ECO_START) $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).spef flow/restore.tcl flow/extract.tcl \
+  constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)
+$(ECO_REFERENCE)/reference.stamp: $(ECO_REFERENCE_INPUTS) FORCE
+	@mkdir -p $(ECO_REFERENCE)
+	@sha256sum $(ECO_REFERENCE_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco reference: inputs changed"; fi
+
+$(foreach table,$(ECO_REFERENCE_TABLES),$(ECO_REFERENCE)/$(table).tsv): THREADS = 2
+$(foreach table,$(ECO_REFERENCE_TABLES),$(ECO_REFERENCE)/$(table).tsv) &: $(ECO_REFERENCE)/reference.stamp
+	@mkdir -p $(ECO_FLOW)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(FINAL)/$(DESIGN).def EXTRACT_SPEF=$(ECO_REFERENCE)/release.spef \
+	  $(RCX_RUN) flow/extract.tcl > $(ECO_FLOW)/logs/reference_extract.log 2>&1 || { tail -5 $(ECO_FLOW)/logs/reference_extract.log; exit 1; }
+	@for table in $(ECO_REFERENCE_TABLES); do \
+	  mode=$${table%_*}; corner=$${table#*_}; \
+	  spef=$$([ $$mode = flow ] && echo $(FINAL)/$(DESIGN).spef || echo $(ECO_REFERENCE)/release.spef); \
+	  $(ECO_ENV) VIEW_CORNER=$$corner RESTORE_STEP=reference RESTORE_DB=$(ECO_START) RESTORE_SPEF=$$spef \
+	    RESTORE_SDC=constraints/$$mode.sdc RESTORE_OUT=$(ECO_REFERENCE)/$$table.tsv \
+	    $(PNR_RUN) flow/restore.tcl > $(ECO_FLOW)/logs/reference_$$table.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for table in $(ECO_REFERENCE_TABLES); do \
+	  [ -s $(ECO_REFERENCE)/$$table.tsv ] || { echo "eco reference: no table $$table"; tail -5 $(ECO_FLOW)/logs/reference_$$table.log; status=1; }; \
+	done; exit $$status
+
 # The layout change is redone only when its inputs change content.
-ECO_CHANGE_INPUTS := $(ECO_START) $(ECO_FLOW)/patch.tsv $(ECO_FLOW)/protected.txt $(B)/scan_chains.txt flow/change.tcl flow/report.tcl $(FLOW_COMMON)
+ECO_CHANGED := $(ECO_FLOW)/changed
+ECO_CHANGE_INPUTS := $(ECO_START) $(ECO_FLOW)/patch.tsv $(ECO_FLOW)/protected.txt $(B)/scan_chains.txt $(ECO_REFERENCE)/flow_ff.tsv \
+  flow/change.tcl flow/report.tcl $(FLOW_COMMON)
 $(ECO_FLOW)/change.stamp: $(ECO_CHANGE_INPUTS) FORCE
 	@mkdir -p $(ECO_FLOW)
 	@{ echo "$(DESIGN) $(LANES) $(THREADS)"; sha256sum $(ECO_CHANGE_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco change: inputs changed"; fi
 
-$(ECO_FINAL)/$(DESIGN).odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef $(ECO_FLOW)/scan_chains.txt &: $(ECO_FLOW)/change.stamp
+$(ECO_CHANGED)/$(DESIGN).odb $(ECO_CHANGED)/$(DESIGN).def $(ECO_CHANGED)/$(DESIGN).spef $(ECO_FLOW)/change.rebuilt $(ECO_FLOW)/scan_chains.txt &: $(ECO_FLOW)/change.stamp
 	@mkdir -p $(ECO_FLOW)/logs
 	$(ECO_ENV) CHANGE_STEP=apply CHANGE_START=$(ECO_START) CHANGE_PROTECTED=$(ECO_FLOW)/protected.txt \
 	  CHANGE_PATCH=$(ECO_FLOW)/patch.tsv CHANGE_REPORT=$(ECO_FLOW)/patch.rpt CHANGE_CHAINS_IN=$(B)/scan_chains.txt CHANGE_CHAINS_OUT=$(ECO_FLOW)/scan_chains.txt \
-	  $(PNR_RUN) flow/change.tcl 2>&1 | tee $(ECO_FLOW)/logs/change.log
+	  CHANGE_HOLD_REFERENCE=$(ECO_REFERENCE)/flow_ff.tsv $(PNR_RUN) flow/change.tcl 2>&1 | tee $(ECO_FLOW)/logs/change.log
 	@if [ -f $(ECO_FLOW)/change.summary ]; then cat $(ECO_FLOW)/change.summary >> $(ECO_FLOW)/runs.txt; fi
+
+# Release 1.1's register slack given back by flavour swaps in place, judged
+# with parasitics extracted as sign-off extracts them: func first, then
+# shift on top. No wire or placement changes, so the change's GDS-ready
+# wiring and parasitics go on as they are.
+ECO_RESTORE := $(ECO_FLOW)/restore
+ECO_RESTORE_INPUTS := $(ECO_CHANGED)/$(DESIGN).odb $(ECO_CHANGED)/$(DESIGN).def $(ECO_CHANGED)/$(DESIGN).spef $(ECO_FLOW)/change.rebuilt \
+  $(ECO_FLOW)/protected.txt $(foreach table,$(ECO_REFERENCE_TABLES),$(ECO_REFERENCE)/$(table).tsv) flow/restore.tcl flow/extract.tcl \
+  flow/report.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_COMMON)
+RESTORE_ENV = $(ECO_ENV) RESTORE_STEP=swap RESTORE_DB=$(ECO_CHANGED)/$(DESIGN).odb RESTORE_SPEF=$(ECO_RESTORE)/changed.spef \
+  RESTORE_REFERENCE=$(ECO_REFERENCE) RESTORE_REBUILT=$(ECO_FLOW)/change.rebuilt RESTORE_PROTECTED=$(ECO_FLOW)/protected.txt
+$(ECO_FLOW)/restore.stamp: $(ECO_RESTORE_INPUTS) FORCE
+	@sha256sum $(ECO_RESTORE_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco restore: inputs changed"; fi
+
+$(ECO_FINAL)/$(DESIGN).odb $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).spef &: $(ECO_FLOW)/restore.stamp
+	@mkdir -p $(ECO_RESTORE) $(ECO_FLOW)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(ECO_CHANGED)/$(DESIGN).def EXTRACT_SPEF=$(ECO_RESTORE)/changed.spef \
+	  $(RCX_RUN) flow/extract.tcl > $(ECO_FLOW)/logs/restore_extract.log 2>&1 || { tail -5 $(ECO_FLOW)/logs/restore_extract.log; exit 1; }
+	$(RESTORE_ENV) RESTORE_SDC=constraints/func.sdc RESTORE_OUT=$(ECO_RESTORE)/swaps_func.tsv \
+	  $(PNR_RUN) flow/restore.tcl 2>&1 | tee $(ECO_FLOW)/logs/restore_func.log
+	$(RESTORE_ENV) RESTORE_SDC=constraints/shift.sdc RESTORE_APPLY=$(ECO_RESTORE)/swaps_func.tsv RESTORE_OUT=$(ECO_RESTORE)/swaps.tsv \
+	  RESTORE_FINAL=$(ECO_FINAL) RESTORE_FINAL_SPEF=$(ECO_CHANGED)/$(DESIGN).spef $(PNR_RUN) flow/restore.tcl 2>&1 | tee $(ECO_FLOW)/logs/restore_shift.log
+	@if [ -f $(ECO_FLOW)/restore.summary ]; then cat $(ECO_FLOW)/restore.summary >> $(ECO_FLOW)/runs.txt; fi
 
 # the feedthrough window on the ECO's layout, one corner to a session
 eco-window: $(ECO_FINAL)/$(DESIGN).spef

@@ -15,6 +15,10 @@ set block_name $design
 
 # settings of the change
 set change_hold_margin   5.0
+# An old endpoint that loses more hold than this (ps) to a net that the
+# change made lighter gets a delay cell on that branch.
+set change_hold_loss     4.0
+set change_hold_cell     HB1xp67_ASAP7_75t_L
 set change_setup_margin  5.0
 set change_anchor_fanout 24
 set change_relax_passes  30
@@ -34,10 +38,18 @@ set change_keep_wires    1
 # held in place for the detailed route, with the feedthroughs' branch nets.
 set change_neighbour_layers {M7}
 set change_neighbour_tracks  4
-# Blocking the tracks beside the feedthroughs moved other nets away from
-# them instead (up to 9 ps faster), so it is off.
-set change_block_beside  0
-set change_blocked_layers {M5 M6 M7}
+# The tracks beside the feedthroughs' M7 runs are blocked for the touched
+# nets, which otherwise may be laid there (0.26 fF on one trunk moved its
+# window by 0.6 ps). The blockages stop short of the die's edges, where
+# they cut off the port nets' pin access. Blocking M5 and M6 as well moved
+# untouched nets away (run record eco-1).
+set change_block_beside  1
+set change_blocked_layers {M7}
+set change_block_margin  5.0
+# A touched net that runs longer than this (um) on the track beside a
+# clock wire is laid again at double spacing: a long scan link beside a
+# clock branch took 3.7 fF and delayed every launch below it by 6 ps.
+set change_clock_run     10.0
 
 load_stage $start_db
 set block [ord::get_db_block]
@@ -220,6 +232,24 @@ while {[gets $fh line] >= 0} {
   }
 }
 close $fh
+
+# D pins of the registers whose logic the patch replaced, from its report
+proc rebuilt_registers {} {
+  set pins {}
+  set fh [open $::env(CHANGE_REPORT)]
+  set listing 0
+  while {[gets $fh line] >= 0} {
+    if {[string match "Changed targets*" $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^  reg:([^\t]+)\t} $line -> register]} {
+      lappend pins "$register/D"
+    } elseif {$listing && ![string match "  *" $line]} {
+      break
+    }
+  }
+  close $fh
+  return $pins
+}
 
 # Where the patch taps a signal that runs through a chain of buffers, a
 # new cell takes it where the cells that it replaces took it, so that the
@@ -1252,7 +1282,7 @@ proc hold_wires {names} {
 # Blockages on the tracks next to each straight wire of the named nets,
 # on its own layer, so that no new wire runs beside it.
 proc block_beside {names} {
-  global change_blocked_layers
+  global change_blocked_layers change_block_margin
   set block [ord::get_db_block]
   set blockages {}
   set itr [odb::new_dbWireShapeItr]
@@ -1280,9 +1310,16 @@ proc block_beside {names} {
           lappend blockages [odb::dbObstruction_create $block $layer [$box xMin] $y [$box xMax] [expr {$y + $width}]]
         }
       } else {
+        set margin [ord::microns_to_dbu $change_block_margin]
+        set die [$block getDieArea]
+        set y0 [expr {max([$box yMin], [$die yMin] + $margin)}]
+        set y1 [expr {min([$box yMax], [$die yMax] - $margin)}]
+        if {$y1 <= $y0} {
+          continue
+        }
         foreach side {-1 1} {
           set x [expr {$side < 0 ? [$box xMin] - $pitch : [$box xMax] + $pitch - $width}]
-          lappend blockages [odb::dbObstruction_create $block $layer $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+          lappend blockages [odb::dbObstruction_create $block $layer $x $y0 [expr {$x + $width}] $y1]
         }
       }
     }
@@ -1434,6 +1471,108 @@ proc route_touched {label} {
 
 set violations [route_touched "first route"]
 
+# A touched net laid on the track beside a clock wire over a long run
+# loads that clock branch and delays every launch below it. Such a net is
+# laid again at double spacing, before hold is judged.
+proc clock_runs {} {
+  global protected touched_nets
+  set block [ord::get_db_block]
+  set itr [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  set lines [dict create]
+  dict for {name kind} $protected {
+    if {$kind ne "clock" || [dict exists $touched_nets $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set box [$shape getBox]
+      set layer [[$shape getTechLayer] getName]
+      if {[$box dx] >= [$box dy]} {
+        dict lappend lines "$layer H [expr {([$box yMin] + [$box yMax]) / 2}]" [list [$box xMin] [$box xMax]]
+      } else {
+        dict lappend lines "$layer V [expr {([$box xMin] + [$box xMax]) / 2}]" [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set runs [dict create]
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set length 0
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set box [$shape getBox]
+      set layer [$shape getTechLayer]
+      set pitch [$layer getPitch]
+      if {[$box dx] >= [$box dy]} {
+        set keys [list "[$layer getName] H [expr {([$box yMin] + [$box yMax]) / 2 - $pitch}]" "[$layer getName] H [expr {([$box yMin] + [$box yMax]) / 2 + $pitch}]"]
+        set lo [$box xMin]
+        set hi [$box xMax]
+      } else {
+        set keys [list "[$layer getName] V [expr {([$box xMin] + [$box xMax]) / 2 - $pitch}]" "[$layer getName] V [expr {([$box xMin] + [$box xMax]) / 2 + $pitch}]"]
+        set lo [$box yMin]
+        set hi [$box yMax]
+      }
+      foreach key $keys {
+        if {![dict exists $lines $key]} {
+          continue
+        }
+        foreach segment [dict get $lines $key] {
+          set overlap [expr {min($hi, [lindex $segment 1]) - max($lo, [lindex $segment 0])}]
+          if {$overlap > 0} {
+            incr length $overlap
+          }
+        }
+      }
+    }
+    if {$length > 0} {
+      dict set runs $name [ord::dbu_to_microns $length]
+    }
+  }
+  return $runs
+}
+proc space_clock_neighbours {} {
+  global change_clock_run touched_nets violations
+  set block [ord::get_db_block]
+  set spaced {}
+  dict for {name length} [clock_runs] {
+    if {$length > $change_clock_run} {
+      puts [format "change: %s runs %.1f um beside clock wires, laid again at double spacing" $name $length]
+      lappend spaced $name
+    }
+  }
+  if {[llength $spaced] == 0} {
+    return
+  }
+  if {[$block findNonDefaultRule eco_spaced] eq "NULL"} {
+    create_ndr -name eco_spaced -spacing *2
+  }
+  global_route -start_incremental
+  set all_touched $touched_nets
+  set touched_nets [dict create]
+  foreach name $spaced {
+    assign_ndr -ndr eco_spaced -net $name
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    dict set touched_nets $name 1
+  }
+  set violations [route_touched "clock neighbours, [llength $spaced] nets"]
+  set touched_nets [dict merge $all_touched $touched_nets]
+}
+space_clock_neighbours
+
 # ---------------------------------------------------------------- hold
 
 # Where the new logic leaves a hold miss, repair may buffer only the nets
@@ -1480,6 +1619,60 @@ if {1} {
     $inst setDoNotTouch 0
   }
 
+  # Hold that an old endpoint loses because a net of the layout got
+  # lighter (the removed logic took its far loads away) is given back by a
+  # delay cell before the first load pin of the losing path, so only that
+  # branch of the net slows. Endpoints whose paths the patch rebuilt are
+  # left to the repair above.
+  set reference [dict create]
+  set fh [open $::env(CHANGE_HOLD_REFERENCE)]
+  while {[gets $fh line] >= 0} {
+    if {[string index $line 0] ne "#" && $line ne ""} {
+      lassign [split $line "\t"] name slack
+      dict set reference $name $slack
+    }
+  }
+  close $fh
+  set rebuilt_endpoints [dict create]
+  foreach name [concat [rebuilt_registers] $scan_successors] {
+    dict set rebuilt_endpoints [string map {\\ {}} $name] 1
+  }
+  set legs [dict create]
+  foreach path [find_timing_paths -path_delay min -corner $hold_corner -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {$slack eq "" || $slack eq "INF" || [get_property $end is_port]} {
+      continue
+    }
+    set name [get_full_name $end]
+    if {![dict exists $reference $name] || [dict exists $rebuilt_endpoints $name]} {
+      continue
+    }
+    set loss [expr {[dict get $reference $name] - $slack}]
+    set points [get_property $path points]
+    if {$loss <= $change_hold_loss || [llength $points] < 2} {
+      continue
+    }
+    set leg [get_full_name [get_property [lindex $points 1] pin]]
+    puts [format "change: %s loses %.1f ps of hold, delay cell before %s" $name $loss $leg]
+    dict set legs $leg 1
+  }
+  set hold_buffers 0
+  foreach leg [dict keys $legs] {
+    set inst [$block findInst [file dirname $leg]]
+    set net [[$inst findITerm [file tail $leg]] getNet]
+    if {[$net isDoNotTouch] || ([dict exists $protected [$net getName]] && [dict get $protected [$net getName]] ne "scan")} {
+      puts "change: $leg is on a held net and keeps its timing"
+      continue
+    }
+    incr hold_buffers
+    lassign [inst_centre $inst] x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$change_hold_cell] 0] -load_pins [get_pins $leg] \
+      -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
+      -buffer_name eco_hold_loss_$hold_buffers -net_name eco_hold_loss_net_$hold_buffers
+  }
+  puts "change: $hold_buffers delay cells give back the hold that old endpoints lost"
+
   set repair_new {}
   foreach inst [$block getInsts] {
     if {![dict exists $before_repair [$inst getName]]} {
@@ -1513,6 +1706,7 @@ if {1} {
     global_route -end_incremental
   }
 }
+space_clock_neighbours
 
 filler_placement $fill_cells
 global_connect
@@ -1521,19 +1715,7 @@ save_stage change
 
 # Endpoints whose paths the change rebuilt: D of each register whose logic
 # the patch replaced (from its report), SI of each flop after a new one.
-set rebuilt {}
-set fh [open $::env(CHANGE_REPORT)]
-set listing 0
-while {[gets $fh line] >= 0} {
-  if {[string match "Changed targets*" $line]} {
-    set listing 1
-  } elseif {$listing && [regexp {^  reg:([^\t]+)\t} $line -> register]} {
-    lappend rebuilt "$register/D"
-  } elseif {$listing && ![string match "  *" $line]} {
-    break
-  }
-}
-close $fh
+set rebuilt [rebuilt_registers]
 set fh [open $build_dir/change.rebuilt w]
 puts $fh "# endpoints whose paths change 1 rebuilt, written by flow/change.tcl"
 set successors {}
@@ -1590,7 +1772,8 @@ close $fh
 
 # ---------------------------------------------------------------- final
 
-set final_dir $build_dir/final
+# the changed layout; the flavour swaps (flow/restore.tcl) write the final one
+set final_dir $build_dir/changed
 file mkdir $final_dir
 write_db  $final_dir/$design.odb
 write_def $final_dir/$design.def
@@ -1599,7 +1782,7 @@ write_verilog -include_pwr_gnd -remove_cells [concat $fill_cells $tap_master] $f
 time_extracted $final_dir/$design.spef
 
 set antennas [check_antennas -report_file $final_dir/$design.antenna.rpt]
-write_stage_reports final/$design
+write_stage_reports changed/$design
 lassign [clock_spread clk] clk_min clk_max clk_skew
 lassign [feedthrough_worst] feedthrough feedthrough_port
 set extra [format "change: %d cells added, %d removed, %d nets routed again | register paths %.1f ps, feedthrough %.1f ps (%s) | clk insertion %.1f-%.1f skew %.1f ps | router violations %s | antennas %d" \

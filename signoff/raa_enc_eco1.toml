@@ -41,14 +41,15 @@ except = [
   "u_msg_bank.g_bank[1].g_part[1].we_q$_DFF_P_"
 ]
 
-# the ECO's own count (flow/change.tcl, change.counts), set before the run:
-# 328 cells added (160 from the patch, 8 ties and inverters that take the
-# branch nets' signals from cells on them, 154 load buffers, 6 hold
-# buffers) and 19 registers renamed, so 347 under new names; no cell moved;
-# 766 nets with new pins or wires, new or taken out
+# the ECO's own count (flow/change.tcl, change.counts, and flow/restore.tcl,
+# restore.counts), set before the run: 337 cells added (160 from the patch,
+# 8 ties and inverters that take the branch nets' signals from cells on
+# them, 154 load buffers, 15 hold and delay cells) and 19 registers
+# renamed, so 356 under new names; no cell moved; 791 nets with new pins or
+# wires, new or taken out; 36 cells given the faster flavour in place
 [[goal]]
 figure = "cells_added"
-max = 347
+max = 356
 
 [[goal]]
 figure = "cells_moved"
@@ -56,7 +57,11 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 766
+max = 791
+
+[[goal]]
+figure = "cells_resized"
+max = 36
 
 # modes
 [[mode]]
