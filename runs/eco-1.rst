@@ -282,3 +282,156 @@ a path. The largest, 13.3 ps at ``u_apb_regs.g_count[4].value_q[7]``, is
 0.3 to 1.2 fF more on each of five stages of the core reset's buffer tree,
 which the new registers' resets load, and a launch clock 2 ps later. A leaf
 with new sinks moved the launch of ``u_acc2.g_lane[2].first_q`` by 5.3 ps.
+
+Slack given back after the route
+================================
+
+Trials r29 to r51 went on from r21 against the same limit. Until r41 they
+were judged with the router's own extraction, as above. From r42 on the
+ECO's layout and release 1.1 are both extracted from their DEF with
+OpenROAD's extractor and the kit's rules (``flow/extract.tcl``), which gives
+sign-off's ``parasitics/SS.spef`` byte for byte on release 1.1. The router's
+extraction reads the same wires with a median 12% more total capacitance
+and fewer coupling capacitors (``_00070_``: 3.50 fF against 3.16 fF), so a
+layout that met the limit on its numbers (r41: worst losses 4.3 ps setup,
+4.5 ps hold) missed it on sign-off's (5.5 ps and 6.0 ps).
+
+.. list-table:: Trials after release-7 (router's extraction up to r41, sign-off's from r42)
+   :header-rows: 1
+
+   * - trial
+     - what changed
+     - setup: worst loss of a release 1.1 endpoint
+     - hold: worst loss
+     - window, worst move
+   * - r29, r32, r33
+     - r21, the removed cells kept without load where a net would lose over
+       half (r29, r32) or a third (r33) of its loads; r29 also puts each load
+       buffer at the removed load's site; r33 ties the kept cells' undriven
+       inputs instead of keeping their drivers. 56, 56 and 64 cells kept
+     - 18.5, 13.1, 14.4 ps
+     - 3.0, 2.7, 2.5 ps
+     - 0.8, 0.7, 1.3 ps (fail)
+   * - r30
+     - r21, each load buffer at the removed load of its net nearest to the new loads
+     - 21.9 ps
+     - 12.8 ps
+     - 0.9 ps (fail)
+   * - r31
+     - r21, and cells on losing paths given the SLVT flavour of the same
+       footprint (flow/restore.tcl)
+     - 6.3 ps (5 endpoints over 5 ps)
+     - 13.4 ps (9 endpoints)
+     - 0.4 ps
+   * - r34
+     - r21, and an ``HB1xp67`` delay cell before the first load pin of each
+       path that lost over 3 ps of hold (11 cells)
+     - 18.4 ps
+     - 3.7 ps
+     - 0.6 ps (fail: a touched net laid on M7 beside a trunk, 0.26 fF)
+   * - r37, r38
+     - r34, and the tracks beside the feedthroughs blocked on M7 (r37) or
+       M5 to M7 (r38) for the touched nets
+     - 18.7, 11.6 ps
+     - 3.7, 3.9 ps
+     - 0.3, 0.9 ps; 13 port nets laid anew at the north edge (fail)
+   * - r39
+     - r37 with the blockages 5 um clear of the die's edges
+     - 18.6 ps
+     - 3.9 ps
+     - 0.4 ps
+   * - r40, r41
+     - r39 and the swaps, a swap refused where it costs another endpoint
+       over 4.0 ps (r40) or 4.5 ps (r41) of hold
+     - 5.6, 4.3 ps
+     - 4.0, 4.5 ps
+     - 0.4 ps
+   * - r43
+     - r41 judged with sign-off's extraction
+     - 6.1 ps (2 endpoints, SI)
+     - 4.5 ps
+     - 0.4 ps
+   * - r44, r45
+     - r39, and the tracks beside every clock wire on M5 to M7 (r44) or M4
+       to M7 (r45) blocked for the touched nets
+     - 25.4 ps (a hold buffer on a scan link); r45's route failed
+     - 3.8 ps
+     - 0.4 ps
+   * - r46, r47
+     - r39, the new flops given to chains by a least-cost assignment
+     - 23.7 ps
+     - 3.6 ps
+     - 0.6 ps (fail)
+   * - r48
+     - r43, and a clock buffer of the launching branch given the SLVT
+       flavour where that leaves fewer endpoints over the limits
+     - every trial left 5 to 358 endpoints over the limits against 7, so none was kept
+     -
+     -
+   * - r49
+     - r39, every touched net over 40 um laid at double spacing
+     - 23.9 ps
+     - 3.2 ps
+     - 0.5 ps
+   * - r50
+     - r39, the touched nets that run over 10 um beside a clock wire laid
+       again at double spacing after the hold repair
+     - 21.9 ps (a delay cell on ``u_seq_ctrl.s2_valid[3]`` SI)
+     - 3.9 ps
+     - 0.4 ps
+   * - r51
+     - r50 with that re-lay before hold is judged, delay cells only past
+       4 ps of lost hold, and the swaps judged with sign-off's extraction:
+       the flow as it stands
+     - 4.7 ps
+     - 4.3 ps
+     - 0.4 ps
+
+Three causes were left after r21, and r51 answers each where it arises.
+
+Hold was lost where the removed logic took a far load off a register's
+output: ``u_apb_regs.cmd_sel_q[5]`` lost ten loads (11.8 to 6.9 fF at FF),
+``u_idx_table.idx_q[0]`` its read-mux load 40 um away (3.8 to 1.9 fF).
+Keeping the removed cells restored those nets but moved the window every
+time (r29, r32, r33), because the new cells then land elsewhere. In r51 the
+change times the first route against release 1.1's own hold slack (the
+router's extraction on both, the flow's constraints) and puts an
+``HB1xp67`` before the first load pin of each path that lost over 4 ps, so
+only that branch of the lighter net slows: eleven cells, on
+``s1_mid_bank[3]`` SI, three ``idx_q`` D pins, four ``idx_q`` and
+``resp_rdata_q[9]`` SI pins, and two legs of ``cmd_sel_q[5]``.
+
+Setup was lost a few ps at a time on many stages (load buffers, new clock
+sinks, new wire beside old). ``flow/restore.tcl`` takes each release 1.1
+endpoint that lost over 4 ps of setup, worst first, and gives the cell with
+the largest stage delay on its worst path the SLVT master of the same
+footprint (the pins and the LEF are the same, only the threshold layers
+differ), until the loss is below 4 ps. A swap is kept only if no hold path
+through that cell then loses over 4.5 ps, and no new or rebuilt endpoint
+falls under 3 ps of hold. No wire, pin or placement changes, so the swap
+needs no route, and its parasitics are those of the changed layout. Cells
+on the feedthroughs, on dont_touch nets and those that drive a clock are
+left alone. The first pass runs in func, the second in shift on top of it.
+Limiting the swaps to cells with a pin on a touched net fixed only 178 of
+763 endpoints (r31's layout), so any other cell of release 1.1's logic may
+take part. A clock buffer's SLVT master moved every sink below it by far
+more than the loss (r48). In r51, 36 cells changed flavour, and SLVT is
+1.2% of the cells.
+
+The last two setup misses of r43 came from one net. A new flop's scan link,
+93 um long since the east chains must take their share of new flops (E2),
+was laid on M6 beside the clock branch ``clknet_5_1__f_clk`` for 30 um and
+added 3.7 fF to it, which launched six registers 6.4 ps later. Blocking the
+tracks beside every clock wire changed routes and hold repair all over the
+block (r44, r45), and double spacing on every long touched net did too
+(r49). In r51 the change measures, after the first route, how far each
+touched net runs on the track beside an untouched clock wire, and lays a
+net again at double spacing when that exceeds 10 um (``net23054``, 42.9 um,
+and ``eco_load_net_144``, 10.5 um). Done after the hold repair (r50), the
+delay cells had already been placed against a loss that the coupling caused.
+
+The window moved in r34 because a touched net took an M7 track beside a
+trunk. The change now blocks the tracks beside the feedthroughs' M7 runs
+for the touched nets, stopping 5 um short of the north and south edges,
+where the blockages had cut the port nets' pin access and made the router
+lay 13 of them again (r37).
