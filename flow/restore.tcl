@@ -326,8 +326,12 @@ if {[info exists ::env(RESTORE_FINAL)] && $::env(RESTORE_FINAL) ne ""} {
   write_def $final_dir/$design.def
   write_verilog -remove_cells [concat $fill_cells $tap_master] $final_dir/$design.v
   write_verilog -include_pwr_gnd -remove_cells [concat $fill_cells $tap_master] $final_dir/$design.pg.v
-  file copy -force $::env(RESTORE_FINAL_SPEF) $final_dir/$design.spef
-  file copy -force [file rootname $::env(RESTORE_FINAL_SPEF)].antenna.rpt $final_dir/$design.antenna.rpt
+  # copies keep their source's time, which would make them older than this stage
+  foreach {source target} [list $::env(RESTORE_FINAL_SPEF) $final_dir/$design.spef \
+      [file rootname $::env(RESTORE_FINAL_SPEF)].antenna.rpt $final_dir/$design.antenna.rpt] {
+    file copy -force $source $target
+    file mtime $target [clock seconds]
+  }
   source [file join [file dirname [info script]] report.tcl]
   write_stage_reports [file tail $final_dir]/$design
   set fh [open $build_dir/restore.counts w]
