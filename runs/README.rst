@@ -364,3 +364,43 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,244
      - 31,842
      - `release-7 <release-7.rst>`_
+   * - eco-r43
+     - (trial of 0e83060's parts)
+     - ECO with the flavour swaps judged with sign-off's extraction: two
+       release 1.1 endpoints lose 5.5 and 6.1 ps of setup (a scan link
+       beside a clock branch), hold within 4.5 ps, window 0.4 ps
+     - (not read)
+     - 0
+     - (not read)
+     - n/a (ECO)
+     - 0
+     - (not read)
+     - (not read)
+     - `eco-1 <eco-1.rst>`_
+   * - eco-r51
+     - 0e83060 (trial)
+     - ECO as committed: delay cells for lost hold, long nets beside clock
+       wires at double spacing, 36 SLVT swaps; worst losses 4.7 ps setup,
+       4.3 ps hold, window 0.4 ps (sign-off's extraction)
+     - +5.8
+     - 0
+     - +6.5
+     - n/a (ECO)
+     - 0
+     - (not read)
+     - 31,851
+     - `eco-1 <eco-1.rst>`_
+   * - release-8
+     - 662546f
+     - whole sign-off, clean checkout: SIGNOFF PASS for ``raa_enc`` (as
+       release-5) and ``raa_enc_eco1`` (release 1.2); every project check
+       passes, the ECO comparison included (worst losses 4.7 ps setup,
+       4.3 ps hold)
+     - +5.8
+     - 0
+     - +6.5
+     - n/a (ECO)
+     - 0
+     - 4,244
+     - 31,851
+     - `release-8 <release-8.rst>`_

@@ -397,9 +397,10 @@ time (r29, r32, r33), because the new cells then land elsewhere. In r51 the
 change times the first route against release 1.1's own hold slack (the
 router's extraction on both, the flow's constraints) and puts an
 ``HB1xp67`` before the first load pin of each path that lost over 4 ps, so
-only that branch of the lighter net slows: eleven cells, on
-``s1_mid_bank[3]`` SI, three ``idx_q`` D pins, four ``idx_q`` and
-``resp_rdata_q[9]`` SI pins, and two legs of ``cmd_sel_q[5]``.
+only that branch of the lighter net slows: nine cells, before
+``s1_mid_bank[3]`` SI, the SI pins of three ``idx_q`` registers and of
+``resp_rdata_q[9]``, and the feedback legs of three ``idx_q`` registers and
+of ``cmd_sel_q[5]`` (r34, with 3 ps as the threshold, placed eleven).
 
 Setup was lost a few ps at a time on many stages (load buffers, new clock
 sinks, new wire beside old). ``flow/restore.tcl`` takes each release 1.1
