@@ -13,7 +13,7 @@ R1 to S3, release-5 (commit 2243d06) for A1 to A5. Change 1 (``ERR_INFO``
 and ``CONFIG.REVISION``, made as an ECO on release 1.1's routed layout) was
 reviewed from the requirements, the plan, the limits and the released
 interface specification, and added E1 to E3, covered in the release 1.2 run
-(release-7).
+(release-8).
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
        each new flop's clock back to its port and stops on a clock gate.
      - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of ``raa_enc_eco1``, and
        the bench run ``err_info`` (a stray beat with both stages idle, kind 3
-       captured). Passing in release-7.
+       captured). Passing in release-8.
    * - E2
      - "Chains within a few flops" lets the ten flops of the assembler join
        one chain (278 flops against 268), which the floorplan and scan check
@@ -243,7 +243,7 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
        synchroniser's first stage.
      - check-floorplan (chains within one flop, synchronisers paired) and
        the scan shift simulation on the ECO's layout, sign-off
-       ``crossings``. Passing in release-7: 270 to 271 flops a chain.
+       ``crossings``. Passing in release-8: 270 to 271 flops a chain.
    * - E3
      - "Writes to ``ERR_INFO`` are ignored with OKAY" is false while
        ``CORE_RESET`` = 1, where a core-side address answers ``PSLVERR`` at

@@ -364,13 +364,13 @@ then clears both by writing 1 to ``STATUS`` bit 1. On release 1.0 or 1.1
 Sign-off
 ========
 
-Release 1.2 comes from the release run release-7 (commit b774904), which
+Release 1.2 comes from the release run release-8 (commit 662546f), which
 rebuilt release 1.1 bit for bit and gave SIGNOFF PASS for it and for the ECO
 of change 1 (``raa_enc_eco1``). Every project check passed on the ECO's
-layout but the ECO comparison's limit of 5 ps on the slack that release 1.1's
-register endpoints may lose, which stands open (runs/release-7.rst). The
-figures below are release 1.1's, and release 1.2 changes none of them by
-more than a few tenths of a picosecond at the ports.
+layout and views, the ECO comparison included: no register endpoint of
+release 1.1 loses more than 4.7 ps of setup or 4.3 ps of hold
+(runs/release-8.rst). The figures below are release 1.1's, and release 1.2
+changes none of them by more than a few tenths of a picosecond at the ports.
 
 Release 1.1 is signed off by the release run release-5, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06. Sign-off

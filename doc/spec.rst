@@ -799,8 +799,8 @@ Sign-off
 ========
 
 Release 1.2 (change 1, an ECO on release 1.1's layout) comes from the release
-run release-7, with SIGNOFF PASS at both levels and one open limit of the
-ECO comparison (runs/release-7.rst). Release 1.1 is signed off by the
+run release-8, with SIGNOFF PASS at both levels and every project check
+passing, the ECO comparison included (runs/release-8.rst). Release 1.1 is signed off by the
 release run release-5. It ran
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06,
 under the locked limits that time the APB ports at the block's pins, which
