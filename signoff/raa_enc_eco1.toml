@@ -44,7 +44,7 @@ except = [
 # the ECO's own count (flow/change.tcl, change.counts, and flow/restore.tcl,
 # restore.counts), set before the run: 337 cells added (160 from the patch,
 # 8 ties and inverters that take the branch nets' signals from cells on
-# them, 154 load buffers, 15 hold and delay cells) and 19 registers
+# them, 154 load buffers, 15 repair, hold and delay cells) and 19 registers
 # renamed, so 356 under new names; no cell moved; 791 nets with new pins or
 # wires, new or taken out; 36 cells given the faster flavour in place
 [[goal]]
