@@ -244,7 +244,6 @@ proc hold_kept {name} {
 
 set before [losses]
 set refused [dict create]
-set unmended {}
 foreach item $before {
   lassign $item check name
   if {$check ne "setup"} {
@@ -270,7 +269,6 @@ foreach item $before {
       dict set refused $cell 1
     }
     if {!$done} {
-      lappend unmended $name
       break
     }
   }
@@ -295,7 +293,7 @@ foreach name [lsort [dict keys $swapped]] {
 close $fh
 file rename -force $::env(RESTORE_OUT).part $::env(RESTORE_OUT)
 set fh [open $::env(RESTORE_OUT).left w]
-puts $fh "# endpoints over the loss limits after the swaps ($mode, flow parasitics), written by flow/restore.tcl"
+puts $fh "# endpoints over the stage's loss limits after the swaps ($mode, parasitics of flow/extract.tcl), written by flow/restore.tcl"
 foreach item $after {
   puts $fh [format "%s\t%s\t%.1f" {*}$item]
 }
