@@ -412,7 +412,9 @@ through that cell then loses over 4.5 ps, and no new or rebuilt endpoint
 falls under 3 ps of hold. No wire, pin or placement changes, so the swap
 needs no route, and its parasitics are those of the changed layout. Cells
 on the feedthroughs, on dont_touch nets and those that drive a clock are
-left alone. The first pass runs in func, the second in shift on top of it.
+left alone. The first pass runs in func, the second in shift on top of it;
+the second pass guards hold in shift only, so its swaps (two in r51) are
+judged in func by the release run's comparison alone.
 Limiting the swaps to cells with a pin on a touched net fixed only 178 of
 763 endpoints (r31's layout), so any other cell of release 1.1's logic may
 take part. A clock buffer's SLVT master moved every sink below it by far
