@@ -273,9 +273,8 @@ shortened the new wires and cut the setup losses over the limit from 165 to
 93, but a far scan link then lost 22.4 ps and a feedthrough moved by 0.9
 ps.
 
-The layout of r21 is the one that flow/change.tcl now makes, since it is
-the only one that keeps the window; it went into the release run
-release-7. It still misses the 5 ps limit: the losses that
+The layout of r21 was the only one that kept the window, and it went into
+the release run release-7. It still missed the 5 ps limit: the losses that
 are left are a few ps on each of many stages (a load buffer's input, a clock
 leaf with three new sinks, new wires beside old ones), and they add up along
 a path. The largest, 13.3 ps at ``u_apb_regs.g_count[4].value_q[7]``, is
@@ -419,7 +418,7 @@ Limiting the swaps to cells with a pin on a touched net fixed only 178 of
 763 endpoints (r31's layout), so any other cell of release 1.1's logic may
 take part. A clock buffer's SLVT master moved every sink below it by far
 more than the loss (r48). In r51, 36 cells changed flavour, and SLVT is
-1.2% of the cells.
+1.4% of the logic cells.
 
 The last two setup misses of r43 came from one net. A new flop's scan link,
 93 um long since the east chains must take their share of new flops (E2),
@@ -438,3 +437,6 @@ trunk. The change now blocks the tracks beside the feedthroughs' M7 runs
 for the touched nets, stopping 5 um short of the north and south edges,
 where the blockages had cut the port nets' pin access and made the router
 lay 13 of them again (r37).
+
+The stage of r51 went into the release run release-8, which met every limit
+with the same figures (runs/release-8.rst).
