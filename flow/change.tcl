@@ -1622,8 +1622,8 @@ if {1} {
   # Hold that an old endpoint loses because a net of the layout got
   # lighter (the removed logic took its far loads away) is given back by a
   # delay cell before the first load pin of the losing path, so only that
-  # branch of the net slows. Endpoints whose paths the patch rebuilt are
-  # left to the repair above.
+  # branch of the net slows, and only on a net that the change touched.
+  # Endpoints whose paths the patch rebuilt are left to the repair above.
   set reference [dict create]
   set fh [open $::env(CHANGE_HOLD_REFERENCE)]
   while {[gets $fh line] >= 0} {
@@ -1663,6 +1663,10 @@ if {1} {
     set net [[$inst findITerm [file tail $leg]] getNet]
     if {[$net isDoNotTouch] || ([dict exists $protected [$net getName]] && [dict get $protected [$net getName]] ne "scan")} {
       puts "change: $leg is on a held net and keeps its timing"
+      continue
+    }
+    if {![dict exists $touched_nets [$net getName]]} {
+      puts "change: $leg is on a net that the change left alone, which keeps its timing"
       continue
     }
     incr hold_buffers
