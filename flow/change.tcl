@@ -877,26 +877,41 @@ proc unlock_cells {locked} {
   }
 }
 
+# a net's straight wires: {layer xMin yMin xMax yMax} each, vias left out
+proc wire_boxes {net} {
+  set boxes {}
+  if {[$net getWire] eq "NULL"} {
+    return $boxes
+  }
+  set itr [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $itr begin [$net getWire]
+  while {[$itr next $shape]} {
+    if {![$shape isVia]} {
+      set box [$shape getBox]
+      lappend boxes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
 # New cells stay off the sites under the held nets' M1 and M2 wires: the
 # router cannot move those wires to reach a new cell's pins there.
 proc block_held_sites {} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 0.2]
-  set itr [odb::new_dbWireShapeItr]
-  set shape [odb::new_dbShape]
   set blockages {}
   foreach net [$block getNets] {
-    if {![$net isDoNotTouch] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {![$net isDoNotTouch] || [$net isSpecial]} {
       continue
     }
-    $itr begin [$net getWire]
-    while {[$itr next $shape]} {
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} {
+    foreach wire [wire_boxes $net] {
+      lassign $wire layer x_min y_min x_max y_max
+      if {[$layer getName] ni {M1 M2}} {
         continue
       }
-      set box [$shape getBox]
-      lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      lappend blockages [odb::dbBlockage_create $block [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
+        [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
     }
   }
   return $blockages
@@ -1284,41 +1299,34 @@ proc hold_wires {names} {
 proc block_beside {names} {
   global change_blocked_layers change_block_margin
   set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set margin [ord::microns_to_dbu $change_block_margin]
   set blockages {}
-  set itr [odb::new_dbWireShapeItr]
-  set shape [odb::new_dbShape]
   foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL"} {
       continue
     }
-    $itr begin [$net getWire]
-    while {[$itr next $shape]} {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
+    foreach wire [wire_boxes $net] {
+      lassign $wire layer x_min y_min x_max y_max
       if {[lsearch -exact $change_blocked_layers [$layer getName]] < 0} {
         continue
       }
-      set box [$shape getBox]
       set pitch [$layer getPitch]
-      set width [expr {min([$box dx], [$box dy])}]
-      if {[$box dx] >= [$box dy]} {
+      set width [expr {min($x_max - $x_min, $y_max - $y_min)}]
+      if {$x_max - $x_min >= $y_max - $y_min} {
         foreach side {-1 1} {
-          set y [expr {$side < 0 ? [$box yMin] - $pitch : [$box yMax] + $pitch - $width}]
-          lappend blockages [odb::dbObstruction_create $block $layer [$box xMin] $y [$box xMax] [expr {$y + $width}]]
+          set y [expr {$side < 0 ? $y_min - $pitch : $y_max + $pitch - $width}]
+          lappend blockages [odb::dbObstruction_create $block $layer $x_min $y $x_max [expr {$y + $width}]]
         }
       } else {
-        set margin [ord::microns_to_dbu $change_block_margin]
-        set die [$block getDieArea]
-        set y0 [expr {max([$box yMin], [$die yMin] + $margin)}]
-        set y1 [expr {min([$box yMax], [$die yMax] - $margin)}]
+        set y0 [expr {max($y_min, [$die yMin] + $margin)}]
+        set y1 [expr {min($y_max, [$die yMax] - $margin)}]
         if {$y1 <= $y0} {
           continue
         }
         foreach side {-1 1} {
-          set x [expr {$side < 0 ? [$box xMin] - $pitch : [$box xMax] + $pitch - $width}]
+          set x [expr {$side < 0 ? $x_min - $pitch : $x_max + $pitch - $width}]
           lappend blockages [odb::dbObstruction_create $block $layer $x $y0 [expr {$x + $width}] $y1]
         }
       }
@@ -1477,54 +1485,41 @@ set violations [route_touched "first route"]
 proc clock_runs {} {
   global protected touched_nets
   set block [ord::get_db_block]
-  set itr [odb::new_dbWireShapeItr]
-  set shape [odb::new_dbShape]
   set lines [dict create]
   dict for {name kind} $protected {
-    if {$kind ne "clock" || [dict exists $touched_nets $name]} {
-      continue
-    }
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {$kind ne "clock" || [dict exists $touched_nets $name] || $net eq "NULL"} {
       continue
     }
-    $itr begin [$net getWire]
-    while {[$itr next $shape]} {
-      if {[$shape isVia]} {
-        continue
-      }
-      set box [$shape getBox]
-      set layer [[$shape getTechLayer] getName]
-      if {[$box dx] >= [$box dy]} {
-        dict lappend lines "$layer H [expr {([$box yMin] + [$box yMax]) / 2}]" [list [$box xMin] [$box xMax]]
+    foreach wire [wire_boxes $net] {
+      lassign $wire layer x_min y_min x_max y_max
+      if {$x_max - $x_min >= $y_max - $y_min} {
+        dict lappend lines "[$layer getName] H [expr {($y_min + $y_max) / 2}]" [list $x_min $x_max]
       } else {
-        dict lappend lines "$layer V [expr {([$box xMin] + [$box xMax]) / 2}]" [list [$box yMin] [$box yMax]]
+        dict lappend lines "[$layer getName] V [expr {($x_min + $x_max) / 2}]" [list $y_min $y_max]
       }
     }
   }
   set runs [dict create]
   foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL"} {
       continue
     }
     set length 0
-    $itr begin [$net getWire]
-    while {[$itr next $shape]} {
-      if {[$shape isVia]} {
-        continue
-      }
-      set box [$shape getBox]
-      set layer [$shape getTechLayer]
+    foreach wire [wire_boxes $net] {
+      lassign $wire layer x_min y_min x_max y_max
       set pitch [$layer getPitch]
-      if {[$box dx] >= [$box dy]} {
-        set keys [list "[$layer getName] H [expr {([$box yMin] + [$box yMax]) / 2 - $pitch}]" "[$layer getName] H [expr {([$box yMin] + [$box yMax]) / 2 + $pitch}]"]
-        set lo [$box xMin]
-        set hi [$box xMax]
+      if {$x_max - $x_min >= $y_max - $y_min} {
+        set track [expr {($y_min + $y_max) / 2}]
+        set keys [list "[$layer getName] H [expr {$track - $pitch}]" "[$layer getName] H [expr {$track + $pitch}]"]
+        set lo $x_min
+        set hi $x_max
       } else {
-        set keys [list "[$layer getName] V [expr {([$box xMin] + [$box xMax]) / 2 - $pitch}]" "[$layer getName] V [expr {([$box xMin] + [$box xMax]) / 2 + $pitch}]"]
-        set lo [$box yMin]
-        set hi [$box yMax]
+        set track [expr {($x_min + $x_max) / 2}]
+        set keys [list "[$layer getName] V [expr {$track - $pitch}]" "[$layer getName] V [expr {$track + $pitch}]"]
+        set lo $y_min
+        set hi $y_max
       }
       foreach key $keys {
         if {![dict exists $lines $key]} {
