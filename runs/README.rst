@@ -404,3 +404,16 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,244
      - 31,851
      - `release-8 <release-8.rst>`_
+   * - eco-r52
+     - (trial of 662546f's restore stage)
+     - swaps limited to cells on touched nets, on release-8's changed
+       layout: 21 swaps, 18 release 1.1 endpoints lose over 5 ps of setup,
+       worst 6.0 ps (sign-off's extraction); not kept
+     - (not read)
+     - 0
+     - (not read)
+     - n/a (ECO)
+     - 0
+     - (not read)
+     - (not read)
+     - `eco-1 <eco-1.rst>`_

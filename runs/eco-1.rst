@@ -385,6 +385,13 @@ layout that met the limit on its numbers (r41: worst losses 4.3 ps setup,
      - 4.7 ps
      - 4.3 ps
      - 0.4 ps
+   * - r52
+     - release-8's changed layout, the swaps limited to cells with a pin
+       on one of the 797 nets whose pins or wires the change altered (a
+       trial copy of the stage, not committed)
+     - 6.0 ps (18 endpoints over 5 ps)
+     - within 4.5 ps
+     - 0.4 ps (no wire changed)
 
 Three causes were left after r21, and r51 answers each where it arises.
 
@@ -415,8 +422,16 @@ left alone. The first pass runs in func, the second in shift on top of it;
 the second pass guards hold in shift only, so its swaps (two in r51) are
 judged in func by the release run's comparison alone.
 Limiting the swaps to cells with a pin on a touched net fixed only 178 of
-763 endpoints (r31's layout), so any other cell of release 1.1's logic may
-take part. A clock buffer's SLVT master moved every sink below it by far
+763 endpoints on r31's layout. On release-8's changed layout (r52) the same
+limit gave 21 swaps and left 18 endpoints over 5 ps, worst 6.0 ps at
+``u_msg_bank.g_bank[0].g_part[1]`` ``addr_in[2]``, because 26 cells on
+touched nets were refused for hold. Those endpoints launch from a leaf that
+took new flops and run through cells that the change did not touch. For
+example ``u_acc1.g_part[1].u_gate_acc`` ENA loses 5.8 ps from
+``u_seq_ctrl.s1_valid[4]``: ``clkbuf_leaf_31_clk`` went from 25 to 28
+sinks and launches 2.7 ps later, and the untouched inverter ``_27979_``
+behind it lost 2.3 ps to 0.9 fF of coupling from new wires beside its net.
+So any other cell of release 1.1's logic may take part. A clock buffer's SLVT master moved every sink below it by far
 more than the loss (r48). In r51, 36 cells changed flavour, and SLVT is
 1.4% of the logic cells.
 
