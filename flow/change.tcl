@@ -233,21 +233,32 @@ while {[gets $fh line] >= 0} {
 }
 close $fh
 
-# D pins of the registers whose logic the patch replaced, from its report
-proc rebuilt_registers {} {
-  set pins {}
+# the indented lines under one heading of the patch's report
+proc report_section {heading} {
+  set lines {}
   set fh [open $::env(CHANGE_REPORT)]
   set listing 0
   while {[gets $fh line] >= 0} {
-    if {[string match "Changed targets*" $line]} {
+    if {[string match $heading $line]} {
       set listing 1
-    } elseif {$listing && [regexp {^  reg:([^\t]+)\t} $line -> register]} {
-      lappend pins "$register/D"
-    } elseif {$listing && ![string match "  *" $line]} {
+    } elseif {$listing && [string match "  *" $line]} {
+      lappend lines $line
+    } elseif {$listing} {
       break
     }
   }
   close $fh
+  return $lines
+}
+
+# D pins of the registers whose logic the patch replaced
+proc rebuilt_registers {} {
+  set pins {}
+  foreach line [report_section "Changed targets*"] {
+    if {[regexp {^  reg:([^\t]+)\t} $line -> register]} {
+      lappend pins "$register/D"
+    }
+  }
   return $pins
 }
 
@@ -1214,18 +1225,13 @@ foreach entry $ordered {
 # Registers that the patched synthesis names with another type suffix
 # take its names, so that equivalence pairs them; the report lists them.
 set renames {}
-set fh [open $::env(CHANGE_REPORT)]
-set listing 0
-while {[gets $fh line] >= 0} {
-  if {[string match "Registers paired by name without the type suffix*" $line]} {
-    set listing 1
-  } elseif {$listing && [regexp {^  (\S+)\t(\S+)$} $line -> new_name old_name]} {
-    lappend renames [odb_name $old_name] [odb_name $new_name]
-  } elseif {$listing} {
-    break
+foreach line [report_section "Registers paired by name without the type suffix*"] {
+  if {![regexp {^  (\S+)\t(\S+)$} $line -> new_name old_name]} {
+    puts "Error: unparsed line in the patch report: $line"
+    exit 1
   }
+  lappend renames [odb_name $old_name] [odb_name $new_name]
 }
-close $fh
 foreach {old_name new_name} $renames {
   set inst [$block findInst $old_name]
   if {$inst eq "NULL" || [$block findInst $new_name] ne "NULL"} {

@@ -1914,17 +1914,21 @@ def write_report(path, args, patch, summary, facts, problems, reconnections):
     lines.append(f"counts: {len(patch.cells)} cells, {len(patch.flops)} flops, {reconnections} reconnections "
                  f"({len(patch.moves)} layout pins moved, {len(patch.port_moves)} ports), {len(patch.removals)} removals, "
                  f"{len(patch.reused)} nets reused, {len(patch.nets)} new nets")
-    if problems is None:
-        lines.append("self-check: not run")
-    elif problems:
-        lines.append(f"self-check: FAILED with {len(problems)} problems")
-        lines += [f"  {problem}" for problem in problems[:50]]
-    else:
-        lines.append(f"self-check: passed, {facts['checked']} targets equal on {facts['check_patterns']} fresh patterns")
-    lines += proof_lines(facts["proof"])
+    lines += check_lines(problems, facts)
     lines.append(f"run time: {facts['seconds']:.0f} s")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+def check_lines(problems, facts):
+    if problems is None:
+        lines = ["self-check: not run"]
+    elif problems:
+        lines = [f"self-check: FAILED with {len(problems)} problems"]
+        lines += [f"  {problem}" for problem in problems[:50]]
+    else:
+        lines = [f"self-check: passed, {facts['checked']} targets equal on {facts['check_patterns']} fresh patterns"]
+    return lines + proof_lines(facts["proof"])
 
 
 def proof_lines(proof, subject="targets that the patch touches"):
@@ -2134,12 +2138,7 @@ def write_verify_report(path, args, patch, facts, problems):
              f"new synthesis: {args.new_synth}",
              f"patch size: {len(patch.cells)} cells, {len(patch.flops)} flops, {len(patch.connections) + len(patch.moves)} "
              f"connections, {len(patch.port_moves)} ports, {len(patch.removals)} removals"]
-    if problems:
-        lines.append(f"self-check: FAILED with {len(problems)} problems")
-        lines += [f"  {problem}" for problem in problems[:50]]
-    else:
-        lines.append(f"self-check: passed, {facts['checked']} targets equal on {facts['check_patterns']} fresh patterns")
-    lines += proof_lines(facts["proof"])
+    lines += check_lines(problems, facts)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
