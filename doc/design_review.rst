@@ -241,9 +241,12 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
      - Each new flop joins the chain with the fewest flops among those that
        hold its clock, between two flops of its own clock, and never after a
        synchroniser's first stage.
-     - check-floorplan (chains within one flop, synchronisers paired) and
-       the scan shift simulation on the ECO's layout, sign-off
-       ``crossings``. Passing in release-8: 270 to 271 flops a chain.
+     - check-floorplan (chains within one flop, no chain ending on a first
+       stage) and the scan shift simulation on the ECO's layout. Passing in
+       release-8: 270 to 271 flops a chain. The check now also requires each
+       first stage to be followed by its own second stage (bad input
+       ``sync_split``), and it passed on release-8's ECO layout when run
+       alone on 2026-12-26.
    * - E3
      - "Writes to ``ERR_INFO`` are ignored with OKAY" is false while
        ``CORE_RESET`` = 1, where a core-side address answers ``PSLVERR`` at

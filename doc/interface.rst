@@ -437,9 +437,10 @@ First error
 -----------
 
 ``ERR_INFO`` tells which rule of the group protocol was broken first and
-where. It is loaded at the edge at which ``STATUS.PROTO_ERR`` goes from 0 to 1,
-with the kind and position of the error that this edge counts, and then holds
-while ``PROTO_ERR`` stays 1. Later errors add to ``PROTO_ERRORS`` only. A write
+where. It is loaded with the kind and position of an error at the edge that
+counts it, when that edge finds ``STATUS.PROTO_ERR`` at 0 or clears it (the
+error wins over the clear, see the table below). It then holds while
+``PROTO_ERR`` stays 1, and later errors add to ``PROTO_ERRORS`` only. A write
 of 1 to ``STATUS`` bit 1 clears ``PROTO_ERR`` and ``ERR_INFO`` together, and a
 core reset clears both. ``KIND`` = 0 with ``BEAT`` = 0 means that no error is
 held.

@@ -440,7 +440,7 @@ pipeline stages load every cycle and are read only with the pulse. The
 APB-side decode sends ``0x028`` through the handshake as the seventh core
 register select. These 32 flops (31 on ``clk``, the payload select bit on
 ``pclk``) and their logic were added to release 1.1's routed layout as an
-ECO (runs/eco-1.rst).
+ECO (run record eco-1).
 
 The core side drives the index table for one cycle (``idx_apb_ce``,
 ``idx_apb_we``, ``idx_apb_addr``, ``idx_apb_wdata``), and read data comes back
@@ -800,7 +800,7 @@ Sign-off
 
 Release 1.2 (change 1, an ECO on release 1.1's layout) comes from the release
 run release-8, with SIGNOFF PASS at both levels and every project check
-passing, the ECO comparison included (runs/release-8.rst). Release 1.1 is signed off by the
+passing, the ECO comparison included (run record release-8). Release 1.1 is signed off by the
 release run release-5. It ran
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06,
 under the locked limits that time the APB ports at the block's pins, which

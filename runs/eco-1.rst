@@ -454,4 +454,4 @@ where the blockages had cut the port nets' pin access and made the router
 lay 13 of them again (r37).
 
 The stage of r51 went into the release run release-8, which met every limit
-with the same figures (runs/release-8.rst).
+with the same figures (run record release-8).

@@ -38,7 +38,7 @@ and the project checks::
   project checks: all passed
 
 The layout scripts are those of closure-1 with the M7 rule on the feedthroughs'
-long nets (runs/closure-1.rst). The worst setup path is the feedthrough
+long nets (run record closure-1). The worst setup path is the feedthrough
 ``apb_prdata_i[0]`` at +21.5 ps, and the worst register path has +36.1 ps.
 CI (``.ci/run`` with an empty HOME, in a fresh clone of the same commit)
 passed all nine steps in about eight minutes, the proof of the surviving

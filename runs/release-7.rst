@@ -149,4 +149,4 @@ memories as black boxes, power and IR rest on typical-only SRAM views, and
 the 37 old cells kept without load on the feedthrough branch nets are judged
 by sign-off's structure check only (their inputs are driven). The sign-off
 mutant draw of ``raa_enc_eco1`` leaves the same survivor as release-6
-(``resp_rdata_q[25]``, tb/README.rst).
+(``resp_rdata_q[25]``, *Top-level testbench*, section Mutants).

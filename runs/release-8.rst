@@ -12,7 +12,8 @@ extracted as sign-off extracts them. The run rebuilt release 1.1 and signed
 it off, made the change, built the ECO's GDS and views, signed off
 ``raa_enc_eco1`` and ran the project checks on the ECO's layout and views.
 It took 52 minutes on four threads (sign-off at -j 4), with other runs
-beside it, and ended with make's exit status 0. The layout picture is release-8_layout.png.
+beside it, and ended with make's exit status 0. The layout picture is
+release-8_layout.png.
 
 Release 1.1 came out bit for bit as in release-5 (the final DEF is the same
 file), with the same sign-off figures in runs/signoff.csv. The ECO's layout is
@@ -70,6 +71,18 @@ The change and the swaps, from the stage logs::
   change: 9 delay cells give back the hold that old endpoints lost
   restore: func, 0 swaps applied, 34 more; over the limits before: 166 setup, 0 hold; after: 7 setup, 0 hold; 13 cells refused for hold
   restore: shift, 34 swaps applied, 2 more; over the limits before: 7 setup, 0 hold; after: 3 setup, 0 hold; 7 cells refused for hold
+
+The comparison holds the 95 endpoints that ``flow/change.tcl`` lists as
+rebuilt (the D pins of the 63 registers whose next-state logic the patch
+rebuilt, and the SI pins behind new flops) to positive slack instead of the
+5 ps limit, because their paths are new. 82 of them are timed in both
+layouts. At SS 48 lose more than 5 ps of setup, the worst
+``u_apb_regs.resp_rdata_q[0]`` D, whose read multiplexer now takes
+``ERR_INFO``, with 194.6 ps lost and 203.2 ps left. At FF 4 lose more than
+5 ps of hold: ``pready_own`` D (98.2 to 86.5 ps), ``prdata_own[4]`` D (111.7
+to 104.5 ps), and two SI pins behind new flops (6.1 and 6.0 ps lost, 23.5 and
+22.7 ps left). The figures are read from the comparison's endpoint tables of
+this run, func and shift alike.
 
 The stage's own limits are tighter than the project's (4 ps of setup), so
 three endpoints stay over them at 4.2 to 4.7 ps, under the 5 ps of the
@@ -142,12 +155,38 @@ both time sign-off's parasitics with the same constraints.
      - 38,904, 0
      - 38,887, 0
 
-Not checked: the DRC deck still samples 87 of the die's 432 windows with the
-memories as black boxes, power and IR rest on typical-only SRAM views, and
-the 37 old cells kept without load on the feedthrough branch nets are judged
-by sign-off's structure check only (their inputs are driven). The margins to
-the 5 ps limit are 0.3 ps of setup and 0.7 ps of hold, and the stage reaches
-them on its own copy of sign-off's extraction, so a later change of the patch
-or of the router can lose them. The sign-off mutant draw of ``raa_enc_eco1``
-leaves the same survivor as release-6 (``resp_rdata_q[25]``,
-tb/README.rst).
+Not checked in this run:
+
+- The four-state check (``xprop: PASS`` above) simulated the patched RTL, not
+  the ECO's netlist. The check has since been given a netlist mode, which
+  ``make project-checks`` now runs as well. Run alone with ``make check-xprop
+  XPROP_NETLIST=...`` on 2026-12-26, it passed on this run's ECO netlist and
+  on release 1.1's final netlist, with ``scan_out`` left out (*Project
+  checks*, section Simulations).
+- The floorplan check then held a synchroniser's first stage only from ending
+  a chain. It now also requires each first stage to be followed by its own
+  second stage, and run alone on this run's ECO layout it passed.
+- Sign-off's equivalence and RTL simulation of the netlist hold ``scan_en_i``
+  at 0 and leave the scan ports out (the configuration's inserted-scan
+  table). The chains are covered by the scan shift simulation. The
+  equivalence tool's run has the clock-pulse rule off, because the block has
+  two clocks, so glitches on a clock are not looked for.
+- Sign-off's mutant draw set aside mutants 2, 13, 14 and 107 by its own rule,
+  without proof (each changes only a memory's idle pins, unused reads or word
+  order, or scan mode), and drew others in their place.
+- The window tables hold the 81 APB data bits and the forwarded clock. The
+  scan enable feedthrough is not timed against ``pclk``, so it has no row. Its
+  nets and buffers are among the held names, unchanged, and check-timing reads
+  it at 128.3 ps at SS in release-5 and here alike.
+- The DRC deck still samples 87 of the die's 432 windows with the
+  memories as black boxes, power and IR rest on typical-only SRAM views, and
+  the 37 old cells kept without load on the feedthrough branch nets are judged
+  by sign-off's structure check only (their inputs are driven).
+- 19 of the 36 flavour swaps are on cells with no pin on a net that the change
+  touched (trial r52 in run record eco-1).
+
+The margins to the 5 ps limit are 0.3 ps of setup and 0.7 ps of hold, and the
+stage reaches them on its own copy of sign-off's extraction, so a later change
+of the patch or of the router can lose them. The sign-off mutant draw of
+``raa_enc_eco1`` leaves the same survivor as release-6 (``resp_rdata_q[25]``,
+*Top-level testbench*, section Mutants).
