@@ -18,6 +18,7 @@ TIMING_LAYOUT ?= $(B)/4_2_place.def
 TIMING_SPEF ?= none
 TIMING_SDC ?= constraints/flow.sdc
 XPROP_FILELIST ?= $(RTL_FILELIST)
+XPROP_NETLIST ?=
 SCAN_LAYOUT ?= $(B)/4_2_place.def
 SCAN_NETLIST ?=
 SCAN_CHAINS ?= $(B)/scan_chains.txt
@@ -46,13 +47,20 @@ check-timing:
 $(KIT_CELLS): checks/kit_cells.py
 	python3 checks/kit_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
 
+# the RTL of XPROP_FILELIST, or the netlist XPROP_NETLIST with the kit's cells
 check-xprop: $(KIT_CELLS)
 	@mkdir -p $(CHECK_LOG_DIR)
-	@$(SIM) $(SIM_OPTIONS) $(SIM_FILELIST) $(XPROP_FILELIST) $(SRAM_MODELS) $(SIM_LIBRARY) $(KIT_CELLS) \
-	  checks/xprop_tb.sv $(SIM_TOP) xprop_tb > $(CHECK_LOG_DIR)/xprop.log 2>&1; \
-	  status=$$?; grep -E '^xprop:' $(CHECK_LOG_DIR)/xprop.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS' $(CHECK_LOG_DIR)/xprop.log; then \
-	    echo "four-state check failed (log $(CHECK_LOG_DIR)/xprop.log)"; exit 1; fi
+	@if [ -n "$(XPROP_NETLIST)" ]; then \
+	  test -s $(XPROP_NETLIST) || { echo "xprop: no netlist $(XPROP_NETLIST)"; exit 1; }; \
+	  design="$(SIM_NETLIST_OPTIONS) $(SIM_DEFINE)XPROP_NETLIST $(XPROP_NETLIST)"; log=$(CHECK_LOG_DIR)/xprop_netlist.log; \
+	else \
+	  design="$(SIM_FILELIST) $(XPROP_FILELIST)"; log=$(CHECK_LOG_DIR)/xprop.log; \
+	fi; \
+	$(SIM) $(SIM_OPTIONS) $$design $(SRAM_MODELS) $(SIM_LIBRARY) $(KIT_CELLS) \
+	  checks/xprop_tb.sv $(SIM_TOP) xprop_tb > $$log 2>&1; \
+	  status=$$?; grep -E '^xprop:' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS' $$log; then \
+	    echo "four-state check failed (log $$log)"; exit 1; fi
 
 # the netlist of SCAN_NETLIST, or else one written from SCAN_LAYOUT
 check-scan-shift: $(KIT_CELLS)
@@ -73,6 +81,7 @@ project-checks:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LAYOUT=$(FINAL_LAYOUT) FLOORPLAN_ROUTED=1 || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory check-timing TIMING_LAYOUT=$(FINAL_LAYOUT) || failed="$$failed check-timing"; \
 	$(MAKE) --no-print-directory check-xprop || failed="$$failed check-xprop"; \
+	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-xprop-netlist"; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-scan-shift"; \
 	$(MAKE) --no-print-directory check-models || failed="$$failed check-models"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
@@ -114,7 +123,7 @@ define fault_patch
 
 endef
 
-LAYOUT_FAULTS := pin_side pin_layer lane_order macro_rotated keepout chain_broken \
+LAYOUT_FAULTS := pin_side pin_layer lane_order macro_rotated keepout chain_broken sync_split \
   slow_feedthrough late_clock_sink slvt_share scan_chain_short
 PATCH_FAULTS := utilization xprop_out_valid
 
@@ -130,11 +139,15 @@ check-faults:
 	$(call fault_case,macro_rotated,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/macro_rotated/layout.def,^FAIL  macro pin facing .*u_msg_bank)
 	$(call fault_case,keepout,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/keepout/layout.def,^FAIL  macro keep-outs. cells)
 	$(call fault_case,chain_broken,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/chain_broken/layout.def,^FAIL  scan chains .*chain 3 does not reach)
+	$(call fault_case,sync_split,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/sync_split/layout.def,^FAIL  scan chains .*follows the synchroniser stage u_apb_regs.u_en_sync.stage1_q)
 	$(call fault_case,utilization,check-floorplan FLOORPLAN_LAYOUT=$(FAULT_BASE) FLOORPLAN_SETTINGS=$(FAULTS_OUT)/utilization/tree/flow/settings.tcl,^FAIL  utilization setting)
 	$(call fault_case,slow_feedthrough,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slow_feedthrough/layout.def,^FAIL  feedthroughs. SS .*apb_pwrite_i)
 	$(call fault_case,late_clock_sink,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/late_clock_sink/layout.def,^FAIL  clk insertion. SS .*u_idx_table.u_sram.u_macro/clk)
 	$(call fault_case,slvt_share,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slvt_share/layout.def,^FAIL  SLVT share)
 	$(call fault_case,xprop_out_valid,check-xprop XPROP_FILELIST=$(FAULTS_OUT)/xprop_out_valid/files.f,^xprop: out_valid bit 0 unknown)
+	@mkdir -p $(FAULTS_OUT)/xprop_netlist_undriven
+	@sed 's/\.Y(out_valid))/.Y(out_valid_cut))/' $(FINAL_NETLIST) > $(FAULTS_OUT)/xprop_netlist_undriven/netlist.v
+	$(call fault_case,xprop_netlist_undriven,check-xprop XPROP_NETLIST=$(FAULTS_OUT)/xprop_netlist_undriven/netlist.v,^xprop: out_valid bit 0 unknown)
 	$(call fault_case,scan_chain_short,check-scan-shift SCAN_LAYOUT=$(FAULTS_OUT)/scan_chain_short/layout.def,^FAIL  chain  5)
 	@$(MAKE) --no-print-directory $(MODEL_FAULT_LIB)
 	$(call fault_case,model_arc_scaled,check-models MODEL_LIB_tt=$(MODEL_FAULT_LIB) MODEL_WORK=$(FAULTS_OUT)/model_arc_scaled/run,FAIL +clk to out_valid rise late)

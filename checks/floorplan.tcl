@@ -519,6 +519,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[string match $sync_pattern [[lindex $flops end 0] getName]]} {
     lappend chain_faults "chain $chain ends on the synchroniser stage [[lindex $flops end 0] getName]"
   }
+  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+    set name [bare [[lindex $flops $index 0] getName]]
+    set next_name [bare [[lindex $flops $index+1 0] getName]]
+    if {[string match $sync_pattern $name] && $next_name ne [string map {stage1_q stage2_q} $name]} {
+      lappend chain_faults "chain $chain: $next_name follows the synchroniser stage $name"
+    }
+  }
 
   # clock changes only across a lockup latch clocked like the flop before it
   set previous ""

@@ -1,4 +1,4 @@
-// Four-state check: no output but out_data is unknown once both resets have acted
+// Four-state check: no output but out_data (and scan_out in a netlist) is unknown once both resets have acted
 `timescale 1ns/1ps
 
 module xprop_tb;
@@ -35,7 +35,11 @@ module xprop_tb;
   logic                scan_en_o;
   logic [15:0]         scan_out;
 
+`ifdef XPROP_NETLIST
+  raa_enc dut (
+`else
   raa_enc #(.LANES(LANES)) dut (
+`endif
     .clk(clk), .rst_n(rst_n), .apb_psel(apb_psel),
     .in_valid(in_valid), .in_start(in_start), .in_data(in_data),
     .out_valid(out_valid), .out_start(out_start), .out_data(out_data),
@@ -94,7 +98,11 @@ module xprop_tb;
       sample("apb_paddr_o", paddr_o, 12);
       sample("apb_pwdata_o", pwdata_o, 32);
       sample("apb_prdata_o", prdata_o, 32);
+`ifndef XPROP_NETLIST
+      // In a netlist each scan_out is the last flop of its chain, often a
+      // data register that no reset clears, and it only matters in shift.
       sample("scan_out", scan_out, 16);
+`endif
     end
   end
 
@@ -146,8 +154,13 @@ module xprop_tb;
     apb(1'b0, 12'h018, '0);
 
     checking = 1'b0;
+`ifdef XPROP_NETLIST
+    $display("xprop: netlist, %0d samples of every output but out_data and scan_out, %0d unknown bits, %0d output words, %0d starts",
+             samples, unknown, words_out, starts_out);
+`else
     $display("xprop: %0d samples of every output but out_data, %0d unknown bits, %0d output words, %0d starts",
              samples, unknown, words_out, starts_out);
+`endif
     if (unknown > 0) begin
       $error("xprop: FAIL, outputs unknown after reset");
     end else if (words_out != 256 || starts_out != 1) begin
