@@ -370,7 +370,7 @@ rebuilt release 1.1 bit for bit and gave SIGNOFF PASS for it and for the ECO
 of change 1 (``raa_enc_eco1``). Every project check passed on the ECO's
 layout and views, the ECO comparison included: no register endpoint of
 release 1.1 loses more than 4.7 ps of setup or 4.3 ps of hold, apart from
-the endpoints whose paths the patch rebuilt, which are held to positive slack
+the endpoints whose paths the patch rebuilt, which are held to non-negative slack
 (run record release-8). The figures below are release 1.1's, and release 1.2
 changes none of them by more than a few tenths of a picosecond at the ports.
 

@@ -74,7 +74,7 @@ The change and the swaps, from the stage logs::
 
 The comparison holds the 95 endpoints that ``flow/change.tcl`` lists as
 rebuilt (the D pins of the 63 registers whose next-state logic the patch
-rebuilt, and the SI pins behind new flops) to positive slack instead of the
+rebuilt, and the SI pins behind new flops) to non-negative slack instead of the
 5 ps limit, because their paths are new. 82 of them are timed in both
 layouts. At SS 48 lose more than 5 ps of setup, the worst
 ``u_apb_regs.resp_rdata_q[0]`` D, whose read multiplexer now takes
