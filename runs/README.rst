@@ -417,3 +417,16 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - (not read)
      - (not read)
      - `eco-1 <eco-1.rst>`_
+   * - eco-r53, eco-r54
+     - (trials of 3e7dcc3's stages)
+     - r52's limit on the swaps with at most one or two new flops on a clock
+       leaf: 209 and 14 release 1.1 endpoints lose over 5 ps of setup, worst
+       19.5 and 7.3 ps; not kept
+     - (not read)
+     - 0
+     - (not read)
+     - n/a (ECO)
+     - 0
+     - (not read)
+     - (not read)
+     - `eco-1 <eco-1.rst>`_

@@ -392,6 +392,12 @@ layout that met the limit on its numbers (r41: worst losses 4.3 ps setup,
      - 6.0 ps (18 endpoints over 5 ps)
      - within 4.5 ps
      - 0.4 ps (no wire changed)
+   * - r53, r54
+     - r52's limit on the swaps, and at most one (r53) or two (r54) new
+       flops on a clock leaf instead of three (trial copies of the stages)
+     - 19.5 ps (209 endpoints over 5 ps), 7.3 ps (14 over)
+     - within 4.5 ps
+     - (not read)
 
 Three causes were left after r21, and r51 answers each where it arises.
 
@@ -431,7 +437,15 @@ example ``u_acc1.g_part[1].u_gate_acc`` ENA loses 5.8 ps from
 ``u_seq_ctrl.s1_valid[4]``: ``clkbuf_leaf_31_clk`` went from 25 to 28
 sinks and launches 2.7 ps later, and the untouched inverter ``_27979_``
 behind it lost 2.3 ps to 0.9 fF of coupling from new wires beside its net.
-So any other cell of release 1.1's logic may take part. A clock buffer's SLVT master moved every sink below it by far
+Spreading the new flops over more leaves, so that each leaf's launch moves
+less, was worse (r53, r54). A new flop takes the leaf of the nearest old flop
+whose leaf still has room, so with one new sink a leaf the 32 new flops took
+32 leaves at a mean 16.3 um from their clock neighbour, and with two, 17
+leaves at 4.5 um, against 14 leaves at 2.5 um with three. Before the swaps
+997 and 542 endpoints were over 4 ps of setup loss, against 166. The same
+trial copies with three sinks a leaf gave release-8's changed layout byte for
+byte and r52's figures. So any other cell of release 1.1's logic may take
+part. A clock buffer's SLVT master moved every sink below it by far
 more than the loss (r48). In r51, 36 cells changed flavour, and SLVT is
 1.4% of the logic cells.
 
