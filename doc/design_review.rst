@@ -254,6 +254,9 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
      - minor
      - Writes have no effect and end as any core-side write does.
      - Bench run ``err_info``: a write to ``0x028`` while ``CORE_RESET`` = 1
-       (``PSLVERR``, no wait state), ten accesses pending when ``rst_n``
-       falls, and a normal write (OKAY after the handshake, no effect).
-       Passing.
+       (``PSLVERR``, no wait state), five reads and five writes of ``0x028``
+       pending when ``rst_n`` falls, of which at least one write must be
+       refused and one must end OKAY, each without effect, and a normal
+       write (OKAY after the handshake, no effect). Passing at LANES 8, 4
+       and 6 on 2026-12-26 (*Top-level testbench*, section Results of the
+       release 1.2 bench), and the fault ``write_loads_err_info`` is caught.

@@ -293,6 +293,25 @@ diff -ruN a/tb/raa_enc_tb.sv b/tb/raa_enc_tb.sv
    endtask
  
    task automatic wait_quiet();
+@@ -991,15 +997,15 @@
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+-  // resets, each exactly the minimum length of four pclk periods
++  // resets, the minimum length of four pclk periods unless a test asks for more
+ 
+-  task automatic core_reset_pulse();
++  task automatic core_reset_pulse(input int periods = 4);
+     rst_n = 1'b0;
+     rst_low = 1'b1;
+     rst_fall_cycle = cycle;
+     flush_pending = 1'b1;
+     flush_cycle = cycle + 3;
+-    #(4.0 * pclk_period);
++    #(periods * pclk_period);
+     rst_n = 1'b1;
+     rst_rise_cycle = cycle;
+     rst_low = 1'b0;
 @@ -1094,6 +1100,8 @@
        "apb_reset": run_apb_reset();
        "reset_sweep_write": run_reset_sweep(1'b0);
@@ -336,7 +355,7 @@ diff -ruN a/tb/raa_enc_tb.sv b/tb/raa_enc_tb.sv
  
      // the core is busy from a group's first beat to its last output word
      for (int n = 0; n < 4; n++) busy_access(n);
-@@ -1871,4 +1883,396 @@
+@@ -1871,4 +1883,435 @@
      read_expect(A_APB_STATUS, 32'h0, "APB_STATUS after a reset");
    endtask
  
@@ -403,7 +422,10 @@ diff -ruN a/tb/raa_enc_tb.sv b/tb/raa_enc_tb.sv
 +    logic [9:0] held;
 +    int outcome;
 +    int waits;
-+    int pending_outcomes [3];
++    int pending_outcomes [2][3];
++    bit is_write;
++    string access_name;
++    int answer_waits;
 +    program_table(4);
 +    set_en(1'b1);
 +    wait_cycles(30);
@@ -565,29 +587,65 @@ diff -ruN a/tb/raa_enc_tb.sv b/tb/raa_enc_tb.sv
 +      expect_err_info(10'h000, "after an ERR_INFO access during core reset");
 +    end
 +
-+    // a write or a read of ERR_INFO pending when rst_n falls
-+    for (int n = 0; n < 3; n++) pending_outcomes[n] = 0;
++    // A write or a read of ERR_INFO pending when rst_n falls. The first pair sends its request
++    // into a core already in reset and held there past six wait states, so it must be refused.
++    // The last pair lets rst_n fall after the answer is registered, so it must end OKAY. The
++    // core reset clears ERR_INFO anyway, so a write is checked for no effect on CTRL and the table.
++    for (int w = 0; w < 2; w++)
++      for (int o = 0; o < 3; o++) pending_outcomes[w][o] = 0;
 +    for (int n = 0; n < 10; n++) begin
++      is_write = n[0];
++      access_name = is_write ? "write" : "read";
 +      held = {2'd1, 8'(3 + n)};
 +      make_error(3 + n);
 +      fork
-+        apb_xfer(n[0], A_ERR_INFO, 32'hFFFF_FFFF, '0, 1'b1, data, outcome, waits);
++        apb_xfer(is_write, A_ERR_INFO, 32'hFFFF_FFFE, '0, 1'b1, data, outcome, waits);
 +        begin
 +          @(negedge pclk);
-+          #((n / 2) * pclk_period + 2.1);
-+          core_reset_pulse();
++          if (n >= 8) begin
++            answer_waits = 0;
++            while (apb_pready_o !== 1'b1 && answer_waits < 10) begin
++              answer_waits++;
++              @(negedge pclk);
++            end
++            if (apb_pready_o !== 1'b1) fail("bench: no answer to wait for before rst_n falls");
++            #(2.1);
++            core_reset_pulse();
++          end else begin
++            #((n / 2) * pclk_period + 2.1);
++            core_reset_pulse((n < 2) ? 8 : 4);
++          end
 +        end
 +      join
-+      pending_outcomes[outcome]++;
 +      if (outcome == XFER_ABANDONED) fail("bench: access abandoned without an APB reset");
++      pending_outcomes[is_write][outcome]++;
++
++      // forced outcomes
++      if (n < 2 && outcome != XFER_ERROR)
++        fail({"ERR_INFO ", access_name, " sent into a core in reset ended OKAY"});
++      if (n >= 8 && outcome != XFER_OKAY)
++        fail({"ERR_INFO ", access_name, " answered before rst_n fell ended with PSLVERR"});
++
++      // OKAY with its effect, or PSLVERR without
 +      if (outcome == XFER_ERROR && data !== 32'h0) fail("ERR_INFO access refused at a core reset returned data");
-+      if (outcome == XFER_OKAY && !n[0] && data !== 32'(held) && data !== 32'h0)
++      if (outcome == XFER_OKAY && !is_write && data !== 32'(held) && (n >= 8 || data !== 32'h0))
 +        fail($sformatf("ERR_INFO read across a core reset returned 0x%08h, held 0x%03h", data, held));
 +      wait_pclk(8);
 +      expect_err_info(10'h000, "after an ERR_INFO access pending at a core reset");
++      if (is_write) begin
++        apb_side(1'b0, A_CTRL, '0, data);
++        if (data !== 32'h1) fail("a write to ERR_INFO pending at a core reset changed CTRL");
++        read_expect(A_INDEX + 12'(4 * 10), table_model[10], "INDEX[10] after a write to ERR_INFO at a core reset");
++      end
 +    end
-+    $display("ERR_INFO accesses pending at a core reset: %0d OKAY, %0d PSLVERR",
-+             pending_outcomes[XFER_OKAY], pending_outcomes[XFER_ERROR]);
++    $display("ERR_INFO accesses pending at a core reset: reads %0d OKAY, %0d PSLVERR, writes %0d OKAY, %0d PSLVERR",
++             pending_outcomes[0][XFER_OKAY], pending_outcomes[0][XFER_ERROR],
++             pending_outcomes[1][XFER_OKAY], pending_outcomes[1][XFER_ERROR]);
++    if (pending_outcomes[0][XFER_OKAY] == 0 || pending_outcomes[0][XFER_ERROR] == 0)
++      fail("ERR_INFO reads pending at a core reset did not end both ways");
++    if (pending_outcomes[1][XFER_OKAY] == 0 || pending_outcomes[1][XFER_ERROR] == 0)
++      fail("ERR_INFO writes pending at a core reset did not end both ways");
++    readback_table(256);
 +
 +    push_group(0, 0);
 +    check_counters("err_info run end");
@@ -745,6 +803,21 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
  )
  
  out=build/tb/lanes$lanes
+@@ -114,6 +116,14 @@
+   "index_write_while_busy|rtl/apb_regs.sv|s/assign idx_go = exec && cmd_index_q && status_idle;/assign idx_go = exec \&\& cmd_index_q;/"
+   "input_register_not_reset|rtl/in_asm.sv|s/valid_q <= 1'b0;/valid_q <= in_valid;/; s/start_q <= 1'b0;/start_q <= in_start;/"
+   "unmapped_okay|rtl/apb_regs.sv|s/pslverr_own <= !(sel_ctrl || sel_apb_status || sel_config);/pslverr_own <= 1'b0;/"
++  "err_info_every_error|rtl/apb_regs.sv|s/end else if (evt_proto_err_q && (!proto_err_q || proto_err_clear)) begin/end else if (evt_proto_err_q) begin/"
++  "clear_wins_proto_err|rtl/apb_regs.sv|s/end else if (evt_proto_err_q) begin/end else if (evt_proto_err_q \&\& !proto_err_clear) begin/"
++  "clear_wins_err_info|rtl/apb_regs.sv|s/(evt_proto_err_q && (!proto_err_q || proto_err_clear))/(evt_proto_err_q \&\& !proto_err_q)/"
++  "clear_wins_both|rtl/apb_regs.sv|s/end else if (evt_proto_err_q) begin/end else if (evt_proto_err_q \&\& !proto_err_clear) begin/; s/(evt_proto_err_q && (!proto_err_q || proto_err_clear))/(evt_proto_err_q \&\& !proto_err_q \&\& !proto_err_clear)/"
++  "kind_3_not_captured|rtl/in_asm.sv|s/assign err_kind = ~in_group ? 2'd3 :/assign err_kind = ~in_group ? 2'd0 :/"
++  "apb_reset_clears_err_info|rtl/apb_regs.sv|s/end else if (evt_proto_err_q && (!proto_err_q/end else if (apb_rst_core) begin err_info_q <= '0; end else if (evt_proto_err_q \&\& (!proto_err_q/"
++  "write_loads_err_info|rtl/apb_regs.sv|s/end else if (evt_proto_err_q && (!proto_err_q/end else if (reg_write \&\& cmd_sel_q[SelErrInfo]) begin err_info_q <= cmd_wdata_q[9:0]; end else if (evt_proto_err_q \&\& (!proto_err_q/"
++  "read_sees_new_err_info|rtl/apb_regs.sv|s/& {22'd0, err_info_q});/\& {22'd0, (evt_proto_err_q \&\& !proto_err_q) ? {evt_err_kind_q, evt_err_beat_q} : err_info_q});/"
+ )
+ missed=0
+ for entry in "${fault_list[@]}"; do
 diff -ruN a/tests/formal/apb_mutant/miter.sv b/tests/formal/apb_mutant/miter.sv
 --- a/tests/formal/apb_mutant/miter.sv
 +++ b/tests/formal/apb_mutant/miter.sv
