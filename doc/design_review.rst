@@ -13,7 +13,7 @@ R1 to S3, release-5 (commit 2243d06) for A1 to A5. Change 1 (``ERR_INFO``
 and ``CONFIG.REVISION``, made as an ECO on release 1.1's routed layout) was
 reviewed from the requirements, the plan, the limits and the released
 interface specification, and added E1 to E3, covered in the release 1.2 run
-(release-8).
+(release-9).
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
        each new flop's clock back to its port and stops on a clock gate.
      - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of ``raa_enc_eco1``, and
        the bench run ``err_info`` (a stray beat with both stages idle, kind 3
-       captured). Passing in release-8.
+       captured). Passing in release-9.
    * - E2
      - "Chains within a few flops" lets the ten flops of the assembler join
        one chain (278 flops against 268), which the floorplan and scan check
@@ -242,11 +242,9 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
        hold its clock, between two flops of its own clock, and never after a
        synchroniser's first stage.
      - check-floorplan (chains within one flop, no chain ending on a first
-       stage) and the scan shift simulation on the ECO's layout. Passing in
-       release-8: 270 to 271 flops a chain. The check now also requires each
-       first stage to be followed by its own second stage (bad input
-       ``sync_split``), and it passed on release-8's ECO layout when run
-       alone on 2026-12-26.
+       stage, each first stage followed by its own second stage, bad input
+       ``sync_split``) and the scan shift simulation on the ECO's layout.
+       Passing in release-9: 270 to 271 flops a chain, 0 faults.
    * - E3
      - "Writes to ``ERR_INFO`` are ignored with OKAY" is false while
        ``CORE_RESET`` = 1, where a core-side address answers ``PSLVERR`` at
@@ -257,6 +255,7 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
        (``PSLVERR``, no wait state), five reads and five writes of ``0x028``
        pending when ``rst_n`` falls, of which at least one write must be
        refused and one must end OKAY, each without effect, and a normal
-       write (OKAY after the handshake, no effect). Passing at LANES 8, 4
-       and 6 on 2026-12-26 (*Top-level testbench*, section Results of the
-       release 1.2 bench), and the fault ``write_loads_err_info`` is caught.
+       write (OKAY after the handshake, no effect). Passing in release-9's
+       sign-off bench and at LANES 8, 4 and 6 (*Top-level testbench*,
+       section Results of the release 1.2 bench), and the fault
+       ``write_loads_err_info`` is caught.

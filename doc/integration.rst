@@ -24,7 +24,7 @@ ECO keeps the ports, pins, outline and placement of release 1.1, and the
 LEF abstract, pin order and SDC files of the two releases are the same, so
 a chip built on release 1.1 takes release 1.2 without any change of its own
 floorplan or routing. The feedthrough window and the forwarded clock are
-unchanged within 0.5 ps (check-eco-compare in release-8: 0.4 ps at SS and
+unchanged within 0.5 ps (check-eco-compare in release-9: 0.4 ps at SS and
 0.3 ps at FF at most).
 
 .. list-table:: Hand-off views
@@ -365,13 +365,13 @@ then clears both by writing 1 to ``STATUS`` bit 1. On release 1.0 or 1.1
 Sign-off
 ========
 
-Release 1.2 comes from the release run release-8 (commit 662546f), which
+Release 1.2 comes from the release run release-9 (commit 1c6ed63), which
 rebuilt release 1.1 bit for bit and gave SIGNOFF PASS for it and for the ECO
 of change 1 (``raa_enc_eco1``). Every project check passed on the ECO's
 layout and views, the ECO comparison included: no register endpoint of
 release 1.1 loses more than 4.7 ps of setup or 4.3 ps of hold, apart from
-the endpoints whose paths the patch rebuilt, which are held to non-negative slack
-(run record release-8). The figures below are release 1.1's, and release 1.2
+the endpoints whose paths the patch rebuilt, which are held to non-negative
+slack (run record release-9). The figures below are release 1.1's, and release 1.2
 changes none of them by more than a few tenths of a picosecond at the ports.
 
 Release 1.1 is signed off by the release run release-5, ``make signoff

@@ -430,3 +430,17 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - (not read)
      - (not read)
      - `eco-1 <eco-1.rst>`_
+   * - release-9
+     - 1c6ed63
+     - whole sign-off, clean checkout: SIGNOFF PASS for ``raa_enc`` and
+       ``raa_enc_eco1`` with the stronger bench and checks; layouts byte for
+       byte those of release-8, every project check passes (the four-state
+       check of the ECO's netlist included)
+     - +5.8
+     - 0
+     - +6.5
+     - n/a (ECO)
+     - 0
+     - 4,244
+     - 31,851
+     - `release-9 <release-9.rst>`_
