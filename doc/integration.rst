@@ -367,7 +367,9 @@ Sign-off
 
 Release 1.2 comes from the release run release-9 (commit 1c6ed63), which
 rebuilt release 1.1 bit for bit and gave SIGNOFF PASS for it and for the ECO
-of change 1 (``raa_enc_eco1``). Every project check passed on the ECO's
+of change 1 (``raa_enc_eco1``), with one item of the change open in
+``signoff/pending`` (timing given back partly on cells off the nets that the
+change touched). Every project check passed on the ECO's
 layout and views, the ECO comparison included: no register endpoint of
 release 1.1 loses more than 4.7 ps of setup or 4.3 ps of hold, apart from
 the endpoints whose paths the patch rebuilt, which are held to non-negative

@@ -800,8 +800,8 @@ Sign-off
 
 Release 1.2 (change 1, an ECO on release 1.1's layout) comes from the release
 run release-9, with SIGNOFF PASS at both levels and every project check
-passing, the ECO comparison included (run record release-9). Release 1.1 is
-signed off by the
+passing, the ECO comparison included (run record release-9). One item of the
+change stays open in ``signoff/pending``. Release 1.1 is signed off by the
 release run release-5. It ran
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06,
 under the locked limits that time the APB ports at the block's pins, which

@@ -127,6 +127,8 @@ Not checked in this run:
   structure check only.
 - 19 of the 36 flavour swaps are on cells with no pin on a net that the change
   touched. Three ways of giving the slack back on touched nets alone missed
-  the 5 ps limit (trials r31 and r52 to r54 in run record eco-1).
+  the 5 ps limit (trials r31 and r52 to r54 in run record eco-1). The item
+  was put in ``signoff/pending`` after this run, under a key of the project's
+  own.
 
 The margins to the 5 ps limit are still 0.3 ps of setup and 0.7 ps of hold.
