@@ -253,24 +253,22 @@ $(PATHS_DIR)/%.rpt: flow/paths.tcl FORCE
 	  $(PNR_RUN) flow/paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
 	@sed -n '1p;/by class/,$$p' $@
 
-# Sign-off: release 1.1 to GDS and views and its whole run, then change 1
-# as an ECO on that database, its whole run and the project's own checks
-# on the ECO's layout and views, which are release 1.2's hand-off. One
-# whole run at a time: it takes up to 36 GB.
+# Sign-off: the block to GDS and views, the whole sign-off run, then the
+# project's own checks on the final layout and views. One whole run at a
+# time: it takes up to 36 GB.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 4
 # --record on the release run, which writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# Each sign-off run's status waits in a file, so that everything after it
-# runs as well; no line with a run calls make, which "make -n" would run.
+# The sign-off run's status waits in a file, so that the checks run as
+# well; no line with a run calls make, which "make -n" would run.
 signoff: gds views $(B)/synth/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
-	@$(MAKE) -n eco-checks > /dev/null 2>&1 || { echo "signoff: no eco-checks target (eco/eco.mk or checks/checks.mk is missing), so change 1 did not run"; exit 1; }
-	$(MAKE) eco-signoff
-	$(MAKE) eco-checks
-	@status=$$(cat $(LOGS)/signoff.status); eco_status=$$(cat $(ECO_FLOW)/logs/signoff.status); \
-	  echo "signoff: $(DESIGN) exit $$status, $(DESIGN)_eco1 exit $$eco_status"; \
-	  [ "$$status" -eq 0 ] && [ "$$eco_status" -eq 0 ]
+	@$(MAKE) -n release-checks > /dev/null 2>&1 || { echo "signoff: no release-checks target (checks/checks.mk is missing)"; exit 1; }
+	$(MAKE) release-checks; echo $$? > $(LOGS)/release_checks.status
+	@status=$$(cat $(LOGS)/signoff.status); checks=$$(cat $(LOGS)/release_checks.status); \
+	  echo "signoff: $(DESIGN) exit $$status, project checks exit $$checks"; \
+	  [ "$$status" -eq 0 ] && [ "$$checks" -eq 0 ]
 
 # slack and electrical checks alone, between layouts
 signoff-slack: gds
@@ -311,6 +309,3 @@ FORCE:
 
 # project checks of the targets that sign-off does not measure
 -include checks/checks.mk
-
-# change 1, made as an ECO on release 1.1
-include eco/eco.mk

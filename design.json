@@ -62,7 +62,9 @@
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=8",
       "+test=reset_sweep_write +seed=9",
-      "+test=reset_sweep_read +seed=10"
+      "+test=reset_sweep_read +seed=10",
+      "+test=err_info +seed=11",
+      "+test=err_info_sweep +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

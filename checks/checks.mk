@@ -88,6 +88,23 @@ project-checks:
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks: all passed"
 
+# The release run's own checks: every project check on the final layout
+# and views, and the final netlist's equivalence with the RTL. Each runs
+# even when the other fails.
+FINAL_EQUIV_LIBS = $(SYNTH_LIBS) $(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*))))
+
+.PHONY: release-checks final-equivalence
+
+final-equivalence:
+	$(MAKE) --no-print-directory equivalence EQUIV_DIR=build/equiv_final EQUIV_DB=$(FINAL_DIR)/$(DESIGN).odb EQUIV_LIBS="$(FINAL_EQUIV_LIBS)"
+
+release-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
+	$(MAKE) --no-print-directory final-equivalence || failed="$$failed final-equivalence"; \
+	if [ -n "$$failed" ]; then echo "release checks failed:$$failed"; exit 1; fi; \
+	echo "release checks: all passed"
+
 # Bad inputs: each is built from the placed design, and the check given it
 # must fail with the line that names the fault.
 FAULT_BASE ?= $(B)/4_2_place.def
@@ -152,7 +169,6 @@ check-faults:
 	@$(MAKE) --no-print-directory $(MODEL_FAULT_LIB)
 	$(call fault_case,model_arc_scaled,check-models MODEL_LIB_tt=$(MODEL_FAULT_LIB) MODEL_WORK=$(FAULTS_OUT)/model_arc_scaled/run,FAIL +clk to out_valid rise late)
 	@$(MAKE) --no-print-directory check-stack-faults
-	@$(MAKE) --no-print-directory check-eco-compare-faults
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block
@@ -160,5 +176,3 @@ include checks/model_match.mk
 
 # four stacked copies from the hand-off views
 include checks/stack.mk
-# the ECO's layout against release 1.1's
-include checks/eco_compare.mk

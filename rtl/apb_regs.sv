@@ -28,6 +28,8 @@ module apb_regs #(
   input  logic        evt_group_out,
   input  logic        evt_dropped,
   input  logic        evt_proto_err,
+  input  logic [1:0]  evt_err_kind,
+  input  logic [7:0]  evt_err_beat,
   input  logic [3:0]  evt_noncanon,
   output logic        idx_apb_ce,
   output logic        idx_apb_we,
@@ -36,10 +38,12 @@ module apb_regs #(
   input  logic [31:0] idx_rdata
 );
 
-  localparam logic [31:0] ConfigWord = {16'h0100, 8'h40, 4'h0, 4'(LANES)};
+  localparam logic [3:0] Revision = 4'h1;
+  localparam logic [31:0] ConfigWord = {16'h0100, 8'h40, Revision, 4'(LANES)};
 
-  // Core register selects, one-hot: STATUS, then the five counters
+  // Core register selects, one-hot: STATUS, the five counters, then ERR_INFO
   localparam int NumCounters = 5;
+  localparam int SelErrInfo = NumCounters + 1;
 
   typedef enum logic [1:0] {
     CORE_IDLE,
@@ -62,7 +66,7 @@ module apb_regs #(
 
   logic        pay_write_q;
   logic        pay_index_q;
-  logic [NumCounters:0] pay_sel_q;
+  logic [SelErrInfo:0] pay_sel_q;
   logic [7:0]  pay_entry_q;
   logic [31:0] pay_wdata_q;
 
@@ -71,7 +75,7 @@ module apb_regs #(
   logic        sel_apb_status;
   logic        sel_config;
   logic        sel_index;
-  logic [NumCounters:0] sel_core_reg;
+  logic [SelErrInfo:0] sel_core_reg;
   logic        sel_core;
   logic        serve;
   logic        access_phase;
@@ -115,7 +119,7 @@ module apb_regs #(
   assign sel_index = (paddr[11:10] == 2'b01);
 
   always_comb begin
-    for (int k = 0; k <= NumCounters; k++) begin
+    for (int k = 0; k <= SelErrInfo; k++) begin
       sel_core_reg[k] = (word_addr == 10'(k + 4));
     end
   end
@@ -198,7 +202,7 @@ module apb_regs #(
 
   logic        cmd_write_q;
   logic        cmd_index_q;
-  logic [NumCounters:0] cmd_sel_q;
+  logic [SelErrInfo:0] cmd_sel_q;
   logic [7:0]  cmd_entry_q;
   logic [31:0] cmd_wdata_q;
 
@@ -213,10 +217,14 @@ module apb_regs #(
   logic        evt_group_out_q;
   logic        evt_dropped_q;
   logic        evt_proto_err_q;
+  logic [1:0]  evt_err_kind_q;
+  logic [7:0]  evt_err_beat_q;
   logic [3:0]  evt_noncanon_q;
   logic [NumCounters-1:0][3:0] count_inc;
   logic [NumCounters-1:0][31:0] count_q;
   logic        proto_err_q;
+  logic        proto_err_clear;
+  logic [9:0]  err_info_q;
   logic [31:0] status_word;
   logic [31:0] reg_read_data;
 
@@ -327,6 +335,11 @@ module apb_regs #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    evt_err_kind_q <= evt_err_kind;
+    evt_err_beat_q <= evt_err_beat;
+  end
+
   assign count_inc[0] = {3'b000, evt_group_in_q};
   assign count_inc[1] = {3'b000, evt_group_out_q};
   assign count_inc[2] = {3'b000, evt_dropped_q};
@@ -351,13 +364,27 @@ module apb_regs #(
   end
 
   // sticky protocol error, a new event wins over the clear
+  assign proto_err_clear = reg_write && cmd_sel_q[0] && cmd_wdata_q[1];
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       proto_err_q <= 1'b0;
     end else if (evt_proto_err_q) begin
       proto_err_q <= 1'b1;
-    end else if (reg_write && cmd_sel_q[0] && cmd_wdata_q[1]) begin
+    end else if (proto_err_clear) begin
       proto_err_q <= 1'b0;
+    end
+  end
+
+  // First error: loaded where PROTO_ERR rises, or with the error that
+  // meets a clear, and held while PROTO_ERR stays set.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      err_info_q <= '0;
+    end else if (evt_proto_err_q && (!proto_err_q || proto_err_clear)) begin
+      err_info_q <= {evt_err_kind_q, evt_err_beat_q};
+    end else if (proto_err_clear) begin
+      err_info_q <= '0;
     end
   end
 
@@ -369,6 +396,7 @@ module apb_regs #(
     for (int k = 0; k < NumCounters; k++) begin
       reg_read_data = reg_read_data | ({32{cmd_sel_q[k + 1]}} & count_q[k]);
     end
+    reg_read_data = reg_read_data | ({32{cmd_sel_q[SelErrInfo]}} & {22'd0, err_info_q});
   end
 
 endmodule

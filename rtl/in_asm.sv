@@ -20,6 +20,8 @@ module in_asm #(
   output logic                busy,
   output logic                evt_dropped,
   output logic                evt_proto_err,
+  output logic [1:0]          evt_err_kind,
+  output logic [7:0]          evt_err_beat,
   output logic [3:0]          evt_noncanon
 );
 
@@ -47,6 +49,8 @@ module in_asm #(
   logic                 in_group;
   logic                 word_done;
   logic                 proto_err;
+  logic [1:0]           err_kind;
+  logic [7:0]           err_beat;
   logic                 dropped;
 
   // input register
@@ -71,6 +75,8 @@ module in_asm #(
   assign commit = group_beat & in_group & (beat == 8'd255);
   assign word_done = group_beat & in_group & (beat[1:0] == 2'd3);
   assign proto_err = (in_group & ~group_beat) | ((mode == OUTSIDE) & group_beat);
+  assign err_kind = ~in_group ? 2'd3 : (valid_q ? 2'd2 : 2'd1);
+  assign err_beat = in_group ? beat : 8'd0;
   assign dropped = group_start ? ~en_sync : (group_beat & (mode == DROP));
 
   always_ff @(posedge clk) begin
@@ -157,6 +163,13 @@ module in_asm #(
       noncanon_q <= word_valid_q ? noncanon : '0;
       evt_noncanon <= noncanon_count;
     end
+  end
+
+  // Kind and position of this cycle's error. They are loaded every cycle and
+  // mean something only with the error pulse, which they travel beside.
+  always_ff @(posedge clk) begin
+    evt_err_kind <= err_kind;
+    evt_err_beat <= err_beat;
   end
 
   always_comb begin

@@ -60,6 +60,8 @@ module raa_enc #(
   logic                     asm_busy;
   logic                     evt_dropped;
   logic                     evt_proto_err;
+  logic [1:0]               evt_err_kind;
+  logic [7:0]               evt_err_beat;
   logic [3:0]               evt_noncanon;
   logic                     evt_group_out;
   logic                     msg_write_next;
@@ -134,6 +136,8 @@ module raa_enc #(
     .evt_group_out(evt_group_out),
     .evt_dropped(evt_dropped),
     .evt_proto_err(evt_proto_err),
+    .evt_err_kind(evt_err_kind),
+    .evt_err_beat(evt_err_beat),
     .evt_noncanon(evt_noncanon),
     .idx_apb_ce(idx_apb_ce),
     .idx_apb_we(idx_apb_we),
@@ -161,6 +165,8 @@ module raa_enc #(
     .busy(asm_busy),
     .evt_dropped(evt_dropped),
     .evt_proto_err(evt_proto_err),
+    .evt_err_kind(evt_err_kind),
+    .evt_err_beat(evt_err_beat),
     .evt_noncanon(evt_noncanon)
   );
 

@@ -33,7 +33,7 @@ signoff_only() {
 }
 
 # Three groups run side by side, each in order: the benches and sign-off's
-# function checks of both levels, the two mutant proofs, and the flow.
+# function checks, the mutant proof, and the flow.
 group_function() {
   # reference model
   step model python3 -m unittest discover -s tests/model -v
@@ -44,17 +44,11 @@ group_function() {
 
   # sign-off: lock, design, bench
   step signoff_function signoff_only lock,design,bench,coverage,mutants function
-
-  # change 1: the patched copy's bench at the other lane counts and its function checks
-  step eco_lanes4 bash build/eco/src/tb/run_bench.sh 4
-  step eco_lanes6 bash build/eco/src/tb/run_bench.sh 6
-  step eco_signoff_function signoff run signoff/raa_enc_eco1.toml --only design,bench,coverage,mutants --out build/ci/signoff_eco_function
 }
 
 group_proofs() {
-  # the draw's surviving mutant, proved invisible at its unit's ports, in both levels
+  # the draw's surviving mutant, proved invisible at its unit's ports
   step mutant_proof make mutant-proof
-  step eco_mutant_proof bash build/eco/src/tests/formal/apb_mutant/run.sh build/eco/formal/apb_mutant
 }
 
 group_flow() {
@@ -81,20 +75,14 @@ run_group() {
   echo "$passed $failed ${missed[*]:-}" > "build/ci/group_$name.count"
 }
 
-# change 1 applied to a copy, which two groups read
-step eco_source make eco-src
-source_passed=$passed
-source_failed=$failed
-source_missed=("${missed[@]}")
-
 run_group function &
 run_group proofs &
 run_group flow &
 wait
 
-passed=$source_passed
-failed=$source_failed
-missed=("${source_missed[@]}")
+passed=0
+failed=0
+missed=()
 for name in function proofs flow; do
   cat "build/ci/group_$name.out"
   if [ ! -f "build/ci/group_$name.count" ]; then

@@ -23,6 +23,8 @@ module apb_mutant_miter #(
   input  logic        evt_group_out,
   input  logic        evt_dropped,
   input  logic        evt_proto_err,
+  input  logic [1:0]  evt_err_kind,
+  input  logic [7:0]  evt_err_beat,
   input  logic [3:0]  evt_noncanon,
   input  logic [31:0] idx_rdata
 );
@@ -69,6 +71,8 @@ module apb_mutant_miter #(
     .evt_group_out,
     .evt_dropped,
     .evt_proto_err,
+    .evt_err_kind,
+    .evt_err_beat,
     .evt_noncanon,
     .idx_apb_ce(design_idx_ce),
     .idx_apb_we(design_idx_we),
@@ -99,6 +103,8 @@ module apb_mutant_miter #(
     .evt_group_out,
     .evt_dropped,
     .evt_proto_err,
+    .evt_err_kind,
+    .evt_err_beat,
     .evt_noncanon,
     .idx_apb_ce(mutant_idx_ce),
     .idx_apb_we(mutant_idx_we),
@@ -167,6 +173,9 @@ module apb_mutant_miter #(
     `SAME(evt_dropped_q) &&
     `SAME(evt_proto_err_q) &&
     `SAME(evt_noncanon_q) &&
+    `SAME(evt_err_kind_q) &&
+    `SAME(evt_err_beat_q) &&
+    `SAME(err_info_q) &&
     `SAME(g_count[0].value_q) &&
     `SAME(g_count[1].value_q) &&
     `SAME(g_count[2].value_q) &&
