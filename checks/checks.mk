@@ -85,6 +85,8 @@ project-checks:
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-scan-shift"; \
 	$(MAKE) --no-print-directory check-models || failed="$$failed check-models"; \
 	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
+	$(MAKE) --no-print-directory check-hold-cells || failed="$$failed check-hold-cells"; \
+	$(MAKE) --no-print-directory check-pins || failed="$$failed check-pins"; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks: all passed"
 
@@ -169,6 +171,22 @@ check-faults:
 	@$(MAKE) --no-print-directory $(MODEL_FAULT_LIB)
 	$(call fault_case,model_arc_scaled,check-models MODEL_LIB_tt=$(MODEL_FAULT_LIB) MODEL_WORK=$(FAULTS_OUT)/model_arc_scaled/run,FAIL +clk to out_valid rise late)
 	@$(MAKE) --no-print-directory check-stack-faults
+	@echo "final layout $(FINAL_LAYOUT): the per-pin hold cell target must hold on it"
+	@$(MAKE) --no-print-directory check-hold-cells HOLD_REFERENCE=none CHECK_LOG_DIR=$(FAULTS_OUT)/hold_base > /dev/null \
+	  || { echo "the hold cell check fails on the final layout, so its faults prove nothing"; exit 1; }
+	@mkdir -p $(FAULTS_OUT)/macro_pin_second_cell
+	@FAULT_LAYOUT=$(FINAL_LAYOUT) FAULT_OUTPUT=$(FAULTS_OUT)/macro_pin_second_cell/layout.def \
+	  $(CHECK_RUN) tests/faults/macro_pin_second_cell.tcl > $(FAULTS_OUT)/macro_pin_second_cell/generate.log 2>&1 \
+	  || { echo "fault macro_pin_second_cell: not built (log $(FAULTS_OUT)/macro_pin_second_cell/generate.log)"; exit 1; }
+	$(call fault_case,macro_pin_second_cell,check-hold-cells HOLD_LAYOUT=$(FAULTS_OUT)/macro_pin_second_cell/layout.def HOLD_REFERENCE=none,^FAIL  macro pin hold cells .*worst .*hold_fault_1 hold_fault_0)
+	@awk -F'\t' -v OFS='\t' '$$1 == "other register" {$$2--} {print}' $(FAULTS_OUT)/hold_base/hold_cells.tsv > $(FAULTS_OUT)/hold_base/lowered.tsv
+	$(call fault_case,hold_class_lowered,check-hold-cells HOLD_REFERENCE=$(FAULTS_OUT)/hold_base/lowered.tsv HOLD_MAX_PER_PIN=none,^FAIL  hold cells. other register)
+	@$(MAKE) --no-print-directory check-pins CHECK_LOG_DIR=$(FAULTS_OUT)/pins_base > /dev/null \
+	  || { echo "the pin table check fails on $(PINS_LEF), so its fault proves nothing"; exit 1; }
+	@mkdir -p $(FAULTS_OUT)/pin_moved
+	@python3 tests/faults/pin_moved.py $(PINS_LEF) $(FAULTS_OUT)/pin_moved/$(DESIGN).lef > $(FAULTS_OUT)/pin_moved/generate.log 2>&1 \
+	  || { echo "fault pin_moved: not built (log $(FAULTS_OUT)/pin_moved/generate.log)"; exit 1; }
+	$(call fault_case,pin_moved,check-pins PINS_LEF=$(FAULTS_OUT)/pin_moved/$(DESIGN).lef,^FAIL  pin shapes .*apb_pwrite_i)
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block
@@ -176,3 +194,9 @@ include checks/model_match.mk
 
 # four stacked copies from the hand-off views
 include checks/stack.mk
+
+# hold cells by endpoint class and on each macro input pin
+include checks/hold_cells.mk
+
+# the abstract's pins against release 1.2's
+include checks/pins.mk
