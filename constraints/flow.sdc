@@ -18,3 +18,9 @@ source $constraints_dir/crossings.tcl
 # The scan enable feedthrough is held to 150 ps pin to pin like the APB ones. The sign-off
 # modes hold scan_en_i constant, so only this file can time it.
 bound_feedthroughs scan_en_i $scan_budget 150 $scan_budget
+
+# The scan enable also reaches the APB flops, a crossing to pclk. Like rst_n it gets the
+# crossing bound after its own input delay, which OpenSTA counts inside set_max_delay;
+# without this line the port budget's share of the tree's latency came out of the bound
+# after the tree was built, and repair chased 80 ps on a path that no mode times.
+set_max_delay -ignore_clock_latency [expr {$scan_budget + $crossing_bound}] -from [get_ports scan_en_i] -to [get_clocks pclk]
