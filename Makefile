@@ -40,20 +40,12 @@ VIEW_SHIFT_SDC ?= constraints/shift.sdc
 VIEW_CORNERS := ss tt ff
 export VIEW_SDC VIEW_SHIFT_SDC
 
-# The ECO reads sign-off's parasitics only when ECO_PARASITICS names
-# their folder, and its stamp then holds them too. By default it takes
-# its own extraction, as the release runs did from an empty build folder,
-# so a sign-off run between two makes does not change the layout.
-ECO_PARASITICS ?=
-ECO_SPEF_FILES := $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
-export ECO_PARASITICS
-
 # GDS: the kit's cells (tap cells are RVT), the memories as black boxes
 GDS_LEFS := $(TECH_LEF) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON ?= $(or $(PYTHON_EXE),python3)
-# parasitics as sign-off extracts them, for the ECO's register slack
+# parasitics as sign-off extracts them, for the ECO's repair
 RCX_RUN = openroad -no_splash -threads $(THREADS) -exit
 
 # inputs of each stage and of each stage gate
@@ -63,12 +55,12 @@ STAGE_INPUTS_2_floorplan := $(B)/1_synth.v $(B)/1_synth.gate flow/floorplan.tcl 
 STAGE_INPUTS_3_pdn := $(B)/2_floorplan.odb $(B)/2_floorplan.gate flow/pdn.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_1_global_place := $(B)/3_pdn.odb $(B)/3_pdn.gate flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_2_place := $(B)/4_1_global_place.odb $(B)/4_1_global_place.gate flow/place.tcl flow/feedthroughs.tcl $(FLOW_COMMON)
-STAGE_INPUTS_5_cts := $(B)/4_2_place.odb flow/cts.tcl flow/feedthroughs.tcl flow/window.tcl flow/report.tcl $(FLOW_COMMON)
-STAGE_INPUTS_6_1_global_route := $(B)/5_cts.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_5_cts := $(B)/4_2_place.odb flow/cts.tcl flow/macro_hold.tcl flow/feedthroughs.tcl flow/window.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_6_1_global_route := $(B)/5_cts.odb flow/route.tcl flow/macro_hold.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_6_2_route := $(B)/6_1_global_route.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_6_3_fill := $(B)/6_2_route.odb flow/route.tcl $(FLOW_COMMON)
-STAGE_INPUTS_7_eco := $(B)/6_3_fill.odb flow/eco.tcl flow/window.tcl flow/feedthroughs.tcl flow/report.tcl $(ECO_SPEF_FILES) $(FLOW_COMMON)
-STAGE_INPUTS_7_2_eco := $(B)/7_eco.odb flow/eco.tcl flow/window.tcl flow/feedthroughs.tcl flow/report.tcl $(ECO_SPEF_FILES) $(FLOW_COMMON)
+STAGE_INPUTS_7_eco := $(B)/6_3_fill.odb flow/eco.tcl flow/extract.tcl flow/macro_hold.tcl flow/window.tcl flow/feedthroughs.tcl flow/report.tcl $(FLOW_COMMON)
+STAGE_INPUTS_7_2_eco := $(B)/7_eco.odb flow/eco.tcl flow/extract.tcl flow/macro_hold.tcl flow/window.tcl flow/feedthroughs.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_8_final := $(B)/7_2_eco.odb flow/final.tcl flow/window.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_9_gds := $(FINAL)/$(DESIGN).def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
 STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl $(VIEW_SDC) $(VIEW_SHIFT_SDC) $(FLOW_COMMON)
@@ -81,7 +73,7 @@ STAGE_INPUTS_4_1_global_place.gate := $(B)/4_1_global_place.odb flow/checks.tcl 
 STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place 5_cts 6_1_global_route 6_2_route 6_3_fill 7_eco 7_2_eco 8_final 9_gds 9_views
 GATED := 1_synth 2_floorplan 3_pdn 4_1_global_place
 
-.PHONY: all synth floorplan pdn global-place place cts global-route route fill eco final gds views paths signoff signoff-slack \
+.PHONY: all synth floorplan pdn global-place place cts global-route route fill eco final gds views paths placed-paths signoff signoff-slack \
   mutant-proof mutant-proof-fault \
   ci ci-place check-gates check-tools picture clean versions FORCE
 
@@ -192,14 +184,20 @@ $(B)/6_2_route.odb: $(B)/6_2_route.stamp
 $(B)/6_3_fill.odb: $(B)/6_3_fill.stamp
 	$(call logged_stage,STEP=fill $(PNR_RUN) flow/route.tcl,6_3_fill)
 
+# $(1) layout stage: its parasitics as sign-off extracts them
+extract = PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(B)/$(1).def EXTRACT_SPEF=$(B)/$(1).rcx.spef \
+  $(RCX_RUN) flow/extract.tcl > $(LOGS)/$(1).extract.log 2>&1 || { tail -5 $(LOGS)/$(1).extract.log; exit 1; }
+
 $(B)/7_eco.odb: $(B)/7_eco.stamp
 	$(call window,6_3_fill,ss,extract)
 	$(call window,6_3_fill,ff,extract)
+	$(call extract,6_3_fill)
 	$(call logged_stage,ECO_FROM=6_3_fill ECO_TO=7_eco $(PNR_RUN) flow/eco.tcl,7_eco)
 
 $(B)/7_2_eco.odb: $(B)/7_2_eco.stamp
 	$(call window,7_eco,ss,extract)
 	$(call window,7_eco,ff,extract)
+	$(call extract,7_eco)
 	$(call logged_stage,ECO_FROM=7_eco ECO_TO=7_2_eco $(PNR_RUN) flow/eco.tcl,7_2_eco)
 
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).spef &: $(B)/8_final.stamp
@@ -237,7 +235,19 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).lef
 
 # Worst endpoints by path class on the routed block: setup at SS and
 # hold at FF, in each mode, with sign-off's extracted parasitics where a
-# whole run left them and the flow's own extraction otherwise
+# whole run left them and the flow's own extraction otherwise. The
+# placed tables time the tree stage's layout on placement estimates.
+PLACED_PATHS_DIR := $(B)/5_cts.paths
+placed-paths: $(B)/5_cts.odb flow/paths.tcl
+	@mkdir -p $(PLACED_PATHS_DIR)
+	@for table in func_ss_setup func_ff_hold; do \
+	  set -- $$(echo $$table | tr _ ' '); \
+	  PATHS_MODE=$$1 PATHS_CHECK=$$3 VIEW_CORNER=$$2 PATHS_DB=$(B)/5_cts.odb PATHS_SPEF=placement \
+	    PATHS_REPORT=$(PLACED_PATHS_DIR)/$$table.rpt $(PNR_RUN) flow/paths.tcl > $(PLACED_PATHS_DIR)/$$table.log 2>&1 \
+	    || { tail -5 $(PLACED_PATHS_DIR)/$$table.log; exit 1; }; \
+	  sed -n '1p;/by class/,$$p' $(PLACED_PATHS_DIR)/$$table.rpt; \
+	done
+
 PATHS_DIR := $(FINAL)/paths
 PATHS_LAYOUT ?= $(FINAL)/$(DESIGN).def
 SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
@@ -254,8 +264,8 @@ $(PATHS_DIR)/%.rpt: flow/paths.tcl FORCE
 	@sed -n '1p;/by class/,$$p' $@
 
 # Sign-off: the block to GDS and views, the whole sign-off run, then the
-# project's own checks on the final layout and views. One whole run at a
-# time: it takes up to 36 GB.
+# project's own checks on the final layout and views and the equivalence
+# of the final netlist. One whole run at a time: it takes up to 36 GB.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 4
 # --record on the release run, which writes runs/signoff.csv

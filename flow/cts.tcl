@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/feedthroughs.tcl
+source $flow_dir/macro_hold.tcl
 
 load_stage $build_dir/4_2_place.odb
 set block [ord::get_db_block]
@@ -135,18 +136,23 @@ puts [format "cts: mean clk arrival at %d registers %.1f ps" $registers $registe
 # Each macro gets a buffer of its own, set beside a buffer of the tree
 # and driving the wire to the macro's clock pin, so the tree's nets carry
 # no long branch. The feed is the tree net whose arrival, with that
-# buffer's delay, best meets the registers' mean less an advance; distance
-# counts against it. The advance is for the macros' 50 ps input hold, which
-# extracted wires made worse than the estimates; reads and writes have
-# setup to spare. Feeds lie within a bound distance: one fed over 113 um
-# was timed late by the estimates, and hold repair then gave its inputs
-# about 1,100 buffers that the extracted layout did not need.
+# buffer's delay, best meets the registers' mean less the lead; distance
+# counts against it. Each buffer ahead of it adds about one stage: the
+# tree's levels lie about 45 ps apart, so with one buffer the nearest
+# arrivals fell either at the mean or 35 ps ahead of it, and the lead fell
+# in between, and a macro among gated branches had no ungated feed near
+# enough to meet it at all. A lone buffer's feed lies within a bound
+# distance: one fed over 113 um was timed late by the estimates, and hold
+# repair then gave its inputs about 1,100 buffers that the extracted
+# layout did not need. A chain may reach further, since the long wire
+# then runs into one buffer's input.
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc best_feed {pin_x pin_y intrinsic} {
-  global tree_buffers register_mean macro_clock_lead macro_feed_ps_per_um macro_wire_ps_per_um macro_feed_max_um
+proc best_feed {pin_x pin_y intrinsic stage} {
+  global tree_buffers register_mean macro_clock_lead macro_feed_ps_per_um macro_wire_ps_per_um macro_feed_max_um macro_chain_max_um \
+    macro_chain_stages_max
   set dbu [[ord::get_db_block] getDefUnits]
   set best_cost 1e18
   set best ""
@@ -156,36 +162,93 @@ proc best_feed {pin_x pin_y intrinsic} {
     set nearest_distance [expr {min($nearest_distance, double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu)}]
   }
   set reach [expr {max($macro_feed_max_um, $nearest_distance)}]
+  set chain_reach [expr {max($macro_chain_max_um, $reach)}]
   foreach candidate $tree_buffers {
     lassign [$candidate getLocation] x y
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    if {$distance > $reach} {
+    if {$distance > $chain_reach} {
       continue
     }
     set arrival [get_property [get_pins [$candidate getName]/A] arrival_max_rise]
-    set delay [expr {$intrinsic + $macro_wire_ps_per_um * $distance}]
-    set cost [expr {abs($arrival + $delay + $macro_clock_lead - $register_mean) + $macro_feed_ps_per_um * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $candidate $arrival $distance]
+    for {set stages [expr {$distance > $reach ? 2 : 1}]} {$stages <= $macro_chain_stages_max} {incr stages} {
+      set delay [expr {$intrinsic + ($stages - 1) * $stage + $macro_wire_ps_per_um * $distance}]
+      set cost [expr {abs($arrival + $delay + $macro_clock_lead - $register_mean) + $macro_feed_ps_per_um * $distance + $stages - 1}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $candidate $arrival $distance $stages]
+      }
     }
   }
   return $best
 }
 
-# the macro buffer on a feed, placed beside the tree buffer it shares it with
-proc hang_macro_buffer {buffer candidate} {
-  set input [$buffer findITerm A]
-  set feed [[$candidate findITerm A] getNet]
-  if {[$input getNet] ne $feed} {
+proc connect_input {inst net} {
+  set input [$inst findITerm A]
+  if {[$input getNet] ne $net} {
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    $input connect $feed
+    $input connect $net
   }
+}
+
+# The macro buffer on a feed, beside the tree buffer that shares it. Where
+# the feed takes a chain, the buffers ahead of the macro buffer sit there
+# and the macro buffer moves to the macro's clock pin, so the long wire
+# has the chain behind it.
+proc hang_macro_buffer {buffer candidate stages pin_x pin_y} {
+  global macro_chain_stages_max
+  set block [ord::get_db_block]
+  set name [$buffer getName]
+  set feed [[$candidate findITerm A] getNet]
   lassign [$candidate getLocation] x y
-  $buffer setLocation [expr {$x + [[$candidate getMaster] getWidth]}] $y
+  set x [expr {$x + [[$candidate getMaster] getWidth]}]
+  set net $feed
+  for {set stage 1} {$stage < $macro_chain_stages_max} {incr stage} {
+    set ahead [$block findInst ${name}_ahead_$stage]
+    if {$stage >= $stages} {
+      if {$ahead ne "NULL"} {
+        set output [[$ahead findITerm Y] getNet]
+        odb::dbInst_destroy $ahead
+        odb::dbNet_destroy $output
+      }
+      continue
+    }
+    if {$ahead eq "NULL"} {
+      set ahead [odb::dbInst_create $block [$buffer getMaster] ${name}_ahead_$stage]
+      set output [odb::dbNet_create $block "[[[$buffer findITerm Y] getNet] getName]_ahead_$stage"]
+      $output setSigType CLOCK
+      [$ahead findITerm Y] connect $output
+    }
+    connect_input $ahead $net
+    set net [[$ahead findITerm Y] getNet]
+    $ahead setLocation $x $y
+    $ahead setPlacementStatus PLACED
+    set x [expr {$x + [[$ahead getMaster] getWidth]}]
+  }
+  connect_input $buffer $net
+  if {$stages > 1} {
+    lassign [beside_macro_pin $buffer $pin_x $pin_y] x y
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+# just outside the macro's halo, level with its clock pin
+proc beside_macro_pin {buffer pin_x pin_y} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set halo [expr {int($macro_halo * [$block getDefUnits])}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && $pin_x >= [$box xMin] && $pin_x <= [$box xMax] && $pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
+      if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        return [list [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}] $pin_y]
+      }
+      return [list [expr {[$box xMax] + $halo}] $pin_y]
+    }
+  }
+  list $pin_x $pin_y
 }
 
 set macro_buffers {}
@@ -193,31 +256,60 @@ set index 0
 foreach entry $macro_clock_pins {
   lassign $entry pin old_net
   lassign [box_centre [$pin getBBox]] pin_x pin_y
-  lassign [best_feed $pin_x $pin_y $macro_buffer_delay] nearest feed_arrival feed_distance
+  lassign [best_feed $pin_x $pin_y $macro_buffer_delay $macro_stage_delay] nearest feed_arrival feed_distance stages
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] "clkbuf_macro_$index"]
   set net [odb::dbNet_create $block "clk_macro_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  hang_macro_buffer $buffer $nearest
+  hang_macro_buffer $buffer $nearest $stages $pin_x $pin_y
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
-  lappend macro_buffers [list $buffer $pin $pin_x $pin_y $feed_distance]
+  lappend macro_buffers [list $buffer $pin $pin_x $pin_y $nearest $feed_distance $stages]
   incr index
 }
 
-# Second pass with each macro buffer's own delay, as timed.
+# Further passes with each feed's delay as timed, from the feed to the
+# macro's clock pin, since each hang also loads the tree nets it joins.
+# A delay timed through one buffer says little of two, so every hang's
+# timed error is kept, and each macro ends on its best.
+proc macro_error {pin} {
+  global register_mean macro_clock_lead
+  set arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+  expr {abs($arrival + $macro_clock_lead - $register_mean)}
+}
+
+set tried [dict create]
+for {set pass 2} {$pass <= $macro_hang_passes + 1} {incr pass} {
+  estimate_parasitics -placement
+  set hung {}
+  foreach entry $macro_buffers {
+    lassign $entry buffer pin pin_x pin_y nearest distance stages
+    dict lappend tried $buffer [list [macro_error $pin] $nearest $distance $stages]
+    if {$pass > $macro_hang_passes} {
+      lassign [lindex [lsort -real -index 0 [dict get $tried $buffer]] 0] error nearest distance stages
+      hang_macro_buffer $buffer $nearest $stages $pin_x $pin_y
+      continue
+    }
+    set macro_pin "[[$pin getInst] getName]/clk"
+    set total [expr {[get_property [get_pins $macro_pin] arrival_max_rise] - [get_property [get_pins [$nearest getName]/A] arrival_max_rise]}]
+    set intrinsic [expr {$total - ($stages - 1) * $macro_stage_delay - $macro_wire_ps_per_um * $distance}]
+    lassign [best_feed $pin_x $pin_y $intrinsic $macro_stage_delay] nearest feed_arrival distance stages
+    hang_macro_buffer $buffer $nearest $stages $pin_x $pin_y
+    lappend hung [list $buffer $pin $pin_x $pin_y $nearest $distance $stages]
+    puts [format "cts: pass %d, %s from %s with %d buffers (feed %.1f ps, %.1f um away, %.1f ps to the pin before)" \
+      $pass $macro_pin [[[$nearest findITerm A] getNet] getName] $stages $feed_arrival $distance $total]
+  }
+  set macro_buffers $hung
+}
+
+# each macro's clock against the registers' mean, as hung
 estimate_parasitics -placement
-foreach entry $macro_buffers {
-  lassign $entry buffer pin pin_x pin_y distance
-  set macro_pin "[[$pin getInst] getName]/clk"
-  set buffer_delay [expr {[get_property [get_pins $macro_pin] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-  set intrinsic [expr {$buffer_delay - $macro_wire_ps_per_um * $distance}]
-  lassign [best_feed $pin_x $pin_y $intrinsic] nearest feed_arrival feed_distance
-  hang_macro_buffer $buffer $nearest
-  puts [format "cts: %s on %s, buffer %.1f ps, fed from %s (arrival %.1f ps, %.1f um away)" \
-    $macro_pin [[[$buffer findITerm Y] getNet] getName] $buffer_delay [[[$buffer findITerm A] getNet] getName] $feed_arrival $feed_distance]
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  set macro_pin [get_pins -of_objects $macro -filter "is_clock == 1"]
+  puts [format "cts: %s %.1f ps ahead of the registers' mean" [get_full_name $macro_pin] \
+    [expr {$register_mean - [get_property $macro_pin arrival_max_rise]}]]
 }
 
 # The forwarded clock's chain shrinks to its last buffer, the one at
@@ -272,13 +364,22 @@ report_clock_skew
 set tree_wns [sta::worst_slack -max]
 set tree_hold [sta::worst_slack -min]
 
-# setup at the slow corner, hold at the fast one (macro inputs 50 ps)
+# Macro inputs first, once the tree stands: one planned cell at each pin
+# short of the allowance at FF. Repair then treats every other endpoint,
+# setup at the slow corner and hold at the fast one, and the cells are
+# sized again on what it leaves.
 run_hook repair_set_up
 repair_design
 refresh_timing -placement
+size_macro_hold_cells -placement $cts_setup_margin
+set exempt [exempt_macro_pins]
 repair_timing -setup -setup_margin $cts_setup_margin
 refresh_timing -placement
 repair_timing -hold -hold_margin $cts_hold_margin
+restore_macro_pins $exempt
+set macro_short [size_macro_hold_cells -placement $cts_setup_margin]
+set macro_line [macro_hold_summary $macro_short]
+puts "cts: $macro_line"
 
 detailed_placement
 global_connect
@@ -300,8 +401,8 @@ close $fh
 lassign [clock_spread clk] clk_min clk_max clk_skew
 lassign [clock_spread pclk] pclk_min pclk_max pclk_skew
 set settings [format "skew bound %g sink slew %g setup margin %g hold margin %g" $cts_max_skew $cts_sink_slew $cts_setup_margin $cts_hold_margin]
-set extra [format "after tree: setup %.1f hold %.1f | clk insertion %.1f-%.1f skew %.1f ps, pclk %.1f-%.1f skew %.1f ps (%s)" \
-  $tree_wns $tree_hold $clk_min $clk_max $clk_skew $pclk_min $pclk_max $pclk_skew $setup_corner]
+set extra [format "after tree: setup %.1f hold %.1f | clk insertion %.1f-%.1f skew %.1f ps, pclk %.1f-%.1f skew %.1f ps (%s) | macro hold: %s" \
+  $tree_wns $tree_hold $clk_min $clk_max $clk_skew $pclk_min $pclk_max $pclk_skew $setup_corner $macro_line]
 set slvt_share [write_stage_summary 5_cts $settings $extra]
 
 save_stage 5_cts

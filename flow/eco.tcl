@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
 source $flow_dir/feedthroughs.tcl
+source $flow_dir/macro_hold.tcl
 set ::clock_tree_built 1
 
 # The first round takes the filled database, the second the first's: the
@@ -13,38 +14,13 @@ set eco_to $::env(ECO_TO)
 load_stage $build_dir/$eco_from.odb
 set block [ord::get_db_block]
 
-# Parasitics: sign-off's, where a run left them for both corners, else
-# our own extraction. ECO_PARASITICS names sign-off's folder. Files older
-# than the filled database were extracted from an earlier route and are
-# passed over.
-set spef_files {}
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-  set routed_time [file mtime $build_dir/$eco_from.odb]
-  foreach corner $corners {
-    set pattern [dict get {ss {*ss* *SS* *slow*} ff {*ff* *FF* *fast*}} $corner]
-    set found {}
-    foreach glob_pattern $pattern {
-      foreach file [glob -nocomplain $::env(ECO_PARASITICS)/$glob_pattern.spef] {
-        if {[file mtime $file] > $routed_time} {
-          lappend found $file
-        }
-      }
-    }
-    if {[llength $found] == 1} {
-      dict set spef_files $corner [lindex $found 0]
-    }
-  }
-}
-if {[dict size $spef_files] == [llength $corners]} {
-  dict for {corner file} $spef_files {
-    read_spef -corner $corner $file
-  }
-  set parasitics "sign-off SPEF"
-  refresh_timing
-} else {
-  time_extracted $build_dir/$eco_to.input.spef
-  set parasitics "own extraction"
-}
+# Parasitics extracted from the layout as sign-off extracts them
+# (flow/extract.tcl), for every corner. The router's own extraction read
+# the macro pins' hold at FF 1.9 ps better than sign-off on the median
+# and up to 7.8 ps better, which the macro pins' allowance can't carry.
+read_spef $build_dir/$eco_from.rcx.spef
+refresh_timing
+set parasitics "extracted as sign-off extracts"
 set before_wns [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
 puts [format "eco: %s, setup %.1f ps, hold %.1f ps before repair" $parasitics $before_wns $before_hold]
@@ -71,9 +47,14 @@ set slvt_swapped [feedthrough_cells_to_slvt]
 puts "eco: $slvt_swapped feedthrough cells swapped to SLVT"
 refresh_timing
 run_hook repair_set_up
+size_macro_hold_cells "" $eco_setup_margin
+set exempt [exempt_macro_pins]
 repair_timing -setup -setup_margin $eco_setup_margin
 refresh_timing
 repair_timing -hold -hold_margin $eco_hold_margin
+restore_macro_pins $exempt
+set macro_line [macro_hold_summary [size_macro_hold_cells "" $eco_setup_margin]]
+puts "eco: $macro_line"
 detailed_placement
 set after [instance_states]
 
@@ -136,8 +117,8 @@ save_stage $eco_to
 
 time_extracted $build_dir/$eco_to.spef
 write_stage_reports $eco_to
-set extra [format "before repair setup %.1f hold %.1f (%s) | %d feedthrough cells to SLVT, feedthrough pads %d added %d removed, %d bits outside the window as estimated | %d cells touched, %d nets rerouted | router violations %s" \
-  $before_wns $before_hold $parasitics $slvt_swapped $pads_added $pads_removed [llength $pads_outside] [llength $touched] [dict size $nets] $violations]
+set extra [format "before repair setup %.1f hold %.1f (%s) | %d feedthrough cells to SLVT, feedthrough pads %d added %d removed, %d bits outside the window as estimated | macro hold: %s | %d cells touched, %d nets rerouted | router violations %s" \
+  $before_wns $before_hold $parasitics $slvt_swapped $pads_added $pads_removed [llength $pads_outside] $macro_line [llength $touched] [dict size $nets] $violations]
 write_stage_summary $eco_to "setup margin $eco_setup_margin hold margin $eco_hold_margin" $extra
 if {$violations != 0} {
   puts "Error: the ECO's detailed route ends with $violations violations, see $build_dir/$eco_to.drc.rpt"

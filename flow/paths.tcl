@@ -20,8 +20,14 @@ if {[file extension $layout] eq ".def"} {
   read_db $layout
 }
 set_wire_parasitics
-read_spef $spef
-read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+# "placement" times a layout before routing on placement estimates
+if {$spef eq "placement"} {
+  read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+  read_sdc [file join [file dirname $sdc_file] $mode.sdc]
+}
 
 proc bare {name} {
   string map {\\ {}} $name

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/macro_hold.tcl
 
 if {$::env(STEP) eq "global"} {
   load_stage $build_dir/3_pdn.odb
@@ -36,14 +37,15 @@ repair_design
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 
-# setup at the slow corner
+# setup at the slow corner; the macro pins' hold waits for the tree
 refresh_timing -placement
+set exempt [exempt_macro_pins]
 repair_timing -setup -setup_margin $setup_margin
+restore_macro_pins $exempt
 
-# hold at the fast corner, the macros' 50 ps input hold included
-refresh_timing -placement
-repair_timing -hold -hold_margin $hold_margin
-
+# Hold waits for the clock tree. Repaired here on ideal clocks, the
+# macros' inputs took chains of two to six buffers that the built tree
+# did not need, and the tree stage then gives each macro pin one cell.
 detailed_placement
 global_connect
 check_placement -verbose
@@ -78,9 +80,9 @@ set slvt_share [expr {double([dict get $counts SLVT]) / $cells}]
 with_output_to_variable area_report {
   report_design_area
 }
-set summary [format "%s  %s  density %.2f seed %d setup margin %.0f hold margin %.0f SLVT %s | setup WNS %.1f ps TNS %.0f ps (after global placement %.1f) | hold WNS %.1f ps TNS %.0f ps | %s | cells %d: LVT %d, SLVT %d (%.1f%%), other %d, taps %d, macros %d" \
+set summary [format "%s  %s  density %.2f seed %d setup margin %.0f SLVT %s | setup WNS %.1f ps TNS %.0f ps (after global placement %.1f) | hold WNS %.1f ps TNS %.0f ps | %s | cells %d: LVT %d, SLVT %d (%.1f%%), other %d, taps %d, macros %d" \
   [clock format [clock seconds] -format {%Y-%m-%d %H:%M}] [file tail $sdc_file] \
-  $place_density $place_seed $setup_margin $hold_margin [expr {$repair_with_slvt ? "allowed" : "barred"}] \
+  $place_density $place_seed $setup_margin [expr {$repair_with_slvt ? "allowed" : "barred"}] \
   [sta::worst_slack -max] [sta::total_negative_slack -max] $global_wns \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [string trim $area_report] \
   $cells [dict get $counts LVT] [dict get $counts SLVT] [expr {100 * $slvt_share}] [dict get $counts other] \

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/macro_hold.tcl
 set ::clock_tree_built 1
 
 # Overflow from the router's log: the total of its last congestion table,
@@ -39,16 +40,22 @@ if {$::env(STEP) eq "global"} {
   puts "route: $slvt_swapped feedthrough cells swapped to SLVT"
   refresh_timing -global_routing
 
-  # repair on global-route parasitics; moved cells are routed again
+  # repair on global-route parasitics, the macro pins' cells sized before
+  # and after it; moved cells are routed again
   run_hook repair_set_up
   repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   refresh_timing -global_routing
+  size_macro_hold_cells -global_routing $route_setup_margin
+  set exempt [exempt_macro_pins]
   repair_timing -setup -setup_margin $route_setup_margin
   refresh_timing -global_routing
   repair_timing -hold -hold_margin $route_hold_margin
+  restore_macro_pins $exempt
+  set macro_line [macro_hold_summary [size_macro_hold_cells -global_routing $route_setup_margin]]
+  puts "route: $macro_line"
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -80,8 +87,8 @@ if {$::env(STEP) eq "global"} {
   write_stage_reports 6_1_global_route
   set register_wns [worst_register_slack]
   lassign [feedthrough_worst] feedthrough feedthrough_port
-  set extra [format "register paths %.1f ps, feedthrough %.1f ps (%s) | after global route setup %.1f hold %.1f | overflow %s over derated capacity, %s without free tracks | antennas %d | %s" \
-    $register_wns $feedthrough $feedthrough_port $first_wns $first_hold $overflow $hard_overflow $antennas [expr {[info exists tightest] ? $tightest : ""}]]
+  set extra [format "register paths %.1f ps, feedthrough %.1f ps (%s) | after global route setup %.1f hold %.1f | macro hold: %s | overflow %s over derated capacity, %s without free tracks | antennas %d | %s" \
+    $register_wns $feedthrough $feedthrough_port $first_wns $first_hold $macro_line $overflow $hard_overflow $antennas [expr {[info exists tightest] ? $tightest : ""}]]
   write_stage_summary 6_1_global_route [format "adjustment %.2f setup margin %g hold margin %g" \
     $route_layer_adjustment $route_setup_margin $route_hold_margin] $extra
   save_stage 6_1_global_route

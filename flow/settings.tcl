@@ -9,8 +9,10 @@ set tap_master   TAPCELL_ASAP7_75t_R
 set lockup_latch DLLx1_ASAP7_75t_L
 
 # Thin and fractional drive cells crowd the pins, as the kit's own flow
-# notes. That bars the HB*xp67 delay cells too: as hold buffers they left
-# the shared write-data nets of the stacked macros over their slew limit.
+# notes. That bars the HB*xp67 delay cells from repair too: as hold buffers
+# they left the shared write-data nets of the stacked macros over their
+# slew limit. The macro pins' planned cells are these cells, put in by name
+# after the last branch, where each drives one pin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*}
 
 # SLVT cells are capped at a quarter of all cells; repair takes them only if allowed
@@ -63,7 +65,6 @@ set scan_en_buffer   BUFx4_ASAP7_75t_L
 set place_density    0.62
 set place_seed       1
 set setup_margin     0.0
-set hold_margin      5.0
 
 # APB and scan-enable feedthroughs: a strong buffer at each pin and a
 # repeater at mid-height, each about 115 um of M7 apart
@@ -109,10 +110,25 @@ set cts_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer    BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_buffer_delay   45
+set macro_stage_delay    20
+set macro_hang_passes    3
+set macro_chain_stages_max 4
 set macro_feed_ps_per_um 0.3
 set macro_feed_max_um    40
+set macro_chain_max_um   90
 set macro_wire_ps_per_um 0.15
-set macro_clock_lead     15
+# The macros' clock lead over the registers' mean at SS. Leads of 15, 20,
+# 25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 335 planned cells at
+# global route, and the register-to-macro paths kept over 360 ps of setup
+# at each (trials hold-t10 to hold-t14); 30 is the smallest at the floor.
+set macro_clock_lead     30
+# Macro input hold: at most one delay cell at each macro input pin, sized
+# by the pin's own hold slack at FF to keep the allowance that the
+# memories' typical-only views call for. The nominal delays (ps at FF into
+# one macro pin, early derate) give the first guess; sizing then goes by
+# timing, one cell size at a time.
+set macro_hold_cells {HB1xp67_ASAP7_75t_L 20 HB2xp67_ASAP7_75t_L 28 HB3xp67_ASAP7_75t_L 36 HB4xp67_ASAP7_75t_L 44}
+set macro_hold_allowance 5.0
 set cts_max_skew       30
 set cts_sink_slew      45
 set cts_setup_margin   0.0
