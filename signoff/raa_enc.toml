@@ -77,3 +77,10 @@ reason = "scan shift path through a lockup latch; both clocks run at 100 MHz in 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock; they are transparent only while their clock is low and hold the shifted bit across the change"
+
+# Release 1.3 meets the macros' input hold with one cell per pin, which the
+# plan counts at about 3,300 cells fewer than release 1.2's 31,851 placed
+# cells. The bound was set from that figure before the first release run.
+[[goal]]
+figure = "placed_cells"
+max = 28600
