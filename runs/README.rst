@@ -444,3 +444,130 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 4,244
      - 31,851
      - `release-9 <release-9.rst>`_
+   * - hold-t0a
+     - 81a40b0
+     - global route of release 1.2's design in the old flow; stopped at
+       -47.7 ps of register setup on ``scan_en_i`` into the APB flops, a
+       path that only the flow constraints time
+     - -47.7
+     - -2,892
+     - -44.7 (before the ECO's pads)
+     - 10
+     - not routed
+     - (not read)
+     - 31,736
+     - `hold-2 <hold-2.rst>`_
+   * - hold-t0
+     - f3e6211 with 81a40b0's flow
+     - final, old flow with the scan enable's crossing bound: 6,107 hold
+       cells, 1,203 macro pins with more than one (flow's own timing)
+     - +8.0
+     - 0
+     - +3.9
+     - 7
+     - 0
+     - (not read)
+     - 31,750
+     - `hold-2 <hold-2.rst>`_
+   * - hold-t1 to hold-t3
+     - (trials leading to a864871)
+     - global route: planned cells at the tree, then no hold repair at
+       placement, then the macro pins set aside in hold repair; 5,778,
+       4,732 and 3,648 hold cells, 1,183, 553 and 316 macro pins over one
+     - +25.4, +18.0, +25.1
+     - 0
+     - -44.7 (before the ECO's pads)
+     - 6, 4, 3
+     - not routed
+     - (not read)
+     - 31,303, 30,274, 29,267
+     - `hold-2 <hold-2.rst>`_
+   * - hold-t4
+     - (trial leading to a864871)
+     - global route: macro clock feeds up to 80 um away; skew 58.6 ps at
+       the tree but 1,215 planned cells; not kept
+     - +23.4
+     - 0
+     - -44.7 (before the ECO's pads)
+     - 6
+     - not routed
+     - (not read)
+     - 29,561
+     - `hold-2 <hold-2.rst>`_
+   * - hold-t5, hold-t5e
+     - (trials leading to a864871)
+     - final: the macro pins set aside around setup repair too, at most one
+       cell a pin (3,164 hold cells); sign-off slack +5.5 ps setup, +0.9 ps
+       hold at a macro pin, and +4.1 ps with the ECO on sign-off's kind of
+       extraction (hold-t5e)
+     - +5.5 (sign-off)
+     - 0
+     - +0.9, +4.1 (sign-off)
+     - 3
+     - 0
+     - (not read)
+     - 28,786, 28,889
+     - `hold-2 <hold-2.rst>`_
+   * - hold-t6 to hold-t9
+     - (trials leading to a864871)
+     - global route (hold-t9: clock tree): macro clock chains of two
+       buffers, passes, a 90 um reach and the best timed hang; macros -52.4
+       to +68.9 ps off their lead, hold-t9 stopped at 89.7 ps of skew
+     - (tree stage)
+     - (tree stage)
+     - (tree stage)
+     - 0 to 3
+     - not routed
+     - (not read)
+     - 28,316 to 28,744
+     - `hold-2 <hold-2.rst>`_
+   * - hold-t10
+     - (trial leading to a864871)
+     - final: chains of up to four buffers, lead 15 ps, macros 11.4 to
+       28.8 ps ahead; 1,217 planned cells, skew 47.6 ps (flow)
+     - +8.3
+     - 0
+     - +5.1
+     - 1
+     - 0
+     - (not read)
+     - 28,307
+     - `hold-2 <hold-2.rst>`_
+   * - hold-t11
+     - a864871 (lead 30 ps)
+     - final: 244 planned cells, 1,600 hold cells; check-timing skew
+       58.7 ps; sign-off slack and electrical pass
+     - +8.9 (flow)
+     - 0
+     - +4.7 (flow)
+     - 1
+     - 0
+     - (not read)
+     - 27,328
+     - `hold-2 <hold-2.rst>`_
+   * - hold-t12 to hold-t14
+     - (trials of a864871's flow)
+     - global route at leads of 40, 20 and 25 ps: 338, 1,014 and 643
+       planned cells
+     - +23.6, +20.9, +23.4
+     - 0
+     - -44.7 (before the ECO's pads)
+     - 0, 1, 0
+     - not routed
+     - (not read)
+     - 27,350, 28,008, 27,636
+     - `hold-2 <hold-2.rst>`_
+   * - release-10
+     - ce668ed
+     - whole sign-off, clean checkout: SIGNOFF PASS for ``raa_enc`` and
+       every project check passes; at most one cell on each macro pin (244),
+       1,600 hold cells against 6,465, 27,328 placed cells; logic power
+       7.016 mW against 6.956 mW, a miss
+     - +4.8
+     - 0
+     - +4.5
+     - 1
+     - 0
+     - 3,890
+     - 27,328
+     - `release-10 <release-10.rst>`_

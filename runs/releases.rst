@@ -1,0 +1,281 @@
+========
+Releases
+========
+
+Each release of raa_enc, with what it closed and what it left open, as the
+README gave it when the release was current. Files, commands and figures
+named under a release are those of that release's own commit. The current
+release is in the README.
+
+Release 1.2
+===========
+
+Release 1.2 is made from commit 1c6ed63 by the run release-9 (run record
+release-9). It repeats release-8 of commit 662546f, which first met every
+limit, with a stronger bench of the change (the accesses pending at a core
+reset), the four-state reset simulation of the ECO's netlist and a check that
+each synchroniser's stages stay paired in the scan chains. Its layouts are
+byte for byte those of release-8, and its GDS differs only in its date
+stamps. Release-8 replaced release-7 of commit b774904, which met every limit
+but the 5 ps one on release 1.1's register slack (worst losses 11.7 ps setup
+and 13.4 ps hold), and release-6 before it. The commits after 1c6ed63 add the
+run's records, these documents and the open item in ``signoff/pending``.
+Release 1.2 adds ``ERR_INFO`` (the kind and beat of the first
+protocol error) and ``CONFIG.REVISION`` = 1, specified in *raa_enc interface*,
+sections First error and Changes from release 1.1. Release 1.1 is the frozen
+design: its RTL, testbench and scripts are unchanged, and ``make`` rebuilds
+its database bit for bit. The change to the RTL, the testbench and the mutant
+proof's miter is one patch, ``eco/change1.patch``, which ``make eco-src``
+applies to a copy in ``build/eco/src``. The hand-off views of release 1.2 are
+built from the ECO's database into ``build/eco/flow/views``.
+
+The gate-level change is derived by script from the patched RTL. ``flow/eco_patch.py``
+compares a synthesis of the patched copy with release 1.1's routed netlist and
+writes the cells, connections and removals that make it compute the new
+next-state functions, each proved by SAT before it is written.
+``flow/change.tcl`` applies that patch to the routed database: new cells go
+into free sites with every old cell locked, new ``clk`` flops take ungated
+register leaves (three at most on a leaf), the ``pclk`` flop the APB branch,
+and the 32 new flops are shared over the 16 chains so that they hold 270 to
+271 flops. A net of the layout that still feeds old logic
+and takes new cells gets one small load buffer beside its driver (154 of
+them), and each new flop joins its chain where a buffer feeds the next
+flop's SI alone, so that the old logic's nets see as little new load as
+possible. The nets it touches are routed again incrementally, with the
+feedthroughs, every clock net, the untouched branch nets and the nets beside
+the feedthroughs on M7 held as special wires, and the tracks beside the
+feedthroughs' M7 runs blocked. No feedthrough branch net gets a new pin: new
+inputs take the branch signal from a cell already on the net, since a branch
+net laid anew beside its trunk moved that feedthrough by up to 10 ps
+(run record eco-1). A touched net that runs over 10 um on the track beside a
+clock wire is laid again at double spacing (two nets). Hold is then repaired
+on the touched nets alone, and where a release 1.1 endpoint lost over 4 ps
+of hold because the removed logic made a net lighter, a delay cell goes
+before the first load pin of that path (nine cells).
+``flow/restore.tcl`` then gives back the setup that release 1.1's endpoints
+lost: on the worst path of each endpoint that lost over 4 ps, a cell takes
+the SLVT master of the same footprint, unless that costs another endpoint
+over 4.5 ps of hold (36 cells). It changes no wire, pin or placement, and it
+judges the slack with parasitics extracted as sign-off extracts them
+(``flow/extract.tcl``).
+The bench adds two runs, ``err_info`` and ``err_info_sweep``, written from
+the specification, and eight faults of the change to its fault run, all
+caught (*Top-level testbench*, section Release 1.2 bench).
+
+Open, and written down where they arise:
+
+- The 5 ps limit is met with little room: 4.7 ps of setup at
+  ``u_seq_ctrl.s1_msg_bank[3]`` SI, whose launch and capture registers
+  could not take the faster flavour without costing another endpoint hold.
+  The routes of the touched nets are chaotic, so a change of the patch can
+  move these figures by a few picoseconds (run record eco-1).
+- The flavour swaps reach cells that are not on a net the change touched
+  (19 of the 36), so timing is not repaired on the touched nets alone
+  (``signoff/pending``).
+  Swaps limited to cells on those nets left 18 release 1.1 endpoints over
+  the 5 ps limit, worst 6.0 ps, and with the new flops spread over more
+  clock leaves as well, 14 or more (trials r52 to r54 in run record eco-1).
+  The swaps change no net or placement, and sign-off counts them as resized.
+- The delay cells and the swaps are judged on release 1.1's own slack per
+  endpoint at two corners in one session. The clocks involved are ``clk``
+  and ``pclk``, not generated ones, and the release run's project check
+  judges the result one corner a session. The swaps' second pass, in shift,
+  guards hold in shift only, so its two swaps are judged in func by the
+  release run's comparison alone.
+- The four-state check of the ECO's netlist leaves ``scan_out`` out, since
+  each bit carries a chain's last data flop, and ``make check-faults`` and
+  the bench's fault run are not part of ``make signoff`` (both were run on
+  their own, *Project checks* and *Top-level testbench*).
+- Sign-off's mutant draw put 2 of its 30 mutants in the change's logic, both
+  caught; the bench's eight faults of the change stand beside it.
+- 37 cells of the old logic stay on the feedthrough branch nets without load,
+  so that those nets keep their wires; 24 more were rewired in place, and two
+  have their other inputs tied so that they pass a branch signal to new
+  logic.
+- The load buffers are ``HB1xp67`` cells, which the flow bars from its own
+  repair; sign-off's slew and load checks pass on them.
+- The items carried from release 1.1 below stand as they were.
+
+
+Release 1.1 is cut from commit 2243d06 and signed off by the run release-5
+(run record release-5). The commits after it add the run's records, these
+documents, release 1.2's patch and ECO scripts, and merge repeated code of
+the project checks. Release 1.1's design, layout scripts and constraints are
+those of 2243d06; the Makefile now takes sign-off's parasitics into the
+layout ECO only when ``ECO_PARASITICS`` names them, as the release runs did
+from an empty build folder, and release-6, release-7 and release-8 rebuilt
+the release-5 layout bit for bit. The locked limits now time the APB ports against
+``pclk`` at the block's own pins, ``apb_pclk_i`` for inputs and ``apb_pclk_o``
+for outputs, in both modes, so that one copy's ``_o`` pins give exactly what
+the next copy's ``_i`` pins need. Each APB feedthrough then must be slower
+than the forwarded clock by the 8 ps hold margin at every corner, and still
+within 150 ps at SS (*Timing constraints*, section APB pin timing).
+
+Closed in this release (run record window-1):
+
+- The forwarded clock is built like a data feedthrough, with the ``pclk``
+  tree behind its pin buffer: 91.2 ps at SS instead of 136.9 ps, which opens
+  a window from 109.6 to 150 ps for the bits.
+- Every fast bit gets a chain of strong SLVT buffers from the ECO, chosen
+  from one-corner timing at SS and at FF, because a session with both
+  corners gives the forwarded clock the slow latency at the fast corner. No
+  two-corner repair touches a feedthrough.
+- The APB input registers get their hold on their own branch.
+- ``make check-stack`` times four copies of the final netlist flat at SS and
+  FF and judges hold at every copy's pins and registers and setup at its
+  registers. The chip gives the top of a stack the bus from the ``pclk`` edge
+  at its pins, and each select from 87.7 ps after it (*raa_enc integration
+  notes*, section Clocks).
+- The sign-off figure ``max_delays_ns`` is traced: it counts the distinct
+  values of the feedthrough bounds (release-5 record).
+
+Open, and written down where they arise:
+
+- The window is narrow for the plain bits. Sign-off reads +6.3 ps to the
+  150 ps bound at SS and +6.5 ps of output hold at FF; the flow's own
+  window reads the bound about 4 ps looser. The pad chains' effects are
+  medians of one trial, and a bit can miss them by up to 3 ps.
+- The macro input hold, DRC sampling, typical-only SRAM power, the bank-age
+  assertion and CI's equivalence check stand as in release 1.0 below.
+- ``max_delays_ns`` moves by about 10 ns whenever two port stubs happen to
+  coincide or separate, so a re-layout can fail sign-off's ``record`` check
+  with no change to the constraints.
+- Release 1.0 still builds from commit 16c0acd: ``make gds views`` in a clean
+  checkout gave the layout and views of release-3 again (31,208 cells). Its
+  sign-off was not rerun; its copy of the limits differs from the new locked
+  file, so its ``lock`` check would fail.
+
+Release 1.0
+===========
+
+Release 1.0 is cut from commit 16c0acd and signed off by the run release-3
+(run record release-3). The commits after it add the run's records and these
+documents, and list the APB input hold in the stack check (c09f3d2); the
+design, its scripts and its constraints are those of 16c0acd. The hand-off is listed with what each view was checked
+against in *raa_enc integration notes*, section Hand-off.
+
+Closed in this release: the worst paths of the previous release are tabled by
+class, and the margin that it lost is back (run record closure-1). The
+feedthroughs are built to one pattern and the macro clock feeds are kept
+short, which took setup from +4.2 ps to +21.5 ps and hold buffers from
+6,682 to 5,991. The surviving mutant of the sign-off draw is proved invisible
+at its unit's ports (``make mutant-proof``). The views are timed as a stack of
+four copies, and the integration notes cover clocks, resets, programming,
+supply straps, the IR-drop share and power.
+
+Open, and written down where they arise:
+
+- Setup slack is +21.5 ps at SS, and the feedthroughs are still the worst
+  class. Register paths move by 10 to 30 ps between layouts that differ in a
+  few cells (run record closure-1).
+- Macro input hold uses hold buffers plus a 15 ps advance of the macro
+  clocks, where review finding R12 asked for delay cells only.
+- The DRC deck samples 87 of the die's 432 windows, as sign-off does, and
+  treats the memories as black boxes; the GDS holds them as empty cells.
+- Power and IR drop rest on typical-only SRAM views and the specification's
+  memory estimates.
+- The APB inputs need about 190 ps of hold at SS at the top
+  of a stack, which the chip must provide (closed in release 1.1).
+- The intermediate-bank age assertion runs only in the project's own bench
+  runs (*Top-level testbench*, section Bank-age assertion).
+- CI's equivalence check of the placed netlist does not cover glitches and
+  crossings between the two clocks (*Tools*, in ``tools/``).
+
+Release 1.2 targets and results
+===============================
+
+All figures are from release 1.2 in release-9, commit 1c6ed63 (the ECO's
+layout, ``raa_enc_eco1``), unless the row says otherwise. Release-8 (commit
+662546f) gave the same layouts and figures. Release 1.1's figures
+are in the run record release-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (specification)
+     - result
+     - measured by
+   * - core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV
+     - setup slack +5.8 ps (func and shift), at the 150 ps bound of
+       ``apb_pwdata_o[14]``; register paths +37.1 ps
+     - sign-off slack
+   * - hold met at FF, 8 ps uncertainty
+     - hold slack +6.5 ps (output hold of ``apb_prdata_o[26]``); register
+       paths +7.9 ps
+     - sign-off slack
+   * - latency fixed, at most 524 cycles
+     - 522 cycles in every run
+     - testbench, sign-off goals
+   * - one group every 256 cycles, 512 bits out per cycle
+     - 256 cycles, 512 bits per cycle
+     - testbench workload
+   * - clock insertion at most 350 ps, skew at most 80 ps, macros included
+     - 263.8 ps, 48.9 ps at SS
+     - project check check-timing
+   * - APB feedthrough at most 150 ps pin to pin at SS
+     - 144.4 ps worst (``apb_paddr_i[8]``), forwarded clock 93.3 ps
+     - project check check-timing
+   * - input 450 ps and output 400 ps budgets, APB 5 ns at the block's pins
+       in func and shift
+     - met, port skew 14.1 ps; the APB outputs hold at least 6.5 ps beyond
+       the 8 ps margin after the forwarded clock, at every corner
+     - sign-off slack and clocks
+   * - SLVT at most 25% of cells
+     - 1.4% (456 of 31,851)
+     - project check check-timing
+   * - utilization 53% at RTL freeze, outline about 1.4 tall, die area at most
+       40,852 um^2
+     - 53.3% with the synthesized netlist; die 171.936 x 237.6 um
+       (40,852 um^2), as release 1.1
+     - check-floorplan, sign-off placement and goals
+   * - static IR drop at most 2% per rail
+     - 1.70% (VSS), 1.20% (VDD)
+     - sign-off ir
+   * - DRC with no class of error beyond a stock block's, LVS
+     - 0 judged markers, LVS clean
+     - sign-off drc and lvs
+   * - signals on M1 to M7, power on M8 and M9
+     - met, 0 router violations
+     - sign-off routing, check-floorplan
+   * - at most 64,000 placed cells (twice the corrected plan of about
+       32,000 at LANES = 8), nine macros
+     - 31,851 placed cells (release 1.1: 31,590), nine macros
+     - sign-off size and placement
+   * - Liberty views within 10 ps or 3% of flat timing at SS, TT and FF
+     - 3,372 arcs at two table points per corner, none outside
+     - project check check-models
+   * - four copies stacked with no routing between them
+     - all 99 pin pairs abut; four copies timed flat: APB hold at every
+       copy's pins at least +11.0 ps (SS) and +5.8 ps (FF), at its
+       registers at least +83.1 ps, setup at least +3.6 ns
+     - project check check-stack
+   * - power (estimate, typical-only SRAM views)
+     - 65.4 mW at TT, 58.5 mW of it in the macros
+     - sign-off power
+   * - release 1.2 as an ECO: ports, pins, pin order, outline and placement
+       of release 1.1 kept, no cell moved
+     - 356 cells added (19 of them registers renamed, 154 load buffers,
+       15 repair, hold and delay cells), 95 removed, 0 moved, 743 nets rerouted,
+       36 cells given the SLVT flavour in place, within the ECO's own count
+     - sign-off frozen and goals of ``raa_enc_eco1``
+   * - the ECO's netlist equal to the patched RTL
+     - equivalent
+     - sign-off equiv and rtl; the equivalence tool (``make eco-equivalence``)
+   * - feedthroughs, forwarded clock and macro clock feeds untouched, window
+       within 0.5 ps of release 1.1
+     - 521 held nets and 432 cells unchanged; worst move 0.4 ps (SS), 0.3
+       ps (FF)
+     - project check check-eco-compare
+   * - no register path of release 1.1 loses more than 5 ps
+     - worst loss 4.7 ps of setup at SS (``u_seq_ctrl.s1_msg_bank[3]`` SI)
+       and 4.3 ps of hold at FF (``u_apb_regs.g_count[4].value_q[0]`` SI),
+       in func and shift. The 82 rebuilt endpoints timed in both layouts
+       are held to non-negative slack instead: 48 lose over 5 ps of setup,
+       worst ``u_apb_regs.resp_rdata_q[0]`` D with 194.6 ps lost and
+       203.2 ps left, and 4 lose over 5 ps of hold, worst
+       ``u_apb_regs.pready_own`` D, 98.2 to 86.5 ps
+     - project check check-eco-compare
+
+Figures that involve the SRAMs rest on their typical-only views and are
+estimates. The RTL is frozen at commit 7534e86 (*raa_enc specification*,
+section RTL freeze).
