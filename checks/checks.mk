@@ -183,10 +183,10 @@ check-faults:
 	$(call fault_case,hold_class_lowered,check-hold-cells HOLD_REFERENCE=$(FAULTS_OUT)/hold_base/lowered.tsv HOLD_MAX_PER_PIN=none,^FAIL  hold cells. other register)
 	@$(MAKE) --no-print-directory check-pins CHECK_LOG_DIR=$(FAULTS_OUT)/pins_base > /dev/null \
 	  || { echo "the pin table check fails on $(PINS_LEF), so its fault proves nothing"; exit 1; }
-	@mkdir -p $(FAULTS_OUT)/pin_moved
-	@python3 tests/faults/pin_moved.py $(PINS_LEF) $(FAULTS_OUT)/pin_moved/$(DESIGN).lef > $(FAULTS_OUT)/pin_moved/generate.log 2>&1 \
-	  || { echo "fault pin_moved: not built (log $(FAULTS_OUT)/pin_moved/generate.log)"; exit 1; }
-	$(call fault_case,pin_moved,check-pins PINS_LEF=$(FAULTS_OUT)/pin_moved/$(DESIGN).lef,^FAIL  pin shapes .*apb_pwrite_i)
+	@mkdir -p $(FAULTS_OUT)/pin_table_moved
+	@python3 tests/faults/pin_table_moved.py $(PINS_LEF) $(FAULTS_OUT)/pin_table_moved/$(DESIGN).lef > $(FAULTS_OUT)/pin_table_moved/generate.log 2>&1 \
+	  || { echo "fault pin_table_moved: not built (log $(FAULTS_OUT)/pin_table_moved/generate.log)"; exit 1; }
+	$(call fault_case,pin_table_moved,check-pins PINS_LEF=$(FAULTS_OUT)/pin_table_moved/$(DESIGN).lef,^FAIL  pin shapes .*apb_pwrite_i)
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block
