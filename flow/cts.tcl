@@ -197,7 +197,7 @@ proc connect_input {inst net} {
 # and the macro buffer moves to the macro's clock pin, so the long wire
 # has the chain behind it.
 proc hang_macro_buffer {buffer candidate stages pin_x pin_y} {
-  global macro_chain_stages_max
+  global macro_chain_stages_max macro_chain_buffer
   set block [ord::get_db_block]
   set name [$buffer getName]
   set feed [[$candidate findITerm A] getNet]
@@ -215,7 +215,7 @@ proc hang_macro_buffer {buffer candidate stages pin_x pin_y} {
       continue
     }
     if {$ahead eq "NULL"} {
-      set ahead [odb::dbInst_create $block [$buffer getMaster] ${name}_ahead_$stage]
+      set ahead [odb::dbInst_create $block [[ord::get_db] findMaster $macro_chain_buffer] ${name}_ahead_$stage]
       set output [odb::dbNet_create $block "[[[$buffer findITerm Y] getNet] getName]_ahead_$stage"]
       $output setSigType CLOCK
       [$ahead findITerm Y] connect $output

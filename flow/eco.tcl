@@ -53,6 +53,13 @@ repair_timing -setup -setup_margin $eco_setup_margin
 refresh_timing
 repair_timing -hold -hold_margin $eco_hold_margin
 restore_macro_pins $exempt
+
+# Spare setup slack goes back to power: the repairs size cells up on
+# paths that meet, which took back more power than the macro pins' cells
+# saved (the input registers' flops to x4 in release-10). Only here is
+# hold met everywhere, which the router's recovery insists on.
+repair_timing -recover_power 100 -setup_margin $power_setup_margin
+refresh_timing
 set macro_line [macro_hold_summary [size_macro_hold_cells "" $eco_setup_margin]]
 puts "eco: $macro_line"
 detailed_placement

@@ -102,7 +102,10 @@ set feedthrough_pad_chains {
   {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}   {37.2 46.6 23.9}
 }
 set window_hold_margin  4.0
-set window_setup_margin 8.0
+# The project's timing check drives each input through the constraints'
+# BUFx4 and reads every bit about 10 ps slower than this window; at 8 ps
+# the ECO's rerouting took one bit 1.6 ps over 150 ps there (hold-t19).
+set window_setup_margin 10.0
 
 # clock tree (ps): both clocks from one cell list, skew bounded so the
 # builder does not trade it for slack
@@ -113,6 +116,9 @@ set macro_buffer_delay   45
 set macro_stage_delay    20
 set macro_hang_passes    3
 set macro_chain_stages_max 4
+# The buffers ahead of the macro buffer drive one buffer's input, so a
+# BUFx4 serves; eleven BUFx16f had drawn 0.05 mW more (trial hold-t16).
+set macro_chain_buffer   BUFx4_ASAP7_75t_L
 set macro_feed_ps_per_um 0.3
 set macro_feed_max_um    40
 set macro_chain_max_um   90
@@ -145,6 +151,9 @@ set route_wns_floor        -15.0
 set feedthrough_max        150.0
 set route_setup_margin     5.0
 set route_hold_margin      3.0
+# The first ECO round gives setup slack over this margin back to power,
+# which undid the repairs' upsizing of the input flops (trial hold-t18).
+set power_setup_margin     50.0
 set route_threads          4
 set route_end_iter         64
 # Fill: decap cells first, which keeps the count of fill instances down,
