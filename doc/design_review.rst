@@ -13,7 +13,11 @@ R1 to S3, release-5 (commit 2243d06) for A1 to A5. Change 1 (``ERR_INFO``
 and ``CONFIG.REVISION``, made as an ECO on release 1.1's routed layout) was
 reviewed from the requirements, the plan, the limits and the released
 interface specification, and added E1 to E3, covered in the release 1.2 run
-(release-9).
+(release-9). Change 2 (the macros' input hold met with one planned cell per
+pin, in a new layout of release 1.2's design) was reviewed from the
+requirements, the plan and release 1.2's measured clock, hold, setup and
+power figures, with the kit's timing views of the macros and the delay
+cells, and added H1 to H8, covered in the release 1.3 run (release-11).
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +263,85 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
        sign-off bench and at LANES 8, 4 and 6 (*Top-level testbench*,
        section Results of the release 1.2 bench), and the fault
        ``write_loads_err_info`` is caught.
+   * - H1
+     - The plan made the macro clock lead as large as the budget allows under
+       a 70 ps cap. Release 1.2's skew of 48.9 ps is the macros' 12.2 ps lead
+       plus a register tail of 36.7 ps above the mean, so the cap allows a
+       lead of about 33 ps at SS, and 55 to 64 ps would give 92 to 101 ps of
+       skew. The worst pin's relief depends on its own launching flop, not on
+       the mean.
+     - serious
+     - Skew is the latest minus the earliest ``clk`` sink at SS with the late
+       derate, macros included, and stays at or below 70 ps. Each pin's cell
+       is sized by that pin's own slack at FF with the lead the tree gives;
+       the lead grows only where the path tables show a gain.
+     - check-timing's insertion and skew, sign-off hold at FF and the hold
+       cell count on release-11's layout: 261.3 ps and 56.4 ps at SS, hold
+       +4.4 ps, at most one cell on each macro pin. Passing.
+   * - H2
+     - Removing about 3,300 cells raises the SLVT share, which is a share of
+       all cells.
+     - minor, checked
+     - None needed: release 1.2 has 1.4% SLVT, so the share rises to about
+       1.6% against 25%.
+     - check-timing's SLVT share on release-11's layout: 1.5% (424 of
+       27,596). Passing.
+   * - H3
+     - A fixed total of 3,000 hold cells need not follow from release 1.2's
+       mix, since its classes other than the macro chains were never counted.
+     - minor
+     - Release 1.2's hold cells are counted by class with the same script
+       before the flow changes; the targets are one cell per macro pin and no
+       more than release 1.2 in each other class.
+     - check-hold-cells on release-9's layout (run record hold-1: 4,952 macro
+       input, 680 APB input register, 833 other register) and on
+       release-11's: 520 macro input, one a pin, 555 APB input register,
+       798 other register. Passing.
+   * - H4
+     - General hold repair after the per-pin cells can add a second cell on
+       a macro input net whose first cell falls short, and break the
+       one-cell rule unseen.
+     - minor
+     - The repairs set the macro pins' hold aside (setup repair too, since it
+       also buffers for hold), the planned cells are sized before and after
+       them, and the count reports the cells on each macro pin.
+     - check-hold-cells per pin, with the bad input ``macro_pin_second_cell``;
+       trials hold-t1 to hold-t5 (run record hold-2). Release-11: 1,642 pins
+       with no cell, 520 with one. Passing.
+   * - H5
+     - One cell sized exactly to a typical-only 50 ps hold has no allowance,
+       where the buffer chains carried some.
+     - minor
+     - Each cell is sized for 5 ps of slack over the need at FF, judged in the
+       ECO rounds on parasitics extracted as sign-off extracts them, since
+       the router's own extraction read the macro pins up to 7.8 ps better.
+     - Sign-off hold at FF on release-11: +4.4 ps at a macro input, with the
+       macro classes 5.1 to 6.0 ps over the check in the path tables.
+       Passing.
+   * - H6
+     - "As large as the budget allows" contradicts "the path tables decide",
+       and a lead costs setup on every register-to-macro path, chip and
+       write enables included.
+     - minor
+     - The lead is the smallest that the tables justify: 30 ps, where the
+       planned cells reached their floor while the register-to-macro classes
+       kept over 360 ps of setup.
+     - Path tables by class at the tree stage for leads of 15, 20, 25, 30
+       and 40 ps (trials hold-t10 to hold-t14, run record hold-2).
+   * - H7
+     - Power at TT is 65.4 mW, of which 58.5 mW is the macros' estimate, so
+       the saving is hidden in the total.
+     - minor
+     - The target is set on logic power, the total less the macros' share.
+     - Sign-off power of release-11 against release-9, split in the run
+       record release-11: 6.884 mW of logic against 6.956 mW, 65.363 mW
+       against 65.436 mW in all. Release-10 had missed it (7.016 mW, run
+       record hold-3). Passing.
+   * - H8
+     - A drop-in whose chains are stitched again needs new scan patterns at
+       the chip, and ``CONFIG.REVISION`` cannot tell release 1.3 from 1.2.
+     - minor
+     - The integration notes say both; the function is unchanged, so the
+       revision field stays 1.
+     - *raa_enc integration notes*, section Hand-off.
+

@@ -7,8 +7,7 @@ the row stager on the west of each stack and the column hasher on the east.
 Copies in a stack abut directly, with no routing between them at the top level.
 The ports and registers are given in *raa_enc interface*, and the floorplan and
 pin plan in *raa_enc specification*, section Floorplan. The figures below come
-from the release run release-5 (commit 2243d06, release 1.1) unless another
-run is named.
+from the release run release-11 (release 1.3) unless another run is named.
 
 Hand-off
 ========
@@ -17,15 +16,18 @@ Hand-off
 ``build/flow/views/``. ``make signoff`` builds them too, on its way to the
 sign-off run.
 
-Release 1.2 adds ``ERR_INFO`` and ``CONFIG.REVISION`` by an ECO on release
-1.1's routed database, and its views are built from the ECO's database into
-``build/eco/flow/views/`` (``make eco-views``, or ``make signoff``). The
-ECO keeps the ports, pins, outline and placement of release 1.1, and the
-LEF abstract, pin order and SDC files of the two releases are the same, so
-a chip built on release 1.1 takes release 1.2 without any change of its own
-floorplan or routing. The feedthrough window and the forwarded clock are
-unchanged within 0.5 ps (check-eco-compare in release-9: 0.4 ps at SS and
-0.3 ps at FF at most).
+Release 1.3 is a drop-in for release 1.2. Its die, pins, pin order and pin
+shapes and its supply straps are release 1.2's, and the project's pin table
+check holds the new abstract and pin order to a table generated from
+release 1.2's (*Project checks*, section Pin table). The layout inside is new:
+the cells and their placement, the clock tree and the scan chains differ, and
+the hand-off views must replace release 1.2's as a set. The chains are
+stitched again, so the chip's scan patterns must be generated again from the
+new netlist, and each copy's ``apb_psel`` must be held longer after the
+``pclk`` edge down a stack (section Clocks). ``CONFIG.REVISION`` stays 1, because the function is release
+1.2's, so software can't tell the two releases apart and needn't. Release 1.2
+had been made as an ECO on release 1.1's routed database and kept its
+abstract, so a chip built on release 1.1 takes release 1.3 the same way.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -83,11 +85,12 @@ unchanged within 0.5 ps (check-eco-compare in release-9: 0.4 ps at SS and
      - check-models and check-stack read it for their flat timing
 
 The chip's timing must apply its own derates, because the models carry none of
-the block's. In release-5 all 3,372 boundary arcs of the models agree with
+the block's. In release-11 all 3,372 boundary arcs of the models agree with
 flat timing at SS, TT and FF. On the arcs that set the APB window, the
 forwarded clock and each class of feedthrough, the SS and FF models differ
-from flat timing by at most 0.2 ps, 2% of the narrowest class window (5.9 ps
-at FF), so a chip timed from the views sees the window as it is.
+from flat timing by at most 0.2 ps at SS and 0.1 ps at FF, 3% of the
+narrowest class window (3.9 ps at FF), so a chip timed from the views sees
+the window as it is.
 
 Clocks
 ======
@@ -95,9 +98,9 @@ Clocks
 ``clk`` runs at 1.0 GHz and enters each copy on the west edge, next to
 ``rst_n`` and ``apb_psel``. The block's insertion delay is in its Liberty
 views, and the chip's clock tree must balance it against the stager's and
-hasher's registers. At SS it is 227.1 ps on average at the port
-registers, with 14.0 ps of skew over them, and at most 263.0 ps
-over all 4,215 sinks, the nine macro clock pins included, against a limit of
+hasher's registers. At SS it is 230.9 ps on average over the registers,
+with 12.9 ps of skew over the port registers, and at most 261.3 ps over all
+4,255 sinks, the nine macro clock pins included, against a limit of
 350 ps. The four copies of a stack are separate sinks of the chip's tree.
 
 ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters the top copy of
@@ -131,10 +134,13 @@ at the top copy's pins               the chip must give
 
 Each copy's ``apb_psel`` enters on the west edge from the chip's decoder and
 is sampled on that copy's own ``pclk``. Measured from the ``pclk`` edge at the
-top copy's ``apb_pclk_i``, it must not change before 36.0 ps at SS and 87.7 ps
-at FF for the bottom copy (the other copies need less), and must be valid by
-8,990 ps for the top copy at SS. The check-stack run of each release lists
-these figures for every copy.
+top copy's ``apb_pclk_i``, it must not change before 109.8 ps at SS and
+129.3 ps at FF for the bottom copy (the other copies need less), and must be
+valid by 8,822 ps for the top copy at SS. Release 1.1 needed 36.0 ps, 87.7 ps
+and 8,990 ps, so a chip built on release 1.1 or 1.2 must check its decoder
+against these figures: with fewer hold cells behind the APB inputs, the
+select reaches the APB registers sooner. The check-stack run of each release
+lists these figures for every copy.
 
 In scan shift both clocks run at 100 MHz.
 
@@ -226,46 +232,46 @@ hold at every copy's south pins against the forwarded clock there, hold and
 setup at every copy's APB registers, and lists the feedthroughs and each
 select's window. It also compares the views with flat timing of one copy.
 
-.. list-table:: Stack of four copies, release-5 (check-stack)
+.. list-table:: Stack of four copies, release-11 (check-stack)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - APB hold at the south pins of copies 0 to 3, flat
-     - +11.0, +30.9, +50.7, +70.4 ps
-     - +5.7, +19.7, +33.7, +47.5 ps
+     - +8.9, +26.5, +44.2, +61.7 ps
+     - +3.8, +15.8, +27.8, +39.6 ps
    * - APB hold at the registers of copies 0 to 3, flat
-     - +172.8, +200.0, +225.0, +250.0 ps
-     - +80.2, +100.3, +117.6, +134.1 ps
+     - +101.5, +133.8, +162.2, +182.5 ps
+     - +39.9, +60.4, +79.3, +91.3 ps
    * - setup at the APB input registers of copies 0 to 3, flat
-     - +3,819.2 to +3,629.6 ps
-     - +4,391.6 to +4,269.5 ps
+     - +3,671.4 to +3,492.6 ps
+     - +4,301.2 to +4,182.6 ps
    * - forwarded ``pclk`` through copies 0 to 3, flat
-     - 86.4, 81.0, 81.0, 83.9 ps
+     - 86.5, 81.0, 81.0, 83.9 ps
      - 61.7, 59.5, 59.5, 60.8 ps
    * - worst feedthrough through four copies, flat
-     - 544.8 ps (``apb_paddr``), 4 x 150 ps allowed
-     - 392.7 ps
+     - 547.9 ps (``apb_paddr``), 4 x 150 ps allowed
+     - 390.8 ps (``apb_pwdata``)
    * - worst feedthrough through four copies, views
-     - 519.3 ps, four single copies 536.3 ps
-     - 374.5 ps
+     - 522.3 ps, four single copies 539.4 ps
+     - 372.8 ps
    * - views against flat timing, forwarded clock and every class of
        feedthrough
      - within 0.2 ps
      - within 0.1 ps
    * - own read data, worst setup slack (copy 0) and hold slack
-     - +4,481.0 ps
-     - +121.5 ps (copy 3)
+     - +4,427.4 ps
+     - +129.0 ps (copy 3)
    * - scan links, worst setup and hold slack over all 48
-     - +9,669.4 ps
-     - +80.9 ps
+     - +9,657.5 ps
+     - +87.7 ps
 
 Inside the stack a copy drives only the next copy's input pin instead of
 10 fF, so most bits are a little faster than four single copies, and copy
 0's figures include the BUFx4 that drives the stack's top ports. The pin
 hold grows down the stack because every bit is slower than the forwarded
-clock, and setup at the registers shrinks by about 63 ps a copy at SS for
+clock, and setup at the registers shrinks by about 60 ps a copy at SS for
 the same reason. ``make check-stack-faults`` shows the check failing on a
 copy of the abstract with ``apb_pwrite_o`` moved by one M5 track, on copies of
 the SS model without the arcs of ``apb_pwdata[7]``, of a copy's own
@@ -276,12 +282,13 @@ slower than a data bit.
 Scan chains
 ===========
 
-In each copy the 4,296 flops form 16 chains of 268 or 269 flops, each a stripe
+In each copy the 4,328 flops form 16 chains of 270 or 271 flops, each a stripe
 of the block from ``scan_in[c]`` on the north edge to ``scan_out[c]`` below
-it. The 91 ``pclk`` flops sit together in the middle of chain 6, between two
+it. The 92 ``pclk`` flops sit together in the middle of chain 6, between two
 lockup latches, and every other chain holds ``clk`` flops only. Every chain
 starts and ends on ``clk`` flops, so no lockup latch is needed between
-copies, and a stack forms 16 chains of at most 1,076 flops. The chains are
+copies, and a stack forms 16 chains of at most 1,084 flops. Release 1.3
+stitched the chains again, so its patterns differ from release 1.2's. The chains are
 stitched from each flop's inverted output, so a bit is inverted once per flop
 on its way through, as the netlist shows.
 
@@ -314,10 +321,10 @@ length, so that no strap is fed from one end.
 
 The block's IR-drop analysis feeds each rail at all of its M9 strap shapes
 with an ideal supply, that is, it assumes 0 mV of drop at the block's M9 pins.
-It uses 1.70% of the 2% budget on VSS (11.9 mV) and
+It uses 1.71% of the 2% budget on VSS (12.0 mV) and
 1.20% on VDD (8.4 mV), the worst point at the index-table macro (VSS). Since
-the levels' drops add, the chip's grid may drop at most 0.30% (about
-2.1 mV) from its bumps to the block's M9 straps to stay within 2%
+the levels' drops add, the chip's grid may drop at most 0.29% (about
+2.0 mV) from its bumps to the block's M9 straps to stay within 2%
 overall.
 
 One copy draws 65.4 mW at TT (0.7 V, 25 C) on the testbench's sustained
@@ -365,22 +372,12 @@ then clears both by writing 1 to ``STATUS`` bit 1. On release 1.0 or 1.1
 Sign-off
 ========
 
-Release 1.2 comes from the release run release-9 (commit 1c6ed63), which
-rebuilt release 1.1 bit for bit and gave SIGNOFF PASS for it and for the ECO
-of change 1 (``raa_enc_eco1``), with one item of the change open in
-``signoff/pending`` (timing given back partly on cells off the nets that the
-change touched). Every project check passed on the ECO's
-layout and views, the ECO comparison included: no register endpoint of
-release 1.1 loses more than 4.7 ps of setup or 4.3 ps of hold, apart from
-the endpoints whose paths the patch rebuilt, which are held to non-negative
-slack (run record release-9). The figures below are release 1.1's, and release 1.2
-changes none of them by more than a few tenths of a picosecond at the ports.
-
-Release 1.1 is signed off by the release run release-5, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06. Sign-off
-gave SIGNOFF PASS, and every project check passed, the Liberty match at all
-three corners and the stack check included. Setup slack is +6.3 ps at SS, at
-the 150 ps bound of an APB feedthrough (register paths +38.4 ps), and hold
-slack +6.5 ps at FF, at the output hold of an APB feedthrough. DRC has no judged markers and LVS is clean,
+Release 1.3 comes from the release run release-11, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 8b32370. Sign-off gave
+SIGNOFF PASS, and every project check passed, the Liberty match at all three
+corners, the stack check, the hold cell count and the pin table included.
+Setup slack is +5.1 ps at SS, at the 150 ps bound of an APB feedthrough
+(register paths +42.7 ps), and hold slack +4.4 ps at FF, at a macro input
+and at the output hold of a feedthrough. DRC has no judged markers and LVS is clean,
 both with the memories as black boxes. The hand-off views are those that run
 built.

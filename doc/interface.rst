@@ -4,9 +4,9 @@ raa_enc interface
 
 The block has an input stream on its west edge and an output stream on its
 east edge, both on ``clk``, and an APB slave on ``pclk``. This document
-describes release 1.2. It differs from releases 1.0 and 1.1 only in the
-register ``ERR_INFO`` and the field ``CONFIG.REVISION`` (see Changes from
-release 1.1). The APB bus runs
+describes releases 1.2 and 1.3, which have the same ports and registers. They
+differ from releases 1.0 and 1.1 only in the register ``ERR_INFO`` and the
+field ``CONFIG.REVISION`` (see Changes from release 1.1). The APB bus runs
 through the block from north to south, so that four stacked copies form one
 bus and each copy answers only when its own ``apb_psel`` is high. Widths follow
 the parameter ``LANES`` (4 to 8), and the figures in parentheses are for
@@ -354,7 +354,7 @@ Register map
    * - ``CONFIG``
      - 7:4
      - ``REVISION``
-     - 1 in release 1.2, 0 in releases 1.0 and 1.1
+     - 1 in releases 1.2 and 1.3, 0 in releases 1.0 and 1.1
    * - ``CONFIG``
      - 15:8
      -
@@ -590,16 +590,18 @@ first group.
 Changes from release 1.1
 ========================
 
-Release 1.2 is made as a change to the routed layout of release 1.1, so the
-ports, pins, timing at the ports and every other register keep their
-behaviour. Software tells the releases apart by ``CONFIG.REVISION``.
+Release 1.2 keeps the ports, pins and every other register of release 1.1.
+Release 1.3 is the design of release 1.2 laid out again, with the same ports
+and registers and ``REVISION`` = 1. Software therefore tells releases 1.2
+and 1.3 from the earlier ones by ``CONFIG.REVISION``, but not from each
+other.
 
 .. list-table::
    :header-rows: 1
 
    * - address or field
      - releases 1.0 and 1.1
-     - release 1.2
+     - releases 1.2 and 1.3
    * - ``CONFIG`` (``0x008``)
      - ``0x0100_4000`` + LANES, ``REVISION`` = 0
      - ``0x0100_4010`` + LANES, ``REVISION`` = 1

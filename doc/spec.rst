@@ -440,7 +440,8 @@ pipeline stages load every cycle and are read only with the pulse. The
 APB-side decode sends ``0x028`` through the handshake as the seventh core
 register select. These 32 flops (31 on ``clk``, the payload select bit on
 ``pclk``) and their logic were added to release 1.1's routed layout as an
-ECO (run record eco-1).
+ECO in release 1.2 (run record eco-1), and are laid out with the rest of
+the block from release 1.3 on.
 
 The core side drives the index table for one cycle (``idx_apb_ce``,
 ``idx_apb_we``, ``idx_apb_addr``, ``idx_apb_wdata``), and read data comes back
@@ -523,12 +524,12 @@ instances abut, one instance's ``scan_out`` therefore always meets a ``clk``
 flop at the next one's ``scan_in``, and no crossing between clocks is left
 without a latch. No chain ends on the first stage of a synchroniser.
 
-As built, the 4,296 flops are cut by x into 16 stripes of 268 or 269 flops,
-each stitched from north to south under its own ``scan_in`` pin. The 91
-``pclk`` flops form one segment in the middle of chain 6, the chain nearest to
-them, between two lockup latches (``DLLx1``, each clocked like the flop before
-it). Chain 6 takes correspondingly fewer ``clk`` flops, 89 before the segment
-and 89 after it. Each synchroniser's second stage follows its first stage
+As built in release 1.3, the 4,328 flops are cut by x into 16 stripes of 270
+or 271 flops, each stitched from north to south under its own ``scan_in`` pin.
+The 92 ``pclk`` flops form one segment in the middle of chain 6, the chain
+nearest to them, between two lockup latches (``DLLx1``, each clocked like the
+flop before it). Chain 6 takes correspondingly fewer ``clk`` flops, 89 before
+the segment and 90 after it. Each synchroniser's second stage follows its first stage
 directly in its chain, because the crossing check of sign-off needs a first
 stage to feed its second stage alone, in shift mode as well. The macros are not
 scanned, and their ``ce_in`` is forced off while ``scan_en_i`` is high.
@@ -551,11 +552,12 @@ therefore needs (3,049 + 17,747.5) / 0.53 = 39,240 um^2. The width is
 sqrt(39,240 / 1.4) = 167.4 um, which snaps to 167.616 um on the macro grid
 (0.432 um). The height is 1.4 x 167.616 = 234.7 um, which snaps to 233.28 um
 on pairs of macro-grid rows (4.32 um). A margin of 2.16 um on each side gives
-the die. The table holds the figures of the release run (release-5, commit
-2243d06), with the synthesized utilization from check-floorplan on the same
-layout.
+the die. The outline was set so at RTL freeze (release-5, commit 2243d06,
+3,049 um^2 of synthesized cells), and later releases keep it. The table holds
+the figures of release 1.3's run (release-11, commit 8b32370), with the
+synthesized utilization from check-floorplan on the same layout.
 
-.. list-table:: Floorplan and sizes as built (release-5, commit 2243d06)
+.. list-table:: Floorplan and sizes as built (release-11, commit 8b32370)
    :header-rows: 1
 
    * - figure
@@ -565,24 +567,25 @@ layout.
    * - core
      - 167.616 x 233.28 um (39,101 um^2), aspect 1.39
    * - utilization with the synthesized netlist
-     - 53.2%
+     - 53.3%
    * - synthesis (sign-off's own)
-     - 23,019 cells, 4,296 of them registers
+     - 23,258 cells, 4,328 of them registers
    * - macros
      - nine, 17,747.5 um^2
    * - placed cells after routing (taps, end caps and fill apart)
-     - 31,590
+     - 27,596
    * - cell area after routing (taps, end caps and fill apart)
-     - 4,217 um^2
+     - 3,841 um^2
    * - placed utilization (taps and end caps included)
-     - 56.6%
+     - 55.6%
    * - routed signal wire
-     - 322 mm
+     - 299 mm
 
 The first plan estimated about 47,000 placed cells in about 6,000 um^2 of
 logic, which would have made the core about 179 x 250 um. Both figures were
 estimates, and the plan is now corrected to about 32,000 placed cells, with a
-ceiling of 64,000 in the limits. ``LANES`` can only go from 4 to 8 and every part of the datapath
+ceiling of 64,000 in the limits. Release 1.3 places 27,596, since the macros'
+hold takes one cell a pin instead of chains. ``LANES`` can only go from 4 to 8 and every part of the datapath
 scales with it, so ``LANES = 8``, the top of the range, is the setting nearest
 the estimate. The design is neither padded nor cut to reach it. Placement ends
 above 53% because the clock tree, hold buffers and timing repair add cells
@@ -716,45 +719,116 @@ like the clock, are about 20 ps too fast and get pad buffers from the ECO
 (*Timing constraints*, section APB pin timing, derives the window).
 
 The ``clk`` tree has at most 350 ps insertion at SS and at most 80 ps skew over
-all ``clk`` sinks, macros included. The macros' 50 ps input hold at FF (58 ps
-with uncertainty) is met with hold buffers. Each macro's clock is taken from
-a tree buffer within 40 um of the macro, 15 ps ahead of the registers' mean
-arrival, which is far less than the
-lead that would meet the hold alone and uses little of the skew budget. The
-kit's delay cells are not used for hold, because on the write-data nets shared
-by two stacked message macros they broke the slew limits.
+all ``clk`` sinks, macros included. Skew here is always the latest minus the
+earliest ``clk`` sink at SS with the 5% late derate, the nine macro clock pins
+included, as the project's timing check measures it. The flow keeps it at or
+below 70 ps, which leaves 10 ps of the limit, and the macros' input hold is
+met as the next section derives.
 
-.. list-table:: Measured timing (release-5, commit 2243d06)
+Macro input hold
+----------------
+
+Every macro input has a 50 ps hold time at every corner, from the macros'
+typical-only view. At FF the check at a macro pin reads::
+
+  launch clock (early) + clock to Q + logic and wire + planned cell
+  >= capture clock (late) - reconvergence credit + 8 ps + 50 ps
+
+and the flow aims at 5 ps of slack over it, an allowance for the typical-only
+view. Both clock branches carry the 5% derate in opposite directions, less
+the credit for their common part. The macro clocks are hung 30 ps ahead of
+the registers' mean arrival at SS, which is about 18 ps at FF, but the worst
+pin's relief depends on its own launching flop, not on the mean. A pin of the
+intermediate macros, with its numbers from the release run, shows the need:
+
+.. list-table:: Hold need at ``u_mid_bank.g_bank[1].g_part[0]`` ``addr_in[2]`` at FF (release-11, sign-off's extraction)
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - macro hold time
+     - 50.0
+   * - hold uncertainty
+     - 8.0
+   * - allowance for the typical-only view
+     - 5.0
+   * - capture clock, late (131.7), less the launch clock, early (120.8),
+       less the reconvergence credit (10.0)
+     - 0.9
+   * - clock to QN of the launching ``SDFHx1``, early
+     - -28.8
+   * - logic and wire to the pin (one inverter)
+     - -7.5
+   * - left for the planned cell
+     - 27.6
+
+An ``HB1xp67`` gives about 25 ps into this pin, short of the need, so the
+pin has an ``HB2xp67``, which gives 32.8 ps and leaves 10.2 ps of slack.
+Without a lead, the clock term alone would grow by about 18 ps.
+
+Each macro input pin gets at most one delay or buffer cell, placed at the pin
+after the last branch of its net, so a write-data net shared by two stacked
+message macros gets one cell on each branch and no branch carries the
+other's load. The flow places a cell only where the pin's own hold slack at
+FF is under the 5 ps allowance, and takes the smallest of ``HB1xp67`` to
+``HB4xp67`` that covers the shortfall, judged by timing after each cell is
+placed (``flow/macro_hold.tcl``). It does so at the clock tree, at global
+route and in each ECO round, before and after the general repair, and the
+repair sets the macro pins' hold aside, so it neither adds a second cell nor
+buffers a macro net. The ECO rounds time on parasitics extracted as sign-off
+extracts them. In the release run 518 pins have an ``HB1xp67`` and 2 an
+``HB2xp67`` (25.7 to 33.1 ps at FF, median 30.6 ps, into one macro pin with
+the early derate). Write data takes 508 of the 520, 449 of them on the
+message macros and 13 on the index table, the addresses 9, the write
+enables 2 and a chip enable 1. Each costs 54 to 74 ps at SS (median 67 ps)
+on a register-to-macro path, which keeps over 360 ps of setup at SS (run
+record release-11).
+
+The lead is the smallest that the path tables justified. Leads of 15, 20,
+25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 338 planned cells at global
+route, and the register-to-macro classes kept 369 to 656 ps of setup at
+every lead, while the macro reads gained (run record hold-2). At 30 ps the
+skew is the lead plus the registers' tail above their mean, about 20 ps,
+with some 10 ps for the hang's aim, so the register tail needs no
+tightening. The hang takes each macro's clock from an ungated tree buffer
+through one to four ``BUFx16f``: the tree's levels lie about 45 ps apart,
+and one buffer alone gave either the mean or 35 ps ahead of it. The macros
+land 19 to 40 ps ahead at the tree stage in the release run. The buffers
+ahead of the macro buffer are ``BUFx4``, since each drives one buffer's
+input.
+
+.. list-table:: Measured timing (release-11, commit 8b32370)
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - setup slack at SS, func and shift
-     - +6.3 ps (the 150 ps bound of ``apb_pwdata_i[14]``), register paths
-       +38.4 ps
+     - +5.1 ps (the 150 ps bound of ``apb_paddr_i[10]``), register paths
+       +42.7 ps
      - sign-off timing
    * - hold slack at FF
-     - +6.5 ps (output hold of ``apb_prdata_o[26]``), register paths +7.9 ps
+     - +4.4 ps (``wd_in[12]`` of ``u_idx_table``), output hold of the
+       feedthroughs +4.4 ps
      - sign-off timing
    * - ``clk`` insertion (mean) and skew at SS over the registers
-     - 227.1 ps, 29.4 ps
+     - 230.9 ps, 23.1 ps
      - sign-off clocks
    * - ``clk`` skew at SS over the port registers
-     - 14.0 ps
+     - 12.9 ps
      - sign-off clocks
    * - ``clk`` slew at the registers at TT
-     - 24.1 ps
+     - 23.0 ps
      - sign-off clocks
-   * - ``clk`` insertion and skew at SS over all 4,215 sinks, the nine macro
+   * - ``clk`` insertion and skew at SS over all 4,255 sinks, the nine macro
        clock pins included, with the 5% late derate
-     - 263.0 ps, 48.9 ps
+     - 261.3 ps, 56.4 ps; the macro clock pins at 204.9 to 227.3 ps
      - check-timing on the same layout
    * - worst feedthrough at SS, pin to pin
-     - 144.4 ps (``apb_paddr_i[8]``), forwarded clock 93.3 ps
-     - check-timing and sign-off timing on the same layout
+     - 146.4 ps (``apb_paddr_i[8]``), forwarded clock 88.5 ps
+     - check-timing and check-stack on the same layout
    * - SLVT share
-     - 1.3% (420 of 31,590 cells)
+     - 1.5% (424 of 27,596 cells)
      - check-timing on the same layout
    * - Liberty views against flat timing of the routed block at SS, TT and
        FF, two table points
@@ -781,9 +855,14 @@ side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
 logic, the plan put the block at 90 to 110 mW at TT, about 160 mA from each
 rail.
 
-The release run (release-5) measured 65.4 mW at TT on the testbench
-workload, 58.5 mW of it in the macros. Both rest on the macros' typical-only
-views and are estimates.
+The release run (release-11) measured 65.36 mW at TT on the testbench
+workload, 58.48 mW of it in the macros, so 6.88 mW in the logic, against
+65.44 mW and 6.96 mW in release 1.2. The hold cells draw 0.24 mW less. The
+first cut of release 1.3 (release-10) gave most of that back in input flops
+that the repairs had sized up and in the macro clock chains, so the flow now
+gives spare setup slack back to power in its first ECO round and builds the
+chains from small buffers (run record hold-3). All these rest on the
+macros' typical-only views and are estimates.
 
 Static IR drop was over the limit in the first whole sign-off run
 (signoff-1), at 2.72% on VDD and 4.38% on VSS. The drop built up in the 18 nm
@@ -791,34 +870,29 @@ M1 rails (about 70 ohm per um), which ran up to 5.4 um to an M5 strap, or up
 to 8.7 um as a dead end beside a macro. The grid now has M2 rails beside the
 M1 rails and M5 straps every 5.4 um instead of 10.8 um. M6 stays at a 10.8 um
 pitch because it is the busiest signal layer. With this grid the drop in
-release-5 is 1.70% on VSS (11.9 mV) and 1.20% on VDD, against 2%. The worst
-point is the index-table macro, with 0.3% to spare. Since the levels of a chip
-add their drops, the chip's own grid must leave room for this 1.7%.
+release-11 is 1.71% on VSS (12.0 mV) and 1.20% on VDD, against 2%. The worst
+point is the index-table macro, with 0.29% to spare. Since the levels of a chip
+add their drops, the chip's own grid must leave room for this 1.71%.
 
 Sign-off
 ========
 
-Release 1.2 (change 1, an ECO on release 1.1's layout) comes from the release
-run release-9, with SIGNOFF PASS at both levels and every project check
-passing, the ECO comparison included (run record release-9). One item of the
-change stays open in ``signoff/pending``. Release 1.1 is signed off by the
-release run release-5. It ran
-``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 2243d06,
-under the locked limits that time the APB ports at the block's pins, which
-builds
-the flow from RTL to GDS and views and then runs the whole sign-off and the
-project checks. Sign-off gave SIGNOFF PASS with 28 checks passed, and the
-checks frozen, antenna, rebuilt, levels, faults and record did not apply.
-Every project check passed. The timing, size and power figures of that run
-are in the sections above, and the others follow.
+Release 1.3 is signed off by the release run release-11. It ran ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 8b32370, which
+builds the flow from RTL to GDS and views and then runs the whole sign-off,
+the project checks and the equivalence of the final netlist. Sign-off gave
+SIGNOFF PASS with 28 checks passed, and the checks frozen, antenna, rebuilt,
+levels, faults and record did not apply. Every project check passed. The
+timing, size and power figures of that run are in the sections above, and
+the others follow. The earlier releases and their runs are in *Releases*.
 
-.. list-table:: Further results (release-5, commit 2243d06)
+.. list-table:: Further results (release-11, commit 8b32370)
    :header-rows: 1
 
    * - check
      - result
    * - DRC
-     - 0 judged markers. The 38,838 markers in 12 rules that stock blocks
+     - 0 judged markers. The 38,285 markers in 12 rules that stock blocks
        also break are not judged, and the deck ran on 87 of the die's 432
        windows.
    * - router violations
@@ -830,14 +904,17 @@ are in the sections above, and the others follow.
    * - mutants caught
      - 96.7% overall, 100% in the control logic
    * - code coverage
-     - 100% of lines and branches
+     - 100% of lines (298) and branches (123)
+   * - equivalence of the final netlist with the RTL
+     - equivalent, with ``scan_en_i`` held at 0
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit 7534e86. The RTL files have not changed since
-commits f52f8c4 and f8e3317, and the outline at freeze is the die of section
-Floorplan (171.936 x 237.6 um). The layout has changed since the freeze, in
-the power grid and the scan order for example, but the RTL has not, so
-release-5 signs off the frozen RTL. A later change to the RTL needs a reason
+The RTL was frozen at commit 7534e86 for releases 1.0 and 1.1, with the
+outline at freeze the die of section Floorplan (171.936 x 237.6 um). Change 1
+(``ERR_INFO`` and ``CONFIG.REVISION``, *raa_enc interface*) then changed it,
+first as a patch applied by the ECO of release 1.2 and, from commit 81a40b0,
+in ``rtl/`` itself, byte for byte the patched copy. Release 1.3 signs off
+that RTL with the same outline. A later change to the RTL needs a reason
 from a run record, a review or a failing test.

@@ -571,3 +571,56 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,890
      - 27,328
      - `release-10 <release-10.rst>`_
+   * - hold-t15 to hold-t17
+     - (trials of ce668ed's flow)
+     - final: spare setup slack to power at global route (taken back by the
+       router), ``BUFx4`` ahead of the macro clock buffers, and both; logic
+       power 7.016, 6.956 and 6.952 mW (sign-off power)
+     - +6.5, +4.5, +4.3 (sign-off)
+     - 0
+     - +4.6, +4.3, +4.5 (sign-off)
+     - 1, 3, 3
+     - 0
+     - (not read)
+     - 27,332, 27,567, 27,563
+     - `hold-3 <hold-3.rst>`_
+   * - hold-t18, hold-t19
+     - (trials of ce668ed's flow)
+     - final: the power recovery in the first ECO round, alone and with the
+       ``BUFx4`` chains; logic power 6.956 and 6.886 mW, but hold-t19's
+       ``apb_pwdata_i[1]`` at 151.6 ps in check-timing
+     - +5.1, +3.6 (sign-off)
+     - 0
+     - +4.2, +4.4 (sign-off)
+     - 1, 3
+     - 0
+     - (not read)
+     - 27,363, 27,598
+     - `hold-3 <hold-3.rst>`_
+   * - hold-t20, hold-t21
+     - (trials leading to 8b32370)
+     - final: hold-t19 with 10 ps of window setup margin, and with 100 ps
+       of recovery margin instead; logic power 6.884 and 6.920 mW,
+       feedthroughs 146.4 and 148.9 ps; hold-t20 kept
+     - +5.1, +3.5 (sign-off)
+     - 0
+     - +4.4, +4.3 (sign-off)
+     - 3, 3
+     - 0
+     - (not read)
+     - 27,596, 27,572
+     - `hold-3 <hold-3.rst>`_
+   * - release-11
+     - 8b32370
+     - whole sign-off, clean checkout: SIGNOFF PASS for ``raa_enc`` and
+       every project check passes; at most one cell on each macro pin (520),
+       1,873 hold cells against 6,465, 27,596 placed cells, logic power
+       6.884 mW against release 1.2's 6.956 mW; release 1.3
+     - +5.1
+     - 0
+     - +4.4
+     - 3
+     - 0
+     - 3,841
+     - 27,596
+     - `release-11 <release-11.rst>`_

@@ -8,6 +8,8 @@ commit ce668ed with an empty build folder, on four threads. It took 20 min
 main line) from RTL to GDS and views with the flow of run record hold-2,
 ran the whole sign-off and then the project checks and the equivalence of
 the final netlist. The layout is that of trial hold-t11, stage for stage.
+Its one miss, the logic power, led to the trials of run record hold-3, and
+release-11 replaced this run as release 1.3.
 
 .. code-block:: text
 
