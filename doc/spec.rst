@@ -782,7 +782,10 @@ the early derate). Write data takes 508 of the 520, 449 of them on the
 message macros and 13 on the index table, the addresses 9, the write
 enables 2 and a chip enable 1. Each costs 54 to 74 ps at SS (median 67 ps)
 on a register-to-macro path, which keeps over 360 ps of setup at SS (run
-record release-11).
+record release-11). The choice weighs the delay at FF alone, and the slew at
+SS is then read rather than chosen: the cells' outputs switch in 101 ps on
+the median and 106 ps at worst at SS, against the macros' 227 ps input
+limit, which sign-off's slew check judges with the rest.
 
 The lead is the smallest that the path tables justified. Leads of 15, 20,
 25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 338 planned cells at global
