@@ -15,17 +15,24 @@ Before the flow changed
 
 The main line first took change 1 as written (commit 81a40b0) and ran the
 old flow, trial hold-t0a. It stopped at global route with register setup
-at -47.7 ps, all of it on ``scan_en_i`` into the APB flops' scan enables:
+at -47.7 ps, all of it on ``scan_en_i`` into the APB flops' scan enables.
+The worst path, to ``u_apb_regs.pay_wdata_q[3]`` SE at SS:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   Startpoint: scan_en_i (input port clocked by clk)
-   Endpoint: u_apb_regs.pay_wdata_q[3]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by pclk)
-                         500.0  786.3 v input external delay
-   ...                                994.1   data arrival time
-                        1000.0 1000.0   max_delay
-                          -53.6  946.4   library setup time
-                                  -47.7   slack (VIOLATED)
+   * - point
+     - time (ps)
+   * - input delay of ``scan_en_i`` after the tree (500 ps plus the
+       registers' mean arrival)
+     - 786.3
+   * - arrival at the SE pin, through the port buffer, three repair
+       buffers, ``scan_en_apb_buf`` and five more
+     - 994.1
+   * - required: the 1,000 ps crossing bound less 53.6 ps of setup
+     - 946.4
+   * - slack
+     - -47.7
 
 The flow constraints time that path as a crossing to ``pclk`` with the
 1,000 ps bound, and after the tree the input delay counts from the
@@ -78,8 +85,8 @@ built tree did not need. Placement now leaves hold to the tree stage.
 In hold-t2 a pin with no planned cell still took chains at the tree, five
 ``BUFx2`` deep on ``u_msg_bank.g_bank[0].g_part[1]`` ``wd_in[0]``, driving
 that pin alone. The router's setup repair inserts hold buffers where its
-own moves cost hold (1,444 in hold-t3's tree stage, ``RSZ-0032`` within
-``repair_timing -setup``), so setting the pins aside for the hold repair
+own moves cost hold (1,444 in hold-t3's tree stage, inside the setup
+repair's log), so setting the pins aside for the hold repair
 alone was not enough. From hold-t5 the flow sets the macro pins' hold
 checks aside around both repairs and sizes the planned cells before and
 after them (``flow/macro_hold.tcl``). Every macro pin then has at most one

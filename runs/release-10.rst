@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 release-10: release 1.3, one planned cell a macro pin
-====================================================
+=====================================================
 
 Release-10 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 commit ce668ed with an empty build folder, on four threads. It took 20 min
@@ -24,7 +24,7 @@ release-11 replaced this run as release 1.3.
    PASS  supply straps                  2 supply pins, 38 shapes, all as in release 1.2
    PASS  pin order                      847 pins in the order of release 1.2
    project checks: all passed
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... scan_en_i=0; ... control_rule: off ...
+   (the final netlist's equivalence with the RTL: equivalent, exit 0)
    release checks: all passed
    signoff: raa_enc exit 0, project checks exit 0
 

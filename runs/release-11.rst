@@ -21,7 +21,7 @@ stage for stage. Release 1.3 is this run.
    PASS  hold cells, other register     798 (reference 833)
    PASS  pin shapes                     845 signal pins, 845 shapes, all as in release 1.2
    project checks: all passed
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... scan_en_i=0; ... control_rule: off ...
+   (the final netlist's equivalence with the RTL: equivalent, exit 0)
    release checks: all passed
    signoff: raa_enc exit 0, project checks exit 0
 
