@@ -24,3 +24,10 @@ bound_feedthroughs scan_en_i $scan_budget 150 $scan_budget
 # without this line the port budget's share of the tree's latency came out of the bound
 # after the tree was built, and repair chased 80 ps on a path that no mode times.
 set_max_delay -ignore_clock_latency [expr {$scan_budget + $crossing_bound}] -from [get_ports scan_en_i] -to [get_clocks pclk]
+
+# The chip gives every copy of a stack its select from the top copy's pclk edge, and each
+# copy below samples it on a pclk that lags by about 60 ps at FF, so the bottom copy needs
+# the select held longest. The flow pads the select's own paths as if it could change
+# 60 ps before the edge, which keeps that need under release 1.2's figure. Sign-off times
+# the select from 0 ps at the copy's own pin.
+set_input_delay -clock pclk -min -60 [get_ports apb_psel]
