@@ -17,7 +17,7 @@ interface specification, and added E1 to E3, covered in the release 1.2 run
 pin, in a new layout of release 1.2's design) was reviewed from the
 requirements, the plan and release 1.2's measured clock, hold, setup and
 power figures, with the kit's timing views of the macros and the delay
-cells, and added H1 to H8, covered in the release 1.3 run (release-11).
+cells, and added H1 to H8, covered in the release 1.3 run (release-12).
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +276,7 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-11).
        is sized by that pin's own slack at FF with the lead the tree gives;
        the lead grows only where the path tables show a gain.
      - check-timing's insertion and skew, sign-off hold at FF and the hold
-       cell count on release-11's layout: 261.3 ps and 56.4 ps at SS, hold
+       cell count on release-12's layout: 259.9 ps and 56.9 ps at SS, hold
        +4.4 ps, at most one cell on each macro pin. Passing.
    * - H2
      - Removing about 3,300 cells raises the SLVT share, which is a share of
@@ -284,8 +284,8 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-11).
      - minor, checked
      - None needed: release 1.2 has 1.4% SLVT, so the share rises to about
        1.6% against 25%.
-     - check-timing's SLVT share on release-11's layout: 1.5% (424 of
-       27,596). Passing.
+     - check-timing's SLVT share on release-12's layout: 1.5% (422 of
+       27,588). Passing.
    * - H3
      - A fixed total of 3,000 hold cells need not follow from release 1.2's
        mix, since its classes other than the macro chains were never counted.
@@ -295,8 +295,8 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-11).
        more than release 1.2 in each other class.
      - check-hold-cells on release-9's layout (run record hold-1: 4,952 macro
        input, 680 APB input register, 833 other register) and on
-       release-11's: 520 macro input, one a pin, 555 APB input register,
-       798 other register. Passing.
+       release-12's: 513 macro input, one a pin, 562 APB input register,
+       810 other register. Passing.
    * - H4
      - General hold repair after the per-pin cells can add a second cell on
        a macro input net whose first cell falls short, and break the
@@ -306,8 +306,8 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-11).
        also buffers for hold), the planned cells are sized before and after
        them, and the count reports the cells on each macro pin.
      - check-hold-cells per pin, with the bad input ``macro_pin_second_cell``;
-       trials hold-t1 to hold-t5 (run record hold-2). Release-11: 1,642 pins
-       with no cell, 520 with one. Passing.
+       trials hold-t1 to hold-t5 (run record hold-2). Release-12: 1,649 pins
+       with no cell, 513 with one. Passing.
    * - H5
      - One cell sized exactly to a typical-only 50 ps hold has no allowance,
        where the buffer chains carried some.
@@ -315,8 +315,8 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-11).
      - Each cell is sized for 5 ps of slack over the need at FF, judged in the
        ECO rounds on parasitics extracted as sign-off extracts them, since
        the router's own extraction read the macro pins up to 7.8 ps better.
-     - Sign-off hold at FF on release-11: +4.4 ps at a macro input, with the
-       macro classes 5.1 to 6.0 ps over the check in the path tables.
+     - Sign-off hold at FF on release-12: +4.4 ps at a macro input, with the
+       macro classes 5.1 to 5.7 ps over the check in the path tables.
        Passing.
    * - H6
      - "As large as the budget allows" contradicts "the path tables decide",
@@ -333,8 +333,8 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-11).
        the saving is hidden in the total.
      - minor
      - The target is set on logic power, the total less the macros' share.
-     - Sign-off power of release-11 against release-9, split in the run
-       record release-11: 6.884 mW of logic against 6.956 mW, 65.363 mW
+     - Sign-off power of release-12 against release-9, split in the run
+       record release-12: 6.894 mW of logic against 6.956 mW, 65.372 mW
        against 65.436 mW in all. Release-10 had missed it (7.016 mW, run
        record hold-3). Passing.
    * - H8

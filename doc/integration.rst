@@ -7,7 +7,7 @@ the row stager on the west of each stack and the column hasher on the east.
 Copies in a stack abut directly, with no routing between them at the top level.
 The ports and registers are given in *raa_enc interface*, and the floorplan and
 pin plan in *raa_enc specification*, section Floorplan. The figures below come
-from the release run release-11 (release 1.3) unless another run is named.
+from the release run release-12 (release 1.3) unless another run is named.
 
 Hand-off
 ========
@@ -23,8 +23,8 @@ release 1.2's (*Project checks*, section Pin table). The layout inside is new:
 the cells and their placement, the clock tree and the scan chains differ, and
 the hand-off views must replace release 1.2's as a set. The chains are
 stitched again, so the chip's scan patterns must be generated again from the
-new netlist, and each copy's ``apb_psel`` must be held longer after the
-``pclk`` edge down a stack (section Clocks). ``CONFIG.REVISION`` stays 1, because the function is release
+new netlist. The select's timing down a stack is within release 1.2's
+(section Clocks). ``CONFIG.REVISION`` stays 1, because the function is release
 1.2's, so software can't tell the two releases apart and needn't. Release 1.2
 had been made as an ECO on release 1.1's routed database and kept its
 abstract, so a chip built on release 1.1 takes release 1.3 the same way.
@@ -85,7 +85,7 @@ abstract, so a chip built on release 1.1 takes release 1.3 the same way.
      - check-models and check-stack read it for their flat timing
 
 The chip's timing must apply its own derates, because the models carry none of
-the block's. In release-11 all 3,372 boundary arcs of the models agree with
+the block's. In release-12 all 3,372 boundary arcs of the models agree with
 flat timing at SS, TT and FF. On the arcs that set the APB window, the
 forwarded clock and each class of feedthrough, the SS and FF models differ
 from flat timing by at most 0.2 ps at SS and 0.1 ps at FF, 3% of the
@@ -98,8 +98,8 @@ Clocks
 ``clk`` runs at 1.0 GHz and enters each copy on the west edge, next to
 ``rst_n`` and ``apb_psel``. The block's insertion delay is in its Liberty
 views, and the chip's clock tree must balance it against the stager's and
-hasher's registers. At SS it is 230.9 ps on average over the registers,
-with 12.9 ps of skew over the port registers, and at most 261.3 ps over all
+hasher's registers. At SS it is 229.5 ps on average over the registers,
+with 13.2 ps of skew over the port registers, and at most 259.9 ps over all
 4,255 sinks, the nine macro clock pins included, against a limit of
 350 ps. The four copies of a stack are separate sinks of the chip's tree.
 
@@ -134,13 +134,13 @@ at the top copy's pins               the chip must give
 
 Each copy's ``apb_psel`` enters on the west edge from the chip's decoder and
 is sampled on that copy's own ``pclk``. Measured from the ``pclk`` edge at the
-top copy's ``apb_pclk_i``, it must not change before 109.8 ps at SS and
-129.3 ps at FF for the bottom copy (the other copies need less), and must be
-valid by 8,822 ps for the top copy at SS. Release 1.1 needed 36.0 ps, 87.7 ps
-and 8,990 ps, so a chip built on release 1.1 or 1.2 must check its decoder
-against these figures: with fewer hold cells behind the APB inputs, the
-select reaches the APB registers sooner. The check-stack run of each release
-lists these figures for every copy.
+top copy's ``apb_pclk_i``, it must not change before 13.8 ps at SS and
+76.7 ps at FF for the bottom copy (the other copies need less), and must be
+valid by 8,872 ps for the top copy at SS. Release 1.1 needed 36.0 ps, 87.7 ps
+and 8,990 ps, so a decoder built for release 1.1 or 1.2 holds the select long
+enough, and must make it valid 118 ps sooner. The flow pads the select's
+paths for this (*Timing constraints*, section Exceptions). The check-stack run
+of each release lists these figures for every copy.
 
 In scan shift both clocks run at 100 MHz.
 
@@ -232,40 +232,40 @@ hold at every copy's south pins against the forwarded clock there, hold and
 setup at every copy's APB registers, and lists the feedthroughs and each
 select's window. It also compares the views with flat timing of one copy.
 
-.. list-table:: Stack of four copies, release-11 (check-stack)
+.. list-table:: Stack of four copies, release-12 (check-stack)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - APB hold at the south pins of copies 0 to 3, flat
-     - +8.9, +26.5, +44.2, +61.7 ps
-     - +3.8, +15.8, +27.8, +39.6 ps
+     - +8.8, +26.4, +44.1, +61.5 ps
+     - +3.7, +15.7, +27.6, +39.4 ps
    * - APB hold at the registers of copies 0 to 3, flat
-     - +101.5, +133.8, +162.2, +182.5 ps
-     - +39.9, +60.4, +79.3, +91.3 ps
+     - +93.4, +120.4, +145.7, +171.1 ps
+     - +33.7, +57.8, +77.3, +90.9 ps
    * - setup at the APB input registers of copies 0 to 3, flat
-     - +3,671.4 to +3,492.6 ps
-     - +4,301.2 to +4,182.6 ps
+     - +3,754.0 to +3,574.9 ps
+     - +4,354.6 to +4,235.7 ps
    * - forwarded ``pclk`` through copies 0 to 3, flat
-     - 86.5, 81.0, 81.0, 83.9 ps
+     - 86.5, 81.0, 81.0, 84.0 ps
      - 61.7, 59.5, 59.5, 60.8 ps
    * - worst feedthrough through four copies, flat
-     - 547.9 ps (``apb_paddr``), 4 x 150 ps allowed
-     - 390.8 ps (``apb_pwdata``)
+     - 548.8 ps (``apb_pwdata``), 4 x 150 ps allowed
+     - 392.5 ps (``apb_pwdata``)
    * - worst feedthrough through four copies, views
-     - 522.3 ps, four single copies 539.4 ps
-     - 372.8 ps
+     - 523.1 ps, four single copies 540.2 ps
+     - 374.3 ps
    * - views against flat timing, forwarded clock and every class of
        feedthrough
      - within 0.2 ps
      - within 0.1 ps
    * - own read data, worst setup slack (copy 0) and hold slack
-     - +4,427.4 ps
-     - +129.0 ps (copy 3)
+     - +4,378.8 ps
+     - +128.2 ps (copy 3)
    * - scan links, worst setup and hold slack over all 48
-     - +9,657.5 ps
-     - +87.7 ps
+     - +9,650.1 ps
+     - +91.5 ps
 
 Inside the stack a copy drives only the next copy's input pin instead of
 10 fF, so most bits are a little faster than four single copies, and copy
@@ -372,12 +372,12 @@ then clears both by writing 1 to ``STATUS`` bit 1. On release 1.0 or 1.1
 Sign-off
 ========
 
-Release 1.3 comes from the release run release-11, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 8b32370. Sign-off gave
+Release 1.3 comes from the release run release-12, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 5626b34. Sign-off gave
 SIGNOFF PASS, and every project check passed, the Liberty match at all three
 corners, the stack check, the hold cell count and the pin table included.
-Setup slack is +5.1 ps at SS, at the 150 ps bound of an APB feedthrough
-(register paths +42.7 ps), and hold slack +4.4 ps at FF, at a macro input
+Setup slack is +4.4 ps at SS, at the 150 ps bound of an APB feedthrough
+(register paths +42.2 ps), and hold slack +4.4 ps at FF, at a macro input
 and at the output hold of a feedthrough. DRC has no judged markers and LVS is clean,
 both with the memories as black boxes. The hand-off views are those that run
 built.

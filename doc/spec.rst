@@ -554,10 +554,10 @@ sqrt(39,240 / 1.4) = 167.4 um, which snaps to 167.616 um on the macro grid
 on pairs of macro-grid rows (4.32 um). A margin of 2.16 um on each side gives
 the die. The outline was set so at RTL freeze (release-5, commit 2243d06,
 3,049 um^2 of synthesized cells), and later releases keep it. The table holds
-the figures of release 1.3's run (release-11, commit 8b32370), with the
+the figures of release 1.3's run (release-12, commit 5626b34), with the
 synthesized utilization from check-floorplan on the same layout.
 
-.. list-table:: Floorplan and sizes as built (release-11, commit 8b32370)
+.. list-table:: Floorplan and sizes as built (release-12, commit 5626b34)
    :header-rows: 1
 
    * - figure
@@ -573,9 +573,9 @@ synthesized utilization from check-floorplan on the same layout.
    * - macros
      - nine, 17,747.5 um^2
    * - placed cells after routing (taps, end caps and fill apart)
-     - 27,596
+     - 27,588
    * - cell area after routing (taps, end caps and fill apart)
-     - 3,841 um^2
+     - 3,835 um^2
    * - placed utilization (taps and end caps included)
      - 55.6%
    * - routed signal wire
@@ -584,7 +584,7 @@ synthesized utilization from check-floorplan on the same layout.
 The first plan estimated about 47,000 placed cells in about 6,000 um^2 of
 logic, which would have made the core about 179 x 250 um. Both figures were
 estimates, and the plan is now corrected to about 32,000 placed cells, with a
-ceiling of 64,000 in the limits. Release 1.3 places 27,596, since the macros'
+ceiling of 64,000 in the limits. Release 1.3 places 27,588, since the macros'
 hold takes one cell a pin instead of chains. ``LANES`` can only go from 4 to 8 and every part of the datapath
 scales with it, so ``LANES = 8``, the top of the range, is the setting nearest
 the estimate. The design is neither padded nor cut to reach it. Placement ends
@@ -741,7 +741,7 @@ the registers' mean arrival at SS, which is about 18 ps at FF, but the worst
 pin's relief depends on its own launching flop, not on the mean. A pin of the
 intermediate macros, with its numbers from the release run, shows the need:
 
-.. list-table:: Hold need at ``u_mid_bank.g_bank[1].g_part[0]`` ``addr_in[2]`` at FF (release-11, sign-off's extraction)
+.. list-table:: Hold need at ``u_mid_bank.g_bank[1].g_part[0]`` ``addr_in[2]`` at FF (release-12, sign-off's extraction)
    :header-rows: 1
 
    * - item
@@ -752,18 +752,18 @@ intermediate macros, with its numbers from the release run, shows the need:
      - 8.0
    * - allowance for the typical-only view
      - 5.0
-   * - capture clock, late (131.7), less the launch clock, early (120.8),
-       less the reconvergence credit (10.0)
-     - 0.9
+   * - capture clock, late (130.0), less the launch clock, early (119.8),
+       less the reconvergence credit (9.8)
+     - 0.4
    * - clock to QN of the launching ``SDFHx1``, early
      - -28.8
    * - logic and wire to the pin (one inverter)
-     - -7.5
+     - -7.6
    * - left for the planned cell
-     - 27.6
+     - 27.0
 
 An ``HB1xp67`` gives about 25 ps into this pin, short of the need, so the
-pin has an ``HB2xp67``, which gives 32.8 ps and leaves 10.2 ps of slack.
+pin has an ``HB2xp67``, which gives 32.9 ps and leaves 10.8 ps of slack.
 Without a lead, the clock term alone would grow by about 18 ps.
 
 Each macro input pin gets at most one delay or buffer cell, placed at the pin
@@ -776,16 +776,16 @@ placed (``flow/macro_hold.tcl``). It does so at the clock tree, at global
 route and in each ECO round, before and after the general repair, and the
 repair sets the macro pins' hold aside, so it neither adds a second cell nor
 buffers a macro net. The ECO rounds time on parasitics extracted as sign-off
-extracts them. In the release run 518 pins have an ``HB1xp67`` and 2 an
-``HB2xp67`` (25.7 to 33.1 ps at FF, median 30.6 ps, into one macro pin with
-the early derate). Write data takes 508 of the 520, 449 of them on the
-message macros and 13 on the index table, the addresses 9, the write
-enables 2 and a chip enable 1. Each costs 54 to 74 ps at SS (median 67 ps)
-on a register-to-macro path, which keeps over 360 ps of setup at SS (run
-record release-11). The choice weighs the delay at FF alone, and the slew at
-SS is then read rather than chosen: the cells' outputs switch in 101 ps on
-the median and 106 ps at worst at SS, against the macros' 227 ps input
-limit, which sign-off's slew check judges with the rest.
+extracts them. In the release run 511 pins have an ``HB1xp67`` and 2 an
+``HB2xp67`` (25.7 to 33.3 ps at FF, median 30.6 ps, into one macro pin with
+the early derate). Write data takes 504 of the 513, 447 of them on the
+message macros and 10 on the index table, the addresses 8 and a write
+enable 1. Each costs 54 to 75 ps at SS (median 67 ps) on a register-to-macro
+path, which keeps over 350 ps of setup at SS (run record release-12). The
+choice weighs the delay at FF alone, and the slew at SS is then read rather
+than chosen: the cells' outputs switch in 101 ps on the median and 106 ps
+at worst at SS, against the macros' 227 ps input limit, which sign-off's
+slew check judges with the rest.
 
 The lead is the smallest that the path tables justified. Leads of 15, 20,
 25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 338 planned cells at global
@@ -800,38 +800,38 @@ land 19 to 40 ps ahead at the tree stage in the release run. The buffers
 ahead of the macro buffer are ``BUFx4``, since each drives one buffer's
 input.
 
-.. list-table:: Measured timing (release-11, commit 8b32370)
+.. list-table:: Measured timing (release-12, commit 5626b34)
    :header-rows: 1
 
    * - figure
      - value
      - from
    * - setup slack at SS, func and shift
-     - +5.1 ps (the 150 ps bound of ``apb_paddr_i[10]``), register paths
-       +42.7 ps
+     - +4.4 ps (the 150 ps bound of ``apb_pwdata_i[24]``), register paths
+       +42.2 ps
      - sign-off timing
    * - hold slack at FF
-     - +4.4 ps (``wd_in[12]`` of ``u_idx_table``), output hold of the
+     - +4.4 ps (``wd_in[9]`` of ``u_idx_table``), output hold of the
        feedthroughs +4.4 ps
      - sign-off timing
    * - ``clk`` insertion (mean) and skew at SS over the registers
-     - 230.9 ps, 23.1 ps
+     - 229.5 ps, 22.8 ps
      - sign-off clocks
    * - ``clk`` skew at SS over the port registers
-     - 12.9 ps
+     - 13.2 ps
      - sign-off clocks
    * - ``clk`` slew at the registers at TT
      - 23.0 ps
      - sign-off clocks
    * - ``clk`` insertion and skew at SS over all 4,255 sinks, the nine macro
        clock pins included, with the 5% late derate
-     - 261.3 ps, 56.4 ps; the macro clock pins at 204.9 to 227.3 ps
+     - 259.9 ps, 56.9 ps; the macro clock pins at 203.0 to 225.5 ps
      - check-timing on the same layout
    * - worst feedthrough at SS, pin to pin
-     - 146.4 ps (``apb_paddr_i[8]``), forwarded clock 88.5 ps
+     - 146.1 ps (``apb_pwdata_i[1]``), forwarded clock 88.5 ps
      - check-timing and check-stack on the same layout
    * - SLVT share
-     - 1.5% (424 of 27,596 cells)
+     - 1.5% (422 of 27,588 cells)
      - check-timing on the same layout
    * - Liberty views against flat timing of the routed block at SS, TT and
        FF, two table points
@@ -858,8 +858,8 @@ side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
 logic, the plan put the block at 90 to 110 mW at TT, about 160 mA from each
 rail.
 
-The release run (release-11) measured 65.36 mW at TT on the testbench
-workload, 58.48 mW of it in the macros, so 6.88 mW in the logic, against
+The release run (release-12) measured 65.37 mW at TT on the testbench
+workload, 58.48 mW of it in the macros, so 6.89 mW in the logic, against
 65.44 mW and 6.96 mW in release 1.2. The hold cells draw 0.24 mW less. The
 first cut of release 1.3 (release-10) gave most of that back in input flops
 that the repairs had sized up and in the macro clock chains, so the flow now
@@ -873,15 +873,15 @@ M1 rails (about 70 ohm per um), which ran up to 5.4 um to an M5 strap, or up
 to 8.7 um as a dead end beside a macro. The grid now has M2 rails beside the
 M1 rails and M5 straps every 5.4 um instead of 10.8 um. M6 stays at a 10.8 um
 pitch because it is the busiest signal layer. With this grid the drop in
-release-11 is 1.71% on VSS (12.0 mV) and 1.20% on VDD, against 2%. The worst
+release-12 is 1.71% on VSS (12.0 mV) and 1.20% on VDD, against 2%. The worst
 point is the index-table macro, with 0.29% to spare. Since the levels of a chip
 add their drops, the chip's own grid must leave room for this 1.71%.
 
 Sign-off
 ========
 
-Release 1.3 is signed off by the release run release-11. It ran ``make
-signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 8b32370, which
+Release 1.3 is signed off by the release run release-12. It ran ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 5626b34, which
 builds the flow from RTL to GDS and views and then runs the whole sign-off,
 the project checks and the equivalence of the final netlist. Sign-off gave
 SIGNOFF PASS with 28 checks passed, and the checks frozen, antenna, rebuilt,
@@ -889,13 +889,13 @@ levels, faults and record did not apply. Every project check passed. The
 timing, size and power figures of that run are in the sections above, and
 the others follow. The earlier releases and their runs are in *Releases*.
 
-.. list-table:: Further results (release-11, commit 8b32370)
+.. list-table:: Further results (release-12, commit 5626b34)
    :header-rows: 1
 
    * - check
      - result
    * - DRC
-     - 0 judged markers. The 38,285 markers in 12 rules that stock blocks
+     - 0 judged markers. The 38,149 markers in 12 rules that stock blocks
        also break are not judged, and the deck ran on 87 of the die's 432
        windows.
    * - router violations

@@ -615,7 +615,8 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - whole sign-off, clean checkout: SIGNOFF PASS for ``raa_enc`` and
        every project check passes; at most one cell on each macro pin (520),
        1,873 hold cells against 6,465, 27,596 placed cells, logic power
-       6.884 mW against release 1.2's 6.956 mW; release 1.3
+       6.884 mW against release 1.2's 6.956 mW; the select held longer
+       down a stack, so replaced by release-12
      - +5.1
      - 0
      - +4.4
@@ -624,3 +625,30 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,841
      - 27,596
      - `release-11 <release-11.rst>`_
+   * - hold-t22 to hold-t24
+     - (trials leading to 5626b34)
+     - final: the flow lets the APB select change 45, 55 and 60 ps before
+       the edge; the bottom copy's select need falls from 129.3 ps to 90.6,
+       70.2 and 76.7 ps at FF; hold-t24 kept
+     - +4.9, +2.4, +4.4 (sign-off)
+     - 0
+     - +4.5, +4.4, +4.4 (sign-off)
+     - 0, 0, 2
+     - 0
+     - (not read)
+     - 27,573, 27,579, 27,588
+     - `hold-3 <hold-3.rst>`_
+   * - release-12
+     - 5626b34
+     - whole sign-off, clean checkout: SIGNOFF PASS for ``raa_enc`` and
+       every project check passes; at most one cell on each macro pin (513),
+       1,885 hold cells, 27,588 placed cells, logic power 6.894 mW, the
+       bottom copy's select held 76.7 ps at FF; release 1.3
+     - +4.4
+     - 0
+     - +4.4
+     - 2
+     - 0
+     - 3,835
+     - 27,588
+     - `release-12 <release-12.rst>`_

@@ -113,4 +113,61 @@ SS, and 27,596 placed cells. Its output hold at FF fell to +4.4 ps
 (``apb_pwdata_i[6]``), since the window now sits 2 ps further from the
 setup bound. The larger recovery margin of hold-t21 recovered less and still
 left a bit at 148.9 ps. The flow of commit 8b32370 takes hold-t20's
-settings, and the release run release-11 builds it.
+settings, and the release run release-11 builds it (run record release-11).
+
+The select down a stack
+=======================
+
+Release-11 met every target, but its stack check showed that the chip
+would have to hold each copy's ``apb_psel`` longer than before. Measured
+from the top copy's ``pclk`` edge, the bottom copy needed it held until
+109.8 ps at SS and 129.3 ps at FF, against 36.0 and 87.7 ps in release 1.1
+(and release 1.2, which kept its paths). Each copy meets its own hold at the
+pin, so no check fails, but a chip built on release 1.2 would. The select's
+paths to the APB registers had become shorter with fewer hold cells behind
+the APB inputs (555 against 680). The flow constraints now let the select
+change before the edge at its own pin, so that repair pads its paths; sign-off
+still times it from 0 ps.
+
+.. list-table:: Select need of the bottom copy (check-stack, flat, after the top copy's edge)
+   :header-rows: 1
+
+   * - trial
+     - select may change from (flow only)
+     - SS (ps)
+     - FF (ps)
+     - sign-off setup, hold (ps)
+     - logic power (mW)
+   * - release-11
+     - 0 ps
+     - 109.8
+     - 129.3
+     - +5.1, +4.4
+     - 6.884
+   * - hold-t22
+     - -45 ps
+     - 43.2
+     - 90.6
+     - +4.9, +4.5
+     - 6.886
+   * - hold-t23
+     - -55 ps
+     - 6.8
+     - 70.2
+     - +2.4, +4.4
+     - 6.896
+   * - hold-t24
+     - -60 ps
+     - 13.8
+     - 76.7
+     - +4.4, +4.4
+     - 6.894
+
+At -45 ps the need stayed a few picoseconds over release 1.2's at both
+corners. At -55 and -60 ps it fell well under it; the repair pads the
+paths unevenly, so the two do not fall in order. Hold-t23 came out with
+2.4 ps of setup at a feedthrough bound, a draw of its layout that the
+select's padding does not reach, and the flow takes -60 ps, with 4.4 ps.
+The APB input register class rose only to 546 to 562 hold cells in these
+trials, against 680 in release 1.2. The flow of commit 5626b34 takes
+hold-t24's constraint, and the release run release-12 builds it.

@@ -8,7 +8,9 @@ commit 8b32370 with an empty build folder, on four threads. It took 22 min
 run record hold-3: ``BUFx4`` ahead of each macro clock buffer, the first ECO
 round giving setup slack over 50 ps back to power, and 10 ps of setup
 margin in the feedthrough window. The layout is that of trial hold-t20,
-stage for stage. Release 1.3 is this run.
+stage for stage. It passed every check, but its stack check showed the chip
+a longer select hold, and release-12 replaced it as release 1.3 (run record
+hold-3).
 
 .. code-block:: text
 

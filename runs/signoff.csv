@@ -2,17 +2,17 @@ name,figure,value
 raa_enc,bench_group_cycles,256
 raa_enc,bench_latency_cycles,522
 raa_enc,bench_out_bits_per_cycle,512
-raa_enc,cell_area_um2,3841.14
+raa_enc,cell_area_um2,3835.2
 raa_enc,core_area_um2,39101.5
 raa_enc,die_area_um2,40852
 raa_enc,excepted_endpoints,684
 raa_enc,exceptions,10
-raa_enc,hold_slack_ns,0.004355
+raa_enc,hold_slack_ns,0.004367
 raa_enc,latency_spread_cycles,0
-raa_enc,max_delays_ns,729.508
+raa_enc,max_delays_ns,749.818
 raa_enc,period_ns,1
-raa_enc,power_mw,65.3626
-raa_enc,setup_slack_ns,0.005134
+raa_enc,power_mw,65.3721
+raa_enc,setup_slack_ns,0.00436
 raa_enc,synth_cells,23258
 raa_enc,timed_endpoints,22873
-raa_enc,wire_length_um,298972
+raa_enc,wire_length_um,298632
