@@ -65,16 +65,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew
 
-# the net's driver pin, or NULL
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return NULL
-}
-
 # Whether a net of the tree reaches the clk port through buffers and
 # inverters alone, that is, not from behind a clock gate.
 proc ungated_clk_net {net} {
@@ -136,10 +126,10 @@ puts [format "cts: mean clk arrival at %d registers %.1f ps" $registers $registe
 # Each macro gets a buffer of its own, set beside a buffer of the tree
 # and driving the wire to the macro's clock pin, so the tree's nets carry
 # no long branch. The feed is the tree net whose arrival, with that
-# buffer's delay, best meets the registers' mean less the lead; distance
+# buffer's delay, best meets the registers' mean less the advance; distance
 # counts against it. Each buffer ahead of it adds about one stage: the
 # tree's levels lie about 45 ps apart, so with one buffer the nearest
-# arrivals fell either at the mean or 35 ps ahead of it, and the lead fell
+# arrivals fell either at the mean or 35 ps ahead of it, and the advance fell
 # in between, and a macro among gated branches had no ungated feed near
 # enough to meet it at all. A lone buffer's feed lies within a bound
 # distance: one fed over 113 um was timed late by the estimates, and hold
@@ -151,7 +141,7 @@ proc box_centre {box} {
 }
 
 proc best_feed {pin_x pin_y intrinsic stage} {
-  global tree_buffers register_mean macro_clock_lead macro_feed_ps_per_um macro_wire_ps_per_um macro_feed_max_um macro_chain_max_um \
+  global tree_buffers register_mean macro_clock_advance macro_feed_ps_per_um macro_wire_ps_per_um macro_feed_max_um macro_chain_max_um \
     macro_chain_stages_max
   set dbu [[ord::get_db_block] getDefUnits]
   set best_cost 1e18
@@ -172,7 +162,7 @@ proc best_feed {pin_x pin_y intrinsic stage} {
     set arrival [get_property [get_pins [$candidate getName]/A] arrival_max_rise]
     for {set stages [expr {$distance > $reach ? 2 : 1}]} {$stages <= $macro_chain_stages_max} {incr stages} {
       set delay [expr {$intrinsic + ($stages - 1) * $stage + $macro_wire_ps_per_um * $distance}]
-      set cost [expr {abs($arrival + $delay + $macro_clock_lead - $register_mean) + $macro_feed_ps_per_um * $distance + $stages - 1}]
+      set cost [expr {abs($arrival + $delay + $macro_clock_advance - $register_mean) + $macro_feed_ps_per_um * $distance + $stages - 1}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best [list $candidate $arrival $distance $stages]
@@ -275,9 +265,9 @@ foreach entry $macro_clock_pins {
 # A delay timed through one buffer says little of two, so every hang's
 # timed error is kept, and each macro ends on its best.
 proc macro_error {pin} {
-  global register_mean macro_clock_lead
+  global register_mean macro_clock_advance
   set arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
-  expr {abs($arrival + $macro_clock_lead - $register_mean)}
+  expr {abs($arrival + $macro_clock_advance - $register_mean)}
 }
 
 set tried [dict create]

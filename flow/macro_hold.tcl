@@ -32,6 +32,7 @@ proc pin_slack {iterm kind} {
   return $slack
 }
 
+# the net's driver pin, or NULL (the clock tree stage uses it too)
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {

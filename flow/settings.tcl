@@ -123,11 +123,11 @@ set macro_feed_ps_per_um 0.3
 set macro_feed_max_um    40
 set macro_chain_max_um   90
 set macro_wire_ps_per_um 0.15
-# The macros' clock lead over the registers' mean at SS. Leads of 15, 20,
+# The macros' clock advance over the registers' mean at SS. Advances of 15, 20,
 # 25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 335 planned cells at
 # global route, and the register-to-macro paths kept over 360 ps of setup
 # at each (trials hold-t10 to hold-t14); 30 is the smallest at the floor.
-set macro_clock_lead     30
+set macro_clock_advance  30
 # Macro input hold: at most one delay cell at each macro input pin, sized
 # by the pin's own hold slack at FF to keep the allowance that the
 # memories' typical-only views call for. The nominal delays (ps at FF into
