@@ -131,8 +131,8 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-12).
        30 to 35 ps early at FF, which is 55 to 64 ps at SS, and leaves under
        25 ps of the 80 ps skew for everything else.
      - minor
-     - Macro input hold is met with hold buffers. The macro clocks lead the
-       registers' mean by only 15 ps.
+     - Macro input hold is met with hold buffers. The macro clocks run ahead of
+       the registers' mean by only 15 ps.
      - Sign-off hold at FF (+9.2 ps) and sign-off clocks (224 ps insertion,
        23.8 ps skew at SS over the registers), with check-timing's insertion
        and skew check on the same layout (257.5 ps, 34.5 ps over all 4,215
@@ -264,17 +264,17 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-12).
        section Results of the release 1.2 bench), and the fault
        ``write_loads_err_info`` is caught.
    * - H1
-     - The plan made the macro clock lead as large as the budget allows under
-       a 70 ps cap. Release 1.2's skew of 48.9 ps is the macros' 12.2 ps lead
+     - The plan made the macro clock advance as large as the budget allows under
+       a 70 ps cap. Release 1.2's skew of 48.9 ps is the macros' 12.2 ps advance
        plus a register tail of 36.7 ps above the mean, so the cap allows a
-       lead of about 33 ps at SS, and 55 to 64 ps would give 92 to 101 ps of
+       advance of about 33 ps at SS, and 55 to 64 ps would give 92 to 101 ps of
        skew. The worst pin's relief depends on its own launching flop, not on
        the mean.
      - serious
      - Skew is the latest minus the earliest ``clk`` sink at SS with the late
        derate, macros included, and stays at or below 70 ps. Each pin's cell
-       is sized by that pin's own slack at FF with the lead the tree gives;
-       the lead grows only where the path tables show a gain.
+       is sized by that pin's own slack at FF with the advance the tree gives;
+       the advance grows only where the path tables show a gain.
      - check-timing's insertion and skew, sign-off hold at FF and the hold
        cell count on release-12's layout: 259.9 ps and 56.9 ps at SS, hold
        +4.4 ps, at most one cell on each macro pin. Passing.
@@ -320,13 +320,13 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-12).
        Passing.
    * - H6
      - "As large as the budget allows" contradicts "the path tables decide",
-       and a lead costs setup on every register-to-macro path, chip and
+       and an advance costs setup on every register-to-macro path, chip and
        write enables included.
      - minor
-     - The lead is the smallest that the tables justify: 30 ps, where the
+     - The advance is the smallest that the tables justify: 30 ps, where the
        planned cells reached their floor while the register-to-macro classes
        kept over 360 ps of setup.
-     - Path tables by class at the tree stage for leads of 15, 20, 25, 30
+     - Path tables by class at the tree stage for advances of 15, 20, 25, 30
        and 40 ps (trials hold-t10 to hold-t14, run record hold-2).
    * - H7
      - Power at TT is 65.4 mW, of which 58.5 mW is the macros' estimate, so

@@ -764,7 +764,7 @@ intermediate macros, with its numbers from the release run, shows the need:
 
 An ``HB1xp67`` gives about 25 ps into this pin, short of the need, so the
 pin has an ``HB2xp67``, which gives 32.9 ps and leaves 10.8 ps of slack.
-Without a lead, the clock term alone would grow by about 18 ps.
+Without an advance, the clock term alone would grow by about 18 ps.
 
 Each macro input pin gets at most one delay or buffer cell, placed at the pin
 after the last branch of its net, so a write-data net shared by two stacked
@@ -787,11 +787,11 @@ than chosen: the cells' outputs switch in 101 ps on the median and 106 ps
 at worst at SS, against the macros' 227 ps input limit, which sign-off's
 slew check judges with the rest.
 
-The lead is the smallest that the path tables justified. Leads of 15, 20,
+The advance is the smallest that the path tables justified. Advances of 15, 20,
 25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 338 planned cells at global
 route, and the register-to-macro classes kept 369 to 656 ps of setup at
-every lead, while the macro reads gained (run record hold-2). At 30 ps the
-skew is the lead plus the registers' tail above their mean, about 20 ps,
+every advance, while the macro reads gained (run record hold-2). At 30 ps the
+skew is the advance plus the registers' tail above their mean, about 20 ps,
 with some 10 ps for the hang's aim, so the register tail needs no
 tightening. The hang takes each macro's clock from an ungated tree buffer
 through one to four ``BUFx16f``: the tree's levels lie about 45 ps apart,

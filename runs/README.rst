@@ -470,7 +470,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 31,750
      - `hold-2 <hold-2.rst>`_
    * - hold-t1 to hold-t3
-     - (trials leading to a864871)
+     - (trials before a864871)
      - global route: planned cells at the tree, then no hold repair at
        placement, then the macro pins set aside in hold repair; 5,778,
        4,732 and 3,648 hold cells, 1,183, 553 and 316 macro pins over one
@@ -483,7 +483,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 31,303, 30,274, 29,267
      - `hold-2 <hold-2.rst>`_
    * - hold-t4
-     - (trial leading to a864871)
+     - (trial before a864871)
      - global route: macro clock feeds up to 80 um away; skew 58.6 ps at
        the tree but 1,215 planned cells; not kept
      - +23.4
@@ -495,7 +495,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 29,561
      - `hold-2 <hold-2.rst>`_
    * - hold-t5, hold-t5e
-     - (trials leading to a864871)
+     - (trials before a864871)
      - final: the macro pins set aside around setup repair too, at most one
        cell a pin (3,164 hold cells); sign-off slack +5.5 ps setup, +0.9 ps
        hold at a macro pin, and +4.1 ps with the ECO on sign-off's kind of
@@ -509,10 +509,10 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 28,786, 28,889
      - `hold-2 <hold-2.rst>`_
    * - hold-t6 to hold-t9
-     - (trials leading to a864871)
+     - (trials before a864871)
      - global route (hold-t9: clock tree): macro clock chains of two
        buffers, passes, a 90 um reach and the best timed hang; macros -52.4
-       to +68.9 ps off their lead, hold-t9 stopped at 89.7 ps of skew
+       to +68.9 ps off their advance, hold-t9 stopped at 89.7 ps of skew
      - (tree stage)
      - (tree stage)
      - (tree stage)
@@ -522,8 +522,8 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 28,316 to 28,744
      - `hold-2 <hold-2.rst>`_
    * - hold-t10
-     - (trial leading to a864871)
-     - final: chains of up to four buffers, lead 15 ps, macros 11.4 to
+     - (trial before a864871)
+     - final: chains of up to four buffers, advance 15 ps, macros 11.4 to
        28.8 ps ahead; 1,217 planned cells, skew 47.6 ps (flow)
      - +8.3
      - 0
@@ -534,7 +534,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 28,307
      - `hold-2 <hold-2.rst>`_
    * - hold-t11
-     - a864871 (lead 30 ps)
+     - a864871 (advance 30 ps)
      - final: 244 planned cells, 1,600 hold cells; check-timing skew
        58.7 ps; sign-off slack and electrical pass
      - +8.9 (flow)
@@ -547,7 +547,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - `hold-2 <hold-2.rst>`_
    * - hold-t12 to hold-t14
      - (trials of a864871's flow)
-     - global route at leads of 40, 20 and 25 ps: 338, 1,014 and 643
+     - global route at advances of 40, 20 and 25 ps: 338, 1,014 and 643
        planned cells
      - +23.6, +20.9, +23.4
      - 0
@@ -598,7 +598,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 27,363, 27,598
      - `hold-3 <hold-3.rst>`_
    * - hold-t20, hold-t21
-     - (trials leading to 8b32370)
+     - (trials before 8b32370)
      - final: hold-t19 with 10 ps of window setup margin, and with 100 ps
        of recovery margin instead; logic power 6.884 and 6.920 mW,
        feedthroughs 146.4 and 148.9 ps; hold-t20 kept
@@ -626,7 +626,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 27,596
      - `release-11 <release-11.rst>`_
    * - hold-t22 to hold-t24
-     - (trials leading to 5626b34)
+     - (trials before 5626b34)
      - final: the flow lets the APB select change 45, 55 and 60 ps before
        the edge; the bottom copy's select need falls from 129.3 ps to 90.6,
        70.2 and 76.7 ps at FF; hold-t24 kept

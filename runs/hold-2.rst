@@ -1,6 +1,6 @@
-==========================================================
-hold-2: one planned cell per macro pin, and the clock lead
-==========================================================
+=============================================================
+hold-2: one planned cell per macro pin, and the clock advance
+=============================================================
 
 Release 1.3 lays release 1.2's design out again and meets the macros'
 input hold with at most one delay cell on each macro input pin, counted as
@@ -102,19 +102,19 @@ ECO rounds now time on parasitics extracted from the layout as sign-off
 extracts them (``flow/extract.tcl``), and hold-t5e, hold-t5 with that ECO,
 read +4.1 ps of hold at sign-off (``wd_in[221]`` of the same macro).
 
-The macro clock lead
-====================
+The macro clock advance
+=======================
 
-Hold-t5's tree hung every macro behind its lead: the registers' mean was
-265.5 ps, the lead 15 ps, and the macros came 2.7 ps ahead to 37.9 ps
+Hold-t5's tree hung every macro behind its advance: the registers' mean was
+265.5 ps, the advance 15 ps, and the macros came 2.7 ps ahead to 37.9 ps
 behind it (``u_mid_bank.g_bank[1].g_part[1]`` at 303.4 ps, fed over
 47.7 um). The tree's levels lie about 45 ps apart, and one buffer from the
 nearest feed gave either the mean or about 35 ps ahead of it, with the
-lead in between. Hold-t4 let a feed lie 80 um away instead of 40 um: skew
+advance in between. Hold-t4 let a feed lie 80 um away instead of 40 um: skew
 fell to 58.6 ps, but the late macro stayed late and the planned cells rose
 to 1,215 at the tree, so it was not kept. The hang then took chains:
 
-.. list-table:: Macro clock hang, lead 15 ps
+.. list-table:: Macro clock hang, advance 15 ps
    :header-rows: 1
 
    * - trial
@@ -145,18 +145,18 @@ to 1,215 at the tree, so it was not kept. The hang then took chains:
 ``u_mid_bank.g_bank[1].g_part[1]`` sits among the accumulate stages' gated
 branches, which a macro may not use, and its only ungated feed within 90 um
 arrives 244.7 ps late. Only a chain of four from the tree's first level
-(124.5 ps, 53 um away) brings it near its lead. Hold-t10 reached GDS with
+(124.5 ps, 53 um away) brings it near its advance. Hold-t10 reached GDS with
 1,217 planned cells, 28,307 placed cells and 47.6 ps of skew from the
 flow's final extraction.
 
-With the hang near its target, the lead was tried at 15, 20, 25, 30 and
+With the hang near its target, the advance was tried at 15, 20, 25, 30 and
 40 ps, each from the same placement:
 
-.. list-table:: Lead against planned cells
+.. list-table:: Advance against planned cells
    :header-rows: 1
 
    * - trial
-     - lead (ps)
+     - advance (ps)
      - macros ahead of the mean (ps)
      - planned cells at global route
      - hold cells at global route (macro, APB, other)
@@ -193,7 +193,7 @@ With the hang near its target, the lead was tried at 15, 20, 25, 30 and
      - 65.4
 
 The path tables of the tree stage (``make placed-paths``, func, placement
-estimates) show what the lead costs. From 15 ps (hold-t10) to 30 ps
+estimates) show what the advance costs. From 15 ps (hold-t10) to 30 ps
 (hold-t11) the register-to-macro classes keep 369 to 378 ps (acc1 to
 intermediate write), 415 to 403 ps (input to message macros), 635 to
 656 ps (index gather) and 412 to 419 ps (index table) of setup, and the
@@ -201,7 +201,7 @@ macro reads gain (intermediate read to acc2, 206 to 223 ps). No class
 within 20 ps of setup changed. At 40 ps the cells did not fall further,
 because the message macros' pins cluster within a few ps of the
 allowance and the hang lands within about 10 ps of its target, and the
-skew rose. The lead is therefore 30 ps, the smallest at the floor. The
+skew rose. The advance is therefore 30 ps, the smallest at the floor. The
 register tail needed no tightening: the registers span about 20 ps at the
 tree, so skew stays under 70 ps with the macros 30 ps ahead.
 
@@ -219,7 +219,7 @@ checkout.
 
 Left open: the macros' hang is judged on placement estimates, and the
 message macros' pins sit close to the allowance, so a few picoseconds of
-lead or of extraction move hundreds of them across it (hold-t11 and
+advance or of extraction move hundreds of them across it (hold-t11 and
 hold-t12). The ``other register`` class sits close to its release 1.2
 count of 833: 817 at global route and 821 at GDS in hold-t11, but 835 to
 869 at global route in hold-t12 to hold-t14.
