@@ -2,7 +2,7 @@
 
 # This file is read before the Makefile sets its own folders, so the
 # prerequisites take the same defaults here.
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR ?= build/equiv$(LEVEL_SUFFIX)
 EQUIV_FLOW_DIR = $(or $(BUILD_DIR),build/flow)
 EQUIV_FILELIST = $(or $(RTL_FILELIST),rtl/files.f)
 EQUIV_RTL_LISTED := $(shell sed -e 's://.*::' -e 's:#.*::' $(EQUIV_FILELIST) 2>/dev/null)
