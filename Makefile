@@ -7,10 +7,23 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Levels: raa_enc at 1.0 GHz, and raa_enc_fast, its 1.2 GHz speed grade
+# from the same RTL in the same outline. Each has its own build folder,
+# constraints, layout settings (flow/levels) and sign-off configuration.
+LEVEL ?= raa_enc
+LEVELS := raa_enc raa_enc_fast
+ifeq ($(LEVEL),raa_enc)
+LEVEL_SUFFIX :=
+else ifeq ($(LEVEL),raa_enc_fast)
+LEVEL_SUFFIX := _fast
+else
+$(error LEVEL must be one of $(LEVELS), not $(LEVEL))
+endif
+
 DESIGN ?= raa_enc
 LANES ?= 8
-BUILD_DIR ?= build/flow
-SDC ?= constraints/flow.sdc
+BUILD_DIR ?= build/flow$(LEVEL_SUFFIX)
+SDC ?= constraints/flow$(LEVEL_SUFFIX).sdc
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 RTL_FILELIST ?= rtl/files.f
 
@@ -20,7 +33,7 @@ RTL_LISTED := $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILELIST) 2>/dev/null
 RTL_FILES := $(foreach file,$(RTL_LISTED),$(if $(wildcard $(file)),$(file),$(dir $(RTL_FILELIST))$(file)))
 SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc $(dir $(SDC))*.tcl))
 
-export DESIGN LANES BUILD_DIR SDC PLATFORM_DIR THREADS RTL_FILELIST
+export LEVEL DESIGN LANES BUILD_DIR SDC PLATFORM_DIR THREADS RTL_FILELIST
 
 # synthesis libraries: slow corner, LVT, macros last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -35,7 +48,7 @@ export SYNTH_DIR := $(B)
 # final outputs, where sign-off reads them
 FINAL := $(B)/final
 VIEWS := $(B)/views
-VIEW_SDC ?= constraints/func.sdc
+VIEW_SDC ?= constraints/func$(LEVEL_SUFFIX).sdc
 VIEW_SHIFT_SDC ?= constraints/shift.sdc
 VIEW_CORNERS := ss tt ff
 export VIEW_SDC VIEW_SHIFT_SDC
@@ -49,7 +62,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 RCX_RUN = openroad -no_splash -threads $(THREADS) -exit
 
 # inputs of each stage and of each stage gate
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/levels/$(LEVEL).tcl $(SDC_FILES) tools/tools.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
 STAGE_INPUTS_1_synth := $(RTL_FILELIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
 STAGE_INPUTS_2_floorplan := $(B)/1_synth.v $(B)/1_synth.gate flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
 STAGE_INPUTS_3_pdn := $(B)/2_floorplan.odb $(B)/2_floorplan.gate flow/pdn.tcl $(FLOW_COMMON)
@@ -117,7 +130,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEW
 define stamp_rule
 $(B)/$(1).stamp: $$(STAGE_INPUTS_$(1)) FORCE
 	@mkdir -p $(LOGS)
-	@{ echo "$$(DESIGN) $$(LANES) $$(SDC) $$(THREADS) $$(SYNTH_LIBS)"; sha256sum $$(STAGE_INPUTS_$(1)); } | sha256sum > $$@.new
+	@{ echo "$$(LEVEL) $$(DESIGN) $$(LANES) $$(SDC) $$(THREADS) $$(SYNTH_LIBS)"; sha256sum $$(STAGE_INPUTS_$(1)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
@@ -250,7 +263,7 @@ placed-paths: $(B)/5_cts.odb flow/paths.tcl
 
 PATHS_DIR := $(FINAL)/paths
 PATHS_LAYOUT ?= $(FINAL)/$(DESIGN).def
-SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS := build/signoff/$(LEVEL)/parasitics
 PATH_TABLES := func_ss_setup shift_ss_setup func_ff_hold shift_ff_hold
 
 paths: $(foreach table,$(PATH_TABLES),$(PATHS_DIR)/$(table).rpt)
@@ -266,7 +279,7 @@ $(PATHS_DIR)/%.rpt: flow/paths.tcl FORCE
 # Sign-off: the block to GDS and views, the whole sign-off run, then the
 # project's own checks on the final layout and views and the equivalence
 # of the final netlist. One whole run at a time: it takes up to 36 GB.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 4
 # --record on the release run, which writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -282,7 +295,7 @@ signoff: gds views $(B)/synth/$(DESIGN).v
 
 # slack and electrical checks alone, between layouts
 signoff-slack: gds
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_slack -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff_slack.log
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_slack$(LEVEL_SUFFIX) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff_slack.log
 
 # Each bad input must make the gate fail with a report of its fault.
 GATE_CASES := sdc_unmatched unconstrained macro_overlap macro_off_track supply_open scan_broken

@@ -1,6 +1,6 @@
 # Project checks of the targets that sign-off does not measure, and their bad inputs
 
-CHECKS_OUT := build/checks
+CHECKS_OUT := build/checks$(LEVEL_SUFFIX)
 CHECK_LOG_DIR ?= $(CHECKS_OUT)
 CHECK_RUN = $(PNR_RUN)
 KIT_CELLS := $(CHECKS_OUT)/cells/asap7_cells.v
@@ -11,12 +11,12 @@ FINAL_DIR ?= $(B)/final
 FINAL_LAYOUT ?= $(FINAL_DIR)/$(DESIGN).def
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 FLOORPLAN_LAYOUT ?= $(B)/4_1_global_place.def
-FLOORPLAN_SETTINGS ?= flow/settings.tcl
+FLOORPLAN_SETTINGS ?= flow/settings.tcl flow/levels/$(LEVEL).tcl
 FLOORPLAN_LEGALIZED ?= $(if $(findstring 4_1_global_place,$(FLOORPLAN_LAYOUT)),0,1)
 FLOORPLAN_ROUTED ?= 0
 TIMING_LAYOUT ?= $(B)/4_2_place.def
 TIMING_SPEF ?= none
-TIMING_SDC ?= constraints/flow.sdc
+TIMING_SDC ?= $(SDC)
 XPROP_FILELIST ?= $(RTL_FILELIST)
 XPROP_NETLIST ?=
 SCAN_LAYOUT ?= $(B)/4_2_place.def
@@ -30,7 +30,7 @@ CHECK_LINES := grep -E '^(PASS|FAIL|INFO|      |layout|timing|floorplan check|sc
 
 check-floorplan:
 	@mkdir -p $(CHECK_LOG_DIR)
-	@CHECK_LAYOUT=$(FLOORPLAN_LAYOUT) CHECK_SETTINGS=$(FLOORPLAN_SETTINGS) CHECK_LEGALIZED=$(FLOORPLAN_LEGALIZED) \
+	@CHECK_LEVEL=$(LEVEL) CHECK_LAYOUT=$(FLOORPLAN_LAYOUT) CHECK_SETTINGS="$(FLOORPLAN_SETTINGS)" CHECK_LEGALIZED=$(FLOORPLAN_LEGALIZED) \
 	  CHECK_ROUTED=$(FLOORPLAN_ROUTED) CHECK_SYNTH=$(B)/1_synth.v CHECK_CHAINS=$(SCAN_CHAINS) \
 	  $(CHECK_RUN) checks/floorplan.tcl > $(CHECK_LOG_DIR)/floorplan.log 2>&1; \
 	  status=$$?; $(CHECK_LINES) $(CHECK_LOG_DIR)/floorplan.log; exit $$status
@@ -98,7 +98,7 @@ FINAL_EQUIV_LIBS = $(SYNTH_LIBS) $(foreach group,AO INVBUF OA SIMPLE SEQ,$(first
 .PHONY: release-checks final-equivalence
 
 final-equivalence:
-	$(MAKE) --no-print-directory equivalence EQUIV_DIR=build/equiv_final EQUIV_DB=$(FINAL_DIR)/$(DESIGN).odb EQUIV_LIBS="$(FINAL_EQUIV_LIBS)"
+	$(MAKE) --no-print-directory equivalence EQUIV_DIR=build/equiv_final$(LEVEL_SUFFIX) EQUIV_DB=$(FINAL_DIR)/$(DESIGN).odb EQUIV_LIBS="$(FINAL_EQUIV_LIBS)"
 
 release-checks:
 	@failed=""; \
@@ -144,7 +144,7 @@ endef
 
 LAYOUT_FAULTS := pin_side pin_layer lane_order macro_rotated keepout chain_broken sync_split \
   slow_feedthrough late_clock_sink slvt_share scan_chain_short
-PATCH_FAULTS := utilization xprop_out_valid
+PATCH_FAULTS := core_outline xprop_out_valid
 
 check-faults:
 	@echo "base layout $(FAULT_BASE): the floorplan check must pass on it"
@@ -159,7 +159,7 @@ check-faults:
 	$(call fault_case,keepout,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/keepout/layout.def,^FAIL  macro keep-outs. cells)
 	$(call fault_case,chain_broken,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/chain_broken/layout.def,^FAIL  scan chains .*chain 3 does not reach)
 	$(call fault_case,sync_split,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/sync_split/layout.def,^FAIL  scan chains .*follows the synchroniser stage u_apb_regs.u_en_sync.stage1_q)
-	$(call fault_case,utilization,check-floorplan FLOORPLAN_LAYOUT=$(FAULT_BASE) FLOORPLAN_SETTINGS=$(FAULTS_OUT)/utilization/tree/flow/settings.tcl,^FAIL  utilization setting)
+	$(call fault_case,core_outline,check-floorplan FLOORPLAN_LAYOUT=$(FAULT_BASE) FLOORPLAN_SETTINGS="$(FAULTS_OUT)/core_outline/tree/flow/settings.tcl flow/levels/$(LEVEL).tcl",^FAIL  core outline setting)
 	$(call fault_case,slow_feedthrough,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slow_feedthrough/layout.def,^FAIL  feedthroughs. SS .*apb_pwrite_i)
 	$(call fault_case,late_clock_sink,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/late_clock_sink/layout.def,^FAIL  clk insertion. SS .*u_idx_table.u_sram.u_macro/clk)
 	$(call fault_case,slvt_share,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slvt_share/layout.def,^FAIL  SLVT share)

@@ -3,16 +3,24 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 
 set layout     [check_env CHECK_LAYOUT]
-set settings   [check_env CHECK_SETTINGS flow/settings.tcl]
+set level      [check_env CHECK_LEVEL raa_enc]
+set settings   [check_env CHECK_SETTINGS "flow/settings.tcl flow/levels/$level.tcl"]
 set synth_file [check_env CHECK_SYNTH build/flow/1_synth.v]
 set chain_file [check_env CHECK_CHAINS build/flow/scan_chains.txt]
-set limits     [check_env CHECK_LIMITS signoff/raa_enc.limits.toml]
+set limits     [check_env CHECK_LIMITS signoff/$level.limits.toml]
 set need_wires [check_env CHECK_ROUTED 0]
 set legalized  [check_env CHECK_LEGALIZED 1]
 
 # targets of the specification
+# Both levels keep release 1.3's core, so that either is a drop-in.
+set core_outline {167.616 233.28}
 set utilization_target 0.53
 set utilization_tolerance 0.01
+# The speed grade synthesizes at 0.833 ns, where the adders take faster and
+# larger structures. Its budget is release 1.3's synthesized cell area of
+# 3,075 um2 plus 10%, so at most 3,383 um2 of cells with the 17,748 um2 of
+# macros on the same core, about 54%.
+set fast_cell_area_max [expr {1.10 * 3075.4}]
 set aspect_range {1.3 1.5}
 set twin_tolerance 0.5
 set chain_tolerance 1
@@ -36,8 +44,10 @@ proc master_area {master} {
 }
 
 namespace eval flow_settings {}
-if {[catch {namespace eval flow_settings [list source $settings]} message]} {
-  error "cannot read settings $settings: $message"
+foreach file $settings {
+  if {[catch {namespace eval flow_settings [list source $file]} message]} {
+    error "cannot read settings $file: $message"
+  }
 }
 proc setting {name} {
   set ::flow_settings::$name
@@ -65,9 +75,11 @@ if {[llength $macros] == 0} {
 puts "layout $layout: [llength $cells] cells, [llength $macros] macros"
 
 # utilization: setting, synthesized netlist on this core, placed cells
-set setting_value [setting utilization]
-item [expr {abs($setting_value - $utilization_target) <= $utilization_tolerance}] \
-  "utilization setting" [format "%.3f (%.2f +- %.2f)" $setting_value $utilization_target $utilization_tolerance]
+set setting_value [list [setting core_width] [setting core_height]]
+item [expr {abs([lindex $setting_value 0] - [lindex $core_outline 0]) < 1e-6 && abs([lindex $setting_value 1] - [lindex $core_outline 1]) < 1e-6}] \
+  "core outline setting" [format "%.3f x %.3f um (%.3f x %.3f)" {*}$setting_value {*}$core_outline]
+item [expr {abs([um [$core dx]] - [lindex $core_outline 0]) < 1e-6 && abs([um [$core dy]] - [lindex $core_outline 1]) < 1e-6}] \
+  "core outline" [format "%.3f x %.3f um (%.3f x %.3f)" [um [$core dx]] [um [$core dy]] {*}$core_outline]
 
 if {![file readable $synth_file]} {
   error "cannot read synthesized netlist $synth_file"
@@ -91,9 +103,20 @@ if {$synth_count == 0 || [llength $unknown] > 0} {
   error "synthesized netlist $synth_file: $synth_count cells read, unknown masters [lsort -unique $unknown]"
 }
 set synth_utilization [expr {$synth_area / $core_area}]
-item [expr {abs($synth_utilization - $utilization_target) <= $utilization_tolerance}] "utilization, synthesized" \
-  [format "%.3f (%.1f um2 over core %.2f x %.2f um, %d cells and macros; %.2f +- %.2f)" \
-    $synth_utilization $synth_area [um [$core dx]] [um [$core dy]] $synth_count $utilization_target $utilization_tolerance]
+if {$level eq "raa_enc_fast"} {
+  set synth_macro_area 0.0
+  foreach macro $macros {
+    set synth_macro_area [expr {$synth_macro_area + [master_area [$macro getMaster]]}]
+  }
+  set utilization_max [expr {($fast_cell_area_max + $synth_macro_area) / $core_area}]
+  item [expr {$synth_utilization <= $utilization_max}] "utilization, synthesized" \
+    [format "%.3f (%.1f um2 over core %.2f x %.2f um, %d cells and macros; at most %.3f, cells %.0f um2)" \
+      $synth_utilization $synth_area [um [$core dx]] [um [$core dy]] $synth_count $utilization_max $fast_cell_area_max]
+} else {
+  item [expr {abs($synth_utilization - $utilization_target) <= $utilization_tolerance}] "utilization, synthesized" \
+    [format "%.3f (%.1f um2 over core %.2f x %.2f um, %d cells and macros; %.2f +- %.2f)" \
+      $synth_utilization $synth_area [um [$core dx]] [um [$core dy]] $synth_count $utilization_target $utilization_tolerance]
+}
 
 set placed_area 0.0
 foreach inst [concat $cells $macros] {

@@ -1,6 +1,9 @@
-# Synthesis and layout: functional timing with scan enable left free
+# Synthesis and layout: functional timing with scan enable left free (the speed grade's file sets its own period)
 set constraints_dir [file dirname [info script]]
 set clk_period 1000
+if {[info exists speed_grade_period]} {
+  set clk_period $speed_grade_period
+}
 set pclk_period 10000
 source $constraints_dir/clocks.tcl
 

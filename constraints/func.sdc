@@ -1,6 +1,9 @@
-# Functional mode: clk at 1 GHz, scan off
+# Functional mode: clk at 1 GHz (the speed grade's file sets its own period), scan off
 set constraints_dir [file dirname [info script]]
 set clk_period 1000
+if {[info exists speed_grade_period]} {
+  set clk_period $speed_grade_period
+}
 set pclk_period 10000
 source $constraints_dir/clocks.tcl
 

@@ -31,15 +31,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core from the utilization definition: standard cells plus macros
-# over the core, with the netlist as synthesized. Width snaps to the
-# macro grid (sites and M5 tracks), height to whole macro-grid rows.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area / $aspect_ratio)}] $macro_grid_x]
-set core_height [snap [expr {$core_width * $aspect_ratio}] [expr {2 * $macro_grid_y}]]
+# The outline is fixed (settings). Utilization counts standard cells
+# and macros over the core, with the netlist as synthesized.
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
   $cell_area $macro_area $core_width $core_height \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -15,18 +15,17 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # after the last branch, where each drives one pin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*}
 
-# SLVT cells are capped at a quarter of all cells; repair takes them only if allowed
-set slvt_share_max 0.25
-set repair_with_slvt 0
-
 # Routing: M8 and M9 carry power alone. M1 holds the cells' pins and rails,
 # so signals start on M2.
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
-# floorplan: utilization counts standard cells and macros over the core
-set utilization  0.53
-set aspect_ratio 1.4
+# Floorplan. The outline is release 1.3's, fixed for both levels so that
+# either is a drop-in: at RTL freeze its standard cells and macros filled
+# 53% of this core, about 1.4 times as tall as wide. A derived outline
+# would step with the netlist's area and move every pin.
+set core_width   167.616
+set core_height  233.28
 set core_margin  2.16
 set macro_grid_x 0.432
 set macro_grid_y 2.16
@@ -42,14 +41,10 @@ set pins_north_south_layer M5
 set pin_centre_gap 6.0
 set pins_north_span {0.18 0.82}
 
-# power grid (um). The M5 pitch bounds the run of rail from a cell to
-# its nearest strap; at 10.8 um the rails beside the macros alone
-# dropped up to 30 mV.
+# power grid (um); the M5 and M6 pitches are the level's
 set rail_width    0.018
 set m5_width      0.12
-set m5_pitch      5.4
 set m6_width      0.288
-set m6_pitch      10.8
 set m7_width      0.544
 set m7_pitch      21.6
 set top_width     1.6
@@ -123,11 +118,6 @@ set macro_feed_ps_per_um 0.3
 set macro_feed_max_um    40
 set macro_chain_max_um   90
 set macro_wire_ps_per_um 0.15
-# The macros' clock advance over the registers' mean at SS. Advances of 15, 20,
-# 25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 335 planned cells at
-# global route, and the register-to-macro paths kept over 360 ps of setup
-# at each (trials hold-t10 to hold-t14); 30 is the smallest at the floor.
-set macro_clock_advance  30
 # Macro input hold: at most one delay cell at each macro input pin, sized
 # by the pin's own hold slack at FF to keep the allowance that the
 # memories' typical-only views call for. The nominal delays (ps at FF into

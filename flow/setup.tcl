@@ -3,6 +3,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# the level's own settings: raa_enc or its speed grade raa_enc_fast
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "raa_enc"}]
+source $flow_dir/levels/$level.tcl
+
 # A session of one corner, for the timing views of the block
 if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
   set corners [list $::env(VIEW_CORNER)]
@@ -181,6 +185,40 @@ proc feedthrough_cells_to_slvt {} {
             $inst swapMaster $twin_master
             incr swapped
           }
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
+# Cells of the paths short of setup slack take their SLVT twins, same
+# footprint and pins: every LVT cell on the worst path of each endpoint
+# under the margin. The macro pins' hold cells and the clock tree stay.
+# Returns how many were swapped.
+proc critical_cells_to_slvt {margin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match HB* $master] || [string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+        set twin_master [$db findMaster $twin]
+        if {$twin_master ne "NULL"} {
+          $inst swapMaster $twin_master
+          incr swapped
         }
       }
     }

@@ -1,0 +1,88 @@
+include = "signoff/raa_enc_fast.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow_fast/synth/raa_enc.v"
+def = "build/flow_fast/final/raa_enc.def"
+gds = "build/flow_fast/final/raa_enc.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func_fast.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories: our own behavioural models (the kit's ORs writes, and the 64x256 has none)
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.sv"]
+
+# scan is stitched in layout
+[[inserted]]
+hold = { scan_en_i = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# Static IR: the specification's macro estimates on top of Liberty power,
+# scaled from 1.0 to 1.2 GHz, since they are switching power
+[power]
+mode = "func"
+macro_mw.fakeram7_256x256 = 6.0
+macro_mw.fakeram7_64x256 = 3.6
+macro_mw.fakeram7_256x32 = 1.2
+
+# crossings between clk and pclk, and the asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn_i"]
+modes = ["func"]
+reason = "both reset pins are asynchronous; each reaches only two-flop synchronisers, rst_n one in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_en_q*", "u_apb_regs.req_q*", "u_apb_regs.ack_q*", "u_apb_regs.u_presetn_sync.stage2_q*"]
+reason = "CTRL.EN, the request and acknowledge toggles, and the APB reset's copy for the core, each through sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.pay_*"]
+reason = "request payload, held while the request toggle is outstanding and loaded on clk only once the synchronised toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.resp_*"]
+reason = "response words, written with the acknowledge toggle and read on pclk only after the synchronised acknowledge matches the request"
+
+# Scan shift passes between the clocks only through the two lockup latches, which hold
+# the last clk bit for half a cycle before the pclk flops take it and the other way round.
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["shift"]
+reason = "scan shift path through a lockup latch; both clocks run at 100 MHz in shift and the latch gives the half-cycle hold margin"
+
+# lockup latches between the clk and pclk parts of chain 6
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock; they are transparent only while their clock is low and hold the shifted bit across the change"
+
+# Placed cells: release 1.3 placed 27,588. The speed grade's netlist is
+# budgeted at 10% more synthesized area, and its clock tree and repairs
+# add in proportion, so the bound is release 1.3's figure plus 10%, set
+# before the first release run of this level.
+[[goal]]
+figure = "placed_cells"
+max = 30400
