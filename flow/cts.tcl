@@ -363,6 +363,10 @@ repair_design
 refresh_timing -placement
 size_macro_hold_cells -placement $cts_setup_margin
 set exempt [exempt_macro_pins]
+if {$slvt_swap_margin ne ""} {
+  puts "cts: [critical_cells_to_slvt $slvt_swap_margin] cells on paths under $slvt_swap_margin ps to SLVT"
+  refresh_timing -placement
+}
 repair_timing -setup -setup_margin $cts_setup_margin
 refresh_timing -placement
 repair_timing -hold -hold_margin $cts_hold_margin

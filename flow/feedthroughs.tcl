@@ -89,6 +89,26 @@ proc strip_feedthrough {cells} {
       incr index
       continue
     }
+    # an inverter pair with buffers between its halves goes whole, with
+    # every load of its second half; synthesis at 0.833 ns left one so on
+    # the APB reset, where the synchroniser it fed could not be held
+    if {[string match INV* $master] && !$fixed} {
+      set chain [list $inst]
+      set later [expr {$index + 1}]
+      while {$later < [llength $middle] && [string match BUF* [[[lindex $middle $later] getMaster] getName]]} {
+        lappend chain [lindex $middle $later]
+        incr later
+      }
+      set pair_end [lindex $middle $later]
+      if {[llength $chain] > 1 && $pair_end ne "" && [string match INV* [[$pair_end getMaster] getName]]
+          && ![net_is_fixed [[single_pin $pair_end output] getNet]]
+          && [llength [lmap cell $chain {expr {[llength [[[single_pin $cell output] getNet] getITerms]] == 2 ? 1 : [continue]}}]] == [llength $chain]} {
+        bypass_cells $input_net [concat $chain [list $pair_end]]
+        set index [expr {$later + 1}]
+        continue
+      }
+    }
+
     set next [lindex $middle [expr {$index + 1}]]
     if {[string match INV* $master] && $next ne "" && [string match INV* [[$next getMaster] getName]]
         && [llength [$output_net getITerms]] == 2 && !$fixed

@@ -32,7 +32,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The core's M5 straps cross the macros and drop onto their M4 supply pins.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_.*} -halo $macro_halo
+# The index table is 8.4 um wide, so only one or two straps of each net
+# cross it, and its supply pins set the block's worst drop. A level can
+# give it M5 straps of its own at a finer pitch, joined to the core's M6.
+set macro_cells {fakeram7_.*}
+if {$index_macro_m5_pitch ne ""} {
+  set macro_cells {fakeram7_64x256 fakeram7_256x256}
+  define_pdn_grid -name index_macro -voltage_domains CORE -macro -cells {fakeram7_256x32} -halo $macro_halo
+  add_pdn_stripe -grid index_macro -layer M5 -width $m5_width -pitch $index_macro_m5_pitch -offset [expr {$index_macro_m5_pitch / 2}]
+  add_pdn_connect -grid index_macro -layers {M4 M5}
+  add_pdn_connect -grid index_macro -layers {M5 M6}
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

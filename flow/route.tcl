@@ -50,6 +50,10 @@ if {$::env(STEP) eq "global"} {
   refresh_timing -global_routing
   size_macro_hold_cells -global_routing $route_setup_margin
   set exempt [exempt_macro_pins]
+  if {$slvt_swap_margin ne ""} {
+    puts "route: [critical_cells_to_slvt $slvt_swap_margin] cells on paths under $slvt_swap_margin ps to SLVT"
+    refresh_timing -global_routing
+  }
   repair_timing -setup -setup_margin $route_setup_margin
   refresh_timing -global_routing
   repair_timing -hold -hold_margin $route_hold_margin

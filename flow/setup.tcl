@@ -192,15 +192,19 @@ proc feedthrough_cells_to_slvt {} {
   return $swapped
 }
 
-# Cells of the paths short of setup slack take their SLVT twins, same
-# footprint and pins: every LVT cell on the worst path of each endpoint
-# under the margin. The macro pins' hold cells and the clock tree stay.
-# Returns how many were swapped.
+# Cells of the register paths short of setup slack take their SLVT
+# twins, same footprint and pins: every LVT cell on the worst path of each
+# register endpoint under the margin. Paths from or to a port are left to
+# their own budgets (the feedthroughs to their window), and the macro
+# pins' hold cells and the clock tree stay. Returns how many were swapped.
 proc critical_cells_to_slvt {margin} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set swapped 0
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
+      continue
+    }
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {

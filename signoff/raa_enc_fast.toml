@@ -1,10 +1,14 @@
 include = "signoff/raa_enc_fast.limits.toml"
 design = "design.json"
 
+# the level's build folder; a trial's folder is given with -D build=...
+[vars]
+build = "build/flow_fast"
+
 [files]
-synth = "build/flow_fast/synth/raa_enc.v"
-def = "build/flow_fast/final/raa_enc.def"
-gds = "build/flow_fast/final/raa_enc.gds"
+synth = "$build/synth/raa_enc.v"
+def = "$build/final/raa_enc.def"
+gds = "$build/final/raa_enc.gds"
 
 # modes
 [[mode]]
@@ -35,10 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
-# Static IR: the specification's macro estimates on top of Liberty power,
-# scaled from 1.0 to 1.2 GHz, since they are switching power
+# Power and static IR: the workload at this level's period, and the
+# specification's macro estimates on top of Liberty power, scaled from
+# 1.0 to 1.2 GHz, since they are switching power
 [power]
 mode = "func"
+workload = "+test=workload +seed=1 +period_ns=0.833"
 macro_mw.fakeram7_256x256 = 6.0
 macro_mw.fakeram7_64x256 = 3.6
 macro_mw.fakeram7_256x32 = 1.2

@@ -9,6 +9,7 @@ set repair_with_slvt 0
 # dropped up to 30 mV.
 set m5_pitch 5.4
 set m6_pitch 10.8
+set index_macro_m5_pitch ""
 
 # The macros' clock advance over the registers' mean at SS. Advances of 15, 20,
 # 25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 335 planned cells at
