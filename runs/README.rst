@@ -652,3 +652,30 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,835
      - 27,588
      - `release-12 <release-12.rst>`_
+   * - fast-t0
+     - 4712c72
+     - global route of ``raa_enc_fast`` with release 1.3's flow at
+       0.833 ns, stopped at the -15 ps floor by the scan enable's paths;
+       every class met on sign-off's constraints at the tree stage (loop
+       +13.2 ps)
+     - -60.0
+     - -18,022
+     - -44.7
+     - 0
+     - not routed
+     - (not read)
+     - 28,405
+     - `fast-1 <fast-1.rst>`_
+   * - fast-t1 to fast-t3
+     - (trials before abe0bd3)
+     - final: the scan enable bounded, then the index table's own straps
+       (VSS 1.49%), then the feedthrough builder's fix for the APB reset;
+       hold -137.7, -138.2 and +3.6 ps; fast-t3 kept
+     - +3.6, (not run), +4.8 (sign-off)
+     - 0
+     - -137.6, (not run), +4.7 (sign-off)
+     - 0, 1, 2 (over derated capacity; none without free tracks)
+     - 0
+     - (not read)
+     - 28,684, 28,999, 28,763
+     - `fast-1 <fast-1.rst>`_

@@ -7,16 +7,16 @@ set slvt_share_max 0.20
 set repair_with_slvt 0
 set slvt_swap_margin 20.0
 
-# Power grid pitches (um). The M5 pitch bounds the run of rail from a cell
-# to its nearest strap; at 10.8 um the rails beside the macros alone
-# dropped up to 30 mV.
+# Power grid pitches (um), raa_enc's. The worst drop lay at the narrow
+# index table, crossed by one or two M5 straps of each net: it gets M5
+# straps of its own, which took VSS from a projected 2.05% to 1.49% with
+# the macro estimates scaled to 1.2 GHz (trial fast-t2).
 set m5_pitch 5.4
 set m6_pitch 10.8
-# M5 straps of the index table's own, where the drop lies
 set index_macro_m5_pitch 1.08
 
-# The macros' clock advance over the registers' mean at SS. Advances of 15, 20,
-# 25, 30 and 40 ps left 1,046, 1,014, 643, 201 and 335 planned cells at
-# global route, and the register-to-macro paths kept over 360 ps of setup
-# at each (trials hold-t10 to hold-t14); 30 is the smallest at the floor.
+# The macros' clock advance over the registers' mean at SS stays raa_enc's.
+# At 0.833 ns the tree stage left 492 planned cells and the register-to-macro
+# classes over 250 ps of setup with it (trial fast-t3), so the tables give
+# no reason to move it.
 set macro_clock_advance 30
