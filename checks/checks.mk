@@ -1,10 +1,17 @@
 # Project checks of the targets that sign-off does not measure, and their bad inputs
 
+# Each level's checks read its own build folder and constraints and write to
+# its own folder: build/checks for raa_enc, build/checks_fast for raa_enc_fast.
 CHECKS_OUT := build/checks$(LEVEL_SUFFIX)
 CHECK_LOG_DIR ?= $(CHECKS_OUT)
 CHECK_RUN = $(PNR_RUN)
 KIT_CELLS := $(CHECKS_OUT)/cells/asap7_cells.v
 SRAM_MODELS := $(sort $(wildcard sim/models/fakeram7_*.sv))
+# The level's functional clk period (ps) from its functional constraints: the
+# speed grade's file sets speed_grade_period, func.sdc its own clk_period.
+# Empty when neither is found, which fails the checks that need it.
+LEVEL_CLK_PERIOD = $(firstword $(shell sed -n -e 's/^set speed_grade_period \([0-9.]*\) *$$/\1/p' $(VIEW_SDC) 2>/dev/null) \
+  $(shell sed -n -e 's/^set clk_period \([0-9.]*\) *$$/\1/p' $(VIEW_SDC) 2>/dev/null))
 
 # inputs: the stage that CI checks, the placed design, and the final layout
 FINAL_DIR ?= $(B)/final
@@ -97,8 +104,14 @@ FINAL_EQUIV_LIBS = $(SYNTH_LIBS) $(foreach group,AO INVBUF OA SIMPLE SEQ,$(first
 
 .PHONY: release-checks final-equivalence
 
+FINAL_EQUIV_DIR := build/equiv_final$(LEVEL_SUFFIX)
+
+# The database is named by its full path, which no rule makes, so that the
+# check reads the final layout as it is and never rebuilds it; its netlist is
+# written anew each time, as the folder serves any build folder of the level.
 final-equivalence:
-	$(MAKE) --no-print-directory equivalence EQUIV_DIR=build/equiv_final$(LEVEL_SUFFIX) EQUIV_DB=$(FINAL_DIR)/$(DESIGN).odb EQUIV_LIBS="$(FINAL_EQUIV_LIBS)"
+	rm -f $(FINAL_EQUIV_DIR)/in/$(DESIGN).v
+	$(MAKE) --no-print-directory equivalence EQUIV_DIR=$(FINAL_EQUIV_DIR) EQUIV_DB=$(abspath $(FINAL_DIR)/$(DESIGN).odb) EQUIV_LIBS="$(FINAL_EQUIV_LIBS)"
 
 release-checks:
 	@failed=""; \
@@ -168,8 +181,13 @@ check-faults:
 	@sed 's/\.Y(out_valid))/.Y(out_valid_cut))/' $(FINAL_NETLIST) > $(FAULTS_OUT)/xprop_netlist_undriven/netlist.v
 	$(call fault_case,xprop_netlist_undriven,check-xprop XPROP_NETLIST=$(FAULTS_OUT)/xprop_netlist_undriven/netlist.v,^xprop: out_valid bit 0 unknown)
 	$(call fault_case,scan_chain_short,check-scan-shift SCAN_LAYOUT=$(FAULTS_OUT)/scan_chain_short/layout.def,^FAIL  chain  5)
-	@$(MAKE) --no-print-directory $(MODEL_FAULT_LIB)
+	@rm -f $(MODEL_FAULT_LIB) && $(MAKE) --no-print-directory $(MODEL_FAULT_LIB)
 	$(call fault_case,model_arc_scaled,check-models MODEL_LIB_tt=$(MODEL_FAULT_LIB) MODEL_WORK=$(FAULTS_OUT)/model_arc_scaled/run,FAIL +clk to out_valid rise late)
+	@mkdir -p $(FAULTS_OUT)/model_clk_period
+	@awk '$$1 == "create_clock" && $$3 == "clk" && $$4 == "-period" { $$5 = sprintf("%.4f", 1.2 * $$5); changed++ } { print } \
+	  END { exit changed != 1 }' $(MODEL_SDC) > $(FAULTS_OUT)/model_clk_period/$(DESIGN).sdc \
+	  || { echo "fault model_clk_period: no one clk period in $(MODEL_SDC)"; exit 1; }
+	$(call fault_case,model_clk_period,check-models MODEL_SDC=$(FAULTS_OUT)/model_clk_period/$(DESIGN).sdc MODEL_WORK=$(FAULTS_OUT)/model_clk_period/run,^FAIL  clk period)
 	@$(MAKE) --no-print-directory check-stack-faults
 	@echo "final layout $(FINAL_LAYOUT): the per-pin hold cell target must hold on it"
 	@$(MAKE) --no-print-directory check-hold-cells HOLD_REFERENCE=none CHECK_LOG_DIR=$(FAULTS_OUT)/hold_base > /dev/null \
@@ -180,7 +198,7 @@ check-faults:
 	  || { echo "fault macro_pin_second_cell: not built (log $(FAULTS_OUT)/macro_pin_second_cell/generate.log)"; exit 1; }
 	$(call fault_case,macro_pin_second_cell,check-hold-cells HOLD_LAYOUT=$(FAULTS_OUT)/macro_pin_second_cell/layout.def HOLD_REFERENCE=none,^FAIL  macro pin hold cells .*worst .*hold_fault_1 hold_fault_0)
 	@awk -F'\t' -v OFS='\t' '$$1 == "other register" {$$2--} {print}' $(FAULTS_OUT)/hold_base/hold_cells.tsv > $(FAULTS_OUT)/hold_base/lowered.tsv
-	$(call fault_case,hold_class_lowered,check-hold-cells HOLD_REFERENCE=$(FAULTS_OUT)/hold_base/lowered.tsv HOLD_MAX_PER_PIN=none,^FAIL  hold cells. other register)
+	$(call fault_case,hold_class_lowered,check-hold-cells HOLD_REFERENCE=$(FAULTS_OUT)/hold_base/lowered.tsv HOLD_REFERENCE_ROLE=limit HOLD_MAX_PER_PIN=none,^FAIL  hold cells. other register)
 	@$(MAKE) --no-print-directory check-pins CHECK_LOG_DIR=$(FAULTS_OUT)/pins_base > /dev/null \
 	  || { echo "the pin table check fails on $(PINS_LEF), so its fault proves nothing"; exit 1; }
 	@mkdir -p $(FAULTS_OUT)/pin_table_moved

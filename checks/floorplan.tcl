@@ -3,10 +3,11 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 
 set layout     [check_env CHECK_LAYOUT]
-set level      [check_env CHECK_LEVEL raa_enc]
+# the level and the files of its build folder have no defaults
+set level      [check_env CHECK_LEVEL]
 set settings   [check_env CHECK_SETTINGS "flow/settings.tcl flow/levels/$level.tcl"]
-set synth_file [check_env CHECK_SYNTH build/flow/1_synth.v]
-set chain_file [check_env CHECK_CHAINS build/flow/scan_chains.txt]
+set synth_file [check_env CHECK_SYNTH]
+set chain_file [check_env CHECK_CHAINS]
 set limits     [check_env CHECK_LIMITS signoff/$level.limits.toml]
 set need_wires [check_env CHECK_ROUTED 0]
 set legalized  [check_env CHECK_LEGALIZED 1]

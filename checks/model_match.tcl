@@ -8,6 +8,11 @@ set output  [check_env MODEL_OUTPUT]
 set slew    [check_env MODEL_SLEW]
 set load    [check_env MODEL_LOAD]
 set latency [check_env MODEL_LATENCY]
+# the level's functional clk period (ps), from its constraints on the make side
+set clk_period [check_env MODEL_CLK_PERIOD]
+if {![string is double -strict $clk_period] || $clk_period <= 0} {
+  error "MODEL_CLK_PERIOD is not a period in ps: $clk_period"
+}
 
 proc need_file {path} {
   if {![file readable $path]} {
@@ -55,7 +60,7 @@ if {$view eq "model"} {
 # source latency, and one slew at every input, so that the clock needs no
 # driver and each figure counts from the block's pins.
 set clock_ports {clk apb_pclk_i}
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports apb_pclk_i]
 set_clock_latency -source $latency [all_clocks]
 set_propagated_clock [all_clocks]
@@ -97,7 +102,7 @@ proc record {kind pin related edge delay value} {
 # output delays, so every constrained path from an input ends at a
 # register. Both clocks rise at 0 with the same source latency, so the
 # capture edge is one period on for setup and 0 for hold.
-set period [dict create clk 1000.0 pclk 10000.0]
+set period [dict create clk [expr {double($clk_period)}] pclk 10000.0]
 proc time_checks {ports} {
   global period latency
   foreach clock {clk pclk} {
@@ -203,4 +208,4 @@ foreach edge {rise fall} {
   }
 }
 close $fh
-puts "model match: $view view at $tag timed into $output"
+puts "model match: $view view at $tag, clk at $clk_period ps, timed into $output"

@@ -1,7 +1,7 @@
 # Four stacked copies: pin abutment and stack timing from the hand-off views, and the
 # final netlist timed flat four times
 
-STACK_OUT ?= build/checks/stack
+STACK_OUT ?= $(CHECKS_OUT)/stack
 STACK_VIEWS ?= $(B)/views
 STACK_LEF ?= $(STACK_VIEWS)/$(DESIGN).lef
 STACK_CORNERS := ss ff

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] read_layout.tcl]
 
 set layout [check_env CHECK_LAYOUT]
 set corner [check_env CHECK_CORNER ss]
-set sdc    [check_env CHECK_SDC constraints/flow.sdc]
+set sdc    [check_env CHECK_SDC]
 set spef   [check_env CHECK_SPEF none]
 
 # targets of the specification (ps); limits apply at the slow corner
