@@ -3,8 +3,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# the flow's build folder; another one keeps a CI run apart from work in progress
-export BUILD_DIR=${BUILD_DIR:-build/flow}
+# Each level's flow builds in a folder of CI's own, so that a CI run leaves the
+# final layouts in build/flow and build/flow_fast alone: build/ci/flow for raa_enc
+# and build/ci/flow_fast for raa_enc_fast. CI_FLOW_DIR, if set, names raa_enc's
+# folder instead, and the fast level's is that name with _fast. BUILD_DIR is not
+# read, since "make ci" exports the flow's own. Each make is given its level and
+# folder, and takes the level's own constraints.
+ci_flow=${CI_FLOW_DIR:-build/ci/flow}
+unset BUILD_DIR LEVEL SDC VIEW_SDC
+
+# The whole run has 20 minutes; a step that would end later is stopped and fails.
+CI_BUDGET_S=${CI_BUDGET_S:-1200}
+ci_start=$(date +%s)
 
 passed=0
 failed=0
@@ -17,7 +27,18 @@ step() {
   shift
   echo "=== $name: $*"
   local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
+  local left=$((CI_BUDGET_S - ($(date +%s) - ci_start)))
+  local status=124
+  if [ "$left" -gt 0 ]; then
+    timeout -k 30 "$left" "$@" > "build/ci/$name.log" 2>&1
+    status=$?
+  else
+    : > "build/ci/$name.log"
+  fi
+  if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+    echo "stopped: the run's $CI_BUDGET_S s were over" >> "build/ci/$name.log"
+  fi
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "    pass ($((SECONDS - start)) s)"
   else
@@ -28,12 +49,8 @@ step() {
   fi
 }
 
-signoff_only() {
-  signoff run signoff/raa_enc.toml --only "$1" --out "build/ci/signoff_$2"
-}
-
-# Three groups run side by side, each in order: the benches and sign-off's
-# function checks, the mutant proof, and the flow.
+# Groups run side by side, each in order: the benches and sign-off's function
+# checks, the mutant proof, and the flow of each level.
 group_function() {
   # reference model
   step model python3 -m unittest discover -s tests/model -v
@@ -42,8 +59,9 @@ group_function() {
   step lanes4 bash tb/run_bench.sh 4
   step lanes6 bash tb/run_bench.sh 6
 
-  # sign-off: lock, design, bench
-  step signoff_function signoff_only lock,design,bench,coverage,mutants function
+  # sign-off: lock, design, bench; the levels share the RTL and its bench
+  step signoff_function signoff run signoff/raa_enc.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_function
 }
 
 group_proofs() {
@@ -51,39 +69,51 @@ group_proofs() {
   step mutant_proof make mutant-proof
 }
 
+# $1 level: its steps and logs take the level's suffix (none for raa_enc)
 group_flow() {
-  # flow through global placement, with its gates
-  step flow make ci-place
+  local level=$1
+  local suffix=${level#raa_enc}
+  local flow=$ci_flow$suffix
+  local level_make=(make LEVEL="$level" BUILD_DIR="$flow")
 
-  # equivalence of the placed netlist with the RTL
-  step equivalence make equivalence
+  # flow through global placement, with its gates
+  step "flow$suffix" "${level_make[@]}" ci-place
+
+  # equivalence of the placed netlist with the RTL; the netlist is written anew,
+  # since an older folder's may be newer than this one's database
+  rm -f "build/ci/equiv$suffix/in/raa_enc.v"
+  step "equivalence$suffix" "${level_make[@]}" equivalence EQUIV_DIR="build/ci/equiv$suffix"
 
   # constraints and taps on the placed layout
-  step signoff_early signoff run signoff/raa_enc.toml --early "$BUILD_DIR/4_1_global_place.def" --out build/ci/signoff_early
+  step "signoff_early$suffix" signoff run "signoff/$level.toml" --early "$flow/4_1_global_place.def" \
+    --out "build/ci/signoff_early$suffix"
 
   # floorplan and scan targets on the placed layout
-  step floorplan make check-floorplan
+  step "floorplan$suffix" "${level_make[@]}" check-floorplan CHECK_LOG_DIR="build/ci/checks$suffix"
 }
 
 # Each group counts its own steps in a file of its own.
 run_group() {
   local name=$1
+  shift
   passed=0
   failed=0
   missed=()
-  "group_$name" > "build/ci/group_$name.out" 2>&1
+  "$@" > "build/ci/group_$name.out" 2>&1
   echo "$passed $failed ${missed[*]:-}" > "build/ci/group_$name.count"
 }
 
-run_group function &
-run_group proofs &
-run_group flow &
+groups=(function proofs flow flow_fast)
+run_group function group_function &
+run_group proofs group_proofs &
+run_group flow group_flow raa_enc &
+run_group flow_fast group_flow raa_enc_fast &
 wait
 
 passed=0
 failed=0
 missed=()
-for name in function proofs flow; do
+for name in "${groups[@]}"; do
   cat "build/ci/group_$name.out"
   if [ ! -f "build/ci/group_$name.count" ]; then
     failed=$((failed + 1))
@@ -99,5 +129,5 @@ for name in function proofs flow; do
 done
 
 echo "steps failed: ${missed[*]:-none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $(($(date +%s) - ci_start)) s of $CI_BUDGET_S s"
 [ "$failed" -eq 0 ]
