@@ -276,21 +276,56 @@ $(PATHS_DIR)/%.rpt: flow/paths.tcl FORCE
 	  $(PNR_RUN) flow/paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -5 $(PATHS_DIR)/$*.log; exit 1; }
 	@sed -n '1p;/by class/,$$p' $@
 
-# Sign-off: the block to GDS and views, the whole sign-off run, then the
-# project's own checks on the final layout and views and the equivalence
-# of the final netlist. One whole run at a time: it takes up to 36 GB.
+# Sign-off: each level to GDS and views, its whole sign-off run, then the
+# project's own checks on its final layout and views and the equivalence
+# of its final netlist. One whole run at a time: each takes up to 36 GB.
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 4
 # --record on the release run, which writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# The sign-off run's status waits in a file, so that the checks run as
-# well; no line with a run calls make, which "make -n" would run.
-signoff: gds views $(B)/synth/$(DESIGN).v
+
+.PHONY: signoff-level signoff-level-start
+
+# Both levels in turn, each in a make of its own, the second also when the
+# first fails. Each make is given its level's folder and constraints, as the
+# top of this file sets them, since this make exports its own. A level whose
+# build stopped before its run has no status files.
+signoff:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  suffix=$${level#raa_enc}; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level BUILD_DIR=build/flow$$suffix \
+	    SDC=constraints/flow$$suffix.sdc VIEW_SDC=constraints/func$$suffix.sdc || failed="$$failed $$level"; \
+	done; \
+	for level in $(LEVELS); do \
+	  logs=build/flow$${level#raa_enc}/logs; \
+	  if [ -f $$logs/signoff.status ] && [ -f $$logs/release_checks.status ]; then \
+	    echo "signoff: $$level exit $$(cat $$logs/signoff.status), project checks exit $$(cat $$logs/release_checks.status)"; \
+	  else \
+	    echo "signoff: $$level has no sign-off status: its build to GDS and views or its run stopped (logs in $$logs)"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+# The level's configuration reads the level's own build folder, so the
+# block is built there; a status left by an earlier run goes before the
+# build starts.
+SIGNOFF_BUILD_DIR := build/flow$(LEVEL_SUFFIX)
+signoff-level-start:
+	@[ "$(B)" = "$(SIGNOFF_BUILD_DIR)" ] \
+	  || { echo "signoff: $(SIGNOFF_CONFIG) reads $(SIGNOFF_BUILD_DIR), not BUILD_DIR=$(B)"; exit 1; }
+	@mkdir -p $(LOGS) && rm -f $(LOGS)/signoff.status $(LOGS)/release_checks.status
+
+# One level: LEVEL, in its own build folder. The sign-off run's status waits
+# in a file, so that the checks run as well; no line with a run calls make,
+# which "make -n" would run, and "make -n" writes no status.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff-level: signoff-level-start gds views $(B)/synth/$(DESIGN).v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; echo $$? > $(LOGS)/signoff.status
-	@$(MAKE) -n release-checks > /dev/null 2>&1 || { echo "signoff: no release-checks target (checks/checks.mk is missing)"; exit 1; }
-	$(MAKE) release-checks; echo $$? > $(LOGS)/release_checks.status
+	@grep -q '^release-checks:' checks/checks.mk 2> /dev/null || { echo "signoff: no release-checks target (checks/checks.mk is missing)"; exit 1; }
+	$(MAKE) release-checks; status=$$?; $(if $(DRY_RUN),,echo $$status > $(LOGS)/release_checks.status)
 	@status=$$(cat $(LOGS)/signoff.status); checks=$$(cat $(LOGS)/release_checks.status); \
-	  echo "signoff: $(DESIGN) exit $$status, project checks exit $$checks"; \
+	  echo "signoff: $(LEVEL) exit $$status, project checks exit $$checks"; \
 	  [ "$$status" -eq 0 ] && [ "$$checks" -eq 0 ]
 
 # slack and electrical checks alone, between layouts
