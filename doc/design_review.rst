@@ -18,6 +18,11 @@ pin, in a new layout of release 1.2's design) was reviewed from the
 requirements, the plan and release 1.2's measured clock, hold, setup and
 power figures, with the kit's timing views of the macros and the delay
 cells, and added H1 to H8, covered in the release 1.3 run (release-12).
+Change 3 (the speed grade raa_enc_fast at 1.2 GHz, a drop-in for release
+1.3) was reviewed from the requirements, the plan and the block's records,
+with the class budgets recomputed at 0.833 ns, and added G1 to G3, covered
+in the release 1.4 run (run record release-13), which has not been made
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -344,4 +349,50 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-12).
      - The integration notes say both; the function is unchanged, so the
        revision field stays 1.
      - *raa_enc integration notes*, section Hand-off.
+   * - G1
+     - The floorplan derived the core from the synthesized cell area at 53%.
+       Release 1.3 synthesized to 3,075 um^2 of cells, and about 2% more
+       snaps the width one macro-grid step up, to a die of 172.368 x
+       237.6 um (40,955 um^2). That is over the locked die area and moves
+       every east, north and south pin.
+     - serious
+     - Both levels take release 1.3's die and core as fixed figures (die
+       171.936 x 237.6 um, core 167.616 x 233.28 um). The floorplan check
+       holds raa_enc's synthesized utilization to 53% within 1%, and
+       raa_enc_fast's synthesized cell area to release 1.3's plus 10% (at
+       most 3,383 um^2, a utilization of at most 0.540).
+     - The pin table check on the fast level's LEF, sign-off's die area
+       goal and the floorplan check's utilization line, in the release 1.4
+       run (run record release-13).
+   * - G2
+     - The plan's output row took the clock insertion off the output budget
+       (803 - 400 - 260 - 60 = +80 ps) and proposed a shorter tree to the
+       output strip. The port budgets count from the registers' mean
+       arrival, so the insertion cancels and the row is about +330 ps. An
+       earlier output strip would pull ``out_q`` away from the mean that
+       sign-off's clock check holds and cut output hold at FF on 514 ports.
+     - minor
+     - The output strip gets no earlier clock. The specification's sentence
+       that counted the insertion against the output budget is corrected.
+     - Sign-off clocks and slack at SS and FF on ``out_*`` in the release
+       1.4 run, and *raa_enc specification*, section Timing budgets.
+   * - G3
+     - Read registers at the macro pins need a register at each of the two
+       macros of a bank, 512 more flops and an RTL change, and they move the
+       bank mux and about 69 um of return wire onto ``data_q`` to ``acc_q``,
+       the failing loop class. Release-10 gives the intermediate reads
+       +237 ps, so about +70 ps at 0.833 ns with no move.
+     - minor
+     - Dropped as a means. The intermediate reads keep +178.1 ps at the
+       tree stage in trial fast-t0.
+     - Path tables by class at the tree stage (run record fast-1) and at
+       sign-off in the release 1.4 run.
+
+The change 3 review did not check whether a 5.4 um M6 pitch fits over the
+intermediate macros, the scan enable tree timed at the functional period in
+the flow's constraints, output hold on ``out_*``, the period of the power
+check or the Liberty match. M6 was not made denser, and the index table got
+M5 straps of its own instead. The scan enable was given the crossing bound
+in the fast level's flow constraints. Output hold, the power check at
+0.833 ns and the Liberty match are judged in the release 1.4 run.
 

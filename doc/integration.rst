@@ -92,6 +92,32 @@ from flat timing by at most 0.2 ps at SS and 0.1 ps at FF, 3% of the
 narrowest class window (3.9 ps at FF), so a chip timed from the views sees
 the window as it is.
 
+Choosing a level
+================
+
+The block comes in two levels of the same RTL and function. raa_enc is
+release 1.3 with ``clk`` at 1.0 GHz, and raa_enc_fast is release 1.4 with
+``clk`` at 1.2 GHz (0.833 ns), which *raa_enc specification*, section Speed
+grade raa_enc_fast, describes. Both are drop-ins with the same LEF pins,
+outline, pin order and M8 and M9 supply straps, so the chip's floorplan,
+stacks and grid take either one. The stager keeps its 450 ps and the hasher
+its 400 ps at both levels. The figures in the other sections of these notes
+are raa_enc's, and the release 1.4 run gives the fast level's.
+
+``make views LEVEL=raa_enc_fast`` builds the fast level's views into
+``build/flow_fast/views/``, while raa_enc's are in ``build/flow/views/``. The
+files keep the names of the table above. The LEF macro and the GDS top cell
+are named raa_enc at both levels, so a chip takes one level or the other.
+The fast level's timing models are written at 0.833 ns, and its scan chains
+are its own, so the chip's scan patterns must be generated from its netlist.
+``CONFIG.REVISION`` stays 1 at both levels, because the function does not
+change.
+
+The scan enable must settle before the block captures. The fast level's flow
+times ``scan_en_i`` to ``clk`` with its 416.5 ps input budget plus a bound of
+1 ns, so the chip must not change ``scan_en_i`` closer than that to a
+``clk`` edge at which the block captures. Shift at 100 MHz gives 10 ns.
+
 Clocks
 ======
 

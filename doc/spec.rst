@@ -9,7 +9,9 @@ between the row stager on the west and the column hasher on the east. A group
 of eight rows, each of 64 Goldilocks elements, comes in on a 128-bit stream.
 The block returns the 256-element codeword of every row on a 512-bit stream,
 one group every 256 cycles, at a fixed latency. Control, status and the index
-table are reached over APB on a separate 100 MHz clock.
+table are reached over APB on a separate 100 MHz clock. A second level,
+raa_enc_fast, builds the same RTL to run at 1.2 GHz as a drop-in for the first
+(section Speed grade raa_enc_fast).
 
 Everything that can be seen at the ports and registers is given in *raa_enc
 interface*.
@@ -540,22 +542,39 @@ test.
 Floorplan
 =========
 
-The floorplan is for ``LANES = 8``, and the floorplan script derives it from
-the synthesized netlist, so it follows the design. Utilization is
-standard-cell area plus macro area over core area. The specification sets it
-at 53% at RTL freeze, with an outline about 1.4 times as tall as wide.
+The floorplan is for ``LANES = 8``. Utilization is standard-cell area plus
+macro area over core area. The specification sets it at 53% at RTL freeze,
+with an outline about 1.4 times as tall as wide.
 
-The core is sized from that definition with the netlist's own area. The nine
+The core was sized from that definition with the netlist's own area. The nine
 macros take 6,224.4 + 11,172 + 351.1 = 17,747.5 um^2, and the standard cells
 of the flow's synthesized netlist 3,049 um^2 by their outlines. The core
-therefore needs (3,049 + 17,747.5) / 0.53 = 39,240 um^2. The width is
+therefore needed (3,049 + 17,747.5) / 0.53 = 39,240 um^2. The width is
 sqrt(39,240 / 1.4) = 167.4 um, which snaps to 167.616 um on the macro grid
 (0.432 um). The height is 1.4 x 167.616 = 234.7 um, which snaps to 233.28 um
 on pairs of macro-grid rows (4.32 um). A margin of 2.16 um on each side gives
 the die. The outline was set so at RTL freeze (release-5, commit 2243d06,
-3,049 um^2 of synthesized cells), and later releases keep it. The table holds
-the figures of release 1.3's run (release-12, commit 5626b34), with the
-synthesized utilization from check-floorplan on the same layout.
+3,049 um^2 of synthesized cells), and later releases keep it.
+
+Up to release 1.3 the floorplan script derived the core from the synthesized
+cell area at 53% in every run. Release 1.3 synthesized to 3,075 um^2 of cells, and
+about 2% more would have snapped the width one macro-grid step up, to a die
+of 172.368 x 237.6 um (40,955 um^2). That is over the locked die area, and it
+would move every pin on the east, north and south edges. Both levels
+therefore take release 1.3's die and core as fixed figures (die 171.936 x
+237.6 um, core 167.616 x 233.28 um), and the floorplan check holds the
+synthesized area to them instead. For raa_enc the synthesized utilization
+must stay between 52% and 54%, as before. For raa_enc_fast the synthesized
+cell area may be at most release 1.3's plus 10%, which is 3,383 um^2 and a
+utilization of at most 0.540 on the same core with the 17,748 um^2 of
+macros. The fast level synthesized to 3,181.6 um^2 (0.535). raa_enc rebuilt
+with the fixed outline gave release-12's final DEF, netlist, SPEF, LEF, pin
+order and SS, TT and FF Liberty byte for byte, and a GDS that differs only in
+its date stamps (KLayout's layout comparison finds the two equal).
+
+The table holds the figures of release 1.3's run (release-12, commit
+5626b34), with the synthesized utilization from check-floorplan on the same
+layout.
 
 .. list-table:: Floorplan and sizes as built (release-12, commit 5626b34)
    :header-rows: 1
@@ -687,8 +706,7 @@ before synthesis, and the measured figures follow them.
      - about 470 ps for pin to flop after setup
    * - ``out_q`` to output port (400 ps outside)
      - 1,000 - 400 - 30 = 570 ps
-     - at most 350 ps clock insertion, leaving about 220 ps for clock to Q
-       and wire
+     - clock to Q and wire, since the clock insertion cancels (see below)
    * - APB register paths, inputs against ``pclk`` at ``apb_pclk_i`` and
        outputs against ``pclk_out`` at ``apb_pclk_o``
      - 5 ns in and out
@@ -698,10 +716,16 @@ before synthesis, and the measured figures follow them.
      - 150 ps
      - about 140 ps over the height on M7
 
-The external delays are given against the clock at the ``clk`` pin, so the
-clock insertion of the port registers counts against the output budget and
-against input hold, where the minimum external delay is 0. The output strip
-sits at the east edge to keep the wire short. The feedthroughs get a
+The external delays of the ``clk`` ports count from the registers' mean clock
+arrival, not from the ``clk`` pin, so the port budgets follow the tree and the
+clock insertion cancels. It counts neither against the output budget nor
+against input hold, where the minimum external delay is 0. What a port pays
+is its own register's distance from that mean. At 0.833 ns, for example, the
+output budget is about 803 - 400 - 60 (clock to Q and wire) - 13 (``out_q``
+behind the mean) = +330 ps. The output strip sits at the east edge to keep
+the wire short, and it gets no earlier clock, because that would pull
+``out_q`` away from the mean that sign-off's clock check holds and cut output
+hold at FF. The feedthroughs get a
 port-to-port exception of 150 ps because the two 5 ns APB budgets of the
 register paths already fill the whole 10 ns period, so a pin-to-pin path would
 have no time at all. The flow gives the feedthrough cells SLVT to meet the
@@ -876,6 +900,259 @@ pitch because it is the busiest signal layer. With this grid the drop in
 release-12 is 1.71% on VSS (12.0 mV) and 1.20% on VDD, against 2%. The worst
 point is the index-table macro, with 0.29% to spare. Since the levels of a chip
 add their drops, the chip's own grid must leave room for this 1.71%.
+
+Speed grade raa_enc_fast
+========================
+
+raa_enc_fast is the same block at 1.2 GHz. It has the same RTL, testbench and
+function as raa_enc, and the same latency of 522 cycles, which is 435 ns at
+this clock. A copy delivers 512 bits a cycle, so 614 Gb/s. The level is
+closed with a functional ``clk`` period of 0.833 ns at SS (0.63 V, 100 C) and
+is released as release 1.4, while raa_enc stays release 1.3. At the chip it
+is a drop-in for release 1.3. The die, the signal pins with their order and
+shapes, and the M8 and M9 supply straps are the same, and everything below
+M8 may differ.
+
+Its limits are raa_enc's with the ``clk`` period at 0.833 ns. Every other
+limit stays as the sections above give it. This includes the 450 ps input and
+400 ps output delays of the stream ports, because they are the stager's and
+the hasher's own clock to output and wire, which do not shrink with the
+period.
+
+Both levels build from one checkout, with ``make LEVEL=raa_enc`` or ``make
+LEVEL=raa_enc_fast``. Each level's functional and flow constraints set its
+period and source the shared ``func.sdc`` or ``flow.sdc``, and
+``flow/levels/raa_enc.tcl`` and ``flow/levels/raa_enc_fast.tcl`` hold the
+flow settings that differ.
+
+.. list-table:: What differs between the levels
+   :header-rows: 1
+
+   * - item
+     - raa_enc
+     - raa_enc_fast
+   * - release
+     - 1.3
+     - 1.4
+   * - ``clk`` period
+     - 1.0 ns
+     - 0.833 ns
+   * - build folder
+     - ``build/flow``
+     - ``build/flow_fast``
+   * - functional and flow constraints
+     - ``func.sdc``, ``flow.sdc``
+     - ``func_fast.sdc``, ``flow_fast.sdc``
+   * - ``scan_en_i`` to ``clk`` in the flow's constraints
+     - timed at the functional period
+     - bounded at 416.5 + 1,000 ps (see Scan enable below)
+   * - synthesized area held by the floorplan check
+     - utilization of 52% to 54%
+     - at most 3,383 um^2 of cells
+   * - SLVT share held by the flow
+     - 25%
+     - 20%, with the cells of near-critical register paths swapped to SLVT
+   * - M5 straps over the index table
+     - the core's, at 5.4 um
+     - its own, at 1.08 um
+   * - fixed macro power for IR (256x256, 64x256 and 256x32)
+     - 5, 3 and 1 mW
+     - 6.0, 3.6 and 1.2 mW
+   * - power workload
+     - the testbench
+     - the testbench at 0.833 ns (``+period_ns=0.833``)
+
+The measured figures of raa_enc_fast in this section come from the trials of
+run record fast-1. The release run of release 1.4 (run record release-13)
+gives the final ones.
+
+Class budgets
+-------------
+
+At 0.833 ns a cycle leaves 833 - 30 = 803 ps at SS, which is 167 ps less than
+at 1.0 GHz. The plan took release-10's worst setup slack per class and
+subtracted 167 ps, which left the accumulator loop and the other register
+paths over 100 ps short. Trial fast-t0 then ran release 1.3's flow with the
+0.833 ns constraints, synthesized at 0.833 ns, through the tree stage and
+global route. The last column gives its worst setup slack per class at SS,
+on placement parasitics at the tree stage and with sign-off's functional
+constraints.
+
+.. list-table:: Worst setup slack per class at SS (ps)
+   :header-rows: 1
+
+   * - class
+     - release-10 at 1.0 GHz (the plan's start)
+     - plan, less 167 ps
+     - trial fast-t0, tree stage, 0.833 ns
+   * - accumulator loop (16 copies)
+     - +62
+     - -104
+     - +13.2
+   * - other register paths
+     - +53
+     - -114
+     - +62.4 (the ``apb_regs`` counters), ``in_asm`` +104.4, ``seq_ctrl``
+       +222.9
+   * - intermediate read to ``acc2``
+     - +237
+     - +70
+     - +178.1
+   * - message read to ``acc1``
+     - +359
+     - +192
+     - +266.0
+   * - register to macro inputs (four classes)
+     - +421 to +660
+     - +254 to +493
+     - +300.9 (input to message macros), +371.2 (index table), +406.1
+       (``acc1`` to intermediate write), +479.3 (index gather)
+   * - ``out_q`` to the output pins
+     - not tabled
+     - about +330
+     - +627.2 (``acc2`` to the output register)
+   * - feedthroughs
+     - unchanged
+     - unchanged
+     - +18.7 before the window's pads
+   * - stream ports
+     -
+     -
+     - +175.9
+
+The loop did not lose the planned 104 ps, because synthesis at 0.833 ns
+picked a faster adder. Its worst path starts at ``first_q``, the flop that
+selects the mask, and the mask stage is the cells before the first one that
+``data_q`` reaches.
+
+.. list-table:: Worst loop path by part, tree stage, SS, placement parasitics (ps)
+   :header-rows: 1
+
+   * - part
+     - raa_enc, release 1.3 (release-12 flow), 1.0 GHz
+     - raa_enc_fast (trial fast-t0), 0.833 ns
+   * - clock to Q (``first_q``)
+     - 66.0
+     - 73.0
+   * - mask
+     - 76.0 (2 cells)
+     - 25.1 (1 cell)
+   * - adder
+     - 716.0 (20 cells)
+     - 609.8 (16 cells)
+   * - select into D
+     - 27.0
+     - 33.6
+   * - setup
+     - 23.6
+     - 22.5
+   * - clock skew, capture less launch
+     - -41.4
+     - -39.1
+   * - slack
+     - +27.5
+     - +13.2
+
+The skew is negative at both periods because the gated branch of ``acc_q``
+is earlier than the ungated ``first_q``. From clock to D the loop takes about
+885 ps at 1.0 GHz and about 741 ps at 0.833 ns, 16% less, and most of the gain
+is in the adder.
+
+Scan enable
+-----------
+
+In trial fast-t0 none of these classes bound the flow, but the scan enable
+did. The flow's own constraints leave ``scan_en_i`` free, so that the shift
+paths get hold repair at the functional clock. At 0.833 ns the tree from
+``scan_en_i`` to the 4,300 SE pins, those of the clock gates included, had
+under half the period after its 416.5 ps input budget, and it was at
+-58.6 ps at global route. Both sign-off modes hold ``scan_en_i`` constant (0
+in func, 1 in shift), so no sign-off mode times that path, and the scan
+enable changes only in scan test, between shifts at 100 MHz.
+
+The fast level's flow constraints therefore bound ``scan_en_i`` to ``clk``
+by the crossing bound after its input budget, 416.5 + 1,000 ps with the clock
+latency ignored, as the shared constraints already do for its path into
+``pclk``. This asks the tree to settle within 1 ns. With the bound, global
+route showed +36.4 ps of setup slack, and +47.1 ps on the register paths
+(trial fast-t1). raa_enc keeps its constraints unchanged. What the bound asks
+of the chip is given in *raa_enc integration notes*, section Choosing a
+level.
+
+SLVT cells
+----------
+
+The limit is 25% of all cells, and the fast level's flow holds the share at
+or below 20%. Repair keeps to LVT. At the tree stage and at global route the
+flow swaps every LVT cell on the worst path of each register-to-register
+endpoint short of 20 ps for its SLVT twin, which has the same footprint and
+pins. Paths from or to a port are left to their own budgets, and the
+feedthroughs to their window. In trial fast-t1 this swapped 59 cells. With
+the netlist synthesized at 0.833 ns almost no register path comes within
+20 ps, and the share stayed at about 1.2 to 1.3%, mostly the feedthrough
+cells, which are SLVT at both levels.
+
+Clock tree and macro input hold
+-------------------------------
+
+The tree is built as for raa_enc. The macro clock advance stays 30 ps, and
+the register tail is left as built. Over all ``clk`` sinks at SS, the macros
+included, skew must stay at or below 70 ps and insertion at or below 350 ps.
+
+.. list-table:: ``clk`` at SS over all sinks (run record fast-1)
+   :header-rows: 1
+
+   * - trial
+     - insertion
+     - skew
+   * - fast-t1, final layout
+     - 194.6 to 262.4 ps
+     - 67.8 ps
+   * - fast-t2
+     - 190.8 to 250.9 ps
+     - 60.1 ps
+
+Every macro input pin keeps at most one planned cell. The faster netlist
+needed 388 to 393 planned cells in the trials, against release 1.3's 513.
+
+APB reset feedthrough
+---------------------
+
+Synthesis at 0.833 ns left an inverter, a buffer and an inverter on
+``apb_presetn_i``, and the second inverter fed both the synchroniser and the
+feedthrough. The feedthrough builder kept both inverters on the fixed
+feedthrough, which repairs may not touch, so hold repair could not pad the
+synchroniser's input (-138 ps of hold slack at SS in trials fast-t1 and
+fast-t2). The builder now takes such a pair out whole, the buffers between
+its halves included, so the synchroniser hangs on its own branch buffer as
+the other APB registers do.
+
+IR drop
+-------
+
+The fixed macro powers and the power workload follow the clock, as the
+table above gives them. Release 1.3's worst drops were 11.96 mV on VSS
+(1.71%) at the index table's supply pins, the only hot spot (at most 7.3 mV
+elsewhere), and 8.42 mV on VDD (1.20%) at a message macro. Scaled by 1.2 for
+the clock, VSS would reach about 14.4 mV (2.05%), over the limit.
+
+The index table is 8.4 um wide, so only one or two M5 straps of each net
+cross it at the core's 5.4 um pitch. The fast level gives it M5 straps of its
+own at a 1.08 um pitch, joined to the core's M6, as a macro grid for
+``fakeram7_256x32`` alone. This makes the grid denser exactly where the drop
+lies and keeps the M6 pitch, so the intermediate macros keep the tracks of
+their only horizontal signal layer. The M8 and M9 straps are unchanged.
+
+Means not used
+--------------
+
+The plan's third means, a placement fence around each lane's loop, is not
+used, because the tables showed the loop met at the tree stage without one.
+Read registers at the macro pins were dropped as well. They would take 512
+more flops and an RTL change, and the intermediate reads keep +178.1 ps at the
+tree stage without them (trial fast-t0). The denser M6 that run record
+ir-drc-1 tried (5.4 um, 1.14% on VSS at 1.0 GHz) is not used either, because
+the index table's own straps act where the drop lies.
 
 Sign-off
 ========
