@@ -19,7 +19,11 @@ Path tables
 
 Synthesis at 0.833 ns gave 24,139 cells and 3,181.6 um^2 of standard cells,
 3.5% over release 1.3's 3,075.4 um^2 and inside the level's budget of
-3,383 um^2. The plan had taken release-10's class slacks less 167 ps, which
+3,383 um^2. Its own estimate missed the clock by 88 ps, on the scan
+enable's paths below. With those paths bounded (fast-t1 on) the estimate
+met the clock, and synthesis gave 25,350 cells and
+3,287.4 um^2 (a synthesized utilization of 0.538 against the budget's
+0.540). The plan had taken release-10's class slacks less 167 ps, which
 left the loop and the other register paths over 100 ps short. The tables
 showed otherwise.
 
