@@ -679,3 +679,17 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - (not read)
      - 28,684, 28,999, 28,763
      - `fast-1 <fast-1.rst>`_
+   * - release-13
+     - d6229e4
+     - whole sign-off of both levels, clean checkout: SIGNOFF PASS for
+       ``raa_enc`` (release 1.3's layout byte for byte) and for
+       ``raa_enc_fast`` at 0.833 ns, every project check passes on each;
+       the fast level's figures in this row; release 1.4
+     - +4.8
+     - 0
+     - +4.7
+     - 2
+     - 0
+     - 3,958
+     - 28,763
+     - `release-13 <release-13.rst>`_

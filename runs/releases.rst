@@ -7,6 +7,25 @@ README gave it when the release was current. Files, commands and figures
 named under a release are those of that release's own commit. The current
 release is in the README.
 
+Release 1.3
+===========
+
+Release 1.3 is made from commit 5626b34 by the run release-12 (run record
+release-12) and signed off. It lays release 1.2's design out again and meets
+the macros' input hold with at most one planned delay cell on each macro
+pin: 1,885 hold and delay cells against 6,465, and 27,588 placed cells
+against 31,851, with logic power at TT of 6.894 mW against 6.956 mW. It is a
+drop-in for release 1.2, with the same die, pins and straps, but its scan
+chains are stitched again. Two earlier cuts passed sign-off too: release-10
+(commit ce668ed) missed the logic power target, and release-11 (commit
+8b32370) asked the chip to hold each copy's select longer down a stack (run
+records release-10, release-11 and hold-3). It left open thin margins of
+4.4 ps of setup at a feedthrough and 4.4 ps of hold at a macro pin and at an
+APB output, and the power recovery's use of the macro reads' setup (61 ps
+left on the intermediate reads). Release 1.4 (release-13) rebuilt it byte
+for byte as its level ``raa_enc``, but for the GDS's date stamps, and its
+figures stand in the README's ``raa_enc`` column.
+
 Release 1.2
 ===========
 
