@@ -21,8 +21,7 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-12).
 Change 3 (the speed grade raa_enc_fast at 1.2 GHz, a drop-in for release
 1.3) was reviewed from the requirements, the plan and the block's records,
 with the class budgets recomputed at 0.833 ns, and added G1 to G3, covered
-in the release 1.4 run (run record release-13), which has not been made
-yet.
+in the release 1.4 run (release-13).
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +362,8 @@ yet.
        most 3,383 um^2, a utilization of at most 0.540).
      - The pin table check on the fast level's LEF, sign-off's die area
        goal and the floorplan check's utilization line, in the release 1.4
-       run (run record release-13).
+       run (run record release-13): 845 pin shapes as in release 1.2, the
+       die 171.936 x 237.6 um, synthesized utilization 0.538. Passing.
    * - G2
      - The plan's output row took the clock insertion off the output budget
        (803 - 400 - 260 - 60 = +80 ps) and proposed a shorter tree to the
@@ -376,6 +376,8 @@ yet.
        that counted the insertion against the output budget is corrected.
      - Sign-off clocks and slack at SS and FF on ``out_*`` in the release
        1.4 run, and *raa_enc specification*, section Timing budgets.
+       ``acc2`` to the output register keeps +628.3 ps of setup at SS, and
+       the ports +13.5 ps of hold at FF. Passing.
    * - G3
      - Read registers at the macro pins need a register at each of the two
        macros of a bank, 512 more flops and an RTL change, and they move the
@@ -386,13 +388,15 @@ yet.
      - Dropped as a means. The intermediate reads keep +178.1 ps at the
        tree stage in trial fast-t0.
      - Path tables by class at the tree stage (run record fast-1) and at
-       sign-off in the release 1.4 run.
+       sign-off in the release 1.4 run: the intermediate reads keep
+       +201.8 ps at SS. Passing.
 
 The change 3 review did not check whether a 5.4 um M6 pitch fits over the
 intermediate macros, the scan enable tree timed at the functional period in
 the flow's constraints, output hold on ``out_*``, the period of the power
 check or the Liberty match. M6 was not made denser, and the index table got
 M5 straps of its own instead. The scan enable was given the crossing bound
-in the fast level's flow constraints. Output hold, the power check at
-0.833 ns and the Liberty match are judged in the release 1.4 run.
+in the fast level's flow constraints. Output hold, the power check with
+the workload at 0.833 ns and the Liberty match passed in the release 1.4
+run (release-13).
 

@@ -567,7 +567,8 @@ synthesized area to them instead. For raa_enc the synthesized utilization
 must stay between 52% and 54%, as before. For raa_enc_fast the synthesized
 cell area may be at most release 1.3's plus 10%, which is 3,383 um^2 and a
 utilization of at most 0.540 on the same core with the 17,748 um^2 of
-macros. The fast level synthesized to 3,181.6 um^2 (0.535). raa_enc rebuilt
+macros. The fast level synthesized to 3,287.4 um^2 (0.538) in the release
+run of release 1.4 (release-13). raa_enc rebuilt
 with the fixed outline gave release-12's final DEF, netlist, SPEF, LEF, pin
 order and SS, TT and FF Liberty byte for byte, and a GDS that differs only in
 its date stamps (KLayout's layout comparison finds the two equal).
@@ -962,9 +963,9 @@ flow settings that differ.
      - the testbench
      - the testbench at 0.833 ns (``+period_ns=0.833``)
 
-The measured figures of raa_enc_fast in this section come from the trials of
-run record fast-1. The release run of release 1.4 (run record release-13)
-gives the final ones.
+The tree-stage tables below come from the trials of run record fast-1, and
+the release figures from the release run of release 1.4 (run record
+release-13), which signed off both levels.
 
 Class budgets
 -------------
@@ -1089,8 +1090,9 @@ endpoint short of 20 ps for its SLVT twin, which has the same footprint and
 pins. Paths from or to a port are left to their own budgets, and the
 feedthroughs to their window. In trial fast-t1 this swapped 59 cells. With
 the netlist synthesized at 0.833 ns almost no register path comes within
-20 ps, and the share stayed at about 1.2 to 1.3%, mostly the feedthrough
-cells, which are SLVT at both levels.
+20 ps, and in release-13 the swap took no cell. The share is 1.4% (402 of
+28,763 cells), the feedthrough cells and their pads, which are SLVT at both
+levels.
 
 Clock tree and macro input hold
 -------------------------------
@@ -1098,22 +1100,12 @@ Clock tree and macro input hold
 The tree is built as for raa_enc. The macro clock advance stays 30 ps, and
 the register tail is left as built. Over all ``clk`` sinks at SS, the macros
 included, skew must stay at or below 70 ps and insertion at or below 350 ps.
-
-.. list-table:: ``clk`` at SS over all sinks (run record fast-1)
-   :header-rows: 1
-
-   * - trial
-     - insertion
-     - skew
-   * - fast-t1, final layout
-     - 194.6 to 262.4 ps
-     - 67.8 ps
-   * - fast-t2
-     - 190.8 to 250.9 ps
-     - 60.1 ps
+In release-13 the latest sink is at 261.8 ps and the skew is 63.3 ps, with
+the macro clock pins at 198.5 to 224.8 ps against a mean register arrival
+of 226.4 ps (release 1.3: 259.9 and 56.9 ps).
 
 Every macro input pin keeps at most one planned cell. The faster netlist
-needed 388 to 393 planned cells in the trials, against release 1.3's 513.
+needed 506 planned cells in release-13, against release 1.3's 513.
 
 APB reset feedthrough
 ---------------------
@@ -1142,6 +1134,8 @@ own at a 1.08 um pitch, joined to the core's M6, as a macro grid for
 ``fakeram7_256x32`` alone. This makes the grid denser exactly where the drop
 lies and keeps the M6 pitch, so the intermediate macros keep the tracks of
 their only horizontal signal layer. The M8 and M9 straps are unchanged.
+In release-13 the worst drops are 10.41 mV (1.49%) on VSS, still at the
+index table, and 10.04 mV (1.43%) on VDD, at a message macro.
 
 Means not used
 --------------
