@@ -156,11 +156,43 @@ proc router_violations {route_log} {
   return $count
 }
 
-# Cells of the _i to _o feedthroughs take the SLVT twin of their LVT cell,
-# same footprint and pins. Returns how many were swapped.
-proc feedthrough_cells_to_slvt {} {
+# Every LVT cell on a timing path takes its SLVT twin, same footprint and
+# pins, but for do-not-touch cells and those whose master or instance name
+# matches one of the patterns given. Returns how many were swapped.
+proc path_cells_to_slvt {path {keep_masters {}} {keep_names {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
+  set swapped 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set kept 0
+    foreach pattern $keep_masters {
+      set kept [expr {$kept || [string match $pattern $master]}]
+    }
+    foreach pattern $keep_names {
+      set kept [expr {$kept || [string match $pattern [$inst getName]]}]
+    }
+    if {!$kept && [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+      set twin_master [$db findMaster $twin]
+      if {$twin_master ne "NULL"} {
+        $inst swapMaster $twin_master
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
+# Cells of the _i to _o feedthroughs take SLVT. Returns how many were swapped.
+proc feedthrough_cells_to_slvt {} {
   set swapped 0
   foreach input [get_ports {apb_*_i scan_en_i}] {
     set name [get_full_name $input]
@@ -169,63 +201,24 @@ proc feedthrough_cells_to_slvt {} {
     }
     set output [get_ports [regsub {_i(\[\d+\])?$} $name {_o\1}]]
     foreach path [find_timing_paths -from $input -to $output -path_delay max] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-          continue
-        }
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-          continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
-          set twin_master [$db findMaster $twin]
-          if {$twin_master ne "NULL"} {
-            $inst swapMaster $twin_master
-            incr swapped
-          }
-        }
-      }
+      incr swapped [path_cells_to_slvt $path]
     }
   }
   return $swapped
 }
 
-# Cells of the register paths short of setup slack take their SLVT
-# twins, same footprint and pins: every LVT cell on the worst path of each
-# register endpoint under the margin. Paths from or to a port are left to
-# their own budgets (the feedthroughs to their window), and the macro
-# pins' hold cells and the clock tree stay. Returns how many were swapped.
+# Cells of the register paths short of setup slack take SLVT: every LVT
+# cell on the worst path of each register endpoint under the margin. Paths
+# from or to a port are left to their own budgets (the feedthroughs to
+# their window), and the macro pins' hold cells and the clock tree stay.
+# Returns how many were swapped.
 proc critical_cells_to_slvt {margin} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
   set swapped 0
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
     if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
       continue
     }
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[string match HB* $master] || [string match clkbuf* [$inst getName]]} {
-        continue
-      }
-      if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
-        set twin_master [$db findMaster $twin]
-        if {$twin_master ne "NULL"} {
-          $inst swapMaster $twin_master
-          incr swapped
-        }
-      }
-    }
+    incr swapped [path_cells_to_slvt $path {HB*} {clkbuf*}]
   }
   return $swapped
 }
