@@ -52,20 +52,53 @@ EOF
 
 echo "variant $variant, clk edges per pclk period $clock_edges, reset edges $reset_edges, every reset $every_reset, check power-up $check_power_up"
 
+# The outputs proof took from 1.5 to over 20 minutes on the same model from
+# run to run, so that many copies of it run side by side, and the first to
+# end decides: its pass is a proof and its failure a failure.
+proof_copies=${PROOF_COPIES:-3}
+
 # common state first, then a bounded search and the proof of the outputs with the common state assumed
 cd "$out"
 failed=0
 for task in common search outputs; do
   start=$SECONDS
   status=0
-  sby -f -j 1 mutant.sby "$task" > "sby_$task.log" 2>&1 || status=$?
-  log="mutant_$task/logfile.txt"
-  result=$(cat "mutant_$task/status" 2>/dev/null || echo "NONE")
+  base=mutant
+  if [ "$task" = outputs ] && [ "$proof_copies" -gt 1 ]; then
+    pids=()
+    declare -A copy_of=()
+    for copy in $(seq 1 "$proof_copies"); do
+      cp mutant.sby "mutant$copy.sby"
+      sby -f -j 1 "mutant$copy.sby" "$task" > "sby_${task}_$copy.log" 2>&1 &
+      pids+=("$!")
+      copy_of[$!]=$copy
+    done
+    first=""
+    wait -n -p first "${pids[@]}" || status=$?
+    if [ -z "$first" ]; then
+      echo "task $task: no copy of the proof ended" >&2
+      status=1
+    else
+      base="mutant${copy_of[$first]}"
+      echo "task $task: copy ${copy_of[$first]} of $proof_copies ended first"
+    fi
+    for pid in "${pids[@]}"; do
+      if [ "$pid" != "$first" ]; then
+        pkill -TERM -P "$pid" 2> /dev/null || true
+        kill -TERM "$pid" 2> /dev/null || true
+      fi
+    done
+    wait 2> /dev/null || true
+  else
+    sby -f -j 1 mutant.sby "$task" > "sby_$task.log" 2>&1 || status=$?
+  fi
+  log="${base}_$task/logfile.txt"
+  result=$(cat "${base}_$task/status" 2>/dev/null || echo "NONE")
   echo "task $task: ${result%% *}, sby exit code $status, $((SECONDS - start)) s, log $out/$log"
   grep -E 'summary:|DONE' "$log" 2>/dev/null | sed 's/^/  /' || true
   if [ "$status" -ne 0 ] || [ "${result%% *}" != PASS ]; then
     failed=1
-    for trace in mutant_"$task"/engine_*/trace*.vcd; do
+    for trace in "${base}_$task"/engine_*/trace*.vcd; do
       if [ -f "$trace" ]; then
         echo "counterexample: $out/$trace"
       fi
