@@ -24,7 +24,8 @@ records release-10, release-11 and hold-3). It left open thin margins of
 APB output, and the power recovery's use of the macro reads' setup (61 ps
 left on the intermediate reads). Release 1.4 (release-13) rebuilt it byte
 for byte as its level ``raa_enc``, but for the GDS's date stamps, and its
-figures stand in the README's ``raa_enc`` column.
+figures stand in the README's ``raa_enc`` column. At 5626b34 itself the lock
+check now fails, since the lock has since added ``raa_enc_fast``'s limits.
 
 Release 1.2
 ===========
