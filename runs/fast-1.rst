@@ -257,8 +257,14 @@ now passes the testbench ``+period_ns=0.833``.
 Not checked here
 ================
 
-DRC, LVS, the testbench on the netlists, equivalence and the project's own
-checks were not run on these trials; the release run runs them on the
-release commit's layout. fast-t2's sign-off slack was not run. The
-placement-parasitic tables are estimates, and every figure that touches a
-macro rests on typical-only SRAM views.
+A whole sign-off run on fast-t3's layout passed every check but four.
+``size``, ``equiv`` and ``gatesim`` could not find the synthesized netlist,
+which only ``make synth`` copies to where sign-off reads it; run again with
+it, all three passed, and ``rtl`` with them. ``record`` failed because
+``runs/signoff.csv`` had no row for the level yet, which the release run
+writes. The project's own checks ran on a copy of fast-t3's build (and on
+fast-t1's, where the stack check's flat step found the same hold miss). DRC,
+LVS and the project checks were not run on fast-t0 to fast-t2, and
+fast-t2's sign-off slack was not run. The placement-parasitic tables are
+estimates, and every figure that touches a macro rests on typical-only SRAM
+views.
