@@ -8,6 +8,8 @@ Copies in a stack abut directly, with no routing between them at the top level.
 The ports and registers are given in *raa_enc interface*, and the floorplan and
 pin plan in *raa_enc specification*, section Floorplan. The figures below come
 from the release run release-12 (release 1.3) unless another run is named.
+Release 1.4's run, release-13, rebuilt that layout byte for byte as its level
+raa_enc, and section Choosing a level gives the speed grade raa_enc_fast.
 
 Hand-off
 ========
@@ -397,6 +399,14 @@ then clears both by writing 1 to ``STATUS`` bit 1. On release 1.0 or 1.1
 
 Sign-off
 ========
+
+Release 1.4 comes from the release run release-13, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit d6229e4, which signed
+off both levels with SIGNOFF PASS and every project check passing at each.
+Its raa_enc is release 1.3's layout and views byte for byte, but for the
+GDS's date stamps. raa_enc_fast has setup slack of +4.8 ps at SS, at a
+feedthrough bound (register paths +67.8 ps), and hold slack of +4.7 ps at FF
+(run record release-13).
 
 Release 1.3 comes from the release run release-12, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of commit 5626b34. Sign-off gave

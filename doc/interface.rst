@@ -33,7 +33,7 @@ The ports appear in the module header in the order of this table.
      - 1
      - west
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.2 GHz in raa_enc_fast)
    * - ``rst_n``
      - in
      - 1
@@ -250,7 +250,7 @@ wait state, with ``pready`` in the first access-phase cycle, and a write to
 ``CTRL`` takes effect at the ``pclk`` edge that ends the setup phase. A
 core-side access sends its request into ``clk`` at that edge and waits for the
 acknowledge to cross back. At the specified clocks (``clk`` at 1.0 GHz,
-``pclk`` at 100 MHz) an access answered by the core has two to six wait
+or 1.2 GHz in raa_enc_fast, and ``pclk`` at 100 MHz) an access answered by the core has two to six wait
 states, because the request crosses exactly once and the acknowledge must
 cross back. The core answers well within one ``pclk`` period, so in practice
 the round trip takes three wait states, index reads included. A transfer whose
@@ -592,16 +592,18 @@ Changes from release 1.1
 
 Release 1.2 keeps the ports, pins and every other register of release 1.1.
 Release 1.3 is the design of release 1.2 laid out again, with the same ports
-and registers and ``REVISION`` = 1. Software therefore tells releases 1.2
-and 1.3 from the earlier ones by ``CONFIG.REVISION``, but not from each
-other.
+and registers and ``REVISION`` = 1. Release 1.4 has two levels of that
+design, raa_enc (release 1.3's layout) and raa_enc_fast at 1.2 GHz, both with
+those ports and registers and ``REVISION`` = 1. Software therefore tells
+releases 1.2 to 1.4 from the earlier ones by ``CONFIG.REVISION``, but not
+from each other.
 
 .. list-table::
    :header-rows: 1
 
    * - address or field
      - releases 1.0 and 1.1
-     - releases 1.2 and 1.3
+     - releases 1.2 to 1.4
    * - ``CONFIG`` (``0x008``)
      - ``0x0100_4000`` + LANES, ``REVISION`` = 0
      - ``0x0100_4010`` + LANES, ``REVISION`` = 1

@@ -1151,36 +1151,47 @@ the index table's own straps act where the drop lies.
 Sign-off
 ========
 
-Release 1.3 is signed off by the release run release-12. It ran ``make
-signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 5626b34, which
-builds the flow from RTL to GDS and views and then runs the whole sign-off,
-the project checks and the equivalence of the final netlist. Sign-off gave
-SIGNOFF PASS with 28 checks passed, and the checks frozen, antenna, rebuilt,
-levels, faults and record did not apply. Every project check passed. The
-timing, size and power figures of that run are in the sections above, and
-the others follow. The earlier releases and their runs are in *Releases*.
+Release 1.4 is signed off by the release run release-13. It ran ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit d6229e4, which
+builds each level in turn from RTL to GDS and views and then runs the whole
+sign-off, the project checks and the equivalence of the final netlist. Both
+levels gave SIGNOFF PASS with 28 checks passed, and the checks frozen,
+antenna, rebuilt, levels, faults and record did not apply. Every project
+check passed at both levels. ``raa_enc`` is release 1.3's layout byte for
+byte, so its figures are those of release-12 (commit 5626b34), which signed
+off release 1.3. The timing, size and power figures are in the sections
+above, and the others follow. The earlier releases and their runs are in
+*Releases*.
 
-.. list-table:: Further results (release-12, commit 5626b34)
+.. list-table:: Further results (release-13, commit d6229e4)
    :header-rows: 1
 
    * - check
-     - result
+     - raa_enc
+     - raa_enc_fast
    * - DRC
-     - 0 judged markers. The 38,149 markers in 12 rules that stock blocks
-       also break are not judged, and the deck ran on 87 of the die's 432
-       windows.
+     - 0 judged markers; 38,149 markers in 11 rules that stock blocks also
+       break are not judged
+     - 0 judged markers; 37,742 markers in 13 such rules
    * - router violations
      - 0
+     - 0
    * - LVS
-     - clean, with the memories as black boxes. The kit has no LVS deck, so
-       the GDS wiring was traced to the cells' pins and no devices were
-       extracted.
+     - clean, with the memories as black boxes
+     - clean, with the memories as black boxes
    * - mutants caught
+     - 96.7% overall, 100% in the control logic
      - 96.7% overall, 100% in the control logic
    * - code coverage
      - 100% of lines (298) and branches (123)
+     - the same, from the same RTL and testbench
    * - equivalence of the final netlist with the RTL
      - equivalent, with ``scan_en_i`` held at 0
+     - equivalent, with ``scan_en_i`` held at 0
+
+The DRC deck ran on 87 of the die's 432 windows at each level. The kit has
+no LVS deck, so the GDS wiring was traced to the cells' pins and no devices
+were extracted.
 
 RTL freeze
 ==========
@@ -1190,5 +1201,6 @@ outline at freeze the die of section Floorplan (171.936 x 237.6 um). Change 1
 (``ERR_INFO`` and ``CONFIG.REVISION``, *raa_enc interface*) then changed it,
 first as a patch applied by the ECO of release 1.2 and, from commit 81a40b0,
 in ``rtl/`` itself, byte for byte the patched copy. Release 1.3 signs off
-that RTL with the same outline. A later change to the RTL needs a reason
+that RTL with the same outline, and release 1.4 signs it off again at both
+levels, the speed grade included. A later change to the RTL needs a reason
 from a run record, a review or a failing test.
