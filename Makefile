@@ -67,7 +67,8 @@ STAGE_INPUTS_1_synth := $(RTL_FILELIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT
 STAGE_INPUTS_2_floorplan := $(B)/1_synth.v $(B)/1_synth.gate flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
 STAGE_INPUTS_3_pdn := $(B)/2_floorplan.odb $(B)/2_floorplan.gate flow/pdn.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_1_global_place := $(B)/3_pdn.odb $(B)/3_pdn.gate flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
-STAGE_INPUTS_4_2_place := $(B)/4_1_global_place.odb $(B)/4_1_global_place.gate flow/place.tcl flow/feedthroughs.tcl $(FLOW_COMMON)
+STAGE_INPUTS_4_1_spares := $(B)/4_1_global_place.odb $(B)/4_1_global_place.gate flow/spares.tcl $(FLOW_COMMON)
+STAGE_INPUTS_4_2_place := $(B)/4_1_spares.odb flow/place.tcl flow/feedthroughs.tcl $(FLOW_COMMON)
 STAGE_INPUTS_5_cts := $(B)/4_2_place.odb flow/cts.tcl flow/macro_hold.tcl flow/feedthroughs.tcl flow/window.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_6_1_global_route := $(B)/5_cts.odb flow/route.tcl flow/macro_hold.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_6_2_route := $(B)/6_1_global_route.odb flow/route.tcl flow/report.tcl $(FLOW_COMMON)
@@ -76,17 +77,17 @@ STAGE_INPUTS_7_eco := $(B)/6_3_fill.odb flow/eco.tcl flow/extract.tcl flow/macro
 STAGE_INPUTS_7_2_eco := $(B)/7_eco.odb flow/eco.tcl flow/extract.tcl flow/macro_hold.tcl flow/window.tcl flow/feedthroughs.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_8_final := $(B)/7_2_eco.odb flow/final.tcl flow/window.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_9_gds := $(FINAL)/$(DESIGN).def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
-STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl $(VIEW_SDC) $(VIEW_SHIFT_SDC) $(FLOW_COMMON)
+STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl flow/scan.tcl $(VIEW_SDC) $(VIEW_SHIFT_SDC) $(FLOW_COMMON)
 STAGE_INPUTS_1_synth.gate := $(B)/1_synth.v flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_2_floorplan.gate := $(B)/2_floorplan.odb flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_3_pdn.gate := $(B)/3_pdn.odb flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_4_1_global_place.gate := $(B)/4_1_global_place.odb flow/checks.tcl $(FLOW_COMMON)
 
 # A new stage adds its inputs above, its name here and a rule below.
-STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_2_place 5_cts 6_1_global_route 6_2_route 6_3_fill 7_eco 7_2_eco 8_final 9_gds 9_views
+STAGES := 1_synth 2_floorplan 3_pdn 4_1_global_place 4_1_spares 4_2_place 5_cts 6_1_global_route 6_2_route 6_3_fill 7_eco 7_2_eco 8_final 9_gds 9_views
 GATED := 1_synth 2_floorplan 3_pdn 4_1_global_place
 
-.PHONY: all synth floorplan pdn global-place place cts global-route route fill eco final gds views paths placed-paths signoff signoff-slack \
+.PHONY: all synth floorplan pdn global-place spares place cts global-route route fill eco final gds views paths placed-paths signoff signoff-slack \
   mutant-proof mutant-proof-fault \
   ci ci-place check-gates check-tools picture clean versions FORCE
 
@@ -96,8 +97,9 @@ synth: $(B)/1_synth.v $(B)/synth/$(DESIGN).v
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
 global-place: $(B)/4_1_global_place.odb
+spares: $(B)/4_1_spares.odb
 place: $(B)/4_2_place.odb
-ci-place: $(B)/synth/$(DESIGN).v $(B)/4_1_global_place.gate check-gates
+ci-place: $(B)/synth/$(DESIGN).v $(B)/4_1_global_place.gate $(B)/4_1_spares.odb check-gates
 ci:
 	bash tests/ci.sh
 
@@ -159,6 +161,10 @@ $(B)/3_pdn.odb: $(B)/3_pdn.stamp
 
 $(B)/4_1_global_place.odb: $(B)/4_1_global_place.stamp
 	STEP=global $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/4_1_global_place.log
+
+$(B)/4_1_spares.odb: $(B)/4_1_spares.stamp
+	$(PNR_RUN) flow/spares.tcl 2>&1 | tee $(LOGS)/4_1_spares.log
+	cat $(B)/4_1_spares.summary >> $(B)/runs.txt
 
 $(B)/4_2_place.odb: $(B)/4_2_place.stamp
 	STEP=detail $(PNR_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/4_2_place.log

@@ -107,12 +107,12 @@ if {[llength $tree_buffers] == 0} {
   exit 1
 }
 
-# mean late arrival at the clk registers
+# mean late arrival at the clk registers, spare flops aside
 set arrival_sum 0.0
 set registers 0
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
-  if {[string match SDFH* [get_property $cell ref_name]]} {
+  if {[string match SDFH* [get_property $cell ref_name]] && ![string match $spare_prefix* [get_full_name $cell]]} {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne ""} {
       set arrival_sum [expr {$arrival_sum + $arrival}]

@@ -79,6 +79,9 @@ proc unit_of {pin} {
 
 # classes of the closure record by the endpoint's register, first match wins
 proc path_class {start end from to from_clock to_clock} {
+  if {[string match */SE $end]} {
+    return "scan enable"
+  }
   if {[string match *scan_in* $start] || [string match *scan_out* $end] || [string match */SI $end]} {
     return scan
   }

@@ -1,5 +1,5 @@
 # Placement: global placement and scan stitching (STEP global), then
-# repair and detailed placement (STEP detail)
+# repair and detailed placement with the spares in (STEP detail)
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
@@ -19,7 +19,7 @@ if {$::env(STEP) eq "global"} {
   exit 0
 }
 
-load_stage $build_dir/4_1_global_place.odb
+load_stage $build_dir/4_1_spares.odb
 refresh_timing -placement
 set global_wns [sta::worst_slack -max]
 

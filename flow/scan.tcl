@@ -378,7 +378,7 @@ proc scan_next_element {net} {
 # Traces every chain from scan_in to scan_out and returns what breaks
 # the rules: clocks, lockup latches, ends, balance, flops left out.
 proc scan_check_chains {} {
-  global scan_chains scan_sync_stage1
+  global scan_chains scan_sync_stage1 spare_prefix
   set block [ord::get_db_block]
   set faults {}
   set seen [dict create]
@@ -446,7 +446,14 @@ proc scan_check_chains {} {
     lappend faults "chains are unbalanced: $lengths"
   }
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match $spare_prefix* [$inst getName]]} {
+      if {[dict exists $seen [$inst getName]]} {
+        lappend faults "spare flop [$inst getName] is on chain [dict get $seen [$inst getName]]"
+      }
+    } elseif {![dict exists $seen [$inst getName]]} {
       lappend faults "scan flop [$inst getName] is in no chain"
     }
   }

@@ -56,6 +56,35 @@ set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_sync_stage1 {*stage1_q*}
 set scan_en_buffer   BUFx4_ASAP7_75t_L
 
+# Spare cells for metal-only fixes, one group in every tile of about
+# 20 um that holds logic, so every logic cell lies within about 15 um of
+# a group, and one inside the placed region of each unit with control
+# logic (its cells' box, by name)
+set spare_prefix   spare_
+set spare_tile     20.0
+set spare_tile_min_cells 1
+set spare_region_margin 2.0
+set spare_gates {
+  nand2 NAND2x1_ASAP7_75t_L  2
+  nor2  NOR2x1_ASAP7_75t_L   2
+  inv   INVx2_ASAP7_75t_L    2
+  aoi22 AOI22xp5_ASAP7_75t_L 1
+  xor2  XOR2xp5_ASAP7_75t_L  1
+  buf   BUFx4_ASAP7_75t_L    1
+}
+set spare_high_kinds {nand2 aoi22}
+set spare_flop     SDFHx1_ASAP7_75t_L
+set spare_tie_low  TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_regions {
+  sequencer  {u_seq_ctrl.*} {}
+  apb        {u_apb_regs.*} {}
+  assembler  {u_in_asm.*}   {u_in_asm.data_q* u_in_asm.shift_q* u_in_asm.write_data*}
+  stage1     {u_acc1.g_part* u_acc1.g_lane*.first_q*} {}
+  stage2     {u_acc2.g_part* u_acc2.g_lane*.first_q* u_acc2.out_valid* u_acc2.out_start*} {}
+}
+set spare_pclk_region apb
+
 # placement
 set place_density    0.62
 set place_seed       1

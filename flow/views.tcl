@@ -1,9 +1,10 @@
-# Hand-off views of the routed block: LEF, netlist, pin order, SDC and
-# SPEF (VIEW_STEP abstract), the shift-mode SDC (VIEW_STEP shift), and a
+# Hand-off views of the routed block: LEF, netlist, pin order, spare list,
+# SDC and SPEF (VIEW_STEP abstract), the shift-mode SDC (VIEW_STEP shift), and a
 # Liberty model for one corner a session (VIEW_STEP liberty, VIEW_CORNER
 # ss, tt or ff)
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
 set ::clock_tree_built 1
 set final_dir $build_dir/final
 set views_dir $build_dir/views
@@ -82,6 +83,40 @@ if {$::env(VIEW_STEP) eq "abstract"} {
     }
   }
   close $fh
+
+  # Spare cells for a metal-only fix: location of the cell's origin, and
+  # for a flop its clock and the tree net that it hangs on
+  set clock_names {clk clk apb_pclk_i pclk}
+  set fh [open $views_dir/$design.spares w]
+  puts $fh "# instance cell x_um y_um orientation clock clock_net"
+  set spares 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match $spare_prefix* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set clock -
+    set clock_net -
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      set net [$clock_pin getNet]
+      if {$net eq "NULL"} {
+        puts "Error: spare flop [$inst getName] has no clock"
+        exit 1
+      }
+      set clock_net [$net getName]
+      set clock [dict get $clock_names [scan_clock_root $clock_pin]]
+    }
+    puts $fh [format "%-28s %-22s %9.3f %9.3f %-3s %-4s %s" [$inst getName] [[$inst getMaster] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient] $clock $clock_net]
+    incr spares
+  }
+  close $fh
+  if {$spares == 0} {
+    puts "Error: no spare cells in $final_dir/$design.odb"
+    exit 1
+  }
+  puts "views: $spares spare cells listed in $design.spares"
   exit 0
 }
 
