@@ -1,10 +1,14 @@
 include = "signoff/raa_enc.limits.toml"
 design = "design.json"
 
+# the level's build folder; a trial's folder is given with -D build=...
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/raa_enc.v"
-def = "build/flow/final/raa_enc.def"
-gds = "build/flow/final/raa_enc.gds"
+synth = "$build/synth/raa_enc.v"
+def = "$build/final/raa_enc.def"
+gds = "$build/final/raa_enc.gds"
 
 # modes
 [[mode]]
@@ -46,7 +50,7 @@ macro_mw.fakeram7_256x32 = 1.0
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn_i"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "both reset pins are asynchronous; each reaches only two-flop synchronisers, rst_n one in each clock"
 
 [[crossing]]
@@ -64,14 +68,6 @@ scheme = "qualified"
 from = ["u_apb_regs.resp_*"]
 reason = "response words, written with the acknowledge toggle and read on pclk only after the synchronised acknowledge matches the request"
 
-# Scan shift passes between the clocks only through the two lockup latches, which hold
-# the last clk bit for half a cycle before the pclk flops take it and the other way round.
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["shift"]
-reason = "scan shift path through a lockup latch; both clocks run at 100 MHz in shift and the latch gives the half-cycle hold margin"
-
 # lockup latches between the clk and pclk parts of chain 6
 [[allow]]
 what = "latch"
@@ -80,7 +76,9 @@ reason = "lockup latches where a scan chain changes clock; they are transparent 
 
 # Release 1.3 meets the macros' input hold with one cell per pin, which the
 # plan counts at about 3,300 cells fewer than release 1.2's 31,851 placed
-# cells. The bound was set from that figure before the first release run.
+# cells, and the bound of 28,600 was set from that figure. Release 1.5 adds
+# 66 groups of spare cells, 792 cells in the trial spares-s4, and the bound
+# is raised by that count before the first release run of release 1.5.
 [[goal]]
 figure = "placed_cells"
-max = 28600
+max = 29392

@@ -53,7 +53,7 @@ macro_mw.fakeram7_256x32 = 1.2
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn_i"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "both reset pins are asynchronous; each reaches only two-flop synchronisers, rst_n one in each clock"
 
 [[crossing]]
@@ -70,14 +70,6 @@ reason = "request payload, held while the request toggle is outstanding and load
 scheme = "qualified"
 from = ["u_apb_regs.resp_*"]
 reason = "response words, written with the acknowledge toggle and read on pclk only after the synchronised acknowledge matches the request"
-
-# Scan shift passes between the clocks only through the two lockup latches, which hold
-# the last clk bit for half a cycle before the pclk flops take it and the other way round.
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["shift"]
-reason = "scan shift path through a lockup latch; both clocks run at 100 MHz in shift and the latch gives the half-cycle hold margin"
 
 # lockup latches between the clk and pclk parts of chain 6
 [[allow]]
