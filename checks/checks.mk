@@ -29,11 +29,13 @@ XPROP_NETLIST ?=
 SCAN_LAYOUT ?= $(B)/4_2_place.def
 SCAN_NETLIST ?=
 SCAN_CHAINS ?= $(B)/scan_chains.txt
+SPARES_LAYOUT ?= $(FINAL_LAYOUT)
+SPARES_LEGALIZED ?= $(if $(findstring 4_1_,$(notdir $(SPARES_LAYOUT))),0,1)
 
 # The tool's full output goes to the log; the check's own lines are shown.
-CHECK_LINES := grep -E '^(PASS|FAIL|INFO|      |layout|timing|floorplan check|scan shift|xprop|Error|ERROR)'
+CHECK_LINES := grep -E '^(PASS|FAIL|INFO|      |layout|timing|floorplan check|spare check|scan shift|xprop|Error|ERROR)'
 
-.PHONY: check-floorplan check-timing check-xprop check-scan-shift project-checks check-faults
+.PHONY: check-floorplan check-spares check-timing check-xprop check-scan-shift project-checks check-faults
 
 check-floorplan:
 	@mkdir -p $(CHECK_LOG_DIR)
@@ -41,6 +43,12 @@ check-floorplan:
 	  CHECK_ROUTED=$(FLOORPLAN_ROUTED) CHECK_SYNTH=$(B)/1_synth.v CHECK_CHAINS=$(SCAN_CHAINS) \
 	  $(CHECK_RUN) checks/floorplan.tcl > $(CHECK_LOG_DIR)/floorplan.log 2>&1; \
 	  status=$$?; $(CHECK_LINES) $(CHECK_LOG_DIR)/floorplan.log; exit $$status
+
+check-spares:
+	@mkdir -p $(CHECK_LOG_DIR)
+	@CHECK_LEVEL=$(LEVEL) CHECK_LAYOUT=$(SPARES_LAYOUT) CHECK_SETTINGS="$(FLOORPLAN_SETTINGS)" CHECK_LEGALIZED=$(SPARES_LEGALIZED) \
+	  $(CHECK_RUN) checks/spares.tcl > $(CHECK_LOG_DIR)/spares.log 2>&1; \
+	  status=$$?; $(CHECK_LINES) $(CHECK_LOG_DIR)/spares.log; exit $$status
 
 # slow corner against the limits, then typical and fast for the record
 check-timing:
@@ -86,6 +94,7 @@ check-scan-shift: $(KIT_CELLS)
 project-checks:
 	@failed=""; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LAYOUT=$(FINAL_LAYOUT) FLOORPLAN_ROUTED=1 || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-spares || failed="$$failed check-spares"; \
 	$(MAKE) --no-print-directory check-timing TIMING_LAYOUT=$(FINAL_LAYOUT) || failed="$$failed check-timing"; \
 	$(MAKE) --no-print-directory check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-xprop-netlist"; \
@@ -136,10 +145,11 @@ define fault_case
 
 endef
 
-# $(1) fault: a layout from the generator tests/faults/$(1).tcl
+# $(1) fault: a layout from the generator tests/faults/$(1).tcl, made
+# from $(2) if given, else from FAULT_BASE
 define fault_layout
 	@mkdir -p $(FAULTS_OUT)/$(1)
-	@FAULT_LAYOUT=$(FAULT_BASE) FAULT_CHAINS=$(SCAN_CHAINS) FAULT_OUTPUT=$(FAULTS_OUT)/$(1)/layout.def \
+	@FAULT_LAYOUT=$(or $(2),$(FAULT_BASE)) FAULT_CHAINS=$(SCAN_CHAINS) FAULT_OUTPUT=$(FAULTS_OUT)/$(1)/layout.def \
 	  $(CHECK_RUN) tests/faults/$(1).tcl > $(FAULTS_OUT)/$(1)/generate.log 2>&1 \
 	  || { echo "fault $(1): not built (log $(FAULTS_OUT)/$(1)/generate.log)"; exit 1; }
 
@@ -158,6 +168,7 @@ endef
 LAYOUT_FAULTS := pin_side pin_layer lane_order macro_rotated keepout chain_broken sync_split \
   slow_feedthrough late_clock_sink slvt_share scan_chain_short
 PATCH_FAULTS := core_outline xprop_out_valid
+SPARE_FAULTS := spare_group_missing spare_input_floating spare_output_loaded spare_flop_chained spare_flop_unclocked
 
 check-faults:
 	@echo "base layout $(FAULT_BASE): the floorplan check must pass on it"
@@ -205,6 +216,15 @@ check-faults:
 	@python3 tests/faults/pin_table_moved.py $(PINS_LEF) $(FAULTS_OUT)/pin_table_moved/$(DESIGN).lef > $(FAULTS_OUT)/pin_table_moved/generate.log 2>&1 \
 	  || { echo "fault pin_table_moved: not built (log $(FAULTS_OUT)/pin_table_moved/generate.log)"; exit 1; }
 	$(call fault_case,pin_table_moved,check-pins PINS_LEF=$(FAULTS_OUT)/pin_table_moved/$(DESIGN).lef,^FAIL  pin shapes .*apb_pwrite_i)
+	@echo "final layout $(FINAL_LAYOUT): the spare cell check must pass on it"
+	@$(MAKE) --no-print-directory check-spares CHECK_LOG_DIR=$(FAULTS_OUT)/spares_base > /dev/null \
+	  || { echo "the spare cell check fails on the final layout, so its faults prove nothing"; exit 1; }
+	$(foreach fault,$(SPARE_FAULTS),$(call fault_layout,$(fault),$(FINAL_LAYOUT)))
+	$(call fault_case,spare_group_missing,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_group_missing/layout.def,^FAIL  spare tiles .*without a group .*x02y08)
+	$(call fault_case,spare_input_floating,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_input_floating/layout.def,^FAIL  spare inputs tied .*spare_x02y08_nand2_0/B is open)
+	$(call fault_case,spare_output_loaded,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_output_loaded/layout.def,^FAIL  spare outputs open .*spare_x02y08_inv_0/Y drives fault_spare_load)
+	$(call fault_case,spare_flop_chained,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_flop_chained/layout.def,^FAIL  spare flops off the chains .*spare_\w+_flop on chain 3)
+	$(call fault_case,spare_flop_unclocked,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_flop_unclocked/layout.def,^FAIL  spare flop clocks .*spare_x02y08_flop clocked from no net)
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block

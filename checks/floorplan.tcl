@@ -579,9 +579,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 
+# spare flops hold a constant and stay off the chains
+set spare_prefix [setting spare_prefix]
 set missing 0
 foreach inst $cells {
-  if {[element_kind $inst] eq "flop" && ![dict exists $in_chain [$inst getName]]} {
+  if {[element_kind $inst] ne "flop"} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    if {[dict exists $in_chain [$inst getName]]} {
+      lappend chain_faults "spare flop [$inst getName] is on chain [dict get $in_chain [$inst getName]]"
+    }
+  } elseif {![dict exists $in_chain [$inst getName]]} {
     incr missing
     if {$missing == 1} {
       lappend chain_faults "scan flop [$inst getName] is in no chain"

@@ -90,6 +90,9 @@ group_flow() {
 
   # floorplan and scan targets on the placed layout
   step "floorplan$suffix" "${level_make[@]}" check-floorplan CHECK_LOG_DIR="build/ci/checks$suffix"
+
+  # spare cells as the spares stage left them, still on the clock ports
+  step "spares$suffix" "${level_make[@]}" check-spares SPARES_LAYOUT="$flow/4_1_spares.def" CHECK_LOG_DIR="build/ci/checks$suffix"
 }
 
 # Each group counts its own steps in a file of its own.
