@@ -236,6 +236,8 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/final.picture.log
 	PICTURE_STAGE=final/$(DESIGN) PICTURE_HEIGHT=600 PICTURE_NAME=$(DESIGN).small QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(B))/viewer \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee -a $(LOGS)/final.picture.log
+	PICTURE_STAGE=final/$(DESIGN) PICTURE_HEIGHT=900 PICTURE_NAME=$(DESIGN).spares PICTURE_MARK='spare_*' QT_QPA_PLATFORM=offscreen \
+	  XDG_RUNTIME_DIR=$(abspath $(B))/viewer openroad -no_splash -exit flow/picture.tcl 2>&1 | tee -a $(LOGS)/final.picture.log
 
 # views: the abstract, netlist, pins, SDC and SPEF first, then one
 # session for each corner's timing model

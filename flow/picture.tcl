@@ -25,7 +25,39 @@ if {[info exists ::env(PICTURE_NAME)]} {
   set name $::env(PICTURE_NAME)
 }
 
-# supply straps hidden, so the cells and signal wires show
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file join [file dirname $build_dir/$stage] $name.png]
+# Supply straps hidden, so the cells and signal wires show. With
+# PICTURE_MARK (a name prefix) each group of instances named PREFIX_GROUP_*
+# is marked by an M9 obstruction 2 um around it, drawn in this session only,
+# and the wires and fill are hidden, so that the groups show at the
+# picture's scale.
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {[info exists ::env(PICTURE_MARK)]} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 2.0]
+  set mark_layer [[ord::get_db_tech] findLayer M9]
+  set boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp "^$::env(PICTURE_MARK)(\[^_\]+)_" [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      if {[dict exists $boxes $group]} {
+        lassign [dict get $boxes $group] x0 y0 x1 y1
+        dict set boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      } else {
+        dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict for {group box} $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbObstruction_create $block $mark_layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  }
+  puts "picture: [dict size $boxes] groups marked"
+  foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -resolution $resolution {*}$options [file join [file dirname $build_dir/$stage] $name.png]
