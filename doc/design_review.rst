@@ -21,7 +21,11 @@ cells, and added H1 to H8, covered in the release 1.3 run (release-12).
 Change 3 (the speed grade raa_enc_fast at 1.2 GHz, a drop-in for release
 1.3) was reviewed from the requirements, the plan and the block's records,
 with the class budgets recomputed at 0.833 ns, and added G1 to G3, covered
-in the release 1.4 run (release-13).
+in the release 1.4 run (release-13). Change 4 (spare cells for metal-only
+fixes at both levels, and the scan enable timed in the shift mode) was
+reviewed from the requirements, the plan, the block's scripts and records and
+sign-off's help, and added M1 to M5, covered in the release 1.5 run
+(release-14).
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +394,58 @@ in the release 1.4 run (release-13).
      - Path tables by class at the tree stage (run record fast-1) and at
        sign-off in the release 1.4 run: the intermediate reads keep
        +201.8 ps at SS. Passing.
+   * - M1
+     - With ``scan_en_i`` free in shift, its feedthrough to ``scan_en_o`` is
+       timed with 5 ns in and 5 ns out in a 10 ns period: 10,000 - 5,000 -
+       5,000 - 30 - about 146 ps gives about -176 ps at SS at both levels.
+       The 150 ps pin-to-pin bound stood only in the flow's constraints.
+     - serious
+     - The shift mode gives the feedthrough its 150 ps pin-to-pin bound, as
+       the flow does.
+     - Sign-off slack in shift at SS and FF, and the project's feedthrough
+       check at SS, in the release 1.5 run (release-14).
+   * - M2
+     - The path from ``scan_en_i`` into the 91 ``pclk`` flops falls under the
+       plain 1 ns ``clk`` to ``pclk`` bound, which counts the port's 5 ns
+       input delay: about 5,438 ps of arrival against 946 ps required, about
+       -4.5 ns on all 91 pins.
+     - serious
+     - The shift mode bounds that path by the crossing bound after the scan
+       input budget (5,000 + 1,000 ps), as the flow's constraints do.
+     - Sign-off slack in shift at SS, and the path tables' class ``scan
+       enable`` in shift, in release-14.
+   * - M3
+     - With the scan enable free, sign-off's crossing search takes the scan
+       ports as 0 and no longer follows the chains, so the shift-only entry
+       for the lockup latches matches no crossing and the crossings check
+       fails at both levels.
+     - serious
+     - The shift-only lockup entry is removed; the latch allowance and the
+       scan shift simulation cover the latches. The reset entry takes
+       ``shift`` as well.
+     - Sign-off crossings in both modes and the scan shift simulation
+       (``check-scan-shift``), in release-14.
+   * - M4
+     - The plan listed the spares under one allowance for constant outputs
+       and unread inputs. Those findings concern the block's ports, each
+       allowance takes one kind, and a name that matches nothing fails, so
+       sign-off's structure check would fail.
+     - serious
+     - No allowance for the spares. One is listed by name only if a check
+       reports it, and none did.
+     - Sign-off structure at both levels, in release-14.
+   * - M5
+     - One group per 20 um tile with logic gives about 70 to 85 groups on
+       release 1.4's floorplan, not 50, so about 1,000 spare cells.
+       ``raa_enc`` placed 27,588 cells against its goal of 28,600, which
+       leaves 4 to 148 cells of room.
+     - serious
+     - The plan counts about 80 groups and 1,000 cells. The placed-cell goal
+       of ``raa_enc`` is raised by the spare count, 792 cells in trial
+       spares-s4, to 29,392, before the first release run. The fast level's
+       goal of 30,400 stands.
+     - Sign-off's goal on placed cells and the spare check's group count, in
+       release-14.
 
 The change 3 review did not check whether a 5.4 um M6 pitch fits over the
 intermediate macros, the scan enable tree timed at the functional period in
@@ -400,3 +456,21 @@ in the fast level's flow constraints. Output hold, the power check with
 the workload at 0.833 ns and the Liberty match passed in the release 1.4
 run (release-13).
 
+
+The change 4 review did not check the tiles' real occupancy on a routed
+layout, skew from spare flops in edge tiles, hold at FF in shift on the scan
+enable's pins, whether tie fan-out repair runs after the spares go in,
+router pin access for a metal-only fix, or the stack of four copies in
+shift. The spare check counts the tiles on the final layout (64 hold logic
+at each level, none without a group). Spare flops hung on the nearest leaf
+after the tree raised raa_enc's skew from 56.9 to 72.0 ps, because the
+groups at the south edge lie up to 86 um from any leaf, so the flops are
+given to the tree builder instead (run record spares-1). Hold at FF on the
+SE pins in shift is in the path tables' class ``scan enable``. Tie fan-out
+repair runs after the spares go in and leaves their tie nets alone, which
+are ``dont_touch``, and the spare check finds every spare input on its own
+group's ties on the final layout. No metal-only fix was made, so router pin
+access for one is untried. The stack check times the scan links between
+copies in shift, and the scan enable's feedthrough down the stack only
+against the 150 ps bound of each copy, not against the shift mode's port
+budgets.

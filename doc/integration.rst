@@ -81,6 +81,11 @@ abstract, so a chip built on release 1.1 takes release 1.3 the same way.
      - shift
      - the scan shift constraints, written out flat
      - sign-off timing in shift mode reads them from ``constraints/``
+   * - ``raa_enc.spares``
+     - all
+     - the spare cells: instance, cell, location of the cell's origin (um),
+       orientation and, for a spare flop, its clock and clock net
+     - check-spares on the final layout
    * - ``raa_enc.spef``
      - typical extraction
      - parasitics of the routed block from the flow's extraction
@@ -93,6 +98,45 @@ forwarded clock and each class of feedthrough, the SS and FF models differ
 from flat timing by at most 0.2 ps at SS and 0.1 ps at FF, 3% of the
 narrowest class window (3.9 ps at FF), so a chip timed from the views sees
 the window as it is.
+
+Release 1.5 is a drop-in for release 1.4 at each level in the same way. Its
+die, pins, pin order and shapes and the M8 and M9 straps are release 1.4's,
+and only the layout below M8 changes: it gains spare cells for metal-only
+fixes (section Spare cells), and the chains are stitched again, so the chip's
+scan patterns must be generated again from release 1.5's netlist. Release
+1.5's shift mode also times the scan enable (section Scan chains).
+
+Spare cells
+===========
+
+Each copy carries groups of spare cells in its base layers, one group in
+every tile of about 20 um that holds logic and one inside each control unit's
+region. A group is two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, an
+``AOI22xp5``, an ``XOR2xp5``, a ``BUFx4`` and an ``SDFHx1`` flop, with a
+``TIELOx1`` and a ``TIEHIx1`` of its own for their inputs. raa_enc has 66
+groups (792 cells) and raa_enc_fast 65 (780 cells), and every logic cell lies
+within 17 um of a group. Each spare flop is clocked from the nearest leaf of
+the ungated ``clk`` tree, or of the ``pclk`` tree in the APB registers'
+region, and is on no scan chain. ``raa_enc.spares`` lists every spare with
+its cell, location and clock, and *raa_enc specification*, section Spare
+cells, gives the rules.
+
+A metal-only fix starts from the routed database of the release. The fix
+takes its inputs off the group's tie net, wires them and the spare's output
+into the logic, destroys the wires of every touched net, and routes those
+nets again incrementally, with the base layers (diffusion, poly and the
+cells) kept. A spare flop keeps its clock, so a fix needs no change to the
+clock tree. The fixed block then goes through sign-off again against the
+released database's base layers.
+
+At the chip a metal-only fix changes the block's GDS in metal and via
+layers only, so the base masks of all 16 copies stay. The LEF, pin order, pin
+shapes and supply straps are unchanged. The netlist, SPEF and Liberty views
+change and must replace the old ones as a set, and the chip's timing and
+equivalence must be run again with them. A fix that changes the function
+changes ``CONFIG.REVISION`` with it. If the fix touches a scan flop's
+neighbourhood or uses a spare flop, the chip's scan patterns must be
+generated again, since spare flops are not on the chains.
 
 Choosing a level
 ================
@@ -316,13 +360,22 @@ it. The 92 ``pclk`` flops sit together in the middle of chain 6, between two
 lockup latches, and every other chain holds ``clk`` flops only. Every chain
 starts and ends on ``clk`` flops, so no lockup latch is needed between
 copies, and a stack forms 16 chains of at most 1,084 flops. Release 1.3
-stitched the chains again, so its patterns differ from release 1.2's. The chains are
+stitched the chains again, so its patterns differ from release 1.2's, and
+release 1.5 stitched them again around its spare cells, whose flops are on
+no chain. The chains are
 stitched from each flop's inverted output, so a bit is inverted once per flop
 on its way through, as the netlist shows.
 
 Shift runs with ``scan_en_i`` high and both ``clk`` and ``pclk`` at 100 MHz.
 The macros are disabled during shift, but capture cycles can write the index
 table (see Programming).
+
+From release 1.5 the block's shift mode times ``scan_en_i`` itself, with 5 ns
+of input delay against ``clk`` at the pin, the feedthrough to ``scan_en_o``
+held to 150 ps pin to pin, and the path into the ``pclk`` flops held to the
+5 ns input delay plus 1 ns. The chip's scan enable must therefore reach each
+copy's ``scan_en_i`` within 5 ns of the ``clk`` edge in shift and stay steady
+through the shift, as it must for the capture cycles.
 
 Streams and pins
 ================

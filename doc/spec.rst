@@ -539,6 +539,162 @@ Capture cycles can still write random entries into the index table, because the
 synchronous resets can't act then, so software rewrites the table after a scan
 test.
 
+Scan enable in shift
+--------------------
+
+Up to release 1.4 both sign-off modes held ``scan_en_i`` constant (0 in
+func, 1 in shift), so the path from the pin through its tree to the 4,300 SE
+pins was bounded only by the flow's constraints. From release 1.5 the shift
+mode leaves ``scan_en_i`` free and times it at 100 MHz against the scan port
+budget, 5 ns in and 5 ns out against ``clk``. The functional paths are then
+timed in shift at 100 MHz as well, which they meet with room to spare.
+
+Two bounds of the flow's constraints join the shift mode, since ``func``
+holds the pin constant and a bound on a pin with no timed path is an error
+there. The feedthrough to ``scan_en_o`` keeps its 150 ps pin-to-pin bound.
+Under the port budgets alone it would have 10,000 - 5,000 - 5,000 - 30 ps,
+and the 146 ps wire would miss by about 176 ps. The path into the 91 ``pclk``
+flops gets the crossing bound after its input budget (5,000 + 1,000 ps with
+the clock latency ignored), as ``rst_n`` does. Under the plain 1 ns ``clk``
+to ``pclk`` bound, which counts the 5 ns input delay, it would miss by about
+4.5 ns. The clock gates' SE pins stay held at 0 in shift, because OpenSTA
+passes no clock edge through an ICG whose SE is a constant 1.
+
+With the scan enable free, sign-off's crossing search takes the scan ports
+as 0 and no longer follows the chains, so the shift-only crossing entry for
+the lockup latches is gone. The latch allowance and the scan shift
+simulation still cover the latches. The reset entry names ``shift`` beside
+``func``, since the reset pins' paths now appear there. The scan enable's
+setup at SS and hold at FF on every SE pin are read in the path tables' class
+``scan enable`` (``make paths``).
+
+Spare cells
+===========
+
+The chip arrays 16 copies, so a fault found after tape-out must be fixable
+with new metal and via masks alone. From release 1.5 each level carries
+spare cells in its base layers for such a fix. They are placed and tied but
+do nothing until a metal fix connects them.
+
+Spares come in groups of 12 cells, each placed as a small cluster of its own
+(about 1.5 um across):
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - inputs tied to
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - high
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``aoi22``
+     - ``AOI22xp5_ASAP7_75t_L``
+     - 1
+     - high
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - D, SI and SE low; CLK on the clock tree
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 2
+     - (the group's own tie cells)
+
+A group takes 1.24 um^2. Every spare instance is named ``spare_`` followed
+by its group and kind, for example ``spare_x03y05_nand2_1``, and the tie nets
+are ``spare_GROUP_low`` and ``spare_GROUP_high``. Every spare input is on one
+of its own group's ties and every output is left open, so each gate has a
+fixed output and no spare loads the logic. The NAND and AOI inputs go high
+and the rest low, which gives the two tie cells a use each.
+
+Grid and reach
+--------------
+
+The core is cut into 8 x 12 tiles of 20.95 x 19.44 um, and every tile that
+holds logic gets one group. A tile holds logic if a standard cell's centre
+lies in it off the macros and their halos after global placement, or a
+signal pin lies on its edge, since the port buffers go in later beside their
+pins. Cells that global placement leaves on a macro are not counted, because
+legalisation moves them off again. The group sits at the tile's cell nearest
+the middle of the box around the tile's cells, which keeps the farthest cell
+of the tile near and lands the group among the logic rather than on a macro.
+
+Each unit with control logic also has a group inside its placed region, the
+box around its cells by name. These are the sequencer (``u_seq_ctrl``), the
+APB registers (``u_apb_regs``), the assembler's control registers
+(``u_in_asm`` without its data, shift and write-data registers) and the
+control of both accumulate stages (their clock gates and each lane's
+``first_q``, and ``out_valid`` and ``out_start`` of stage 2). A tile's group
+that lies inside the region by 2 um serves; otherwise the unit gets a group
+of its own, named after it.
+
+The plan counted about 80 tiles with logic on release 1.4's floorplan. The
+layout shows 64 at each level once the cells that global placement leaves on
+the macros are set aside. At raa_enc the assembler and stage 2 regions take a
+group of their own, and at raa_enc_fast stage 1, so raa_enc has 66 groups
+(792 cells, 82 um^2) and raa_enc_fast 65 (780 cells). The
+measure of the grid is its reach, the distance from every logic cell to the
+centre of its nearest group. The spare check holds it to one tile pitch
+(20.95 um). In trial spares-s4 the largest reach is 16.9 um, at a port buffer
+on the core's edge, 99.9% of the cells lie within 14.7 um, and the median is
+6.6 um.
+
+The stage
+---------
+
+The spares stage (``flow/spares.tcl``) runs on the globally placed database
+and writes ``4_1_spares``. Repair and detailed placement then run with the
+spares in, so they take legal sites without moving the logic far. Timing-driven
+global placement, which takes out buffers and rebuilds nets, is then past,
+and the spare gates and tie cells are set ``dont_touch`` as they go in. Repair
+leaves them and their tie nets alone, tie fan-out repair included. The spare
+flops are left free, because the tree builder stops on a ``dont_touch`` sink.
+
+Each spare flop's CLK goes onto the ``clk`` port's net, or onto
+``apb_pclk_i``'s for groups in the APB registers' region, before the clock
+tree is built. The tree builder then clusters it with its neighbours, so it
+is clocked from the nearest leaf of the ungated tree, and a fix needs no
+change to a signed-off tree. The flops are left out of the registers' mean
+arrival that the macros' clock advance counts from. Hanging them on the
+nearest leaf after the tree was tried as well (trial spares-s2): groups at
+the core's south edge are up to 86 um from any leaf, and the final clk skew
+at SS rose from 56.9 to 72.0 ps in the project's timing check. With the
+flops given to the tree builder it was 54.5 ps (trial spares-s4).
+
+The flops hold a constant, so they stay off the 16 chains, which are stitched
+before the spares go in. The scan chain checks know them by name.
+
+A metal-only fix
+----------------
+
+A fix disconnects the inputs it needs from their tie net, wires them and the
+outputs to the logic, and reroutes the touched nets, with the base layers
+(diffusion, poly, M1 and the cells' own layers) kept. The spare list of the
+views (``raa_enc.spares``) gives each spare's instance, cell, location and,
+for a flop, its clock and clock net. At the chip such a fix changes only the
+block's GDS and its metal masks. The LEF, pin order, pin shapes and power
+straps stay, and the new netlist, SPEF and Liberty views come with it. The
+*raa_enc integration notes*, section Spare cells, say what the chip must do.
+
 Floorplan
 =========
 

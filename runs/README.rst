@@ -693,3 +693,18 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,958
      - 28,763
      - `release-13 <release-13.rst>`_
+   * - spares-s1 to spares-s5
+     - (trials before f22bc49; spares-s5 at fa9223e)
+     - final layouts of both levels with spare cells and the scan enable
+       timed in shift: first grid (s1, stopped after global route), spare
+       flops hung on leaves (s2, clk skew 72.0 ps; s3 the same), spare flops
+       given to the tree builder (s4, s5 kept); whole sign-off on s5 passed
+       but for the trial folder's missing synthesized netlist and the record
+     - +4.6 (sign-off, s5)
+     - 0
+     - +4.1 (sign-off, s5)
+     - 1 (s5, over derated capacity; none without free tracks)
+     - 0
+     - 3,924
+     - 28,436
+     - `spares-1 <spares-1.rst>`_
