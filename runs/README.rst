@@ -703,7 +703,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - +4.6 (sign-off, s5)
      - 0
      - +4.1 (sign-off, s5)
-     - 1 (s5, over derated capacity; none without free tracks)
+     - 2 (s5, over derated capacity; none without free tracks)
      - 0
      - 3,924
      - 28,436
