@@ -403,7 +403,9 @@ sign-off's help, and added M1 to M5, covered in the release 1.5 run
      - The shift mode gives the feedthrough its 150 ps pin-to-pin bound, as
        the flow does.
      - Sign-off slack in shift at SS and FF, and the project's feedthrough
-       check at SS, in the release 1.5 run (release-14).
+       check at SS, in the release 1.5 run (release-14): the feedthrough
+       class keeps +4.6 ps (raa_enc) and +5.5 ps (raa_enc_fast) in shift,
+       worst feedthrough 146.4 and 143.9 ps. Passing.
    * - M2
      - The path from ``scan_en_i`` into the 91 ``pclk`` flops falls under the
        plain 1 ns ``clk`` to ``pclk`` bound, which counts the port's 5 ns
@@ -413,7 +415,8 @@ sign-off's help, and added M1 to M5, covered in the release 1.5 run
      - The shift mode bounds that path by the crossing bound after the scan
        input budget (5,000 + 1,000 ps), as the flow's constraints do.
      - Sign-off slack in shift at SS, and the path tables' class ``scan
-       enable`` in shift, in release-14.
+       enable`` in shift, in release-14: +456.6 ps and +494.3 ps over all
+       4,328 SE pins. Passing.
    * - M3
      - With the scan enable free, sign-off's crossing search takes the scan
        ports as 0 and no longer follows the chains, so the shift-only entry
@@ -424,7 +427,8 @@ sign-off's help, and added M1 to M5, covered in the release 1.5 run
        scan shift simulation cover the latches. The reset entry takes
        ``shift`` as well.
      - Sign-off crossings in both modes and the scan shift simulation
-       (``check-scan-shift``), in release-14.
+       (``check-scan-shift``), in release-14: 8 of 8 crossing items, and 16
+       chains shifted with no failure, at both levels. Passing.
    * - M4
      - The plan listed the spares under one allowance for constant outputs
        and unread inputs. Those findings concern the block's ports, each
@@ -433,7 +437,8 @@ sign-off's help, and added M1 to M5, covered in the release 1.5 run
      - serious
      - No allowance for the spares. One is listed by name only if a check
        reports it, and none did.
-     - Sign-off structure at both levels, in release-14.
+     - Sign-off structure at both levels, in release-14: 7 of 7 items with
+       no entry for the spares. Passing.
    * - M5
      - One group per 20 um tile with logic gives about 70 to 85 groups on
        release 1.4's floorplan, not 50, so about 1,000 spare cells.
@@ -445,7 +450,8 @@ sign-off's help, and added M1 to M5, covered in the release 1.5 run
        spares-s4, to 29,392, before the first release run. The fast level's
        goal of 30,400 stands.
      - Sign-off's goal on placed cells and the spare check's group count, in
-       release-14.
+       release-14: 28,436 of 29,392 placed cells at raa_enc and 29,847 of
+       30,400 at raa_enc_fast, with 66 and 65 groups. Passing.
 
 The change 3 review did not check whether a 5.4 um M6 pitch fits over the
 intermediate macros, the scan enable tree timed at the functional period in

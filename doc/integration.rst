@@ -6,10 +6,9 @@ The chip places 16 copies of raa_enc in four north-south stacks of four, with
 the row stager on the west of each stack and the column hasher on the east.
 Copies in a stack abut directly, with no routing between them at the top level.
 The ports and registers are given in *raa_enc interface*, and the floorplan and
-pin plan in *raa_enc specification*, section Floorplan. The figures below come
-from the release run release-12 (release 1.3) unless another run is named.
-Release 1.4's run, release-13, rebuilt that layout byte for byte as its level
-raa_enc, and section Choosing a level gives the speed grade raa_enc_fast.
+pin plan in *raa_enc specification*, section Floorplan. The figures below are
+raa_enc's from the release run release-14 (release 1.5) unless another run is
+named, and section Choosing a level gives the speed grade raa_enc_fast.
 
 Hand-off
 ========
@@ -92,7 +91,7 @@ abstract, so a chip built on release 1.1 takes release 1.3 the same way.
      - check-models and check-stack read it for their flat timing
 
 The chip's timing must apply its own derates, because the models carry none of
-the block's. In release-12 all 3,372 boundary arcs of the models agree with
+the block's. In release-14 all 3,372 boundary arcs of the models agree with
 flat timing at SS, TT and FF. On the arcs that set the APB window, the
 forwarded clock and each class of feedthrough, the SS and FF models differ
 from flat timing by at most 0.2 ps at SS and 0.1 ps at FF, 3% of the
@@ -141,14 +140,15 @@ generated again, since spare flops are not on the chains.
 Choosing a level
 ================
 
-The block comes in two levels of the same RTL and function. raa_enc is
-release 1.3 with ``clk`` at 1.0 GHz, and raa_enc_fast is release 1.4 with
+The block comes in two levels of the same RTL and function. raa_enc has
+``clk`` at 1.0 GHz, and raa_enc_fast, first made in release 1.4, has
 ``clk`` at 1.2 GHz (0.833 ns), which *raa_enc specification*, section Speed
 grade raa_enc_fast, describes. Both are drop-ins with the same LEF pins,
 outline, pin order and M8 and M9 supply straps, so the chip's floorplan,
 stacks and grid take either one. The stager keeps its 450 ps and the hasher
 its 400 ps at both levels. The figures in the other sections of these notes
-are raa_enc's, and the release 1.4 run gives the fast level's.
+are raa_enc's, and the release 1.5 run gives the fast level's (run record
+release-14).
 
 ``make views LEVEL=raa_enc_fast`` builds the fast level's views into
 ``build/flow_fast/views/``, while raa_enc's are in ``build/flow/views/``. The
@@ -170,10 +170,10 @@ Clocks
 ``clk`` runs at 1.0 GHz and enters each copy on the west edge, next to
 ``rst_n`` and ``apb_psel``. The block's insertion delay is in its Liberty
 views, and the chip's clock tree must balance it against the stager's and
-hasher's registers. At SS it is 229.5 ps on average over the registers,
-with 13.2 ps of skew over the port registers, and at most 259.9 ps over all
-4,255 sinks, the nine macro clock pins included, against a limit of
-350 ps. The four copies of a stack are separate sinks of the chip's tree.
+hasher's registers. At SS it is 230.3 ps on average over the registers,
+with 12.6 ps of skew over the port registers, and at most 258.4 ps over all
+4,305 sinks, the nine macro clock pins and the spare flops included, against
+a limit of 350 ps. The four copies of a stack are separate sinks of the chip's tree.
 
 ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters the top copy of
 a stack on ``apb_pclk_i``. Each copy forwards it on ``apb_pclk_o``, straight
@@ -181,7 +181,7 @@ below, through a buffer at each pin and one at mid-height on wide M7 wires,
 the same pattern as the APB data feedthroughs. The block's own ``pclk`` tree
 hangs behind the pin buffer on a branch of its own. Inside a stack a copy's
 ``pclk`` lags the one above by 81.0 ps at SS (59.5 ps at FF), and the bottom
-copy's ``apb_pclk_o`` follows the top copy's ``apb_pclk_i`` by 334.2 ps at SS
+copy's ``apb_pclk_o`` follows the top copy's ``apb_pclk_i`` by 334.3 ps at SS
 (flat timing of four copies).
 
 The APB ports are timed at the block's own pins. Inputs may change from 0 ps
@@ -206,11 +206,13 @@ at the top copy's pins               the chip must give
 
 Each copy's ``apb_psel`` enters on the west edge from the chip's decoder and
 is sampled on that copy's own ``pclk``. Measured from the ``pclk`` edge at the
-top copy's ``apb_pclk_i``, it must not change before 13.8 ps at SS and
-76.7 ps at FF for the bottom copy (the other copies need less), and must be
-valid by 8,872 ps for the top copy at SS. Release 1.1 needed 36.0 ps, 87.7 ps
-and 8,990 ps, so a decoder built for release 1.1 or 1.2 holds the select long
-enough, and must make it valid 118 ps sooner. The flow pads the select's
+top copy's ``apb_pclk_i``, raa_enc's release 1.5 needs it not to change
+before 1.9 ps at SS and 65.2 ps at FF for the bottom copy (the other copies
+need less), and valid by 8,875 ps for the top copy at SS. Release 1.3 needed
+13.8 ps, 76.7 ps and 8,872 ps, and release 1.1 36.0 ps, 87.7 ps and
+8,990 ps, so a decoder built for release 1.3 serves release 1.5 as it is,
+and one built for release 1.1 or 1.2 holds the select long enough and must
+make it valid 118 ps sooner. The flow pads the select's
 paths for this (*Timing constraints*, section Exceptions). The check-stack run
 of each release lists these figures for every copy.
 
@@ -304,40 +306,40 @@ hold at every copy's south pins against the forwarded clock there, hold and
 setup at every copy's APB registers, and lists the feedthroughs and each
 select's window. It also compares the views with flat timing of one copy.
 
-.. list-table:: Stack of four copies, release-12 (check-stack)
+.. list-table:: Stack of four copies, raa_enc, release-14 (check-stack)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - APB hold at the south pins of copies 0 to 3, flat
-     - +8.8, +26.4, +44.1, +61.5 ps
-     - +3.7, +15.7, +27.6, +39.4 ps
+     - +9.3, +27.5, +45.6, +63.6 ps
+     - +3.8, +15.9, +27.9, +39.9 ps
    * - APB hold at the registers of copies 0 to 3, flat
-     - +93.4, +120.4, +145.7, +171.1 ps
-     - +33.7, +57.8, +77.3, +90.9 ps
+     - +85.5, +114.6, +142.9, +171.3 ps
+     - +30.4, +52.5, +73.0, +90.9 ps
    * - setup at the APB input registers of copies 0 to 3, flat
-     - +3,754.0 to +3,574.9 ps
-     - +4,354.6 to +4,235.7 ps
+     - +3,830.3 to +3,641.0 ps
+     - +4,394.0 to +4,272.8 ps
    * - forwarded ``pclk`` through copies 0 to 3, flat
-     - 86.5, 81.0, 81.0, 84.0 ps
+     - 86.5, 81.0, 81.0, 83.9 ps
      - 61.7, 59.5, 59.5, 60.8 ps
    * - worst feedthrough through four copies, flat
-     - 548.8 ps (``apb_pwdata``), 4 x 150 ps allowed
-     - 392.5 ps (``apb_pwdata``)
+     - 551.0 ps (``apb_paddr``), 4 x 150 ps allowed
+     - 393.7 ps (``apb_pwdata``)
    * - worst feedthrough through four copies, views
-     - 523.1 ps, four single copies 540.2 ps
-     - 374.3 ps
+     - 525.2 ps, four single copies 542.3 ps
+     - 375.5 ps
    * - views against flat timing, forwarded clock and every class of
        feedthrough
      - within 0.2 ps
      - within 0.1 ps
    * - own read data, worst setup slack (copy 0) and hold slack
-     - +4,378.8 ps
-     - +128.2 ps (copy 3)
+     - +4,378.1 ps
+     - +130.6 ps (copy 3)
    * - scan links, worst setup and hold slack over all 48
-     - +9,650.1 ps
-     - +91.5 ps
+     - +9,675.9 ps
+     - +83.5 ps
 
 Inside the stack a copy drives only the next copy's input pin instead of
 10 fF, so most bits are a little faster than four single copies, and copy
@@ -403,12 +405,12 @@ length, so that no strap is fed from one end.
 The block's IR-drop analysis feeds each rail at all of its M9 strap shapes
 with an ideal supply, that is, it assumes 0 mV of drop at the block's M9 pins.
 It uses 1.71% of the 2% budget on VSS (12.0 mV) and
-1.20% on VDD (8.4 mV), the worst point at the index-table macro (VSS). Since
+1.31% on VDD (9.2 mV), the worst point at the index-table macro (VSS). Since
 the levels' drops add, the chip's grid may drop at most 0.29% (about
 2.0 mV) from its bumps to the block's M9 straps to stay within 2%
 overall.
 
-One copy draws 65.4 mW at TT (0.7 V, 25 C) on the testbench's sustained
+One copy draws 65.5 mW at TT (0.7 V, 25 C) on the testbench's sustained
 workload, one eight-row group every 256 cycles at 1.0 GHz with ``pclk`` at
 100 MHz, of which 58.5 mW is in the memories. The figure is an
 estimate, because the memories have typical-only views and the analysis adds
@@ -452,6 +454,14 @@ then clears both by writing 1 to ``STATUS`` bit 1. On release 1.0 or 1.1
 
 Sign-off
 ========
+
+Release 1.5 comes from the release run release-14, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6d9d880, which signed
+off both levels with SIGNOFF PASS and every project check passing at each,
+the spare check included. raa_enc has setup slack of +4.6 ps at SS, at a
+feedthrough bound (register paths +40.3 ps), and hold slack of +4.1 ps at FF;
+raa_enc_fast +5.6 ps (register paths +63.4 ps) and +4.4 ps (run record
+release-14).
 
 Release 1.4 comes from the release run release-13, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of commit d6229e4, which signed

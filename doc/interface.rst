@@ -594,16 +594,18 @@ Release 1.2 keeps the ports, pins and every other register of release 1.1.
 Release 1.3 is the design of release 1.2 laid out again, with the same ports
 and registers and ``REVISION`` = 1. Release 1.4 has two levels of that
 design, raa_enc (release 1.3's layout) and raa_enc_fast at 1.2 GHz, both with
-those ports and registers and ``REVISION`` = 1. Software therefore tells
-releases 1.2 to 1.4 from the earlier ones by ``CONFIG.REVISION``, but not
-from each other.
+those ports and registers and ``REVISION`` = 1. Release 1.5 lays both
+levels out again with spare cells, which hold constants and are read by no
+register, so its ports, registers and ``REVISION`` are release 1.4's.
+Software therefore tells releases 1.2 to 1.5 from the earlier ones by
+``CONFIG.REVISION``, but not from each other.
 
 .. list-table::
    :header-rows: 1
 
    * - address or field
      - releases 1.0 and 1.1
-     - releases 1.2 to 1.4
+     - releases 1.2 to 1.5
    * - ``CONFIG`` (``0x008``)
      - ``0x0100_4000`` + LANES, ``REVISION`` = 0
      - ``0x0100_4010`` + LANES, ``REVISION`` = 1

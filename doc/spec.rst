@@ -566,7 +566,10 @@ the lockup latches is gone. The latch allowance and the scan shift
 simulation still cover the latches. The reset entry names ``shift`` beside
 ``func``, since the reset pins' paths now appear there. The scan enable's
 setup at SS and hold at FF on every SE pin are read in the path tables' class
-``scan enable`` (``make paths``).
+``scan enable`` (``make paths``). In release-14, raa_enc's 4,328 SE pins
+have at least +456.6 ps of setup at SS, and the 4,236 of them on ``clk``
+at least +58.9 ps of hold at FF (the 92 on ``pclk`` have no hold check
+across the crossing). raa_enc_fast's have +494.3 ps and +85.5 ps.
 
 Spare cells
 ===========
@@ -654,9 +657,29 @@ group of their own, and at raa_enc_fast stage 1, so raa_enc has 66 groups
 (792 cells, 82 um^2) and raa_enc_fast 65 (780 cells). The
 measure of the grid is its reach, the distance from every logic cell to the
 centre of its nearest group. The spare check holds it to one tile pitch
-(20.95 um). In trial spares-s4 the largest reach is 16.9 um, at a port buffer
-on the core's edge, 99.9% of the cells lie within 14.7 um, and the median is
-6.6 um.
+(20.95 um).
+
+.. list-table:: Spare groups and reach on the final layout (release-14)
+   :header-rows: 1
+
+   * - figure
+     - raa_enc
+     - raa_enc_fast
+   * - groups, cells
+     - 66, 792
+     - 65, 780
+   * - spare flops on ``clk``, on ``pclk``
+     - 59, 7
+     - 59, 6
+   * - largest reach
+     - 17.4 um (a macro pin's hold cell)
+     - 18.2 um (a clock buffer)
+   * - reach of 99.9% of the logic cells, median
+     - 14.8 um, 6.6 um
+     - 13.9 um, 6.4 um
+   * - widest group, cell to the group's centre
+     - 1.8 um
+     - 1.8 um
 
 The stage
 ---------
@@ -1307,28 +1330,26 @@ the index table's own straps act where the drop lies.
 Sign-off
 ========
 
-Release 1.4 is signed off by the release run release-13. It ran ``make
-signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit d6229e4, which
+Release 1.5 is signed off by the release run release-14. It ran ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6d9d880, which
 builds each level in turn from RTL to GDS and views and then runs the whole
 sign-off, the project checks and the equivalence of the final netlist. Both
 levels gave SIGNOFF PASS with 28 checks passed, and the checks frozen,
 antenna, rebuilt, levels, faults and record did not apply. Every project
-check passed at both levels. ``raa_enc`` is release 1.3's layout byte for
-byte, so its figures are those of release-12 (commit 5626b34), which signed
-off release 1.3. The timing, size and power figures are in the sections
-above, and the others follow. The earlier releases and their runs are in
-*Releases*.
+check passed at both levels, the spare check included. The timing, size and
+power figures are in the README and in run record release-14, and the others
+follow. The earlier releases and their runs are in *Releases*.
 
-.. list-table:: Further results (release-13, commit d6229e4)
+.. list-table:: Further results (release-14, commit 6d9d880)
    :header-rows: 1
 
    * - check
      - raa_enc
      - raa_enc_fast
    * - DRC
-     - 0 judged markers; 38,149 markers in 11 rules that stock blocks also
+     - 0 judged markers; 39,046 markers in 13 rules that stock blocks also
        break are not judged
-     - 0 judged markers; 37,742 markers in 13 such rules
+     - 0 judged markers; 38,480 markers in 14 such rules
    * - router violations
      - 0
      - 0
@@ -1342,8 +1363,8 @@ above, and the others follow. The earlier releases and their runs are in
      - 100% of lines (298) and branches (123)
      - the same, from the same RTL and testbench
    * - equivalence of the final netlist with the RTL
-     - equivalent, with ``scan_en_i`` held at 0
-     - equivalent, with ``scan_en_i`` held at 0
+     - equivalent, with ``scan_en_i`` held at 0 and the spares in
+     - equivalent, with ``scan_en_i`` held at 0 and the spares in
 
 The DRC deck ran on 87 of the die's 432 windows at each level. The kit has
 no LVS deck, so the GDS wiring was traced to the cells' pins and no devices
@@ -1357,6 +1378,7 @@ outline at freeze the die of section Floorplan (171.936 x 237.6 um). Change 1
 (``ERR_INFO`` and ``CONFIG.REVISION``, *raa_enc interface*) then changed it,
 first as a patch applied by the ECO of release 1.2 and, from commit 81a40b0,
 in ``rtl/`` itself, byte for byte the patched copy. Release 1.3 signs off
-that RTL with the same outline, and release 1.4 signs it off again at both
-levels, the speed grade included. A later change to the RTL needs a reason
+that RTL with the same outline, release 1.4 signs it off again at both
+levels, the speed grade included, and release 1.5 signs off both levels
+again with spare cells in their layouts. A later change to the RTL needs a reason
 from a run record, a review or a failing test.

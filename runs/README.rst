@@ -708,3 +708,18 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,924
      - 28,436
      - `spares-1 <spares-1.rst>`_
+   * - release-14
+     - 6d9d880
+     - whole sign-off of both levels with spare cells and the scan enable
+       timed in shift, clean checkout: SIGNOFF PASS for ``raa_enc`` and
+       ``raa_enc_fast``, every project check passes on each; ``raa_enc``'s
+       figures in this row (the fast level: +5.6, +4.4, 4,062 um^2, 29,847
+       cells); release 1.5
+     - +4.6
+     - 0
+     - +4.1
+     - 2
+     - 0
+     - 3,924
+     - 28,436
+     - `release-14 <release-14.rst>`_

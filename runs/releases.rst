@@ -7,6 +7,20 @@ README gave it when the release was current. Files, commands and figures
 named under a release are those of that release's own commit. The current
 release is in the README.
 
+Release 1.4
+===========
+
+Release 1.4 is made from commit d6229e4 by the run release-13 (run record
+release-13) and signed off at both levels. It adds the speed grade
+raa_enc_fast, release 1.3's RTL, testbench and function closed at 0.833 ns
+in release 1.3's die, pins and M8 and M9 straps, so that a chip can take
+either level. Its raa_enc is release 1.3, rebuilt byte for byte but for the
+GDS's date stamps. It left open setup margins of 4 to 5 ps at the
+feedthroughs at both levels, figures that rest on the macros' typical-only
+views, and the scan enable's own paths, which no sign-off mode timed (the
+fast level's flow bounded them at 1 ns after their input budget). Release
+1.5 times them in the shift mode.
+
 Release 1.3
 ===========
 
