@@ -114,7 +114,7 @@ region. A group is two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, an
 ``AOI22xp5``, an ``XOR2xp5``, a ``BUFx4`` and an ``SDFHx1`` flop, with a
 ``TIELOx1`` and a ``TIEHIx1`` of its own for their inputs. raa_enc has 66
 groups (792 cells) and raa_enc_fast 65 (780 cells), and every logic cell lies
-within 17 um of a group. Each spare flop is clocked from the nearest leaf of
+within 17.4 um (raa_enc) or 18.2 um (raa_enc_fast) of a group's centre. Each spare flop is clocked from the nearest leaf of
 the ungated ``clk`` tree, or of the ``pclk`` tree in the APB registers'
 region, and is on no scan chain. ``raa_enc.spares`` lists every spare with
 its cell, location and clock, and *raa_enc specification*, section Spare
@@ -123,8 +123,8 @@ cells, gives the rules.
 A metal-only fix starts from the routed database of the release. The fix
 takes its inputs off the group's tie net, wires them and the spare's output
 into the logic, destroys the wires of every touched net, and routes those
-nets again incrementally, with the base layers (diffusion, poly and the
-cells) kept. A spare flop keeps its clock, so a fix needs no change to the
+nets again incrementally, with every layer below the routing kept and the
+cells where they are. A spare flop keeps its clock, so a fix needs no change to the
 clock tree. The fixed block then goes through sign-off again against the
 released database's base layers.
 
@@ -132,10 +132,11 @@ At the chip a metal-only fix changes the block's GDS in metal and via
 layers only, so the base masks of all 16 copies stay. The LEF, pin order, pin
 shapes and supply straps are unchanged. The netlist, SPEF and Liberty views
 change and must replace the old ones as a set, and the chip's timing and
-equivalence must be run again with them. A fix that changes the function
-changes ``CONFIG.REVISION`` with it. If the fix touches a scan flop's
-neighbourhood or uses a spare flop, the chip's scan patterns must be
-generated again, since spare flops are not on the chains.
+equivalence must be run again with them. ``CONFIG.REVISION`` is constant
+logic, so changing it with a fix is a metal edit of its own. A fix that
+changes logic in a scan flop's cone, or puts a spare flop into use, changes
+the scan patterns, which must then be generated again. A spare flop put into
+use stays off the chains unless the fix stitches it in.
 
 Choosing a level
 ================

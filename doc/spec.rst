@@ -701,7 +701,8 @@ arrival that the macros' clock advance counts from. Hanging them on the
 nearest leaf after the tree was tried as well (trial spares-s2): groups at
 the core's south edge are up to 86 um from any leaf, and the final clk skew
 at SS rose from 56.9 to 72.0 ps in the project's timing check. With the
-flops given to the tree builder it was 54.5 ps (trial spares-s4).
+flops given to the tree builder it is 55.2 ps (release-14, run record
+spares-1 for the trials).
 
 The flops hold a constant, so they stay off the 16 chains, which are stitched
 before the spares go in. The scan chain checks know them by name.
@@ -710,8 +711,8 @@ A metal-only fix
 ----------------
 
 A fix disconnects the inputs it needs from their tie net, wires them and the
-outputs to the logic, and reroutes the touched nets, with the base layers
-(diffusion, poly, M1 and the cells' own layers) kept. The spare list of the
+outputs to the logic, and reroutes the touched nets, with every layer below
+the routing kept and the cells' own M1 shapes untouched. The spare list of the
 views (``raa_enc.spares``) gives each spare's instance, cell, location and,
 for a flop, its clock and clock net. At the chip such a fix changes only the
 block's GDS and its metal masks. The LEF, pin order, pin shapes and power
