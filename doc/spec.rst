@@ -1145,7 +1145,10 @@ flow settings that differ.
 
 The tree-stage tables below come from the trials of run record fast-1, and
 the release figures from the release run of release 1.4 (run record
-release-13), which signed off both levels.
+release-13), which signed off both levels. Release 1.5 added the spare cells
+and laid the level out again; its figures are in the README and in run
+record release-14 (insertion 256.5 ps and skew 60.0 ps at SS, 663 planned
+macro cells, VSS drop 1.49%).
 
 Class budgets
 -------------
