@@ -51,3 +51,33 @@ proc insert_delay_cells {load count x y} {
 proc write_fault {} {
   write_def [check_env FAULT_OUTPUT]
 }
+
+proc instance_named {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+# The instance nearest a point by Manhattan distance, among those that the
+# command prefix "accepts" takes (it gets the instance as its last word)
+proc nearest_instance {x y accepts} {
+  set nearest ""
+  set nearest_distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![{*}$accepts $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $inst
+    }
+  }
+  if {$nearest eq ""} {
+    error "no instance that $accepts takes"
+  }
+  return $nearest
+}

@@ -4,23 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 set first [chain_element 3 100]
 set next [chain_element 3 101]
-lassign [$first getLocation] first_x first_y
-set spare ""
-set spare_distance 1e18
-foreach inst [$block getInsts] {
-  if {![string match spare_*_flop [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
-  if {$distance < $spare_distance} {
-    set spare_distance $distance
-    set spare $inst
-  }
+proc spare_flop {inst} {
+  string match spare_*_flop [$inst getName]
 }
-if {$spare eq ""} {
-  error "no spare flop"
-}
+set spare [nearest_instance {*}[$first getLocation] spare_flop]
 
 # A new net from the spare's QN takes the next element's SI, so that no
 # net gets a second driver.

@@ -2,28 +2,15 @@
 # takes over one input of the nearest logic gate.
 source [file join [file dirname [info script]] common.tcl]
 
-set spare [$block findInst spare_x02y08_inv_0]
-if {$spare eq "NULL"} {
-  error "no spare_x02y08_inv_0"
-}
-lassign [$spare getLocation] spare_x spare_y
+set spare [instance_named spare_x02y08_inv_0]
 
 # nearest gate without a clock pin, not a spare and not a physical cell
-set nearest ""
-set nearest_distance 1e18
-foreach inst [$block getInsts] {
+proc logic_gate {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match spare_* [$inst getName]] || [$master findMTerm CLK] ne "NULL"
-      || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-  if {$distance < $nearest_distance} {
-    set nearest_distance $distance
-    set nearest $inst
-  }
+  expr {![$master isBlock] && ![string match spare_* [$inst getName]] && [$master findMTerm CLK] eq "NULL"
+    && ![regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]}
 }
+set nearest [nearest_instance {*}[$spare getLocation] logic_gate]
 set load ""
 foreach iterm [$nearest getITerms] {
   if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
