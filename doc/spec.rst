@@ -579,8 +579,8 @@ with new metal and via masks alone. From release 1.5 each level carries
 spare cells in its base layers for such a fix. They are placed and tied but
 do nothing until a metal fix connects them.
 
-Spares come in groups of 12 cells, each placed as a small cluster of its own
-(about 1.5 um across):
+Spares come in groups of 12 cells, each placed as a small cluster of its own,
+every cell within about 2 um of the group's centre:
 
 .. list-table:: One spare group
    :header-rows: 1

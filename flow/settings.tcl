@@ -57,9 +57,9 @@ set scan_sync_stage1 {*stage1_q*}
 set scan_en_buffer   BUFx4_ASAP7_75t_L
 
 # Spare cells for metal-only fixes, one group in every tile of about
-# 20 um that holds logic, so every logic cell lies within about 15 um of
-# a group, and one inside the placed region of each unit with control
-# logic (its cells' box, by name)
+# 20 um that holds logic, so every logic cell lies within one tile pitch
+# of a group (17.4 and 18.2 um at most in release-14), and one inside the
+# placed region of each unit with control logic (its cells' box, by name)
 set spare_prefix   spare_
 set spare_tile     20.0
 set spare_tile_min_cells 1
