@@ -31,6 +31,8 @@ SCAN_NETLIST ?=
 SCAN_CHAINS ?= $(B)/scan_chains.txt
 SPARES_LAYOUT ?= $(FINAL_LAYOUT)
 SPARES_LEGALIZED ?= $(if $(findstring 4_1_,$(notdir $(SPARES_LAYOUT))),0,1)
+# the list of spares that a metal-only fix has taken into use, none if empty
+SPARES_USED ?=
 
 # The tool's full output goes to the log; the check's own lines are shown.
 CHECK_LINES := grep -E '^(PASS|FAIL|INFO|      |layout|timing|floorplan check|spare check|scan shift|xprop|Error|ERROR)'
@@ -47,7 +49,7 @@ check-floorplan:
 check-spares:
 	@mkdir -p $(CHECK_LOG_DIR)
 	@CHECK_LEVEL=$(LEVEL) CHECK_LAYOUT=$(SPARES_LAYOUT) CHECK_SETTINGS="$(FLOORPLAN_SETTINGS)" CHECK_LEGALIZED=$(SPARES_LEGALIZED) \
-	  $(CHECK_RUN) checks/spares.tcl > $(CHECK_LOG_DIR)/spares.log 2>&1; \
+	  CHECK_USED_SPARES=$(SPARES_USED) $(CHECK_RUN) checks/spares.tcl > $(CHECK_LOG_DIR)/spares.log 2>&1; \
 	  status=$$?; $(CHECK_LINES) $(CHECK_LOG_DIR)/spares.log; exit $$status
 
 # slow corner against the limits, then typical and fast for the record
@@ -168,7 +170,8 @@ endef
 LAYOUT_FAULTS := pin_side pin_layer lane_order macro_rotated keepout chain_broken sync_split \
   slow_feedthrough late_clock_sink slvt_share scan_chain_short
 PATCH_FAULTS := core_outline xprop_out_valid
-SPARE_FAULTS := spare_group_missing spare_input_floating spare_output_loaded spare_flop_chained spare_flop_unclocked
+SPARE_FAULTS := spare_group_missing spare_input_floating spare_output_loaded spare_flop_chained spare_flop_unclocked \
+  spare_use_unlisted
 
 check-faults:
 	@echo "base layout $(FAULT_BASE): the floorplan check must pass on it"
@@ -225,6 +228,10 @@ check-faults:
 	$(call fault_case,spare_output_loaded,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_output_loaded/layout.def,^FAIL  spare outputs open .*spare_x02y08_inv_0/Y drives fault_spare_load)
 	$(call fault_case,spare_flop_chained,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_flop_chained/layout.def,^FAIL  spare flops off the chains .*spare_\w+_flop on chain 3)
 	$(call fault_case,spare_flop_unclocked,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_flop_unclocked/layout.def,^FAIL  spare flop clocks .*spare_x02y08_flop clocked from no net)
+	@$(MAKE) --no-print-directory check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_use_unlisted/layout.def \
+	  SPARES_USED=$(FAULTS_OUT)/spare_use_unlisted/spares_used_all.txt CHECK_LOG_DIR=$(FAULTS_OUT)/spare_use_listed > /dev/null \
+	  || { echo "the spare cell check fails on spare_use_unlisted's layout with both spares listed, so that fault proves nothing"; exit 1; }
+	$(call fault_case,spare_use_unlisted,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_use_unlisted/layout.def SPARES_USED=$(FAULTS_OUT)/spare_use_unlisted/spares_used.txt,^FAIL  spare cells in use .*spare_x02y08_nand2_0 in use but not listed)
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block

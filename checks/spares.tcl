@@ -52,6 +52,31 @@ dict set kinds flop $spare_flop
 dict set kinds tielo $spare_tie_low
 dict set kinds tiehi $spare_tie_high
 
+# spares that a fix has taken into use, one instance name a line
+set used_file [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : ""}]
+set listed {}
+if {$used_file ne ""} {
+  if {[catch {open $used_file} channel]} {
+    give_up "spare cells in use" "cannot read $used_file"
+  }
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^\S+$} $line]} {
+      close $channel
+      give_up "spare cells in use" "$used_file line $number is not one instance name: $line"
+    }
+    if {$line ni $listed} {
+      lappend listed $line
+    }
+  }
+  close $channel
+}
+
 if {[catch {read_layout $layout} message]} {
   give_up "layout" $message
 }
@@ -275,6 +300,78 @@ proc drivers {net} {
   return $found
 }
 
+# How a spare is in use, "" if it is not: an input off its group's ties
+# (the flop's clock aside), a load on its output, or for a tie a load
+# outside its group
+proc use_of {inst kind members ties} {
+  foreach iterm [$inst getITerms] {
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && $kind in {tielo tiehi}} {
+      foreach other [$net getITerms] {
+        if {[$other getInst] ni [dict values $members]} {
+          return "$pin drives [[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        return "$pin drives port [[lindex [$net getBTerms] 0] getName]"
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return "$pin drives [$net getName]"
+      }
+    } elseif {[$iterm isInputSignal] && !($kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK") && $net ni $ties} {
+      return "$pin on [$net getName]"
+    }
+  }
+  return ""
+}
+
+# Spares in use must be exactly those listed. A listed spare is exempt from
+# the rules below on ties, open outputs, clocks and chains, but keeps its
+# place in its group, so the counts, tiles, regions and reach stand.
+set spare_names [dict create]
+set in_use [dict create]
+set use_faults {}
+dict for {group members} $groups {
+  set ties [lmap kind {tielo tiehi} {expr {[tie_net $members $kind] eq "NULL" ? [continue] : [tie_net $members $kind]}}]
+  dict for {kind inst} $members {
+    set name [$inst getName]
+    dict set spare_names $name 1
+    set use [use_of $inst $kind $members $ties]
+    if {$use ne ""} {
+      dict set in_use $name $use
+      if {$name ni $listed} {
+        lappend use_faults "$name in use but not listed ($use)"
+      }
+    }
+  }
+}
+foreach name $listed {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend use_faults "$name listed but not in the layout"
+  } elseif {![dict exists $spare_names $name]} {
+    lappend use_faults "$name listed but not a spare"
+  } elseif {![dict exists $in_use $name]} {
+    lappend use_faults "$name listed but not in use"
+  } else {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend use_faults "$name/[[$iterm getMTerm] getName] is open"
+      }
+    }
+  }
+}
+set used_names [lsort [dict keys $in_use]]
+item [expr {[llength $use_faults] == 0}] "spare cells in use" \
+  [format "%d in use%s, %s: %d faults%s" [llength $used_names] \
+    [expr {[llength $used_names] ? " ([join $used_names {, }])" : ""}] \
+    [expr {$used_file eq "" ? "no list given" : "[llength $listed] listed in $used_file"}] \
+    [llength $use_faults] [first_of $use_faults]]
+
 set tie_faults {}
 set tied 0
 set open_faults {}
@@ -282,7 +379,7 @@ set outputs 0
 dict for {group members} $groups {
   set nets [dict create low [tie_net $members tielo] high [tie_net $members tiehi]]
   dict for {kind inst} $members {
-    if {$kind in {tielo tiehi}} {
+    if {$kind in {tielo tiehi} || [$inst getName] in $listed} {
       continue
     }
     set wanted [expr {[regsub {_\d+$} $kind {}] in $spare_high_kinds ? "high" : "low"}]
@@ -398,6 +495,9 @@ dict for {group members} $groups {
     continue
   }
   set flop [dict get $members flop]
+  if {[$flop getName] in $listed} {
+    continue
+  }
   set pin [$flop findITerm CLK]
   if {$pin eq "NULL"} {
     lappend clock_faults "[$flop getName] has no CLK pin"
@@ -465,7 +565,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set next ""
       if {[chain_element $iterm]} {
         dict set on_chains [$inst getName] $chain
-        if {[string match $spare_prefix* [$inst getName]]} {
+        if {[string match $spare_prefix* [$inst getName]] && [$inst getName] ni $listed} {
           dict set spares_on [$inst getName] $chain
         }
         foreach pin {QN Q} {

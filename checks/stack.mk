@@ -9,6 +9,10 @@ STACK_LIB_ss ?= $(STACK_VIEWS)/$(DESIGN)_ss.lib
 STACK_LIB_ff ?= $(STACK_VIEWS)/$(DESIGN)_ff.lib
 STACK_NETLIST ?= $(B)/final/$(DESIGN).v
 STACK_SPEF ?= $(B)/final/$(DESIGN).spef
+# bounds on the bottom copy's select need, in ps after the top port's pclk edge,
+# empty for none
+STACK_SELECT_NEED_ss ?=
+STACK_SELECT_NEED_ff ?=
 # The flat step compares the views with flat timing from figures that the timing step
 # writes, so it runs after it.
 STACK_STEPS ?= pins timing flat
@@ -35,15 +39,17 @@ check-stack:
 	  STACK_LIB=$(STACK_LIB_$(corner))))) \
 	$(if $(call stack_step,flat),$(foreach corner,$(STACK_CORNERS),$(call stack_run,$(STACK_OUT)/flat_$(corner).log,\
 	  STACK_STEP=flat STACK_CORNER=$(corner) STACK_WORK=$(STACK_OUT) STACK_LIB=$(STACK_LIB_$(corner)) \
-	  STACK_NETLIST=$(STACK_NETLIST) STACK_SPEF=$(STACK_SPEF)))) \
+	  STACK_NETLIST=$(STACK_NETLIST) STACK_SPEF=$(STACK_SPEF) STACK_SELECT_NEED=$(STACK_SELECT_NEED_$(corner))))) \
 	exit $$status
 
 # Bad inputs: a copy of the abstract with one south pin moved by one M5 track
 # (48 nm), copies of the SS model that each lack the arcs of one pin pair
-# (a feedthrough, one copy's own ready, a scan output), and a copy of the final
-# netlist whose last pclk forwarding buffer is the kit's weakest hold buffer, which
-# has the same pins, so the SPEF still fits. Each case runs only where its step is
-# among STACK_STEPS, and the unchanged inputs must pass those steps first.
+# (a feedthrough, one copy's own ready, a scan output), and two copies of the final
+# netlist: one whose last pclk forwarding buffer is the kit's weakest hold buffer,
+# and one whose first buffer on apb_psel is its SLVT twin, timed against the select
+# need bounds. Both swaps keep the pins, so the SPEF still fits. Each case runs only
+# where its step is among STACK_STEPS, and the unchanged inputs must pass those
+# steps first.
 STACK_FAULTS_OUT := $(STACK_OUT)/faults
 STACK_TRACK := 0.048
 STACK_WEAK_CELL := HB1xp67_ASAP7_75t_L
@@ -70,6 +76,18 @@ define stack_fault_model
 
 endef
 
+# $(1) corner: the bound for the faster select, as set, else the unchanged netlist's
+# own figure from the base run
+define stack_select_bound
+	@need='$(STACK_SELECT_NEED_$(1))'; \
+	if [ -z "$$need" ]; then \
+	  need=$$(sed -n 's/^INFO  flat select, copy 3, [A-Z]* *hold until \(-\{0,1\}[0-9.]*\) ps .*/\1/p' $(STACK_FAULTS_OUT)/base/flat_$(1).log); fi; \
+	[ "$$(echo "$$need" | grep -cxE -- '-?[0-9]+(\.[0-9]+)?')" = 1 ] \
+	  || { echo "fault fast_select: no select need of copy 3 at $(1) to bound it by"; exit 1; }; \
+	echo "$$need" > $(STACK_FAULTS_OUT)/select_need_$(1).txt
+
+endef
+
 check-stack-faults:
 	@rm -rf $(STACK_FAULTS_OUT) && mkdir -p $(STACK_FAULTS_OUT)
 	@$(MAKE) --no-print-directory check-stack STACK_OUT=$(STACK_FAULTS_OUT)/base > $(STACK_FAULTS_OUT)/base.log 2>&1 \
@@ -93,9 +111,21 @@ check-stack-faults:
 	    sub(/[A-Za-z0-9_]+/, weak, line[driver]); \
 	    for (i = 1; i <= NR; i++) print line[i] }' $(STACK_NETLIST) > $(STACK_FAULTS_OUT)/slow_pclk_forward.v \
 	  || { echo "fault slow_pclk_forward: no buffer drives apb_pclk_o in $(STACK_NETLIST)"; exit 1; }
+	@awk ' \
+	  { line[NR] = $$0 } \
+	  /^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { start = NR } \
+	  /\.A\(apb_psel\)/ { buffer = start; taken++ } \
+	  END { \
+	    if (taken != 1 || line[buffer] !~ /^ *(BUF|HB)[A-Za-z0-9]*_ASAP7_75t_[LR] /) exit 1; \
+	    sub(/_ASAP7_75t_[LR] /, "_ASAP7_75t_SL ", line[buffer]); \
+	    for (i = 1; i <= NR; i++) print line[i] }' $(STACK_NETLIST) > $(STACK_FAULTS_OUT)/fast_select.v \
+	  || { echo "fault fast_select: no single LVT or RVT buffer takes apb_psel in $(STACK_NETLIST)"; exit 1; }
+	$(if $(call stack_step,flat),$(foreach corner,$(STACK_CORNERS),$(call stack_select_bound,$(corner))))
 	$(if $(call stack_step,pins),$(call stack_fault_case,pin_moved,STACK_LEF=$(STACK_FAULTS_OUT)/pin_moved.lef,^FAIL  stack pin apb_pwrite_o +apb_pwrite_o at M5 x ))
 	$(if $(call stack_step,timing),$(call stack_fault_case,feedthrough_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/feedthrough_arc.lib,^FAIL  single copy feedthroughs. SS .*apb_pwdata_i\[7\]))
 	$(if $(call stack_step,timing),$(call stack_fault_case,read_data_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/read_data_arc.lib,^FAIL  own read data. SS +copy 0: no max path .*apb_pready_o))
 	$(if $(call stack_step,timing),$(call stack_fault_case,scan_arc,STACK_LIB_ss=$(STACK_FAULTS_OUT)/scan_arc.lib,^FAIL  scan link. SS +chain 0. copy 0 to 1: no max path))
 	$(if $(call stack_step,flat),$(call stack_fault_case,slow_pclk_forward,STACK_NETLIST=$(STACK_FAULTS_OUT)/slow_pclk_forward.v,^FAIL  flat pin hold. copy 0. SS ))
+	$(if $(call stack_step,flat),$(call stack_fault_case,fast_select,STACK_NETLIST=$(STACK_FAULTS_OUT)/fast_select.v \
+	  STACK_SELECT_NEED_ss=$$(cat $(STACK_FAULTS_OUT)/select_need_ss.txt) STACK_SELECT_NEED_ff=$$(cat $(STACK_FAULTS_OUT)/select_need_ff.txt),^FAIL  flat select need. copy 3. SS ))
 	@echo "check-stack-faults: the stack check failed on every bad input of its steps ($(STACK_STEPS))"

@@ -239,7 +239,29 @@ proc class_delays {inputs} {
 }
 
 if {$step eq "flat"} {
+  set select_bound [check_env STACK_SELECT_NEED none]
+  if {$select_bound ne "none" && ![string is double -strict $select_bound]} {
+    item 0 "flat select need, $tag" "STACK_SELECT_NEED is $select_bound, not a time in ps"
+    finish
+  }
   source [file join [file dirname [info script]] stack_flat.tcl]
+
+  # The bottom copy's select need is the figure that raa_enc integration
+  # notes, section Clocks, gives the chip, so it is held to the bound when one
+  # is set. It is rounded to 0.1 ps first, as the INFO line prints it, so that
+  # a printed figure can serve as the bound.
+  if {$select_bound ne "none"} {
+    set bottom [expr {$copies - 1}]
+    set paths [find_timing_paths -from [get_ports apb_psel_$bottom] -to [get_clocks pclk] -path_delay min]
+    if {[llength $paths] != 1} {
+      item 0 "flat select need, copy $bottom, $tag" "no hold check from apb_psel_$bottom"
+    } else {
+      set need [format %.1f [expr {-[get_property [lindex $paths 0] slack]}]]
+      item [expr {$need <= $select_bound}] "flat select need, copy $bottom, $tag" \
+        [format "hold until %s ps after the top port's pclk edge (at %s), at most %s ps" $need \
+          [get_full_name [get_property [lindex $paths 0] endpoint]] $select_bound]
+    }
+  }
   finish
 }
 
