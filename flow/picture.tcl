@@ -60,4 +60,48 @@ if {[info exists ::env(PICTURE_MARK)]} {
   }
   lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 }
+# With PICTURE_FIX (the fix's folder) the picture shows the area of a
+# metal-only fix: only the fix's nets keep their wires, in this session, and
+# each spare that the fix used is marked by an M9 obstruction around it.
+if {[info exists ::env(PICTURE_FIX)]} {
+  set block [ord::get_db_block]
+  set lists {}
+  foreach file {fix_nets.txt fix_spares.txt} {
+    set fh [open $::env(PICTURE_FIX)/$file]
+    lappend lists [lmap line [split [read $fh] "\n"] {expr {[string trim $line] eq "" || [string match "#*" $line] ? [continue] : [string trim $line]}}]
+    close $fh
+  }
+  lassign $lists fix_nets used_spares
+  set area ""
+  proc widen {area box} {
+    if {$area eq ""} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $area x0 y0 x1 y1
+    return [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[lsearch -exact $fix_nets [$net getName]] >= 0} {
+      foreach iterm [$net getITerms] {
+        set area [widen $area [[$iterm getInst] getBBox]]
+      }
+    } else {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set margin [ord::microns_to_dbu 0.3]
+  foreach spare $used_spares {
+    set box [[$block findInst $spare] getBBox]
+    set area [widen $area $box]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  }
+  lassign $area x0 y0 x1 y1
+  set edge [ord::microns_to_dbu 3.0]
+  lappend options -area [lmap value [list [expr {$x0 - $edge}] [expr {$y0 - $edge}] [expr {$x1 + $edge}] [expr {$y1 + $edge}]] {ord::dbu_to_microns $value}]
+  puts "picture: [llength $fix_nets] fix nets, [llength $used_spares] used spares"
+}
 save_image -resolution $resolution {*}$options [file join [file dirname $build_dir/$stage] $name.png]

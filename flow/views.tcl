@@ -86,9 +86,20 @@ if {$::env(VIEW_STEP) eq "abstract"} {
 
   # Spare cells for a metal-only fix: location of the cell's origin, and
   # for a flop its clock and the tree net that it hangs on
+  # A metal-only fix lists the spares that it used; every other spare is free.
+  set used {}
+  if {[info exists ::env(VIEW_USED_SPARES)] && $::env(VIEW_USED_SPARES) ne ""} {
+    set list_file [open $::env(VIEW_USED_SPARES)]
+    foreach line [split [read $list_file] "\n"] {
+      if {[string trim $line] ne "" && ![string match "#*" $line]} {
+        lappend used [string trim $line]
+      }
+    }
+    close $list_file
+  }
   set clock_names {clk clk apb_pclk_i pclk}
   set fh [open $views_dir/$design.spares w]
-  puts $fh "# instance cell x_um y_um orientation clock clock_net"
+  puts $fh "# instance cell x_um y_um orientation clock clock_net use"
   set spares 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![string match $spare_prefix* [$inst getName]]} {
@@ -107,8 +118,9 @@ if {$::env(VIEW_STEP) eq "abstract"} {
       set clock_net [$net getName]
       set clock [dict get $clock_names [scan_clock_root $clock_pin]]
     }
-    puts $fh [format "%-28s %-22s %9.3f %9.3f %-3s %-4s %s" [$inst getName] [[$inst getMaster] getName] \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient] $clock $clock_net]
+    set use [expr {[lsearch -exact $used [$inst getName]] >= 0 ? "used" : "free"}]
+    puts $fh [format "%-28s %-22s %9.3f %9.3f %-3s %-4s %-24s %s" [$inst getName] [[$inst getMaster] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient] $clock $clock_net $use]
     incr spares
   }
   close $fh
@@ -116,7 +128,12 @@ if {$::env(VIEW_STEP) eq "abstract"} {
     puts "Error: no spare cells in $final_dir/$design.odb"
     exit 1
   }
-  puts "views: $spares spare cells listed in $design.spares"
+  set missing [lmap name $used {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+  if {[llength $missing] > 0} {
+    puts "Error: used spares not in the layout: $missing"
+    exit 1
+  }
+  puts "views: $spares spare cells listed in $design.spares, [llength $used] used"
   exit 0
 }
 
