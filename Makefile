@@ -51,7 +51,9 @@ VIEWS := $(B)/views
 VIEW_SDC ?= constraints/func$(LEVEL_SUFFIX).sdc
 VIEW_SHIFT_SDC ?= constraints/shift.sdc
 VIEW_CORNERS := ss tt ff
-export VIEW_SDC VIEW_SHIFT_SDC
+# the spares that a metal-only fix used, marked in the spare list
+VIEW_USED_SPARES ?=
+export VIEW_SDC VIEW_SHIFT_SDC VIEW_USED_SPARES
 
 # GDS: the kit's cells (tap cells are RVT), the memories as black boxes
 GDS_LEFS := $(TECH_LEF) $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -77,7 +79,7 @@ STAGE_INPUTS_7_eco := $(B)/6_3_fill.odb flow/eco.tcl flow/extract.tcl flow/macro
 STAGE_INPUTS_7_2_eco := $(B)/7_eco.odb flow/eco.tcl flow/extract.tcl flow/macro_hold.tcl flow/window.tcl flow/feedthroughs.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_8_final := $(B)/7_2_eco.odb flow/final.tcl flow/window.tcl flow/report.tcl $(FLOW_COMMON)
 STAGE_INPUTS_9_gds := $(FINAL)/$(DESIGN).def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
-STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl flow/scan.tcl $(VIEW_SDC) $(VIEW_SHIFT_SDC) $(FLOW_COMMON)
+STAGE_INPUTS_9_views := $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).spef flow/views.tcl flow/scan.tcl $(VIEW_SDC) $(VIEW_SHIFT_SDC) $(VIEW_USED_SPARES) $(FLOW_COMMON)
 STAGE_INPUTS_1_synth.gate := $(B)/1_synth.v flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_2_floorplan.gate := $(B)/2_floorplan.odb flow/checks.tcl $(FLOW_COMMON)
 STAGE_INPUTS_3_pdn.gate := $(B)/3_pdn.odb flow/checks.tcl $(FLOW_COMMON)
@@ -295,9 +297,10 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-level signoff-level-start
 
 # Both levels in turn, each in a make of its own, the second also when the
-# first fails. Each make is given its level's folder and constraints, as the
-# top of this file sets them, since this make exports its own. A level whose
-# build stopped before its run has no status files.
+# first fails, and then the metal-only fix of each (eco/eco.mk) on its
+# rebuilt release 1.5 database. Each make is given its level's folder and
+# constraints, as the top of this file sets them, since this make exports
+# its own. A level whose build stopped before its run has no status files.
 signoff:
 	@failed=""; \
 	for level in $(LEVELS); do \
@@ -306,7 +309,13 @@ signoff:
 	    SDC=constraints/flow$$suffix.sdc VIEW_SDC=constraints/func$$suffix.sdc || failed="$$failed $$level"; \
 	done; \
 	for level in $(LEVELS); do \
-	  logs=build/flow$${level#raa_enc}/logs; \
+	  suffix=$${level#raa_enc}; \
+	  $(MAKE) --no-print-directory fix-signoff-level LEVEL=$$level BUILD_DIR=build/flow$$suffix \
+	    SDC=constraints/flow$$suffix.sdc VIEW_SDC=constraints/func$$suffix.sdc || failed="$$failed $${level}_eco2"; \
+	done; \
+	for level in $(LEVELS) $(addsuffix _eco2,$(LEVELS)); do \
+	  suffix=$${level#raa_enc}; \
+	  case $$level in *_eco2) logs=build/eco2/flow$${suffix%_eco2}/logs ;; *) logs=build/flow$$suffix/logs ;; esac; \
 	  if [ -f $$logs/signoff.status ] && [ -f $$logs/release_checks.status ]; then \
 	    echo "signoff: $$level exit $$(cat $$logs/signoff.status), project checks exit $$(cat $$logs/release_checks.status)"; \
 	  else \
@@ -375,3 +384,6 @@ FORCE:
 
 # project checks of the targets that sign-off does not measure
 -include checks/checks.mk
+
+# change 2, release 1.6: the patched copy and the metal-only fix of each level
+-include eco/eco.mk

@@ -50,7 +50,8 @@ step() {
 }
 
 # Groups run side by side, each in order: the benches and sign-off's function
-# checks, the mutant proof, and the flow of each level.
+# checks, the mutant proof, the patched design of change 2, and the flow of
+# each level.
 group_function() {
   # reference model
   step model python3 -m unittest discover -s tests/model -v
@@ -67,6 +68,16 @@ group_function() {
 group_proofs() {
   # the draw's surviving mutant, proved invisible at its unit's ports
   step mutant_proof make mutant-proof
+}
+
+# Change 2 (release 1.6): its patch applied to a copy, the patched bench on
+# RTL at the three lane counts with the stack of four copies, and sign-off's
+# function checks of the patched design
+group_eco() {
+  step eco_source make eco-src
+  step eco_bench make eco-bench
+  step signoff_eco2_function signoff run signoff/raa_enc_eco2.toml --only design,bench,coverage,mutants \
+    --out build/ci/signoff_eco2_function
 }
 
 # $1 level: its steps and logs take the level's suffix (none for raa_enc)
@@ -106,9 +117,10 @@ run_group() {
   echo "$passed $failed ${missed[*]:-}" > "build/ci/group_$name.count"
 }
 
-groups=(function proofs flow flow_fast)
+groups=(function proofs eco flow flow_fast)
 run_group function group_function &
 run_group proofs group_proofs &
+run_group eco group_eco &
 run_group flow group_flow raa_enc &
 run_group flow_fast group_flow raa_enc_fast &
 wait
