@@ -251,6 +251,7 @@ if {$fix_step eq "edit"} {
   if {$not_pwrite eq ""} {
     fix_error "no inverted pwrite net reaches logic"
   }
+  puts "fix: inverted pwrite from [$not_pwrite getName], $best_depth cells behind the pin"
   if {[decode_signature $not_pwrite] ne "1111" || [net_value $not_pwrite [dict create apb_pwrite_i 1]] != 0} {
     fix_error "[$not_pwrite getName] is not !pwrite"
   }
@@ -441,6 +442,75 @@ if {$fix_step eq "route"} {
   }
   puts "fix: $held nets held as special wiring, [llength $fix_nets] to route, up to $top_layer"
 
+  # A fix wire on the track beside a clock wire adds to its capacitance and
+  # moves the clock's arrival at the registers that it feeds (in the first
+  # trial, the pclk leaf of the error response moved the stack's select need
+  # up by 0.1 ps). The fix's wires therefore keep 0.15 um from every clock
+  # wire on M3 and above, where the clock nets run; below, the clock pins'
+  # own access stays free, and so do the tracks over the fix's own cells,
+  # which their pins need. The keep-outs lie only around the fix's cells,
+  # since each one that overlaps a held net is a violation that the router
+  # reports and can't mend; those are left out of its count below.
+  set clock_keepout [ord::microns_to_dbu 0.15]
+  set keepout_layers {M3 M4 M5 M6 M7}
+  set margin [ord::microns_to_dbu 5.0]
+  set pin_clearance [ord::microns_to_dbu 0.5]
+  set area ""
+  set fix_cells {}
+  foreach name $fix_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend fix_cells [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box yMin] - $pin_clearance}] \
+        [expr {[$box xMax] + $pin_clearance}] [expr {[$box yMax] + $pin_clearance}]]
+      if {$area eq ""} {
+        set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $area x0 y0 x1 y1
+        set area [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    }
+  }
+  lassign $area area_x0 area_y0 area_x1 area_y1
+  set area_x0 [expr {$area_x0 - $margin}]
+  set area_y0 [expr {$area_y0 - $margin}]
+  set area_x1 [expr {$area_x1 + $margin}]
+  set area_y1 [expr {$area_y1 + $margin}]
+  set keepouts 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $fix_nets [$net getName]] >= 0} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        if {[lsearch -exact $keepout_layers [$layer getName]] < 0 || [$box xMax] < $area_x0 || [$box xMin] > $area_x1 \
+            || [$box yMax] < $area_y0 || [$box yMin] > $area_y1} {
+          continue
+        }
+        # no keep-out over a fix net's cell, whose pins need the tracks there
+        set over_cell 0
+        foreach cell $fix_cells {
+          lassign $cell x0 y0 x1 y1
+          if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set over_cell 1
+            break
+          }
+        }
+        if {$over_cell} {
+          continue
+        }
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $clock_keepout}] [expr {[$box yMin] - $clock_keepout}] \
+          [expr {[$box xMax] + $clock_keepout}] [expr {[$box yMax] + $clock_keepout}]
+        incr keepouts
+      }
+    }
+  }
+  puts "fix: $keepouts clock wires kept 0.15 um clear on [join $keepout_layers {, }]"
+
   make_asap7_tracks
   set_routing_layers -signal M2-$top_layer
   global_route -verbose -congestion_report_file $fix_dir/2_route.congestion.rpt
@@ -449,11 +519,28 @@ if {$fix_step eq "route"} {
       -top_routing_layer $top_layer -verbose 1
   }
   puts $route_log
-  set violations -1
-  foreach line [split $route_log "\n"] {
-    regexp {Number of violations = (\d+)} $line -> violations
-  }
   write_def $fix_dir/2_route.def
+
+  # Violations that name a fix net; the rest lie between held wires and
+  # the keep-outs, which exist in this session only. The final database's
+  # own check covers the whole die without them.
+  set reported 0
+  set violations 0
+  set fh [open $fix_dir/2_route.drc.rpt]
+  foreach line [split [read $fh] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr reported
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && [lsearch -exact $fix_nets $name] >= 0} {
+          incr violations
+          break
+        }
+      }
+    }
+  }
+  close $fh
+  puts "fix: the router reports $reported violations, $violations of them on the fix's nets"
   if {$violations != 0} {
     puts "Error: fix: the router ends with $violations violations on the fix's nets, see $fix_dir/2_route.drc.rpt"
     exit 1
