@@ -135,7 +135,7 @@ FIX_CHECK_VARS = BUILD_DIR=$(FIX_FLOW) RTL_FILELIST=$(ECO_FILELIST) CHECKS_OUT=$
 FIX_DRC_RUNS := $(ECO_DIR)/drc$(LEVEL_SUFFIX)
 FIX_DRC_SEED ?= 1
 
-.PHONY: fix-checks fix-equivalence fix-lef fix-drc-seed fix-drc-windows fix-signoff-level
+.PHONY: fix-checks fix-equivalence fix-lef fix-check-faults fix-drc-seed fix-drc-windows fix-signoff-level
 
 ifneq ($(abspath $(B)),$(abspath $(FIX_FLOW)))
 
@@ -159,6 +159,23 @@ fix-checks:
 	$(MAKE) --no-print-directory fix-lef || failed="$$failed fix-lef"; \
 	if [ -n "$$failed" ]; then echo "fix checks failed:$$failed"; exit 1; fi; \
 	echo "fix checks: all passed"
+
+# Bad inputs on the fixed layout: its spare list without the last spare that
+# the fix used, which the spare check must name, and the stack check's bad
+# inputs with the select bounds of release 1.5, its faster select included.
+FIX_FAULTS_OUT := $(FIX_CHECKS)/faults
+fix-check-faults:
+	@mkdir -p $(FIX_FAULTS_OUT)/spare_used_unlisted
+	@grep -v '^#' $(FIX_DIR)/fix_spares.txt | head -n -1 > $(FIX_FAULTS_OUT)/spare_used_unlisted/spares_used.txt
+	@left=$$(grep -v '^#' $(FIX_DIR)/fix_spares.txt | tail -n 1); \
+	if $(MAKE) --no-print-directory check-spares $(FIX_CHECK_VARS) SPARES_USED=$(FIX_FAULTS_OUT)/spare_used_unlisted/spares_used.txt \
+	    CHECK_LOG_DIR=$(FIX_FAULTS_OUT)/spare_used_unlisted > $(FIX_FAULTS_OUT)/spare_used_unlisted/make.log 2>&1; then \
+	  echo "fault spare_used_unlisted: the spare check passed, which is wrong"; exit 1; fi; \
+	line=$$(grep -h -m1 -E "^FAIL  spare cells in use .*$$left in use but not listed" $(FIX_FAULTS_OUT)/spare_used_unlisted/make.log); \
+	if [ -z "$$line" ]; then echo "fault spare_used_unlisted: the spare check failed without naming $$left"; exit 1; fi; \
+	echo "fault spare_used_unlisted: failed as it must: $$line"
+	@$(MAKE) --no-print-directory check-stack-faults $(FIX_CHECK_VARS)
+	@echo "fix-check-faults: every check failed on its bad input"
 
 # one more DRC draw of the fixed layout: make fix-drc-seed FIX_DRC_SEED=N
 fix-drc-seed:
