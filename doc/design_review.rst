@@ -25,7 +25,12 @@ in the release 1.4 run (release-13). Change 4 (spare cells for metal-only
 fixes at both levels, and the scan enable timed in the shift mode) was
 reviewed from the requirements, the plan, the block's scripts and records and
 sign-off's help, and added M1 to M5, covered in the release 1.5 run
-(release-14).
+(release-14). Change 5 (release 1.6: a write to ``APB_STATUS`` or
+``CONFIG`` ends with ``PSLVERR`` and ``CONFIG.REVISION`` reads 2, made in
+metal alone on release 1.5's routed databases of both levels with its spare
+cells) was reviewed from the requirements, the plan, the block's RTL, scripts
+and records and sign-off's help, and added N1 to N3, covered in the release
+1.6 run (release-15).
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +457,52 @@ sign-off's help, and added M1 to M5, covered in the release 1.5 run
      - Sign-off's goal on placed cells and the spare check's group count, in
        release-14: 28,436 of 29,392 placed cells at raa_enc and 29,847 of
        30,400 at raa_enc_fast, with 66 and 65 groups. Passing.
+   * - N1
+     - Sign-off's DRC checks 87 of the die's 432 windows of 10 um, drawn
+       without regard to what changed, so each window of the fix is checked
+       with a chance of about one in five, and a fix over three windows is
+       checked in full well under 1% of the time, at spare pin access that
+       no run has tried. A DRC error there goes into the metal masks of all
+       16 copies.
+     - serious
+     - The fix's windows are listed from its wires and spares
+       (``drc_windows.tsv``: 5 at raa_enc, 4 at raa_enc_fast), and DRC is run
+       again with further ``--seed`` draws, each in its own folder, until
+       ``make fix-drc-windows`` finds every listed window checked by a
+       passing draw. Until then the fix's DRC stands open.
+     - Sign-off drc on each fixed layout at the default and further draws,
+       with the windows and the draws that checked them in run record
+       release-15.
+   * - N2
+     - Both changed terms contain ``serve``, so both add paths from
+       ``apb_psel``. Sign-off times the select from 0 ps at each copy's pin,
+       the flow's -60 ps lives only in its own constraints, and the stack
+       check lists the select need only as information. A new select path
+       with +10 ps of hold at its pin passes every check but raises the
+       bottom copy's need from 65.2 ps to about 171 ps at FF.
+     - serious
+     - The fix's own timing times ``apb_psel`` from -60 ps. The stack check
+       fails on a fixed layout when the bottom copy's select need exceeds
+       release 1.5's (1.9 and 65.2 ps at raa_enc, -11.3 and 59.3 ps at
+       raa_enc_fast), with a bad input that must fail. The mapping adds no
+       select path to the error response, and bit 5 takes bit 4's gate with
+       its path. Fix wires beside the error response's pclk leaf first raised
+       the need by 0.1 ps, so the fix keeps them off clock wires.
+     - check-stack on each fixed layout at SS and FF, its bad input
+       ``fast_select``, and the fix's own timing, in release-15.
+   * - N3
+     - Destroying the touched nets' wires and rerouting incrementally also
+       moves neighbouring nets and the clock trunks, since the router ignores
+       FIXED wires and ``dont_touch`` there. ``nets_rerouted`` then exceeds
+       the fix's own count, the kept upper layers differ, and the
+       feedthrough window can move.
+     - minor
+     - The fix's nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and spliced in. Every other
+       net's routing, every component and every section outside the nets
+       must equal release 1.5's DEF line for line, or the stage fails.
+     - Sign-off frozen (base layers and M5 to M9) and goals (10 nets
+       rerouted at most), and the splice's comparison, in release-15.
 
 The change 3 review did not check whether a 5.4 um M6 pitch fits over the
 intermediate macros, the scan enable tree timed at the functional period in
@@ -480,3 +531,17 @@ access for one is untried. The stack check times the scan links between
 copies in shift, and the scan enable's feedthrough down the stack only
 against the 150 ps bound of each copy, not against the shift mode's port
 budgets.
+
+The change 5 review did not check any netlist (which gates exist to tap and
+how many spares the mapping needs), how much hold delay the spare buffers and
+inverters give at FF, pin access at the spares, coupling of the new wires onto
+the feedthrough window, whether register names survive the patched synthesis,
+the mutant draw on the patched RTL, or whether the rebuilt release 1.5
+database equals the released one. The mapping needs two spare NAND2 and no
+buffer, because inverted ``pwrite`` is taken behind the APB input hold cells,
+and the fix's own hold at FF is at least +53 ps at its registers. The rebuilt
+release 1.5 DEFs equal release-14's byte for byte, register names match
+(sign-off's equivalence pairs them), and the patched RTL's draw leaves the
+same one survivor, proved invisible again. The fix's wires first coupled
+onto a pclk leaf (run record fix-1). The feedthrough window is measured on
+each fixed layout by the project's timing check.

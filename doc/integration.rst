@@ -122,11 +122,12 @@ cells, gives the rules.
 
 A metal-only fix starts from the routed database of the release. The fix
 takes its inputs off the group's tie net, wires them and the spare's output
-into the logic, destroys the wires of every touched net, and routes those
-nets again incrementally, with every layer below the routing kept and the
-cells where they are. A spare flop keeps its clock, so a fix needs no change to the
-clock tree. The fixed block then goes through sign-off again against the
-released database's base layers.
+into the logic, and routes only the touched nets again, in a scratch session
+in which every other net is held as special wiring, so that no other wire
+moves (``flow/fix.tcl``). The cells stay where they are. A spare flop keeps
+its clock, so a fix needs no change to the clock tree. The fixed block then
+goes through sign-off again against the released database's base layers.
+Release 1.6 is such a fix (section Release 1.6).
 
 At the chip a metal-only fix changes the block's GDS in metal and via
 layers only, so the base masks of all 16 copies stay. The LEF, pin order, pin
@@ -137,6 +138,41 @@ logic, so changing it with a fix is a metal edit of its own. A fix that
 changes logic in a scan flop's cone, or puts a spare flop into use, changes
 the scan patterns, which must then be generated again. A spare flop put into
 use stays off the chains unless the fix stitches it in.
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5 with one functional fix made in metal alone at
+both levels: a write to ``APB_STATUS`` or ``CONFIG`` still has no effect but
+ends with ``PSLVERR``, without a wait state, and ``CONFIG.REVISION`` reads 2
+(``CONFIG`` is ``0x0100_4028`` at LANES = 8). Reads of both registers, writes
+to ``CTRL`` and every other address answer as before (*raa_enc interface*,
+Register map). At the chip:
+
+* **Masks.** Only the metal and via layers M1 to M4 and V1 to V3 change, where
+  10 nets were routed again at each level. The base layers (cells, wells,
+  diffusion, gate and the cells' own shapes) and M5 to M9 with V4 to V8 are
+  release 1.5's, which sign-off's frozen check holds.
+* **Views.** The LEF is release 1.5's byte for byte, and the pins, pin order,
+  outline and supply straps are unchanged. The netlist, SPEF, Liberty views,
+  SDC and spare list come from the fixed database and replace release 1.5's
+  as a set. The spare list marks the two spares that the fix uses as
+  ``used``.
+* **Software.** ``REVISION`` = 2 tells release 1.6 from release 1.5, and a
+  driver that checks ``PSLVERR`` now hears of a write that went to a
+  read-only register (section Programming).
+* **Scan.** The chains and their order are unchanged, but the capture logic
+  of three ``pclk`` flops changed, so the chip's scan patterns must be made
+  again from release 1.6's netlist.
+* **Timing.** The select's need down a stack does not rise (raa_enc's bottom
+  copy 1.8 ps at SS and 65.2 ps at FF, raa_enc_fast's -11.3 and 59.2 ps), the
+  feedthrough window and the clock tree are release 1.5's, and the fix's own
+  registers keep more than 50 ps of hold at FF.
+
+The fixed layouts are built by ``make signoff`` from release 1.5's databases
+into ``build/eco2/flow`` and ``build/eco2/flow_fast``, with their views in
+``views/`` there. Release 1.5's views stay in ``build/flow/views`` and
+``build/flow_fast/views``.
 
 Choosing a level
 ================
@@ -451,7 +487,10 @@ counts input elements at or above p, which the block reduces. From release
 1.2 (``CONFIG.REVISION`` = 1), ``ERR_INFO`` tells which rule the stager broke
 first and at which beat. Bring-up reads it after ``PROTO_ERR`` is seen set,
 then clears both by writing 1 to ``STATUS`` bit 1. On release 1.0 or 1.1
-``REVISION`` reads 0 and ``0x028`` answers ``PSLVERR``.
+``REVISION`` reads 0 and ``0x028`` answers ``PSLVERR``. From release 1.6
+(``REVISION`` = 2) a write to ``APB_STATUS`` or ``CONFIG`` ends with
+``PSLVERR``, so a driver that checks ``PSLVERR`` on every access also catches
+a write meant for ``CTRL`` or a core-side register that went to one of them.
 
 Sign-off
 ========

@@ -4,9 +4,11 @@ raa_enc interface
 
 The block has an input stream on its west edge and an output stream on its
 east edge, both on ``clk``, and an APB slave on ``pclk``. This document
-describes releases 1.2 and 1.3, which have the same ports and registers. They
-differ from releases 1.0 and 1.1 only in the register ``ERR_INFO`` and the
-field ``CONFIG.REVISION`` (see Changes from release 1.1). The APB bus runs
+describes release 1.6. Releases 1.2 to 1.6 have the same ports and registers.
+Release 1.6 differs from releases 1.2 to 1.5 only in the answer to a write to
+``APB_STATUS`` or ``CONFIG`` and in ``CONFIG.REVISION``, and releases 1.2 to
+1.5 differ from releases 1.0 and 1.1 only in the register ``ERR_INFO`` and in
+``CONFIG.REVISION`` (see Changes from release 1.1). The APB bus runs
 through the block from north to south, so that four stacked copies form one
 bus and each copy answers only when its own ``apb_psel`` is high. Widths follow
 the parameter ``LANES`` (4 to 8), and the figures in parentheses are for
@@ -255,7 +257,7 @@ states, because the request crosses exactly once and the acknowledge must
 cross back. The core answers well within one ``pclk`` period, so in practice
 the round trip takes three wait states, index reads included. A transfer whose
 setup phase falls in the last cycles of an APB reset is taken up in its access
-phase and takes one wait state more (see Resets).
+phase and takes one wait state more for each edge that it waited (see Resets).
 
 Read data is 0 on every write and with every ``PSLVERR``, and it is 0 in wait
 states.
@@ -279,13 +281,13 @@ Register map
    * - ``0x004``
      - ``APB_STATUS``
      - APB
-     - RO
+     - RO, a write ends with ``PSLVERR``
      - follows ``rst_n``
    * - ``0x008``
      - ``CONFIG``
      - APB
-     - RO
-     - constant, ``0x0100_4010`` + LANES (``0x0100_4018`` at LANES = 8)
+     - RO, a write ends with ``PSLVERR``
+     - constant, ``0x0100_4020`` + LANES (``0x0100_4028`` at LANES = 8)
    * - ``0x010``
      - ``STATUS``
      - core
@@ -354,7 +356,8 @@ Register map
    * - ``CONFIG``
      - 7:4
      - ``REVISION``
-     - 1 in releases 1.2 and 1.3, 0 in releases 1.0 and 1.1
+     - 2 from release 1.6, 1 in releases 1.2 to 1.5, 0 in releases 1.0 and
+       1.1
    * - ``CONFIG``
      - 15:8
      -
@@ -395,9 +398,51 @@ Register map
      -
      - index entry i, read back exactly as written
 
-All bits not listed read 0. Writes to the read-only APB-side registers and to
-the read-only bits of ``STATUS`` are ignored and answered with OKAY, and a
-write to ``STATUS`` with bit 1 at 0 has no effect. ``GROUPS_IN`` counts
+All bits not listed read 0. A write to ``APB_STATUS`` or ``CONFIG`` has no
+effect and ends with ``PSLVERR``, without a wait state, in the cycle in which a
+write to ``CTRL`` ends with OKAY, so a driver that meant another register hears
+of it. Writes to the read-only bits of ``STATUS`` are ignored and end as any
+core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
+
+.. list-table:: APB-side registers (release 1.6)
+   :header-rows: 1
+
+   * - access
+     - outcome
+   * - read of ``CTRL``, ``APB_STATUS`` or ``CONFIG``
+     - OKAY without a wait state, with the register's value
+   * - write to ``CTRL``
+     - OKAY without a wait state, ``EN`` = ``pwdata[0]`` from the edge that
+       ends the setup phase
+   * - write to ``APB_STATUS`` or ``CONFIG``
+     - ``PSLVERR`` without a wait state, read data 0, no effect
+   * - any of these at byte offsets 1 to 3
+     - as at offset 0
+   * - any of these with this copy's ``apb_psel`` low
+     - no answer from this copy, which passes the bus through
+   * - any of these taken up in its access phase after an APB reset
+     - the same outcome, one wait state later for each edge that it
+       waited (see Resets)
+
+.. list-table:: ``CONFIG`` by release
+   :header-rows: 1
+
+   * - LANES
+     - releases 1.0 and 1.1
+     - releases 1.2 to 1.5
+     - release 1.6
+   * - 4
+     - ``0x0100_4004``
+     - ``0x0100_4014``
+     - ``0x0100_4024``
+   * - 6
+     - ``0x0100_4006``
+     - ``0x0100_4016``
+     - ``0x0100_4026``
+   * - 8
+     - ``0x0100_4008``
+     - ``0x0100_4018``
+     - ``0x0100_4028`` ``GROUPS_IN`` counts
 commits, ``GROUPS_OUT`` counts groups whose last word has been presented,
 ``DROPPED_BEATS`` counts valid beats dropped because ``EN_SYNC`` was 0 at their
 start, ``NONCANON`` counts reduced input elements (up to ``LANES`` in one
@@ -561,8 +606,12 @@ twice.
 
 The block's APB reset ends two or three ``pclk`` edges after
 ``apb_presetn_i`` rises. An access whose setup phase falls in that window is
-taken up at the first edge after the reset ends and completes normally,
-possibly with one more wait state.
+taken up at the first edge after the reset ends and completes normally, one
+wait state later for each edge that it waited. With the reset ending at the
+second edge, a write to an APB-side register whose setup phase begins at the
+first edge after the rise ends after two wait states, at the second edge
+after one, and from the third edge on without one. Where the reset ends at
+the third edge, each of these takes one more.
 
 In the first cycle after the core leaves reset, ``ERR_INFO`` reads 0, and an
 access taken up in the first ``pclk`` cycle after either reset ends is served
@@ -598,7 +647,9 @@ those ports and registers and ``REVISION`` = 1. Release 1.5 lays both
 levels out again with spare cells, which hold constants and are read by no
 register, so its ports, registers and ``REVISION`` are release 1.4's.
 Software therefore tells releases 1.2 to 1.5 from the earlier ones by
-``CONFIG.REVISION``, but not from each other.
+``CONFIG.REVISION``, but not from each other. Release 1.6 is release 1.5 with
+a fix made in metal alone at both levels: a write to ``APB_STATUS`` or
+``CONFIG`` ends with ``PSLVERR``, and ``REVISION`` = 2 tells it apart.
 
 .. list-table::
    :header-rows: 1
@@ -606,14 +657,22 @@ Software therefore tells releases 1.2 to 1.5 from the earlier ones by
    * - address or field
      - releases 1.0 and 1.1
      - releases 1.2 to 1.5
-   * - ``CONFIG`` (``0x008``)
+     - release 1.6
+   * - ``CONFIG`` (``0x008``), read
      - ``0x0100_4000`` + LANES, ``REVISION`` = 0
      - ``0x0100_4010`` + LANES, ``REVISION`` = 1
+     - ``0x0100_4020`` + LANES, ``REVISION`` = 2
+   * - write to ``APB_STATUS`` (``0x004``) or ``CONFIG`` (``0x008``)
+     - no effect, OKAY without a wait state
+     - no effect, OKAY without a wait state
+     - no effect, ``PSLVERR`` without a wait state
    * - ``0x028`` to ``0x02B``
      - unmapped: ``PSLVERR`` at once, without a wait state, no effect
      - ``ERR_INFO``, a core-side register: reached through the request and
        acknowledge handshake with its wait states, OKAY, or ``PSLVERR`` at
        once while ``APB_STATUS.CORE_RESET`` = 1
+     - as in releases 1.2 to 1.5
    * - every other address
      - as in this document
-     - unchanged
+     - as in this document
+     - as in this document

@@ -719,6 +719,77 @@ block's GDS and its metal masks. The LEF, pin order, pin shapes and power
 straps stay, and the new netlist, SPEF and Liberty views come with it. The
 *raa_enc integration notes*, section Spare cells, say what the chip must do.
 
+The fix of release 1.6
+----------------------
+
+Release 1.6 makes a write to ``APB_STATUS`` or ``CONFIG`` end with
+``PSLVERR`` and sets ``CONFIG.REVISION`` to 2 (*raa_enc interface*, section
+Register map), in metal alone on release 1.5's routed database of each level.
+The RTL, testbench and model of release 1.5 stay in ``rtl/``, ``tb/`` and
+``model/``, so make rebuilds release 1.5's databases from them, and the change
+to them is the patch ``eco/change2.patch``, which make applies to a copy in
+``build/eco2/src``. In the RTL the error response gains the term ``serve &
+pwrite & (sel_apb_status | sel_config)``, under the same APB reset as the rest
+of its next state, and the constant ``Revision`` becomes 2, which moves the
+``CONFIG`` read term of the read data from bit 4 to bit 5.
+
+The gate-level change follows the patched RTL's synthesis and is mapped by
+hand in ``flow/fix.tcl``. Both levels' netlists have the same structure here,
+so one mapping serves both:
+
+* The error response's next state ORs the response word's error with an
+  AND5 of the serve branch. Three of its inputs are the inverted decodes of
+  ``CTRL``, ``APB_STATUS`` and ``CONFIG``, so the AND5 is 1 for an unmapped
+  address. Its two read-only decode inputs take instead
+  NAND2(NAND2(not ``APB_STATUS``, not ``CONFIG``), not ``pwrite``), which is
+  1 when neither register is addressed or the access is a write. The AND5 is
+  then 1 for an unmapped address or for a write to either register, with the
+  select, serve and reset terms as before. Two spare NAND2 of one group make
+  it.
+* Bit 4 of the read data has an OAI21 that merges the response word with the
+  ``CONFIG`` read term, and bit 5 a NOR2 with the response word alone. The
+  two gates swap bits, each taking the other bit's response input, so the
+  fix needs no spare for the revision.
+
+The script finds each gate by query: from the registers by name, back
+through buffers, with each cell's type checked. It tells the decodes apart by
+their values at word addresses 0 to 3, from the cells' Liberty functions. The
+spare group is the nearest one to the joined gates with both NAND2 free:
+``spare_assembler`` at raa_enc (9.8 um away) and ``spare_x02y05`` at
+raa_enc_fast (2.8 um). No cell is added, removed, moved or resized, every
+filler stays, and no old gate is left without a load.
+
+A metal fix can add no hold cell. Inverted ``pwrite`` is taken behind the APB
+input hold cells, at the net that reaches logic behind the most cells (15 cells
+from the pin at raa_enc, 11 at raa_enc_fast). The error response's
+next state also keeps its own five hold buffers after the last gate, so the
+new path ends behind them. The select reaches the AND5 through the serve term
+as before, so the fix adds no path from ``apb_psel`` to the error response.
+Bit 5 takes bit 4's gate and with it that bit's select path. The fix's own
+timing session times ``apb_psel`` from -60 ps, as the flow's constraints do,
+and the stack check fails on a fixed layout whose bottom copy needs the
+select held longer than release 1.5's copy did.
+
+The touched nets are routed in a scratch session from the edited DEF, in
+which every other net is special wiring of its own shapes, so the router
+moves nothing else. They are the two new nets, the three that gain a spare
+input, the group's high tie net, which loses four spare inputs, and the four
+that swap between the read data gates, 10 at each level, routed on M1 to M4
+with vias V1 to V3. Their routing is spliced into the edited DEF
+(``flow/fix_splice.py``), and every other net's routing, every component and
+every section outside the nets must equal release 1.5's DEF line for line.
+The final database is the edited one with the routed wires added, and its DEF
+must equal the spliced one, so the abstract, the pins and the supply straps
+are release 1.5's. ``signoff/raa_enc_eco2.toml`` and
+``signoff/raa_enc_fast_eco2.toml`` hold each fix to release 1.5's base
+layers, placement, clock tree, pins and M5 to M9, with goals of no cell
+added, removed, moved or resized and at most 10 nets rerouted.
+
+Sign-off's DRC checks a drawn fifth of the die's 10 um windows. The fix's
+wires and spares touch 5 windows at raa_enc and 4 at raa_enc_fast
+(``drc_windows.tsv`` of the fix), and DRC is run again with further draws
+until each has been checked (``make fix-drc-windows``).
+
 Floorplan
 =========
 
