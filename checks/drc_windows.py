@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--window-um", type=float, default=10.0)
     parser.add_argument("--margin-um", type=float, default=0.6, help="the margin that sign-off cuts around a window")
     parser.add_argument("--out", required=True, help="table of the windows and the runs that checked them")
+    parser.add_argument("--probe", action="store_true",
+                        help="only print the listed windows that each folder's window files cover, report or not")
     parser.add_argument("runs", nargs="+", help="sign-off output folders (with report.json and drc/)")
     args = parser.parse_args()
 
@@ -87,6 +89,14 @@ def main():
     if not listed:
         print(f"FAIL  {args.windows}: no windows listed")
         return 1
+
+    if args.probe:
+        for run in args.runs:
+            for path in sorted((pathlib.Path(run) / "drc").glob("window*.gds")):
+                window = window_of(path, columns, rows, step_x, step_y, args.margin_um)
+                if window in listed:
+                    print(f"{window[0]},{window[1]}")
+        return 0
 
     checked, failed = {}, False
     for run in args.runs:

@@ -135,7 +135,7 @@ FIX_CHECK_VARS = BUILD_DIR=$(FIX_FLOW) RTL_FILELIST=$(ECO_FILELIST) CHECKS_OUT=$
 FIX_DRC_RUNS := $(ECO_DIR)/drc$(LEVEL_SUFFIX)
 FIX_DRC_SEED ?= 1
 
-.PHONY: fix-checks fix-equivalence fix-lef fix-check-faults fix-drc-seed fix-drc-windows fix-signoff-level
+.PHONY: fix-checks fix-equivalence fix-lef fix-check-faults fix-drc-seed fix-drc-windows fix-drc-draws fix-signoff-level
 
 ifneq ($(abspath $(B)),$(abspath $(FIX_FLOW)))
 
@@ -183,11 +183,38 @@ fix-drc-seed:
 	  2>&1 | tail -5
 
 # the fix's windows against every DRC run of the fixed layout so far
+FIX_WINDOW_ARGS = --windows $(FIX_DIR)/drc_windows.tsv \
+  --width $$(sed -n 's/^DIEAREA ( \(-*[0-9]*\) \(-*[0-9]*\) ) ( \([0-9]*\) \([0-9]*\) ) ;/\3/p' $(FIX_FINAL)/$(DESIGN).def | awk '{print $$1 / 1000}') \
+  --height $$(sed -n 's/^DIEAREA ( \(-*[0-9]*\) \(-*[0-9]*\) ) ( \([0-9]*\) \([0-9]*\) ) ;/\4/p' $(FIX_FINAL)/$(DESIGN).def | awk '{print $$1 / 1000}')
 fix-drc-windows:
-	$(PYTHON) checks/drc_windows.py --windows $(FIX_DIR)/drc_windows.tsv \
-	  --width $$(sed -n 's/^DIEAREA ( \(-*[0-9]*\) \(-*[0-9]*\) ) ( \([0-9]*\) \([0-9]*\) ) ;/\3/p' $(FIX_FINAL)/$(DESIGN).def | awk '{print $$1 / 1000}') \
-	  --height $$(sed -n 's/^DIEAREA ( \(-*[0-9]*\) \(-*[0-9]*\) ) ( \([0-9]*\) \([0-9]*\) ) ;/\4/p' $(FIX_FINAL)/$(DESIGN).def | awk '{print $$1 / 1000}') \
-	  --out $(FIX_DIR)/drc_windows_checked.tsv $(wildcard $(FIX_SIGNOFF_OUT)) $(sort $(wildcard $(FIX_DRC_RUNS)/seed*))
+	$(PYTHON) checks/drc_windows.py $(FIX_WINDOW_ARGS) --out $(FIX_DIR)/drc_windows_checked.tsv \
+	  $(wildcard $(FIX_SIGNOFF_OUT)) $(sort $(wildcard $(FIX_DRC_RUNS)/seed*))
+
+# Further draws until every window is checked. Sign-off cuts all its windows
+# before the deck runs, so a draw that holds no window still unchecked is
+# stopped once they are cut, and its folder removed; only draws run to the
+# end count.
+FIX_DRC_SEEDS ?= $(shell seq 1 60)
+fix-drc-draws:
+	@mkdir -p $(FIX_DRC_RUNS)
+	@for seed in $(FIX_DRC_SEEDS); do \
+	  if $(MAKE) --no-print-directory fix-drc-windows > $(FIX_DRC_RUNS)/windows.log 2>&1; then break; fi; \
+	  out=$(FIX_DRC_RUNS)/seed$$seed; \
+	  [ -f $$out/report.json ] && continue; \
+	  rm -rf $$out; \
+	  unchecked=$$(awk -F'\t' 'NR > 1 && $$3 == "-" {print $$1 "," $$2}' $(FIX_DIR)/drc_windows_checked.tsv); \
+	  setsid signoff run $(FIX_SIGNOFF_CONFIG) --only drc --seed $$seed --out $$out -j $(SIGNOFF_JOBS) > $(FIX_DRC_RUNS)/seed$$seed.log 2>&1 & \
+	  run=$$!; \
+	  while kill -0 $$run 2> /dev/null && ! pgrep -f "drc$(LEVEL_SUFFIX)/seed$$seed/drc/deck.drc" > /dev/null; do sleep 5; done; \
+	  covers=$$($(PYTHON) checks/drc_windows.py --probe $(FIX_WINDOW_ARGS) --out /dev/null $$out); \
+	  if [ -n "$$covers" ] && echo "$$covers" | grep -qxF "$$unchecked"; then \
+	    wait $$run; echo "draw $$seed: run to the end, it holds $$(echo $$covers)"; \
+	  else \
+	    kill -- -$$run 2> /dev/null; wait $$run; rm -rf $$out $(FIX_DRC_RUNS)/seed$$seed.log; \
+	    echo "draw $$seed: stopped, it holds no window still unchecked"; \
+	  fi; \
+	done
+	$(MAKE) --no-print-directory fix-drc-windows
 
 # The fix of one level: layout, views, its sign-off run and its checks. The
 # run's status waits in a file, so that the checks run as well.

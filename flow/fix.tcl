@@ -1,15 +1,7 @@
-# Metal-only fix on release 1.5's routed database: a write to APB_STATUS or
-# CONFIG ends with PSLVERR, and CONFIG.REVISION reads 2. The gate-level change
-# comes from the patched RTL's synthesis and is mapped by hand: the two read
-# data bits swap their next-state gates, and the error response takes two
-# spare NAND2 cells. No cell is added, removed, moved or resized.
-#
-# FIX_STEP edit:   the netlist change on the start database, with the touched
-#                  nets' wires taken out
-# FIX_STEP route:  a scratch session from the edited DEF, every other net
-#                  held as special wiring, routes only the touched nets
-# FIX_STEP finish: the spliced DEF becomes the final database, netlist and
-#                  parasitics, with the fix's own timing
+# Metal-only fix of release 1.6 on release 1.5's routed database (FIX_STEP
+# edit, route, finish, timing). No cell is added, removed, moved or resized:
+# the two read data bits swap their next-state gates, and the error response
+# takes two spare NAND2.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
