@@ -182,38 +182,21 @@ fix-drc-seed:
 	signoff run $(FIX_SIGNOFF_CONFIG) --only drc --seed $(FIX_DRC_SEED) --out $(FIX_DRC_RUNS)/seed$(FIX_DRC_SEED) -j $(SIGNOFF_JOBS) \
 	  2>&1 | tail -5
 
-# the fix's windows against every DRC run of the fixed layout so far
+# the fix's windows against every finished DRC run of the fixed layout so far
 FIX_WINDOW_ARGS = --windows $(FIX_DIR)/drc_windows.tsv \
   --width $$(sed -n 's/^DIEAREA ( \(-*[0-9]*\) \(-*[0-9]*\) ) ( \([0-9]*\) \([0-9]*\) ) ;/\3/p' $(FIX_FINAL)/$(DESIGN).def | awk '{print $$1 / 1000}') \
   --height $$(sed -n 's/^DIEAREA ( \(-*[0-9]*\) \(-*[0-9]*\) ) ( \([0-9]*\) \([0-9]*\) ) ;/\4/p' $(FIX_FINAL)/$(DESIGN).def | awk '{print $$1 / 1000}')
 fix-drc-windows:
 	$(PYTHON) checks/drc_windows.py $(FIX_WINDOW_ARGS) --out $(FIX_DIR)/drc_windows_checked.tsv \
-	  $(wildcard $(FIX_SIGNOFF_OUT)) $(sort $(wildcard $(FIX_DRC_RUNS)/seed*))
+	  $(wildcard $(FIX_SIGNOFF_OUT)) $(sort $(patsubst %/report.json,%,$(wildcard $(FIX_DRC_RUNS)/seed*/report.json)))
 
-# Further draws until every window is checked. Sign-off cuts all its windows
-# before the deck runs, so a draw that holds no window still unchecked is
-# stopped once they are cut, and its folder removed; only draws run to the
-# end count.
-FIX_DRC_SEEDS ?= $(shell seq 1 60)
+# Further draws until every window is checked, FIX_DRC_PARALLEL at a time
+# (eco/drc_draws.sh); the window check then records them
+FIX_DRC_SEEDS ?= $(shell seq 1 80)
+FIX_DRC_PARALLEL ?= 4
 fix-drc-draws:
-	@mkdir -p $(FIX_DRC_RUNS)
-	@for seed in $(FIX_DRC_SEEDS); do \
-	  if $(MAKE) --no-print-directory fix-drc-windows > $(FIX_DRC_RUNS)/windows.log 2>&1; then break; fi; \
-	  out=$(FIX_DRC_RUNS)/seed$$seed; \
-	  [ -f $$out/report.json ] && continue; \
-	  rm -rf $$out; \
-	  unchecked=$$(awk -F'\t' 'NR > 1 && $$3 == "-" {print $$1 "," $$2}' $(FIX_DIR)/drc_windows_checked.tsv); \
-	  setsid signoff run $(FIX_SIGNOFF_CONFIG) --only drc --seed $$seed --out $$out -j $(SIGNOFF_JOBS) > $(FIX_DRC_RUNS)/seed$$seed.log 2>&1 & \
-	  run=$$!; \
-	  while kill -0 $$run 2> /dev/null && ! pgrep -f "drc$(LEVEL_SUFFIX)/seed$$seed/drc/deck.drc" > /dev/null; do sleep 5; done; \
-	  covers=$$($(PYTHON) checks/drc_windows.py --probe $(FIX_WINDOW_ARGS) --out /dev/null $$out); \
-	  if [ -n "$$covers" ] && echo "$$covers" | grep -qxF "$$unchecked"; then \
-	    wait $$run; echo "draw $$seed: run to the end, it holds $$(echo $$covers)"; \
-	  else \
-	    kill -- -$$run 2> /dev/null; wait $$run; rm -rf $$out $(FIX_DRC_RUNS)/seed$$seed.log; \
-	    echo "draw $$seed: stopped, it holds no window still unchecked"; \
-	  fi; \
-	done
+	PYTHON=$(PYTHON) bash eco/drc_draws.sh $(FIX_SIGNOFF_CONFIG) $(FIX_DRC_RUNS) $(FIX_DRC_PARALLEL) $(SIGNOFF_JOBS) \
+	  $(FIX_SIGNOFF_OUT) "$(FIX_DRC_SEEDS)" $(FIX_WINDOW_ARGS)
 	$(MAKE) --no-print-directory fix-drc-windows
 
 # The fix of one level: layout, views, its sign-off run and its checks. The
