@@ -85,7 +85,8 @@ $(FIX_FINAL)/$(DESIGN).odb $(FIX_FINAL)/$(DESIGN).def $(FIX_FINAL)/$(DESIGN).v $
 	  --nets $(FIX_DIR)/fix_nets.txt --boxes $(FIX_DIR)/fix_boxes.txt --out $(FIX_DIR)/3_fixed.def \
 	  --report $(FIX_DIR)/splice.rpt --windows $(FIX_DIR)/drc_windows.tsv
 	cp $(B)/scan_chains.txt $(FIX_FLOW)/scan_chains.txt
-	$(call logged_stage,$(FIX_ENV) FIX_STEP=finish $(PNR_RUN) flow/fix.tcl,fix)
+	$(FIX_ENV) FIX_STEP=finish $(PNR_RUN) flow/fix.tcl 2>&1 | tee $(FIX_FLOW)/logs/fix_finish.log
+	cat $(FIX_FLOW)/fix.summary >> $(FIX_FLOW)/runs.txt
 
 # the fix's own timing at SS and FF, one corner to a session
 fix-timing: $(FIX_FINAL)/$(DESIGN).spef

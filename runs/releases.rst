@@ -7,6 +7,21 @@ README gave it when the release was current. Files, commands and figures
 named under a release are those of that release's own commit. The current
 release is in the README.
 
+Release 1.5
+===========
+
+Release 1.5 is made from commit 6d9d880 by the run release-14 (run record
+release-14) and signed off at both levels. It lays both levels out again
+with spare cells for metal-only fixes, a group of twelve cells in every 20 um
+tile that holds logic (66 groups at raa_enc, 65 at raa_enc_fast), and its
+shift mode times the scan enable's own paths. Die, pins, pin order and shapes
+and the M8 and M9 straps are release 1.4's, but the scan chains are stitched
+again. It left open setup margins of 4 to 6 ps at the feedthroughs and hold
+margins of 4.1 to 4.4 ps, figures that rest on the macros' typical-only
+views, and router pin access at the spares, which no fix had tried. Release
+1.6 (release-15) rebuilt it byte for byte from the frozen design, signed it
+off again, and made the first metal-only fix on it.
+
 Release 1.4
 ===========
 
