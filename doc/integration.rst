@@ -8,7 +8,8 @@ Copies in a stack abut directly, with no routing between them at the top level.
 The ports and registers are given in *raa_enc interface*, and the floorplan and
 pin plan in *raa_enc specification*, section Floorplan. The figures below are
 raa_enc's from the release run release-14 (release 1.5) unless another run is
-named, and section Choosing a level gives the speed grade raa_enc_fast.
+named. Release 1.6's fixed layouts (release-15) keep them, as section Release
+1.6 says, and section Choosing a level gives the speed grade raa_enc_fast.
 
 Hand-off
 ========
@@ -494,6 +495,15 @@ a write meant for ``CTRL`` or a core-side register that went to one of them.
 
 Sign-off
 ========
+
+Release 1.6 comes from the release run release-15, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit b7659de. It rebuilt
+release 1.5 at both levels, byte for byte in the layouts, signed it off
+again, and made and signed off each level's metal-only fix with SIGNOFF PASS
+and every project check passing on the fixed layouts. The fixed layouts keep
+release 1.5's setup and hold slack (+4.6 and +4.1 ps at raa_enc, +5.6 and
++4.4 ps at raa_enc_fast), and further DRC draws checked every window that a
+fix touches (run record release-15).
 
 Release 1.5 comes from the release run release-14, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6d9d880, which signed

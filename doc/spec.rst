@@ -1405,6 +1405,21 @@ the index table's own straps act where the drop lies.
 Sign-off
 ========
 
+Release 1.6 is signed off by the release run release-15. It ran ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit b7659de, which
+rebuilt release 1.5 at both levels from the frozen design, signed each off
+again with its project checks, and then made each level's metal-only fix on
+that database and signed it off as ``raa_enc_eco2`` and
+``raa_enc_fast_eco2``, with every project check on the fixed layouts. All
+four gave SIGNOFF PASS. The fixes passed frozen (ports, pins, pin order,
+outline, placement, clock tree, base layers and M5 to M9 unchanged) and
+their goals (no cell added, removed, moved or resized, 10 nets rerouted), and
+their netlists were proved equal to the patched RTL. Further DRC draws on the
+run's fixed layouts checked every window that each fix touches (run record
+release-15). The run clone lay outside the project's own folder, so
+sign-off's lock check did not apply there, and ``signoff lock`` passed on the
+same commit in the project's checkout.
+
 Release 1.5 is signed off by the release run release-14. It ran ``make
 signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6d9d880, which
 builds each level in turn from RTL to GDS and views and then runs the whole
@@ -1455,5 +1470,8 @@ first as a patch applied by the ECO of release 1.2 and, from commit 81a40b0,
 in ``rtl/`` itself, byte for byte the patched copy. Release 1.3 signs off
 that RTL with the same outline, release 1.4 signs it off again at both
 levels, the speed grade included, and release 1.5 signs off both levels
-again with spare cells in their layouts. A later change to the RTL needs a reason
-from a run record, a review or a failing test.
+again with spare cells in their layouts. Change 5 (release 1.6) is a patch,
+``eco/change2.patch``, applied by make to a copy, and ``rtl/`` stays release
+1.5's, so that make rebuilds release 1.5's databases for the metal-only fix.
+A later change to the RTL needs a reason from a run record, a review or a
+failing test.

@@ -723,3 +723,35 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,924
      - 28,436
      - `release-14 <release-14.rst>`_
+   * - fix-f1 to fix-f5
+     - 18bfb1b to 6d1a66c
+     - release 1.6's metal-only fix on release 1.5's rebuilt databases of
+       both levels: inverted ``pwrite`` not found at the fast level (f1),
+       supply pins in the abstract of a database read from DEF (f2), select
+       need raised 0.1 ps by fix wires beside a pclk leaf (f3), clock
+       keep-outs over the whole die (f4), kept (f5); sign-off of f3 passed
+       but for the bench, then on the old bench's CONFIG value
+     - +4.6 (sign-off, f3)
+     - 0
+     - +4.1 (sign-off, f3)
+     - n/a (10 nets routed in a scratch session)
+     - 0
+     - 3,924
+     - 28,436
+     - `fix-1 <fix-1.rst>`_
+   * - release-15
+     - b7659de
+     - release 1.5 rebuilt and signed off again at both levels, then each
+       level's metal-only fix (``raa_enc_eco2``, ``raa_enc_fast_eco2``),
+       clean checkout: SIGNOFF PASS for all four, every project check passes
+       on each; ``raa_enc_eco2``'s figures in this row (the fast fix: +5.6,
+       +4.4, 4,062 um^2, 29,847 cells), with 0 cells changed and 10 nets
+       rerouted on M1 to M4 at each level; release 1.6
+     - +4.6
+     - 0
+     - +4.1
+     - n/a (10 nets routed in a scratch session)
+     - 0
+     - 3,924
+     - 28,436
+     - `release-15 <release-15.rst>`_
