@@ -775,7 +775,10 @@ which every other net is special wiring of its own shapes, so the router
 moves nothing else. They are the two new nets, the three that gain a spare
 input, the group's high tie net, which loses four spare inputs, and the four
 that swap between the read data gates, 10 at each level, routed on M1 to M4
-with vias V1 to V3. Their routing is spliced into the edited DEF
+with vias V1 to V3. In that session the fix's wires also keep 0.15 um from
+clock wires on M3 to M7, except over the fix's own cells, since a fix wire
+beside the pclk leaf of the error response raised the stack's select need by
+0.1 ps (run record fix-1). Their routing is spliced into the edited DEF
 (``flow/fix_splice.py``), and every other net's routing, every component and
 every section outside the nets must equal release 1.5's DEF line for line.
 The final database is the edited one with the routed wires added, and its DEF
@@ -788,7 +791,8 @@ added, removed, moved or resized and at most 10 nets rerouted.
 Sign-off's DRC checks a drawn fifth of the die's 10 um windows. The fix's
 wires and spares touch 5 windows at raa_enc and 4 at raa_enc_fast
 (``drc_windows.tsv`` of the fix), and DRC is run again with further draws
-until each has been checked (``make fix-drc-windows``).
+until each has been checked (``make fix-drc-draws`` and ``make
+fix-drc-windows``).
 
 Floorplan
 =========
