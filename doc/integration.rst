@@ -84,7 +84,8 @@ abstract, so a chip built on release 1.1 takes release 1.3 the same way.
    * - ``raa_enc.spares``
      - all
      - the spare cells: instance, cell, location of the cell's origin (um),
-       orientation and, for a spare flop, its clock and clock net
+       orientation, for a spare flop its clock and clock net, and whether a
+       metal-only fix uses it (``used``) or not (``free``)
      - check-spares on the final layout
    * - ``raa_enc.spef``
      - typical extraction

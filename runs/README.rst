@@ -729,8 +729,9 @@ without taps, endcaps and fill. Each run has a record beside this file.
        both levels: inverted ``pwrite`` not found at the fast level (f1),
        supply pins in the abstract of a database read from DEF (f2), select
        need raised 0.1 ps by fix wires beside a pclk leaf (f3), clock
-       keep-outs over the whole die (f4), kept (f5); sign-off of f3 passed
-       but for the bench, then on the old bench's CONFIG value
+       keep-outs over the whole die (f4), kept (f5); sign-off of f3 failed
+       only the function checks, on the old bench's CONFIG value, and the
+       record, which had no row for the new level yet
      - +4.6 (sign-off, f3)
      - 0
      - +4.1 (sign-off, f3)

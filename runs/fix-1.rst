@@ -49,8 +49,10 @@ equals release 1.5's at both levels.
 
 fix-f3 was sign-off's first run of raa_enc_eco2, before the patch held the
 bench. It passed frozen (17 of 17 items), goals (no cell added, removed,
-moved or resized, 10 nets rerouted), timing, DRC and LVS, and failed only
-the bench and gate simulation, on the old bench's expectation::
+moved or resized, 10 nets rerouted), timing, DRC and LVS. It failed the
+bench, coverage, mutants and gate simulation, all on the old bench's
+expectation, and the record, since ``runs/signoff.csv`` had no row for the
+new level before a run with ``--record``::
 
   BENCH FAIL CONFIG reads 0x01004028, expected 0x01004018 (test apb, cycle 163, time 163300)
 
