@@ -38,7 +38,7 @@ module apb_regs #(
   input  logic [31:0] idx_rdata
 );
 
-  localparam logic [3:0] Revision = 4'h1;
+  localparam logic [3:0] Revision = 4'h2;
   localparam logic [31:0] ConfigWord = {16'h0100, 8'h40, Revision, 4'(LANES)};
 
   // Core register selects, one-hot: STATUS, the five counters, then ERR_INFO
@@ -172,7 +172,8 @@ module apb_regs #(
         waiting_q <= 1'b1;
       end else if (serve) begin
         pready_own <= 1'b1;
-        pslverr_own <= !(sel_ctrl || sel_apb_status || sel_config);
+        // APB_STATUS and CONFIG are read-only: a write has no effect and ends with PSLVERR
+        pslverr_own <= !(sel_ctrl || sel_apb_status || sel_config) || (pwrite && (sel_apb_status || sel_config));
         prdata_own <= pwrite ? '0 : apb_read_data;
         if (sel_ctrl && pwrite) begin
           ctrl_en_q <= pwdata[0];

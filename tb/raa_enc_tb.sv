@@ -25,7 +25,7 @@ module raa_enc_tb #(
   localparam logic [11:0] A_ERR_INFO = 12'h028;
   localparam logic [11:0] A_INDEX = 12'h400;
 
-  localparam logic [31:0] CONFIG_VALUE = {16'h0100, 8'h40, 4'h1, 4'(LANES)};
+  localparam logic [31:0] CONFIG_VALUE = {16'h0100, 8'h40, 4'h2, 4'(LANES)};
 
   // outcome of one APB transfer
   localparam int XFER_OKAY = 0;
@@ -707,6 +707,59 @@ module raa_enc_tb #(
     apb_xfer(write, addr, wdata, '0, 1'b1, data, outcome, waits);
     if (outcome != XFER_ERROR) fail($sformatf("transfer to 0x%03h ended without PSLVERR", addr));
     if (!write && data !== 32'h0) fail($sformatf("unmapped read of 0x%03h returned 0x%08h", addr, data));
+  endtask
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      XFER_OKAY: return "OKAY";
+      XFER_ERROR: return "PSLVERR";
+      default: return "abandoned";
+    endcase
+  endfunction
+
+  function automatic string access_kind(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic logic [31:0] apb_side_value(input logic [11:0] addr);
+    case (addr[11:2])
+      A_CTRL[11:2]: return {31'h0, en_model};
+      A_APB_STATUS[11:2]: return 32'h0;
+      default: return CONFIG_VALUE;
+    endcase
+  endfunction
+
+  // An APB-side register with the core out of reset. A write to APB_STATUS or CONFIG ends
+  // with PSLVERR and changes nothing, every other access ends OKAY, and only a read returns
+  // data. A CTRL write moves the model of EN with it.
+  task automatic apb_side_check(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                input bit idle_after, input int waits_expected, input string what);
+    logic [31:0] data;
+    logic [31:0] value;
+    int outcome;
+    int waits;
+    int expected;
+    bit ctrl_write;
+    ctrl_write = write && addr[11:2] == A_CTRL[11:2];
+    expected = (write && !ctrl_write) ? XFER_ERROR : XFER_OKAY;
+    value = write ? 32'h0 : apb_side_value(addr);
+    if (ctrl_write) begin
+      en_settling = 1'b1;
+      en_model = wdata[0];
+    end
+    apb_xfer(write, addr, wdata, '0, idle_after, data, outcome, waits);
+    if (ctrl_write) begin
+      en_guard_until = cycle + 20;
+      en_settling = 1'b0;
+    end
+    if (outcome != expected || waits != waits_expected)
+      fail($sformatf("%s: %s of 0x%03h ended %s after %0d wait states, expected %s after %0d", what,
+                     access_kind(write), addr, outcome_name(outcome), waits, outcome_name(expected),
+                     waits_expected));
+    if (data !== value)
+      fail($sformatf("%s: %s of 0x%03h returned 0x%08h, expected 0x%08h", what, access_kind(write), addr, data,
+                     value));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1395,6 +1448,8 @@ module raa_enc_tb #(
     logic [31:0] value;
     int outcome;
     int waits;
+    logic [11:0] addr;
+    string what;
     logic [11:0] unmapped [10];
     unmapped = '{12'h00C, 12'h038, 12'h02C, 12'h030, 12'h100, 12'h3FC, 12'h800, 12'hC00, 12'hFFC, 12'hC10};
 
@@ -1413,26 +1468,42 @@ module raa_enc_tb #(
     apb_side(1'b1, A_CTRL, 32'hFFFF_FFFE, data);
     apb_side(1'b0, A_CTRL, '0, data);
     if (data !== 32'h0) fail("CTRL.EN not cleared");
-    apb_side(1'b1, A_APB_STATUS, 32'hFFFF_FFFF, data);
-    apb_side(1'b1, A_CONFIG, 32'h0, data);
-    apb_side(1'b0, A_CONFIG, '0, data);
-    if (data !== CONFIG_VALUE) fail("CONFIG changed by a write");
-    apb_side(1'b0, A_APB_STATUS, '0, data);
-    if (data !== 32'h0) fail("APB_STATUS changed by a write");
 
-    // paddr[1:0] are ignored
-    apb_side(1'b0, A_CONFIG | 12'h3, '0, data);
-    if (data !== CONFIG_VALUE) fail("CONFIG at byte offset 3");
-    apb_side(1'b1, A_CTRL | 12'h2, 32'h1, data);
-    apb_side(1'b0, A_CTRL | 12'h1, '0, data);
-    if (data !== 32'h1) fail("CTRL written at byte offset 2");
-    apb_side(1'b1, A_CTRL, 32'h0, data);
+    // writes to the read-only registers
+    apb_side_check(1'b1, A_APB_STATUS, 32'hFFFF_FFFF, 1'b1, 0, "APB_STATUS written");
+    apb_side_check(1'b1, A_CONFIG, 32'hFFFF_FFFF, 1'b1, 0, "CONFIG written");
+    apb_side_check(1'b0, A_CONFIG, '0, 1'b1, 0, "CONFIG after a write");
+    apb_side_check(1'b0, A_APB_STATUS, '0, 1'b1, 0, "APB_STATUS after a write");
+    apb_side_check(1'b0, A_CTRL, '0, 1'b1, 0, "CTRL after writes to APB_STATUS and CONFIG");
+
+    // Every byte offset of the three registers: a read, a write and a read at the next offset,
+    // then CTRL. Each write carries the inverse of EN in bit 0, so CTRL flips on its own
+    // write and a read-only write that reached CTRL would show.
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int r = 0; r < 3; r++) begin
+        addr = 12'(4 * r + offset);
+        value = rand32();
+        value[0] = ~en_model;
+        what = $sformatf("register 0x%03h at byte offset %0d", 4 * r, offset);
+        apb_side_check(1'b0, addr, '0, 1'b1, 0, what);
+        apb_side_check(1'b1, addr, value, 1'b1, 0, what);
+        apb_side_check(1'b0, 12'(4 * r + (offset + 1) % 4), '0, 1'b1, 0, {what, ", read after the write"});
+        apb_side_check(1'b0, A_CTRL | 12'(offset), '0, 1'b1, 0, {what, ", CTRL after the write"});
+      end
+      check_counters($sformatf("EN_SYNC after the writes at byte offset %0d", offset));
+    end
+    apb_side_check(1'b1, A_CTRL, 32'h0, 1'b1, 0, "CTRL cleared");
 
     // own read data is ORed into apb_prdata_i
     for (int n = 0; n < 4; n++) begin
       bus = rand32();
       apb_xfer(1'b0, A_CONFIG, '0, bus, 1'b1, data, outcome, waits);
       if (outcome != XFER_OKAY || data !== (CONFIG_VALUE | bus)) fail("apb_prdata_o is not apb_prdata_i OR own data");
+      bus = rand32();
+      apb_xfer(1'b1, (n[0] ? A_CONFIG : A_APB_STATUS) | 12'(n), rand32(), bus, 1'b1, data, outcome, waits);
+      if (outcome != XFER_ERROR || waits != 0 || data !== bus)
+        fail($sformatf("read-only write with apb_prdata_i 0x%08h: %s after %0d wait states, apb_prdata_o 0x%08h",
+                       bus, outcome_name(outcome), waits, data));
     end
 
     // index table while idle, every entry read back, byte offsets ignored
@@ -1459,8 +1530,11 @@ module raa_enc_tb #(
 
     // another instance's transfers leave this one alone and pass the bus through
     for (int n = 0; n < 6; n++) foreign_xfer(n);
+    for (int n = 0; n < 6; n++) foreign_read_only(n);
     apb_side(1'b0, A_CTRL, '0, data);
     if (data !== 32'h1) fail("a transfer for another instance changed CTRL");
+    apb_side_check(1'b0, A_APB_STATUS, '0, 1'b1, 0, "APB_STATUS after other instances' transfers");
+    apb_side_check(1'b0, A_CONFIG, '0, 1'b1, 0, "CONFIG after other instances' transfers");
     for (int n = 1; n < 6; n += 2) read_expect(A_INDEX + 12'(4 * n), table_model[n], "entry after another instance's transfer");
     check_counters("after other instances' transfers");
 
@@ -1518,6 +1592,26 @@ module raa_enc_tb #(
     apb_xfer(1'b0, A_STATUS, '0, '0, 1'b1, data, outcome, waits);
     if (data !== status_expect()) fail("back-to-back STATUS read");
 
+    // back-to-back around the PSLVERR of a read-only write, each transfer with its own answer
+    apb_side_check(1'b1, A_CONFIG, 32'hFFFF_FFFE, 1'b0, 0, "back-to-back CONFIG write");
+    apb_side_check(1'b0, A_CONFIG, '0, 1'b0, 0, "back-to-back CONFIG read after its write");
+    apb_side_check(1'b1, A_CTRL, 32'h0, 1'b0, 0, "back-to-back CTRL write after PSLVERR");
+    apb_side_check(1'b1, A_APB_STATUS, 32'hFFFF_FFFF, 1'b0, 0, "back-to-back APB_STATUS write");
+    apb_side_check(1'b0, A_APB_STATUS, '0, 1'b0, 0, "back-to-back APB_STATUS read after its write");
+    apb_side_check(1'b0, A_CTRL, '0, 1'b0, 0, "back-to-back CTRL read");
+    apb_side_check(1'b1, A_CONFIG | 12'h2, 32'hFFFF_FFFF, 1'b0, 0, "back-to-back CONFIG write at offset 2");
+    apb_side_check(1'b1, A_CTRL | 12'h1, 32'h1, 1'b0, 0, "back-to-back CTRL write at offset 1");
+    apb_side_check(1'b1, A_APB_STATUS | 12'h3, 32'hFFFF_FFFE, 1'b0, 0, "back-to-back APB_STATUS write at offset 3");
+    value = table_model[5] ^ 32'h0F0F_0000;
+    apb_xfer(1'b1, A_INDEX + 12'h14, value, '0, 1'b0, data, outcome, waits);
+    if (outcome != XFER_OKAY) fail("back-to-back index write after PSLVERR");
+    table_model[5] = value;
+    apb_side_check(1'b1, A_CONFIG, 32'hFFFF_FFFE, 1'b0, 0, "back-to-back CONFIG write after an index write");
+    apb_xfer(1'b0, A_INDEX + 12'h14, '0, '0, 1'b0, data, outcome, waits);
+    if (outcome != XFER_OKAY || data !== value) fail("back-to-back index read after PSLVERR");
+    apb_side_check(1'b0, A_CTRL, '0, 1'b1, 0, "back-to-back CTRL read at the end");
+    wait_cycles(30);
+
     // the table still encodes correctly after all of this
     push_group(0, 20);
     push_idle(1);
@@ -1540,6 +1634,32 @@ module raa_enc_tb #(
     apb_pready_i = 1'b1;
     apb_prdata_i = rand32();
     apb_pslverr_i = n[0];
+    @(negedge pclk);
+    apb_penable = 1'b0;
+    apb_pready_i = 1'b0;
+    apb_prdata_i = '0;
+    apb_pslverr_i = 1'b0;
+  endtask
+
+  // Another instance's transfer to APB_STATUS or CONFIG: writes with its answer OKAY and
+  // PSLVERR, then reads. This instance must pass the answer through unchanged.
+  task automatic foreign_read_only(input int n);
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = (n[0] ? A_CONFIG : A_APB_STATUS) | 12'(n % 4);
+    apb_pwrite = (n < 4);
+    apb_pwdata = 32'hFFFF_FFFE;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (n % 2) @(negedge pclk);
+    apb_pready_i = 1'b1;
+    apb_prdata_i = (n < 4) ? 32'h0 : rand32();
+    apb_pslverr_i = n[1];
+    #(pclk_period / 4.0);
+    if (apb_pready_o !== 1'b1 || apb_pslverr_o !== n[1] || apb_prdata_o !== apb_prdata_i)
+      fail($sformatf("%s of 0x%03h for another instance: pready %b, pslverr %b, prdata 0x%08h for 0x%08h",
+                     access_kind(n < 4), apb_paddr, apb_pready_o, apb_pslverr_o, apb_prdata_o, apb_prdata_i));
     @(negedge pclk);
     apb_penable = 1'b0;
     apb_pready_i = 1'b0;
@@ -1615,6 +1735,25 @@ module raa_enc_tb #(
     apb_side(1'b0, A_CTRL, '0, data);
     if (data !== 32'h1) fail("core reset changed CTRL");
     readback_table(16);
+
+    // APB_STATUS written while it reads 1, then read back to back
+    @(posedge pclk);
+    #(0.7);
+    fork
+      core_reset_pulse();
+      begin
+        wait_pclk(2);
+        apb_xfer(1'b1, A_APB_STATUS, 32'h0, '0, 1'b0, data, outcome, waits);
+        if (outcome != XFER_ERROR || waits != 0 || data !== 32'h0)
+          fail($sformatf("APB_STATUS write during core reset: %s after %0d wait states, data 0x%08h",
+                         outcome_name(outcome), waits, data));
+        apb_xfer(1'b0, A_APB_STATUS, '0, '0, 1'b1, data, outcome, waits);
+        if (outcome != XFER_OKAY || waits != 0 || data !== 32'h1) fail("APB_STATUS.CORE_RESET not kept after a write");
+      end
+    join
+    check_counters("after a core reset with APB_STATUS written");
+    apb_side_check(1'b0, A_APB_STATUS, '0, 1'b1, 0, "APB_STATUS after a core reset");
+    apb_side_check(1'b0, A_CTRL, '0, 1'b1, 0, "CTRL after APB_STATUS written in a core reset");
 
     // reset while a group is only in the output stage
     at = next_index();
@@ -1765,10 +1904,43 @@ module raa_enc_tb #(
         table_model[e] = data;
       end
     end
+
+    // APB-side accesses with the setup phase at the first, second and third pclk edge after
+    // presetn rises, from two phases of the rise. The block's reset ends at the second edge,
+    // so setups at the first two are taken up at the third edge, in their access phase.
+    for (int n = 0; n < 5; n++) begin
+      for (int a = 0; a < 5; a++) access_after_apb_reset(n, a);
+    end
+
     set_en(1'b1);
     wait_cycles(30);
     push_group(0, 0);
     check_counters("APB reset run end");
+  endtask
+
+  // Timing n: presetn rises 1.7 ns or 6.2 ns after a falling pclk edge, before or after the
+  // rising edge, and the master waits 0 to 2 cycles before its setup phase. Access a: writes
+  // to APB_STATUS and CONFIG, then reads of both and a CTRL write at the same timing.
+  task automatic access_after_apb_reset(input int n, input int a);
+    real rise_phase [5];
+    int delays [5];
+    logic [11:0] addr;
+    int setup_edge;
+    string what;
+    rise_phase = '{6.2, 1.7, 6.2, 1.7, 6.2};
+    delays = '{0, 0, 1, 1, 2};
+    setup_edge = delays[n] + ((rise_phase[n] < 5.0) ? 2 : 1);
+    addr = (a == 4) ? A_CTRL : a[0] ? A_CONFIG : A_APB_STATUS;
+    what = $sformatf("%s of 0x%03h with its setup phase at edge %0d after presetn rose", access_kind(a < 2 || a == 4),
+                     addr, setup_edge);
+    @(negedge pclk);
+    #(rise_phase[n]);
+    apb_reset_pulse();
+    repeat (delays[n]) @(negedge pclk);
+    apb_side_check(a < 2 || a == 4, addr, 32'hFFFF_FFFF, 1'b1, (setup_edge < 3) ? 3 - setup_edge : 0, what);
+    apb_side_check(1'b0, A_CTRL, '0, 1'b1, 0, {what, ", CTRL after it"});
+    apb_side_check(1'b0, A_APB_STATUS, '0, 1'b1, 0, {what, ", APB_STATUS after it"});
+    apb_side_check(1'b0, A_CONFIG, '0, 1'b1, 0, {what, ", CONFIG after it"});
   endtask
 
   // ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench with Verilator and run every entry.
+# Build the top-level testbench with Verilator and run every entry, then the stack testbench.
 # Usage: tb/run_bench.sh [LANES] [--faults]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -59,13 +59,33 @@ if [ "$lanes" != 8 ]; then
   grep -q 'raa_enc #(.LANES(LANES)) dut' "$bench" || { echo "cannot pass LANES to the design" >&2; exit 1; }
 fi
 
-# build DIR FILELIST
+# build DIR FILELIST [TOP BENCH]
 build() {
-  verilator --binary --timing -j 4 --top-module raa_enc_tb -GLANES="$lanes" +define+BANK_AGE_CHECK \
+  local top=${3:-raa_enc_tb} file=${4:-$bench}
+  verilator --binary --timing -j 4 --top-module "$top" -GLANES="$lanes" +define+BANK_AGE_CHECK \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-    -Mdir "$1/obj" -o raa_enc_tb \
-    -f "$2" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" "$bench" \
+    -Mdir "$1/obj" -o "$top" \
+    -f "$2" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" "$file" \
     > "$1/build.log" 2>&1
+}
+
+# Four copies chained on one APB bus. The stack testbench passes LANES on itself.
+# run_stack DIR QUIET: returns 1 if it fails
+run_stack() {
+  local dir=$1 quiet=$2 log t0 t1 ms last
+  log="$dir/stack.log"
+  t0=$(date +%s%N)
+  timeout 300 "$dir/obj/apb_stack_tb" +seed=1 +period_ns=1 > "$log" 2>&1
+  t1=$(date +%s%N)
+  ms=$(( (t1 - t0) / 1000000 ))
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    [ "$quiet" = 1 ] || printf "pass  %-34s %6d ms\n" "apb_stack_tb" "$ms"
+    return 0
+  fi
+  [ "$quiet" = 1 ] || printf "FAIL  %-34s %6d ms\n" "apb_stack_tb" "$ms"
+  [ "$quiet" = 1 ] || grep -m 1 "BENCH FAIL" "$log" | sed 's/^/      /'
+  return 1
 }
 
 # run_all DIR QUIET: runs every entry, prints one line each unless QUIET, returns the failure count
@@ -103,7 +123,12 @@ if [ "$faults" = 0 ]; then
   run_all "$out" 0
   failed=$?
   echo "$(( ${#runs[@]} - failed )) passed, $failed failed"
-  [ "$failed" = 0 ]
+
+  mkdir -p "$out/stack"
+  build "$out/stack" rtl/files.f apb_stack_tb tb/apb_stack_tb.sv || { tail -n 40 "$out/stack/build.log"; exit 1; }
+  run_stack "$out/stack" 0
+  stack_failed=$?
+  [ "$failed" = 0 ] && [ "$stack_failed" = 0 ]
   exit
 fi
 
@@ -115,7 +140,7 @@ fault_list=(
   "stray_beat_no_error|rtl/in_asm.sv|s/| ((mode == OUTSIDE) & group_beat);/;/"
   "index_write_while_busy|rtl/apb_regs.sv|s/assign idx_go = exec && cmd_index_q && status_idle;/assign idx_go = exec \&\& cmd_index_q;/"
   "input_register_not_reset|rtl/in_asm.sv|s/valid_q <= 1'b0;/valid_q <= in_valid;/; s/start_q <= 1'b0;/start_q <= in_start;/"
-  "unmapped_okay|rtl/apb_regs.sv|s/pslverr_own <= !(sel_ctrl || sel_apb_status || sel_config);/pslverr_own <= 1'b0;/"
+  "unmapped_okay|rtl/apb_regs.sv|s/pslverr_own <= !(sel_ctrl || sel_apb_status || sel_config) || /pslverr_own <= /"
   "err_info_every_error|rtl/apb_regs.sv|s/end else if (evt_proto_err_q && (!proto_err_q || proto_err_clear)) begin/end else if (evt_proto_err_q) begin/"
   "clear_wins_proto_err|rtl/apb_regs.sv|s/end else if (evt_proto_err_q) begin/end else if (evt_proto_err_q \&\& !proto_err_clear) begin/"
   "clear_wins_err_info|rtl/apb_regs.sv|s/(evt_proto_err_q && (!proto_err_q || proto_err_clear))/(evt_proto_err_q \&\& !proto_err_q)/"
@@ -124,6 +149,9 @@ fault_list=(
   "apb_reset_clears_err_info|rtl/apb_regs.sv|s/end else if (evt_proto_err_q && (!proto_err_q/end else if (apb_rst_core) begin err_info_q <= '0; end else if (evt_proto_err_q \&\& (!proto_err_q/"
   "write_loads_err_info|rtl/apb_regs.sv|s/end else if (evt_proto_err_q && (!proto_err_q/end else if (reg_write \&\& cmd_sel_q[SelErrInfo]) begin err_info_q <= cmd_wdata_q[9:0]; end else if (evt_proto_err_q \&\& (!proto_err_q/"
   "read_sees_new_err_info|rtl/apb_regs.sv|s/& {22'd0, err_info_q});/\& {22'd0, (evt_proto_err_q \&\& !proto_err_q) ? {evt_err_kind_q, evt_err_beat_q} : err_info_q});/"
+  "read_only_write_okay|rtl/apb_regs.sv|s/ || (pwrite && (sel_apb_status || sel_config));/;/; s/Revision = 4'h2;/Revision = 4'h1;/"
+  "read_only_write_okay_in_access_phase|rtl/apb_regs.sv|s/(pwrite && (sel_apb_status || sel_config))/(pwrite \&\& !penable \&\& (sel_apb_status || sel_config))/"
+  "pslverr_from_own_only|rtl/raa_enc.sv|s/assign apb_pslverr_o = apb_pslverr_i | pslverr_own;/assign apb_pslverr_o = pslverr_own;/"
 )
 missed=0
 for entry in "${fault_list[@]}"; do
@@ -142,8 +170,12 @@ for entry in "${fault_list[@]}"; do
   build "$dir" "$dir/files.f" || { echo "MISSED  $name: build failed"; missed=$((missed + 1)); continue; }
   run_all "$dir" 1
   caught=$?
-  if [ "$caught" -gt 0 ]; then
-    echo "caught  $name: $caught of ${#runs[@]} runs fail"
+  mkdir -p "$dir/stack"
+  build "$dir/stack" "$dir/files.f" apb_stack_tb tb/apb_stack_tb.sv || { echo "MISSED  $name: stack build failed"; missed=$((missed + 1)); continue; }
+  stack=passes
+  run_stack "$dir/stack" 1 || stack=fails
+  if [ "$caught" -gt 0 ] || [ "$stack" = fails ]; then
+    echo "caught  $name: $caught of ${#runs[@]} runs fail, stack testbench $stack"
   else
     echo "MISSED  $name: every run passes"
     missed=$((missed + 1))
