@@ -42,7 +42,7 @@ $(EQUIV_DIR)/in/raa_enc.v: $(EQUIV_DB) $(EQUIV_WRITE_NETLIST) flow/setup.tcl too
 # reference from the RTL, flat, with the macros as boxes and scan_out removed
 $(EQUIV_DIR)/in/ref.v: $(EQUIV_FILELIST) $(EQUIV_RTL) tools/equiv.mk
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(EQUIV_TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	$(SYNTH) ref --top $(EQUIV_TOP) $(if $(filter raa_enc,$(EQUIV_TOP)),-G LANES=$(LANES)) $(addprefix --lib ,$(SYNTH_LIBS)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/ref.findings --threads $(THREADS) \
 	  -o $@ $(EQUIV_RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
 

@@ -41,7 +41,12 @@ foreach line [split [read $fh] "\n"] {
   lappend sources $line
 }
 close $fh
-read_rtl -top $top -parameter LANES=$lanes {*}$sources
+# A wrapper top sets its own lane count and takes no parameter.
+if {$top eq "raa_enc"} {
+  read_rtl -top $top -parameter LANES=$lanes {*}$sources
+} else {
+  read_rtl -top $top {*}$sources
+}
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC)
 
