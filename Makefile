@@ -7,25 +7,39 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# Levels: raa_enc at 1.0 GHz, and raa_enc_fast, its 1.2 GHz speed grade
-# from the same RTL in the same outline. Each has its own build folder,
-# constraints, layout settings (flow/levels) and sign-off configuration.
+# Levels: raa_enc at 1.0 GHz, raa_enc_fast, its 1.2 GHz speed grade from
+# the same RTL in the same outline, and raa_enc_lanes4, the four-lane
+# derivative in its own outline. Each has its own build folder, constraints,
+# layout settings (flow/levels) and sign-off configuration. The top module,
+# its file list and the lane count belong to the level, so they are set
+# here and not taken from the environment.
 LEVEL ?= raa_enc
-LEVELS := raa_enc raa_enc_fast
+LEVELS := raa_enc raa_enc_fast raa_enc_lanes4
 ifeq ($(LEVEL),raa_enc)
 LEVEL_SUFFIX :=
+CONSTRAINTS_SUFFIX :=
+override DESIGN := raa_enc
+override LANES := 8
+override RTL_FILELIST := rtl/files.f
 else ifeq ($(LEVEL),raa_enc_fast)
 LEVEL_SUFFIX := _fast
+CONSTRAINTS_SUFFIX := _fast
+override DESIGN := raa_enc
+override LANES := 8
+override RTL_FILELIST := rtl/files.f
+else ifeq ($(LEVEL),raa_enc_lanes4)
+LEVEL_SUFFIX := _lanes4
+CONSTRAINTS_SUFFIX :=
+override DESIGN := raa_enc_lanes4
+override LANES := 4
+override RTL_FILELIST := rtl/raa_enc_lanes4.f
 else
 $(error LEVEL must be one of $(LEVELS), not $(LEVEL))
 endif
 
-DESIGN ?= raa_enc
-LANES ?= 8
 BUILD_DIR ?= build/flow$(LEVEL_SUFFIX)
-SDC ?= constraints/flow$(LEVEL_SUFFIX).sdc
+SDC ?= constraints/flow$(CONSTRAINTS_SUFFIX).sdc
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-RTL_FILELIST ?= rtl/files.f
 
 B := $(BUILD_DIR)
 LOGS := $(B)/logs
@@ -48,7 +62,7 @@ export SYNTH_DIR := $(B)
 # final outputs, where sign-off reads them
 FINAL := $(B)/final
 VIEWS := $(B)/views
-VIEW_SDC ?= constraints/func$(LEVEL_SUFFIX).sdc
+VIEW_SDC ?= constraints/func$(CONSTRAINTS_SUFFIX).sdc
 VIEW_SHIFT_SDC ?= constraints/shift.sdc
 VIEW_CORNERS := ss tt ff
 # the spares that a metal-only fix used, marked in the spare list
@@ -296,26 +310,19 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-level signoff-level-start
 
-# Both levels in turn, each in a make of its own, the second also when the
-# first fails, and then the metal-only fix of each (eco/eco.mk) on its
-# rebuilt release 1.5 database. Each make is given its level's folder and
-# constraints, as the top of this file sets them, since this make exports
-# its own. A level whose build stopped before its run has no status files.
+# Every level in turn, each in a make of its own, the later ones also when
+# an earlier one fails. Each make is given its level's folder and
+# constraints, since this make exports its own. A level whose build stopped
+# before its run has no status files.
 signoff:
 	@failed=""; \
 	for level in $(LEVELS); do \
-	  suffix=$${level#raa_enc}; \
+	  suffix=$${level#raa_enc}; constraints=$${suffix/_lanes4/}; \
 	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level BUILD_DIR=build/flow$$suffix \
-	    SDC=constraints/flow$$suffix.sdc VIEW_SDC=constraints/func$$suffix.sdc || failed="$$failed $$level"; \
+	    SDC=constraints/flow$$constraints.sdc VIEW_SDC=constraints/func$$constraints.sdc || failed="$$failed $$level"; \
 	done; \
 	for level in $(LEVELS); do \
-	  suffix=$${level#raa_enc}; \
-	  $(MAKE) --no-print-directory fix-signoff-level LEVEL=$$level BUILD_DIR=build/flow$$suffix \
-	    SDC=constraints/flow$$suffix.sdc VIEW_SDC=constraints/func$$suffix.sdc || failed="$$failed $${level}_eco2"; \
-	done; \
-	for level in $(LEVELS) $(addsuffix _eco2,$(LEVELS)); do \
-	  suffix=$${level#raa_enc}; \
-	  case $$level in *_eco2) logs=build/eco2/flow$${suffix%_eco2}/logs ;; *) logs=build/flow$$suffix/logs ;; esac; \
+	  logs=build/flow$${level#raa_enc}/logs; \
 	  if [ -f $$logs/signoff.status ] && [ -f $$logs/release_checks.status ]; then \
 	    echo "signoff: $$level exit $$(cat $$logs/signoff.status), project checks exit $$(cat $$logs/release_checks.status)"; \
 	  else \
@@ -385,5 +392,3 @@ FORCE:
 # project checks of the targets that sign-off does not measure
 -include checks/checks.mk
 
-# change 2, release 1.6: the patched copy and the metal-only fix of each level
--include eco/eco.mk

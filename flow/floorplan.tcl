@@ -18,6 +18,10 @@ proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-9) * $grid}
 }
 
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
 # area of the netlist
 set cell_area 0.0
 set macro_area 0.0
@@ -69,6 +73,15 @@ proc place_macro_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# The macro placer refuses a macro that abuts another, so stacked macros
+# are set in the database directly.
+proc place_macro_abutting {inst x y orientation} {
+  global macro_grid_x macro_grid_y
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu [snap $x $macro_grid_x]] [ord::microns_to_dbu [snap $y $macro_grid_y]]
+  $inst setPlacementStatus FIRM
+}
+
 set message_macros [find_macros fakeram7_64x256  {u_msg_bank}]
 set middle_macros  [find_macros fakeram7_256x256 {u_mid_bank}]
 set index_macros   [find_macros fakeram7_256x32  {u_idx_table}]
@@ -79,42 +92,88 @@ if {[llength $index_macros] != 1 || [llength $message_macros] == 0 || [llength $
 
 set x0 $core_margin
 set y0 $core_margin
-set band_height [expr {$core_height / 2.0}]
-
-# Message banks stacked at the west edge of each lane band, pins facing
-# east (mirrored) towards the accumulators.
 set message_width  [ord::dbu_to_microns [[[lindex $message_macros 0] getMaster] getWidth]]
 set message_height [ord::dbu_to_microns [[[lindex $message_macros 0] getMaster] getHeight]]
-set stack_height [expr {2 * $message_height + 2 * $macro_halo}]
-foreach inst $message_macros {
-  lassign [bank_and_part $inst] bank part
-  set y [expr {$y0 + $part * $band_height + ($band_height - $stack_height) / 2.0 \
-    + $bank * ($message_height + 2 * $macro_halo)}]
-  place_macro_at $inst [expr {$x0 + $input_strip}] $y MY
-}
-set message_east [expr {$x0 + $input_strip + $message_width}]
+set middle_width   [ord::dbu_to_microns [[[lindex $middle_macros 0] getMaster] getWidth]]
+set middle_height  [ord::dbu_to_microns [[[lindex $middle_macros 0] getMaster] getHeight]]
+set index_inst     [lindex $index_macros 0]
+set index_width    [ord::dbu_to_microns [[$index_inst getMaster] getWidth]]
+set index_height   [ord::dbu_to_microns [[$index_inst getMaster] getHeight]]
 
-# Intermediate banks side by side towards the east: the inner one faces
-# the central column, the outer one is mirrored and faces the output strip.
-set middle_width  [ord::dbu_to_microns [[[lindex $middle_macros 0] getMaster] getWidth]]
-set middle_height [ord::dbu_to_microns [[[lindex $middle_macros 0] getMaster] getHeight]]
-set outer_x [snap_down [expr {$x0 + $core_width - $output_strip - $middle_width}] $macro_grid_x]
-set inner_x [snap_down [expr {$outer_x - 2 * $macro_halo - $middle_width}] $macro_grid_x]
-foreach inst $middle_macros {
-  lassign [bank_and_part $inst] bank part
-  set y [expr {$y0 + $part * $band_height + ($band_height - $middle_height) / 2.0}]
-  if {$bank == 0} {
-    place_macro_at $inst $inner_x $y R0
-  } else {
-    place_macro_at $inst $outer_x $y MY
+if {$floorplan_style eq "bands"} {
+  set band_height [expr {$core_height / 2.0}]
+
+  # Message banks stacked at the west edge of each lane band, pins facing
+  # east (mirrored) towards the accumulators.
+  set stack_height [expr {2 * $message_height + 2 * $macro_halo}]
+  foreach inst $message_macros {
+    lassign [bank_and_part $inst] bank part
+    set y [expr {$y0 + $part * $band_height + ($band_height - $stack_height) / 2.0 \
+      + $bank * ($message_height + 2 * $macro_halo)}]
+    place_macro_at $inst [expr {$x0 + $input_strip}] $y MY
+  }
+  set message_east [expr {$x0 + $input_strip + $message_width}]
+
+  # Intermediate banks side by side towards the east: the inner one faces
+  # the central column, the outer one is mirrored and faces the output strip.
+  set outer_x [snap_down [expr {$x0 + $core_width - $output_strip - $middle_width}] $macro_grid_x]
+  set inner_x [snap_down [expr {$outer_x - 2 * $macro_halo - $middle_width}] $macro_grid_x]
+  foreach inst $middle_macros {
+    lassign [bank_and_part $inst] bank part
+    set y [expr {$y0 + $part * $band_height + ($band_height - $middle_height) / 2.0}]
+    if {$bank == 0} {
+      place_macro_at $inst $inner_x $y R0
+    } else {
+      place_macro_at $inst $outer_x $y MY
+    }
+  }
+
+  # index table on the centre line, pins facing the central column
+  place_macro_at $index_inst [expr {$message_east + $pin_room}] \
+    [expr {$y0 + $band_height - $index_height / 2.0}] MY
+} else {
+  # Two columns. Each pair is stacked with the banks abutting on their
+  # short edges, which have no pins, and one halo around the stack.
+  # Message pair in the west column, pins facing east into the channel
+  # between the columns.
+  set message_x [expr {$x0 + $input_strip + $macro_halo}]
+  set message_y [snap_up [expr {$y0 + $message_stack_offset + $macro_halo}] $macro_grid_y]
+  foreach inst $message_macros {
+    lassign [bank_and_part $inst] bank part
+    place_macro_abutting $inst $message_x [expr {$message_y + $bank * $message_height}] MY
+  }
+  set message_east [expr {[snap $message_x $macro_grid_x] + $message_width}]
+  set message_top [expr {$message_y + 2 * $message_height}]
+
+  # Intermediate pair in the east column over the full height, pins
+  # facing west into the channel.
+  set middle_x [snap_down [expr {$x0 + $core_width - $output_strip - $macro_halo - $middle_width}] $macro_grid_x]
+  set middle_y [snap_up [expr {$y0 + $macro_halo}] $macro_grid_y]
+  foreach inst $middle_macros {
+    lassign [bank_and_part $inst] bank part
+    place_macro_abutting $inst $middle_x [expr {$middle_y + $bank * $middle_height}] R0
+  }
+
+  # The index table stands upright on the message pair's north side, its
+  # pins facing the channel in line with the message pins, where stage 1
+  # reaches all three.
+  set index_x [snap_down [expr {$message_east - $index_width}] $macro_grid_x]
+  set index_y [snap_up [expr {$message_top + 2 * $macro_halo}] $macro_grid_y]
+  place_macro_abutting $index_inst $index_x $index_y MY
+}
+
+# every macro and its halo inside the core
+set core_box [list $x0 $y0 [expr {$x0 + $core_width}] [expr {$y0 + $core_height}]]
+foreach inst [concat $message_macros $middle_macros $index_macros] {
+  set box [$inst getBBox]
+  set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  lassign $outline left bottom right top
+  if {$left - $macro_halo < $x0 - 1e-6 || $bottom - $macro_halo < $y0 - 1e-6
+      || $right + $macro_halo > $x0 + $core_width + 1e-6 || $top + $macro_halo > $y0 + $core_height + 1e-6} {
+    puts "Error: macro [$inst getName] with its halo lies outside the core ($outline)"
+    exit 1
   }
 }
-
-# index table on the centre line, pins facing the central column
-set index_inst [lindex $index_macros 0]
-set index_height [ord::dbu_to_microns [[$index_inst getMaster] getHeight]]
-place_macro_at $index_inst [expr {$message_east + $pin_room}] \
-  [expr {$y0 + $band_height - $index_height / 2.0}] MY
 
 # rows around macros, taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -143,14 +202,28 @@ proc bus_width {name} {
   llength [get_ports -quiet "${name}\[*\]"]
 }
 
-# Stream pins: lane r in its own band, the four lanes of a band evenly,
-# its 16 input bits and 64 output bits spread over the same span.
+# Stream pins: each lane's 16 input bits and 64 output bits spread over
+# one span of the west and east edges, lane 0 at the south. With bands,
+# the four lanes of a band share its height; with columns, the lanes share
+# the whole height. The control pins sit in a gap at the centre line.
 set lanes [expr {[bus_width in_data] / 16}]
-set lane_span [expr {($band_height - $pin_centre_gap / 2.0) / 4.0}]
+if {$floorplan_style eq "bands"} {
+  set lanes_per_span 4
+} else {
+  set lanes_per_span $lanes
+}
+set spans [expr {$lanes / $lanes_per_span}]
+set span_height [expr {$core_height / $spans}]
+set centre [expr {$y0 + $core_height / 2.0}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set band [expr {$lane / 4}]
-  set slot [expr {$lane % 4}]
-  set span_bottom [expr {$y0 + $band * ($band_height + $pin_centre_gap / 2.0) + $slot * $lane_span}]
+  set span [expr {$lane / $lanes_per_span}]
+  set slot [expr {$lane % $lanes_per_span}]
+  set lane_span [expr {($span_height - $pin_centre_gap / 2.0) / $lanes_per_span}]
+  set span_bottom [expr {$y0 + $span * ($span_height + $pin_centre_gap / 2.0) + $slot * $lane_span}]
+  if {$spans == 1} {
+    set lane_span [expr {($core_height - $pin_centre_gap) / $lanes}]
+    set span_bottom [expr {$y0 + $slot * $lane_span + ($slot >= $lanes / 2 ? $pin_centre_gap : 0)}]
+  }
   for {set bit 0} {$bit < 16} {incr bit} {
     place_side_pin "in_data\[[expr {16 * $lane + $bit}]\]" west \
       [expr {$span_bottom + ($bit + 0.5) * $lane_span / 16.0}]
@@ -162,7 +235,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # control pins at the centre line
-set centre [expr {$y0 + $band_height}]
 foreach {port offset} {in_valid -2.4 in_start -1.44 clk 0 rst_n 1.44 apb_psel 2.4} {
   place_side_pin $port west [expr {$centre + $offset}]
 }

@@ -50,7 +50,11 @@ proc clock_name {clock} {
 
 # unit of an endpoint or startpoint pin, port or register
 proc unit_of {pin} {
+  global instance_prefix
   set name [bare [get_full_name $pin]]
+  if {$instance_prefix ne "" && [string first $instance_prefix $name] == 0} {
+    set name [string range $name [string length $instance_prefix] end]
+  }
   if {[get_property $pin is_port]} {
     return port
   }

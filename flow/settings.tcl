@@ -15,15 +15,22 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # after the last branch, where each drives one pin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* ICG*}
 
+# Names of the encoder's cells: flat synthesis of a wrapper puts its
+# instance name in front of every one.
+set instance_prefix ""
+
 # Routing: M8 and M9 carry power alone. M1 holds the cells' pins and rails,
 # so signals start on M2.
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
-# Floorplan. The outline is release 1.3's, fixed for both levels so that
-# either is a drop-in: at RTL freeze its standard cells and macros filled
-# 53% of this core, about 1.4 times as tall as wide. A derived outline
-# would step with the netlist's area and move every pin.
+# Floorplan. The outline is release 1.3's, fixed for raa_enc and
+# raa_enc_fast so that either is a drop-in: at RTL freeze its standard
+# cells and macros filled 53% of this core, about 1.4 times as tall as
+# wide. A derived outline would step with the netlist's area and move
+# every pin. Two lane bands, each with its own macros (floorplan_style
+# bands); the four-lane level sets its own outline and columns.
+set floorplan_style bands
 set core_width   167.616
 set core_height  233.28
 set core_margin  2.16

@@ -131,10 +131,10 @@ foreach {unit patterns excluded} $spare_regions {
     set name [lindex $point 0]
     set taken 0
     foreach pattern $patterns {
-      set taken [expr {$taken || [string match $pattern $name]}]
+      set taken [expr {$taken || [string match $instance_prefix$pattern $name]}]
     }
     foreach pattern $excluded {
-      set taken [expr {$taken && ![string match $pattern $name]}]
+      set taken [expr {$taken && ![string match $instance_prefix$pattern $name]}]
     }
     if {$taken} {
       lappend points $point

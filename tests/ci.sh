@@ -4,9 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Each level's flow builds in a folder of CI's own, so that a CI run leaves the
-# final layouts in build/flow and build/flow_fast alone: build/ci/flow for raa_enc
-# and build/ci/flow_fast for raa_enc_fast. CI_FLOW_DIR, if set, names raa_enc's
-# folder instead, and the fast level's is that name with _fast. BUILD_DIR is not
+# final layouts in build/flow* alone: build/ci/flow for raa_enc, and that name
+# with the level's suffix (_fast, _lanes4) for the others. CI_FLOW_DIR, if set,
+# names raa_enc's folder instead. BUILD_DIR is not
 # read, since "make ci" exports the flow's own. Each make is given its level and
 # folder, and takes the level's own constraints.
 ci_flow=${CI_FLOW_DIR:-build/ci/flow}
@@ -50,8 +50,7 @@ step() {
 }
 
 # Groups run side by side, each in order: the benches and sign-off's function
-# checks, the mutant proof, the patched design of change 2, and the flow of
-# each level.
+# checks, the mutant proof, and the flow of each level.
 group_function() {
   # reference model
   step model python3 -m unittest discover -s tests/model -v
@@ -68,16 +67,6 @@ group_function() {
 group_proofs() {
   # the draw's surviving mutant, proved invisible at its unit's ports
   step mutant_proof make mutant-proof
-}
-
-# Change 2 (release 1.6): its patch applied to a copy, the patched bench on
-# RTL at the three lane counts with the stack of four copies, and sign-off's
-# function checks of the patched design
-group_eco() {
-  step eco_source make eco-src
-  step eco_bench make eco-bench
-  step signoff_eco2_function signoff run signoff/raa_enc_eco2.toml --only design,bench,coverage,mutants \
-    --out build/ci/signoff_eco2_function
 }
 
 # $1 level: its steps and logs take the level's suffix (none for raa_enc)
@@ -117,12 +106,12 @@ run_group() {
   echo "$passed $failed ${missed[*]:-}" > "build/ci/group_$name.count"
 }
 
-groups=(function proofs eco flow flow_fast)
+groups=(function proofs flow flow_fast flow_lanes4)
 run_group function group_function &
 run_group proofs group_proofs &
-run_group eco group_eco &
 run_group flow group_flow raa_enc &
 run_group flow_fast group_flow raa_enc_fast &
+run_group flow_lanes4 group_flow raa_enc_lanes4 &
 wait
 
 passed=0

@@ -1,0 +1,40 @@
+# Settings of raa_enc_lanes4, the four-lane derivative at 1.0 GHz (release 1.7)
+
+set instance_prefix u_raa_enc.
+
+# SLVT cells are capped at a quarter of all cells; repair keeps to LVT.
+set slvt_share_max 0.25
+set repair_with_slvt 0
+set slvt_swap_margin ""
+
+# Power grid pitches (um), raa_enc's
+set m5_pitch 5.4
+set m6_pitch 10.8
+set index_macro_m5_pitch ""
+
+set macro_clock_advance 30
+
+# Outline, derived at RTL freeze from the level's first synthesis: 1,680.1 um2
+# of standard cells by their outlines and 9,049.3 um2 of macros at 53% give
+# 20,244 um2 of core.
+# The east column of two stacked 256x256 macros with one halo sets the height
+# at 631 rows, and the width follows, snapped to the macro grid.
+set floorplan_style columns
+set core_width  118.8
+set core_height 170.37
+
+# Strips along the west and east edges sized for their flops and pin
+# buffers; the channel between the columns takes the rest (37.2 um).
+set input_strip  5.4
+set output_strip 5.4
+
+# The message pair sits 27.864 um above the core's south edge, which leaves
+# 46.7 um to the north for the index table (44.2 um with its halo). The
+# macros stand on the M4 track grid, since stacked macros of 46.8 and 84 um
+# cannot keep to the 2.16 um grid of raa_enc.
+set message_stack_offset 27.864
+set macro_grid_y 0.048
+
+# APB and scan-enable pins over the channel, the only stretch of the north
+# and south edges with rows at mid-height for the feedthrough repeaters
+set pins_north_span {0.36 0.64}

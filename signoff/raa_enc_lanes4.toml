@@ -1,0 +1,75 @@
+include = "signoff/raa_enc_lanes4.limits.toml"
+design = "designs/raa_enc_lanes4.json"
+
+# the level's build folder; a trial's folder is given with -D build=...
+[vars]
+build = "build/flow_lanes4"
+
+[files]
+synth = "$build/synth/raa_enc_lanes4.v"
+def = "$build/final/raa_enc_lanes4.def"
+gds = "$build/final/raa_enc_lanes4.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories: our own behavioural models (the kit's ORs writes, and the 64x256 has none)
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.sv"]
+
+# scan is stitched in layout
+[[inserted]]
+hold = { scan_en_i = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# static IR: the specification's macro estimates on top of Liberty power
+[power]
+mode = "func"
+macro_mw.fakeram7_256x256 = 5.0
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram7_256x32 = 1.0
+
+# crossings between clk and pclk, and the asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn_i"]
+modes = ["func", "shift"]
+reason = "both reset pins are asynchronous; each reaches only two-flop synchronisers, rst_n one in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_raa_enc.u_apb_regs.ctrl_en_q*", "u_raa_enc.u_apb_regs.req_q*", "u_raa_enc.u_apb_regs.ack_q*", "u_raa_enc.u_apb_regs.u_presetn_sync.stage2_q*"]
+reason = "CTRL.EN, the request and acknowledge toggles, and the APB reset's copy for the core, each through sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_raa_enc.u_apb_regs.pay_*"]
+reason = "request payload, held while the request toggle is outstanding and loaded on clk only once the synchronised toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_raa_enc.u_apb_regs.resp_*"]
+reason = "response words, written with the acknowledge toggle and read on pclk only after the synchronised acknowledge matches the request"
+
+# lockup latches between the clk and pclk parts of chain 6
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock; they are transparent only while their clock is low and hold the shifted bit across the change"
