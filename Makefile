@@ -392,3 +392,19 @@ FORCE:
 # project checks of the targets that sign-off does not measure
 -include checks/checks.mk
 
+# the four-lane level's bench copy against its generator
+include tb/bench.mk
+
+
+# One level against release 1.6 (release-15's run), after this level's
+# release checks: path classes, sign-off figures, spares and the select need
+COMPARE_BASE ?=
+COMPARE_BASE_NAME ?= release-15
+.PHONY: compare-release
+compare-release:
+	@test -n "$(COMPARE_BASE)" || { echo "compare-release: give COMPARE_BASE, the earlier run's folder of this level"; exit 1; }
+	python3 checks/release_compare.py --level $(LEVEL) --base-name $(COMPARE_BASE_NAME) --new-name this \
+	  --base-paths $(COMPARE_BASE)/paths --new-paths $(FINAL)/paths \
+	  --base-report $(COMPARE_BASE)/report.json --new-report build/signoff/$(LEVEL)/report.json \
+	  --base-spares $(COMPARE_BASE)/$(DESIGN).spares --new-spares $(VIEWS)/$(DESIGN).spares \
+	  --base-stack $(COMPARE_BASE)/stack --new-stack $(CHECKS_OUT)/stack --out $(B)/compare.rpt

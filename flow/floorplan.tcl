@@ -73,9 +73,9 @@ proc place_macro_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# The macro placer refuses a macro that abuts another, so stacked macros
-# are set in the database directly.
-proc place_macro_abutting {inst x y orientation} {
+# The macro placer refuses a macro within its spacing of another, so
+# stacked macros are set in the database directly.
+proc place_macro_stacked {inst x y orientation} {
   global macro_grid_x macro_grid_y
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu [snap $x $macro_grid_x]] [ord::microns_to_dbu [snap $y $macro_grid_y]]
@@ -132,18 +132,21 @@ if {$floorplan_style eq "bands"} {
   place_macro_at $index_inst [expr {$message_east + $pin_room}] \
     [expr {$y0 + $band_height - $index_height / 2.0}] MY
 } else {
-  # Two columns. Each pair is stacked with the banks abutting on their
-  # short edges, which have no pins, and one halo around the stack.
+  # Two columns. Each pair is stacked on the banks' short edges, which
+  # have no pins, with one halo around the stack. The bottom and top pins
+  # of the long edge lie 0.048 um from a short edge, so an exact abutment
+  # left the router no room for the upper macro's first pin beside the
+  # lower one's obstruction: the banks stand a small gap apart.
   # Message pair in the west column, pins facing east into the channel
   # between the columns.
   set message_x [expr {$x0 + $input_strip + $macro_halo}]
   set message_y [snap_up [expr {$y0 + $message_stack_offset + $macro_halo}] $macro_grid_y]
   foreach inst $message_macros {
     lassign [bank_and_part $inst] bank part
-    place_macro_abutting $inst $message_x [expr {$message_y + $bank * $message_height}] MY
+    place_macro_stacked $inst $message_x [expr {$message_y + $bank * ($message_height + $macro_stack_gap)}] MY
   }
   set message_east [expr {[snap $message_x $macro_grid_x] + $message_width}]
-  set message_top [expr {$message_y + 2 * $message_height}]
+  set message_top [expr {$message_y + 2 * $message_height + $macro_stack_gap}]
 
   # Intermediate pair in the east column over the full height, pins
   # facing west into the channel.
@@ -151,7 +154,7 @@ if {$floorplan_style eq "bands"} {
   set middle_y [snap_up [expr {$y0 + $macro_halo}] $macro_grid_y]
   foreach inst $middle_macros {
     lassign [bank_and_part $inst] bank part
-    place_macro_abutting $inst $middle_x [expr {$middle_y + $bank * $middle_height}] R0
+    place_macro_stacked $inst $middle_x [expr {$middle_y + $bank * ($middle_height + $macro_stack_gap)}] R0
   }
 
   # The index table stands upright on the message pair's north side, its
@@ -159,7 +162,7 @@ if {$floorplan_style eq "bands"} {
   # reaches all three.
   set index_x [snap_down [expr {$message_east - $index_width}] $macro_grid_x]
   set index_y [snap_up [expr {$message_top + 2 * $macro_halo}] $macro_grid_y]
-  place_macro_abutting $index_inst $index_x $index_y MY
+  place_macro_stacked $index_inst $index_x $index_y MY
 }
 
 # every macro and its halo inside the core

@@ -31,6 +31,7 @@ set clock_layers  M4-M7
 # every pin. Two lane bands, each with its own macros (floorplan_style
 # bands); the four-lane level sets its own outline and columns.
 set floorplan_style bands
+set macro_stack_gap 0.0
 set core_width   167.616
 set core_height  233.28
 set core_margin  2.16

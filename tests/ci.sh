@@ -64,6 +64,9 @@ group_function() {
     --out build/ci/signoff_function
 }
 
+# the four-lane level's bench copy, vectors and sign-off function checks
+source tests/ci_lanes4.sh
+
 group_proofs() {
   # the draw's surviving mutant, proved invisible at its unit's ports
   step mutant_proof make mutant-proof
@@ -106,8 +109,9 @@ run_group() {
   echo "$passed $failed ${missed[*]:-}" > "build/ci/group_$name.count"
 }
 
-groups=(function proofs flow flow_fast flow_lanes4)
+groups=(function function_lanes4 proofs flow flow_fast flow_lanes4)
 run_group function group_function &
+run_group function_lanes4 group_function_lanes4 &
 run_group proofs group_proofs &
 run_group flow group_flow raa_enc &
 run_group flow_fast group_flow raa_enc_fast &

@@ -35,6 +35,11 @@ set output_strip 5.4
 set message_stack_offset 27.864
 set macro_grid_y 0.048
 
+# Stacked macros stand two M4 tracks apart, so that the pins beside the
+# shared edge keep their spacing to the other macro (route-l1). The east
+# column is then 170.26 um with its halo, inside the 170.37 um core.
+set macro_stack_gap 0.096
+
 # APB and scan-enable pins over the channel, the only stretch of the north
 # and south edges with rows at mid-height for the feedthrough repeaters
 set pins_north_span {0.36 0.64}
