@@ -32,6 +32,14 @@ cells) was reviewed from the requirements, the plan, the block's RTL, scripts
 and records and sign-off's help, and added N1 to N3, covered in the release
 1.6 run (release-15).
 
+Change 6 (release 1.7: release 1.6's patch rolled into the RTL and bench of
+every level, both levels laid out again from it, and the four-lane derivative
+raa_enc_lanes4) was reviewed from the requirements, the plan, the locked
+limits, sign-off's help and the kit's macro views, and added D1 to D4,
+covered in the release 1.7 run (release-16). The review found no serious
+fault, and apart from these four minor ones it found the change sound. Their
+results are pending release-16.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 30 19
@@ -508,6 +516,52 @@ and records and sign-off's help, and added N1 to N3, covered in the release
        rerouted at most), and the splice's comparison, in release-15: 17 of
        17 frozen items with 0 changes, 10 nets rerouted, and 31,796 and
        32,471 other nets equal to release 1.5's. Passing.
+   * - D1
+     - The plan called the rolled-in patch "change 2", which in the plan is
+       release 1.3's macro hold work, and said nothing of the reference
+       model.
+     - minor
+     - The plan names the patch of change 5 (``eco/change2.patch`` in the
+       project's numbering) and states that the model does not change, since
+       it has no APB registers. The lock holds the rolled-in RTL and bench.
+     - Sign-off lock, design and bench at every level, and the bench's APB
+       cases for ``APB_STATUS`` and ``CONFIG``. Pending release-16.
+   * - D2
+     - The plan let the core grow in width if the channel was congested. A
+       10 um growth gives about 23,400 um^2 of core against about
+       21,650 um^2 at 53%, which relaxes the utilization. It also gave the
+       channel 15 um and the strips 32 um.
+     - minor
+     - The outline stands once it is derived. The strips are sized from their
+       flops and the channel takes the rest, about 35 um (37.2 um as
+       derived, with strips of 5.4 um). Under congestion the strips and the
+       control rows give way, not the 53%.
+     - check-floorplan on the level's placed design (utilization, aspect
+       and keep-outs), and the congestion map at global route in run record
+       release-16. Pending release-16.
+   * - D3
+     - The plan ran the derivative's mutants in CI only if time allowed.
+     - minor
+     - The derivative's mutants run in CI on every landing. The levels' steps
+       run side by side to keep CI near 20 minutes.
+     - CI on every landing. Pending release-16.
+   * - D4
+     - Halos were counted two ways. The message pair abutted (95.8 um) and
+       the intermediate pair had a halo around each macro (172.3 um), which
+       set the core 2 um too tall. The plan also did not say that the index
+       table (10.5 x 44.2 um with its halo) fits only upright, on a side of
+       the message pair with 44.2 um free.
+     - minor
+     - One rule: stacked macros meet on their short edges, which carry no
+       pins, with one halo around the stack. The east column is then
+       170.2 um and the core at least 631 rows (170.37 um). As built, the
+       two macros of a stack stand 0.096 um (two M4 tracks) apart, since the
+       first route of an exact abutment left the corner pins beside the
+       shared edge without spacing, and the east column is 170.26 um. The
+       message pair is placed with 44.2 um free on the index table's side
+       (46.7 um on the north side as built).
+     - check-floorplan (macro orientation and keep-outs), and *raa_enc
+       specification*, section Floorplan. Pending release-16.
 
 The change 3 review did not check whether a 5.4 um M6 pitch fits over the
 intermediate macros, the scan enable tree timed at the functional period in
@@ -550,3 +604,13 @@ release 1.5 DEFs equal release-14's byte for byte, register names match
 same one survivor, proved invisible again. The fix's wires first coupled
 onto a pclk leaf (run record fix-1). The feedthrough window is measured on
 each fixed layout by the project's timing check.
+
+The change 6 review did not check the timing of any real path, congestion in
+the channel, IR drop on the smaller grid, the exact register count at four
+lanes, whether the bench toggles 85% of the wrapper's port bits, the pitch of
+the north and south pins over the east column, which has no rows near the
+pins, CI's run time with three levels, or the bottom copy's select need on
+the levels laid out again. The level's first synthesis has 2,424 registers.
+The flow places the APB and scan-enable pins over the channel, the only
+stretch of the north and south edges with rows at mid-height for the
+feedthrough repeaters. The other figures come from release-16.

@@ -4,17 +4,23 @@ raa_enc interface
 
 The block has an input stream on its west edge and an output stream on its
 east edge, both on ``clk``, and an APB slave on ``pclk``. This document
-describes release 1.6. Releases 1.2 to 1.6 have the same ports and registers.
-Release 1.6 differs from releases 1.2 to 1.5 only in the answer to a write to
-``APB_STATUS`` or ``CONFIG`` and in ``CONFIG.REVISION``, and releases 1.2 to
-1.5 differ from releases 1.0 and 1.1 only in the register ``ERR_INFO`` and in
-``CONFIG.REVISION`` (see Changes from release 1.1). The APB bus runs
-through the block from north to south, so that four stacked copies form one
-bus and each copy answers only when its own ``apb_psel`` is high. Widths follow
-the parameter ``LANES`` (4 to 8), and the figures in parentheses are for
-the hardened value 8. The arithmetic and the index table's meaning are given in
-*raa_enc specification*, sections Function and Second permutation and the
-index table.
+describes release 1.7. Releases 1.2 to 1.7 have the same ports and registers.
+Releases 1.6 and 1.7 differ from releases 1.2 to 1.5 only in the answer to a
+write to ``APB_STATUS`` or ``CONFIG`` and in ``CONFIG.REVISION``, and releases
+1.2 to 1.5 differ from releases 1.0 and 1.1 only in the register ``ERR_INFO``
+and in ``CONFIG.REVISION`` (see Changes from release 1.1). In release 1.7 the
+answer of release 1.6 is part of the RTL, so every level gives it. The APB bus
+runs through the block from north to south, so that four stacked copies form
+one bus and each copy answers only when its own ``apb_psel`` is high.
+
+Widths follow the parameter ``LANES`` (4 to 8). raa_enc and raa_enc_fast are
+hardened at 8, and the figures in parentheses are for that value. The level
+raa_enc_lanes4 is a wrapper of that name around raa_enc at ``LANES`` = 4,
+which passes every port through in the same order. Its ``in_data`` is
+``[63:0]`` and its ``out_data`` is ``[255:0]``, and every other port, every
+register and the APB behaviour are raa_enc's. The arithmetic and the index
+table's meaning are given in *raa_enc specification*, sections Function and
+Second permutation and the index table.
 
 Ports
 =====
@@ -62,7 +68,7 @@ The ports appear in the module header in the order of this table.
      - first beat of a group
    * - ``in_data``
      - in
-     - 16 x LANES (128)
+     - 16 x LANES (128, or 64 in raa_enc_lanes4)
      - west, bit 0 at the south
      - ``clk``
      - input beat
@@ -80,7 +86,7 @@ The ports appear in the module header in the order of this table.
      - first word of a group
    * - ``out_data``
      - out
-     - 64 x LANES (512)
+     - 64 x LANES (512, or 256 in raa_enc_lanes4)
      - east, lane 0 at the south
      - ``clk``
      - output word
@@ -287,7 +293,8 @@ Register map
      - ``CONFIG``
      - APB
      - RO, a write ends with ``PSLVERR``
-     - constant, ``0x0100_4020`` + LANES (``0x0100_4028`` at LANES = 8)
+     - constant, ``0x0100_4020`` + LANES (``0x0100_4028`` at LANES = 8,
+       ``0x0100_4024`` in raa_enc_lanes4)
    * - ``0x010``
      - ``STATUS``
      - core
@@ -404,7 +411,7 @@ write to ``CTRL`` ends with OKAY, so a driver that meant another register hears
 of it. Writes to the read-only bits of ``STATUS`` are ignored and end as any
 core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
 
-.. list-table:: APB-side registers (release 1.6)
+.. list-table:: APB-side registers (releases 1.6 and 1.7)
    :header-rows: 1
 
    * - access
@@ -430,7 +437,7 @@ core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
    * - LANES
      - releases 1.0 and 1.1
      - releases 1.2 to 1.5
-     - release 1.6
+     - releases 1.6 and 1.7
    * - 4
      - ``0x0100_4004``
      - ``0x0100_4014``
@@ -442,11 +449,16 @@ core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
    * - 8
      - ``0x0100_4008``
      - ``0x0100_4018``
-     - ``0x0100_4028`` ``GROUPS_IN`` counts
-commits, ``GROUPS_OUT`` counts groups whose last word has been presented,
-``DROPPED_BEATS`` counts valid beats dropped because ``EN_SYNC`` was 0 at their
-start, ``NONCANON`` counts reduced input elements (up to ``LANES`` in one
-cycle) and ``PROTO_ERRORS`` counts protocol error events.
+     - ``0x0100_4028``
+
+raa_enc and raa_enc_fast read the word for 8 lanes. raa_enc_lanes4, which
+release 1.7 adds, reads the word for 4 lanes, ``0x0100_4024``.
+
+``GROUPS_IN`` counts commits, ``GROUPS_OUT`` counts groups whose last word has
+been presented, ``DROPPED_BEATS`` counts valid beats dropped because
+``EN_SYNC`` was 0 at their start, ``NONCANON`` counts reduced input elements
+(up to ``LANES`` in one cycle) and ``PROTO_ERRORS`` counts protocol error
+events.
 
 The table gives the edge at which each event is counted, with beat 0 of a
 group presented in cycle 0 and a single beat presented in cycle b. A core-side
@@ -650,6 +662,10 @@ Software therefore tells releases 1.2 to 1.5 from the earlier ones by
 ``CONFIG.REVISION``, but not from each other. Release 1.6 is release 1.5 with
 a fix made in metal alone at both levels: a write to ``APB_STATUS`` or
 ``CONFIG`` ends with ``PSLVERR``, and ``REVISION`` = 2 tells it apart.
+Release 1.7 has that function in the RTL of every level and keeps
+``REVISION`` = 2, so software can't tell it from release 1.6. It lays out
+raa_enc and raa_enc_fast again from that RTL, with release 1.5's floorplan
+and pins, and it adds the level raa_enc_lanes4.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +673,7 @@ a fix made in metal alone at both levels: a write to ``APB_STATUS`` or
    * - address or field
      - releases 1.0 and 1.1
      - releases 1.2 to 1.5
-     - release 1.6
+     - releases 1.6 and 1.7
    * - ``CONFIG`` (``0x008``), read
      - ``0x0100_4000`` + LANES, ``REVISION`` = 0
      - ``0x0100_4010`` + LANES, ``REVISION`` = 1

@@ -7,6 +7,66 @@ README gave it when the release was current. Files, commands and figures
 named under a release are those of that release's own commit. The current
 release is in the README.
 
+Release 1.7 (in progress)
+=========================
+
+Release 1.7 is in progress, and its release run will be named release-16.
+Its figures, and what it closes and leaves open, come from that run. It
+rolls release 1.6's patch into ``rtl/`` and ``tb/`` byte for byte (commit
+724cfb2), so the function of release 1.6 is now the function of every level.
+The reference model has no APB registers and does not change. raa_enc and
+raa_enc_fast are laid out again from the rolled-in RTL with release 1.5's
+floorplan, pins, straps, spare grid and settings, and ``CONFIG.REVISION``
+stays 2. Their netlists change, so the chip's scan patterns must be made
+again.
+
+The release adds the level raa_enc_lanes4, a wrapper of that name in
+``rtl/`` that instantiates raa_enc at ``LANES`` = 4 (``u_raa_enc``) and
+passes every port through, with ``in_data[63:0]`` and ``out_data[255:0]``.
+Its ``CONFIG`` reads ``0x0100_4024``, and its registers and APB behaviour are
+raa_enc's. It takes four rows a group and gives 256 bits a cycle, one group
+every 256 cycles at the same fixed latency of 522 cycles, with five macros
+(two fakeram7_64x256, two fakeram7_256x256 and one fakeram7_256x32). Its
+outline is derived from its first synthesis (12,577 cells with the five
+macros, 2,424 registers, 1,680.1 um^2 of standard cells by outline and
+1,513.7 um^2 by Liberty area): core 118.8 x 170.37 um, die 123.12 x
+174.69 um, 53.0% utilization and an aspect of 1.43. Its bench is the locked
+bench with ``LANES`` set to 4 and the wrapper as its instance, written by
+``tb/make_lanes4_bench.py``, and CI checks that the committed copy equals
+what the script writes (*Top-level testbench*, section Four-lane testbench).
+``make signoff`` now runs all three levels.
+
+The metal-only fix stage retires from the main line (commit 204721c), since
+its patch is now in the RTL. The levels raa_enc_eco2 and raa_enc_fast_eco2,
+``eco/`` (the patch, its make include and its DRC draw script),
+``flow/fix.tcl``, ``flow/fix_splice.py`` and ``checks/fix_compare.py`` are
+removed. What a later metal-only fix needs stays: the use column of the
+views' spare list, the spare check's list of spares in use
+(``SPARES_USED``), the picture's fix mode and ``checks/drc_windows.py``.
+Release 1.6 still rebuilds from its own commit, b7659de.
+
+Release 1.6
+===========
+
+Release 1.6 is made from commit b7659de by the run release-15 (run record
+release-15) and signed off at both levels. It is a fix made in metal alone
+on release 1.5's routed databases: a write to ``APB_STATUS`` or ``CONFIG``
+has no effect and ends with ``PSLVERR``, and ``CONFIG.REVISION`` reads 2.
+The change to the RTL and bench is one patch, ``eco/change2.patch``, which
+make applies to a copy, so ``rtl/`` stays release 1.5's. The fixed layouts
+are the sign-off levels raa_enc_eco2 and raa_enc_fast_eco2. Each level's fix
+takes two spare NAND2 and swaps two existing gates, reroutes 10 nets on M1
+to M4, and keeps every cell, the clock tree, the LEF and M5 to M9. Sign-off's
+own DRC draw left some of the fix's windows unchecked, so release-15 ran
+further draws on the same build (draw 6 at raa_enc and draw 1 at
+raa_enc_fast) until every window was checked. It rebuilds from that commit:
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of b7659de with
+an empty build folder (114 minutes on four threads), which also signs off
+release 1.5 again. It left open the margins and estimates that release 1.5
+left, and the three-edge case of the APB reset, which simulation never takes
+(run records release-15 and fix-1). Release 1.7 rolls its patch into
+``rtl/`` and ``tb/``.
+
 Release 1.5
 ===========
 
