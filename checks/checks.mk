@@ -1,7 +1,8 @@
 # Project checks of the targets that sign-off does not measure, and their bad inputs
 
 # Each level's checks read its own build folder and constraints and write to
-# its own folder: build/checks for raa_enc, build/checks_fast for raa_enc_fast.
+# its own folder: build/checks for raa_enc, build/checks_fast for raa_enc_fast
+# and build/checks_lanes4 for raa_enc_lanes4.
 CHECKS_OUT := build/checks$(LEVEL_SUFFIX)
 CHECK_LOG_DIR ?= $(CHECKS_OUT)
 CHECK_RUN = $(PNR_RUN)
@@ -19,6 +20,12 @@ FINAL_LAYOUT ?= $(FINAL_DIR)/$(DESIGN).def
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 FLOORPLAN_LAYOUT ?= $(B)/4_1_global_place.def
 FLOORPLAN_SETTINGS ?= flow/settings.tcl flow/levels/$(LEVEL).tcl
+# Each level's core (um), as the specification fixes it: raa_enc_fast keeps
+# release 1.3's core so that it is a drop-in for raa_enc.
+FLOORPLAN_CORE_raa_enc := 167.616 233.28
+FLOORPLAN_CORE_raa_enc_fast := 167.616 233.28
+FLOORPLAN_CORE_raa_enc_lanes4 := 118.8 170.37
+FLOORPLAN_CORE ?= $(FLOORPLAN_CORE_$(LEVEL))
 FLOORPLAN_LEGALIZED ?= $(if $(findstring 4_1_global_place,$(FLOORPLAN_LAYOUT)),0,1)
 FLOORPLAN_ROUTED ?= 0
 TIMING_LAYOUT ?= $(B)/4_2_place.def
@@ -42,7 +49,7 @@ CHECK_LINES := grep -E '^(PASS|FAIL|INFO|      |layout|timing|floorplan check|sp
 check-floorplan:
 	@mkdir -p $(CHECK_LOG_DIR)
 	@CHECK_LEVEL=$(LEVEL) CHECK_LAYOUT=$(FLOORPLAN_LAYOUT) CHECK_SETTINGS="$(FLOORPLAN_SETTINGS)" CHECK_LEGALIZED=$(FLOORPLAN_LEGALIZED) \
-	  CHECK_ROUTED=$(FLOORPLAN_ROUTED) CHECK_SYNTH=$(B)/1_synth.v CHECK_CHAINS=$(SCAN_CHAINS) \
+	  CHECK_CORE="$(FLOORPLAN_CORE)" CHECK_ROUTED=$(FLOORPLAN_ROUTED) CHECK_SYNTH=$(B)/1_synth.v CHECK_CHAINS=$(SCAN_CHAINS) \
 	  $(CHECK_RUN) checks/floorplan.tcl > $(CHECK_LOG_DIR)/floorplan.log 2>&1; \
 	  status=$$?; $(CHECK_LINES) $(CHECK_LOG_DIR)/floorplan.log; exit $$status
 
@@ -64,16 +71,20 @@ check-timing:
 $(KIT_CELLS): checks/kit_cells.py
 	python3 checks/kit_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
 
-# the RTL of XPROP_FILELIST, or the netlist XPROP_NETLIST with the kit's cells
+# The RTL of XPROP_FILELIST, or the netlist XPROP_NETLIST with the kit's
+# cells, under the level's top module. Of the RTL tops only raa_enc takes the
+# lane count as a parameter, and the four-lane wrapper sets its own.
+XPROP_RTL_PARAMETER = $(if $(filter raa_enc,$(DESIGN)),$(SIM_DEFINE)XPROP_LANES_PARAMETER)
+
 check-xprop: $(KIT_CELLS)
 	@mkdir -p $(CHECK_LOG_DIR)
 	@if [ -n "$(XPROP_NETLIST)" ]; then \
 	  test -s $(XPROP_NETLIST) || { echo "xprop: no netlist $(XPROP_NETLIST)"; exit 1; }; \
 	  design="$(SIM_NETLIST_OPTIONS) $(SIM_DEFINE)XPROP_NETLIST $(XPROP_NETLIST)"; log=$(CHECK_LOG_DIR)/xprop_netlist.log; \
 	else \
-	  design="$(SIM_FILELIST) $(XPROP_FILELIST)"; log=$(CHECK_LOG_DIR)/xprop.log; \
+	  design="$(SIM_FILELIST) $(XPROP_FILELIST) $(XPROP_RTL_PARAMETER)"; log=$(CHECK_LOG_DIR)/xprop.log; \
 	fi; \
-	$(SIM) $(SIM_OPTIONS) $$design $(SRAM_MODELS) $(SIM_LIBRARY) $(KIT_CELLS) \
+	$(SIM) $(SIM_OPTIONS) $$design $(SIM_DEFINE)XPROP_DESIGN=$(DESIGN) $(SIM_DEFINE)XPROP_LANES=$(LANES) $(SRAM_MODELS) $(SIM_LIBRARY) $(KIT_CELLS) \
 	  checks/xprop_tb.sv $(SIM_TOP) xprop_tb > $$log 2>&1; \
 	  status=$$?; grep -E '^xprop:' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS' $$log; then \
@@ -88,7 +99,7 @@ check-scan-shift: $(KIT_CELLS)
 	  CHECK_LAYOUT=$(SCAN_LAYOUT) CHECK_NETLIST=$$netlist $(CHECK_RUN) checks/write_netlist.tcl \
 	    > $(CHECK_LOG_DIR)/scan/netlist.log 2>&1 || { echo "no netlist from $(SCAN_LAYOUT)"; exit 1; }; \
 	fi; \
-	python3 checks/scan_shift.py --netlist $$netlist --chains $(SCAN_CHAINS) --cells $(KIT_CELLS) \
+	python3 checks/scan_shift.py --netlist $$netlist --design $(DESIGN) --chains $(SCAN_CHAINS) --cells $(KIT_CELLS) \
 	  --models $(SRAM_MODELS) --out $(CHECK_LOG_DIR)/scan \
 	  --simulator "$(SIM) $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS)" --library-option=$(SIM_LIBRARY) --top-option=$(SIM_TOP)
 
@@ -135,6 +146,12 @@ release-checks:
 # must fail with the line that names the fault.
 FAULT_BASE ?= $(B)/4_2_place.def
 FAULTS_OUT := $(CHECKS_OUT)/faults
+# The generators and the expected lines name the encoder's cells with the
+# level's instance prefix (u_raa_enc. for the four-lane wrapper), read from
+# its settings. The spare cell faults break one spare group, of a tile that
+# holds logic at every level.
+INSTANCE_PREFIX := $(lastword $(shell sed -n 's/^set instance_prefix *"*\([^" ]*\)"* *$$/\1/p' $(FLOORPLAN_SETTINGS)))
+FAULT_SPARE_GROUP ?= x02y08
 
 # $(1) fault, $(2) check target and its inputs, $(3) line the check must print
 define fault_case
@@ -152,7 +169,7 @@ endef
 define fault_layout
 	@mkdir -p $(FAULTS_OUT)/$(1)
 	@FAULT_LAYOUT=$(or $(2),$(FAULT_BASE)) FAULT_CHAINS=$(SCAN_CHAINS) FAULT_OUTPUT=$(FAULTS_OUT)/$(1)/layout.def \
-	  $(CHECK_RUN) tests/faults/$(1).tcl > $(FAULTS_OUT)/$(1)/generate.log 2>&1 \
+	  FAULT_PREFIX=$(INSTANCE_PREFIX) FAULT_SPARE_GROUP=$(FAULT_SPARE_GROUP) $(CHECK_RUN) tests/faults/$(1).tcl > $(FAULTS_OUT)/$(1)/generate.log 2>&1 \
 	  || { echo "fault $(1): not built (log $(FAULTS_OUT)/$(1)/generate.log)"; exit 1; }
 
 endef
@@ -169,7 +186,7 @@ endef
 
 LAYOUT_FAULTS := pin_side pin_layer lane_order macro_rotated keepout chain_broken sync_split \
   slow_feedthrough late_clock_sink slvt_share scan_chain_short
-PATCH_FAULTS := core_outline xprop_out_valid
+PATCH_FAULTS := xprop_out_valid
 SPARE_FAULTS := spare_group_missing spare_input_floating spare_output_loaded spare_flop_chained spare_flop_unclocked \
   spare_use_unlisted
 
@@ -179,19 +196,25 @@ check-faults:
 	  || { echo "the floorplan check fails on the base layout, so its faults prove nothing"; exit 1; }
 	$(foreach fault,$(LAYOUT_FAULTS),$(call fault_layout,$(fault)))
 	$(foreach fault,$(PATCH_FAULTS),$(call fault_patch,$(fault)))
+	@mkdir -p $(FAULTS_OUT)/core_outline
+	@awk '$$1 == "set" && $$2 == "core_width" { width = $$3 } END { if (width == "") exit 1; printf "set core_width %.3f\n", width + 5.184 }' \
+	  $(FLOORPLAN_SETTINGS) > $(FAULTS_OUT)/core_outline/settings.tcl \
+	  || { echo "fault core_outline: no core_width in $(FLOORPLAN_SETTINGS)"; exit 1; }
 	$(call fault_case,pin_side,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/pin_side/layout.def,^FAIL  pin sides .*apb_pready_o on north)
 	$(call fault_case,pin_layer,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/pin_layer/layout.def,^FAIL  signal pin layers .*scan_in\[3\] on M8)
 	$(call fault_case,lane_order,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/lane_order/layout.def,^FAIL  stream lane bands)
-	$(call fault_case,macro_rotated,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/macro_rotated/layout.def,^FAIL  macro pin facing .*u_msg_bank)
-	$(call fault_case,keepout,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/keepout/layout.def,^FAIL  macro keep-outs. cells)
+	$(call fault_case,macro_rotated,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/macro_rotated/layout.def,^FAIL  macro pin facing .* $(INSTANCE_PREFIX)u_msg_bank.g_bank.*faces west)
+	$(call fault_case,keepout,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/keepout/layout.def,^FAIL  macro keep-outs. cells .* near $(INSTANCE_PREFIX)u_idx_table.u_sram.u_macro)
 	$(call fault_case,chain_broken,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/chain_broken/layout.def,^FAIL  scan chains .*chain 3 does not reach)
-	$(call fault_case,sync_split,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/sync_split/layout.def,^FAIL  scan chains .*follows the synchroniser stage u_apb_regs.u_en_sync.stage1_q)
-	$(call fault_case,core_outline,check-floorplan FLOORPLAN_LAYOUT=$(FAULT_BASE) FLOORPLAN_SETTINGS="$(FAULTS_OUT)/core_outline/tree/flow/settings.tcl flow/levels/$(LEVEL).tcl",^FAIL  core outline setting)
+	$(call fault_case,sync_split,check-floorplan FLOORPLAN_LAYOUT=$(FAULTS_OUT)/sync_split/layout.def,^FAIL  scan chains .*follows the synchroniser stage $(INSTANCE_PREFIX)u_apb_regs.u_en_sync.stage1_q)
+	$(call fault_case,core_outline,check-floorplan FLOORPLAN_LAYOUT=$(FAULT_BASE) FLOORPLAN_SETTINGS="$(FLOORPLAN_SETTINGS) $(FAULTS_OUT)/core_outline/settings.tcl",^FAIL  core outline setting)
 	$(call fault_case,slow_feedthrough,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slow_feedthrough/layout.def,^FAIL  feedthroughs. SS .*apb_pwrite_i)
-	$(call fault_case,late_clock_sink,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/late_clock_sink/layout.def,^FAIL  clk insertion. SS .*u_idx_table.u_sram.u_macro/clk)
+	$(call fault_case,late_clock_sink,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/late_clock_sink/layout.def,^FAIL  clk insertion. SS .* at $(INSTANCE_PREFIX)u_idx_table.u_sram.u_macro/clk)
 	$(call fault_case,slvt_share,check-timing TIMING_LAYOUT=$(FAULTS_OUT)/slvt_share/layout.def,^FAIL  SLVT share)
 	$(call fault_case,xprop_out_valid,check-xprop XPROP_FILELIST=$(FAULTS_OUT)/xprop_out_valid/files.f,^xprop: out_valid bit 0 unknown)
 	@mkdir -p $(FAULTS_OUT)/xprop_netlist_undriven
+	@grep -q '\.Y(out_valid))' $(FINAL_NETLIST) \
+	  || { echo "fault xprop_netlist_undriven: no cell drives out_valid in $(FINAL_NETLIST)"; exit 1; }
 	@sed 's/\.Y(out_valid))/.Y(out_valid_cut))/' $(FINAL_NETLIST) > $(FAULTS_OUT)/xprop_netlist_undriven/netlist.v
 	$(call fault_case,xprop_netlist_undriven,check-xprop XPROP_NETLIST=$(FAULTS_OUT)/xprop_netlist_undriven/netlist.v,^xprop: out_valid bit 0 unknown)
 	$(call fault_case,scan_chain_short,check-scan-shift SCAN_LAYOUT=$(FAULTS_OUT)/scan_chain_short/layout.def,^FAIL  chain  5)
@@ -207,7 +230,7 @@ check-faults:
 	@$(MAKE) --no-print-directory check-hold-cells HOLD_REFERENCE=none CHECK_LOG_DIR=$(FAULTS_OUT)/hold_base > /dev/null \
 	  || { echo "the hold cell check fails on the final layout, so its faults prove nothing"; exit 1; }
 	@mkdir -p $(FAULTS_OUT)/macro_pin_second_cell
-	@FAULT_LAYOUT=$(FINAL_LAYOUT) FAULT_OUTPUT=$(FAULTS_OUT)/macro_pin_second_cell/layout.def \
+	@FAULT_LAYOUT=$(FINAL_LAYOUT) FAULT_OUTPUT=$(FAULTS_OUT)/macro_pin_second_cell/layout.def FAULT_PREFIX=$(INSTANCE_PREFIX) \
 	  $(CHECK_RUN) tests/faults/macro_pin_second_cell.tcl > $(FAULTS_OUT)/macro_pin_second_cell/generate.log 2>&1 \
 	  || { echo "fault macro_pin_second_cell: not built (log $(FAULTS_OUT)/macro_pin_second_cell/generate.log)"; exit 1; }
 	$(call fault_case,macro_pin_second_cell,check-hold-cells HOLD_LAYOUT=$(FAULTS_OUT)/macro_pin_second_cell/layout.def HOLD_REFERENCE=none,^FAIL  macro pin hold cells .*worst .*hold_fault_1 hold_fault_0)
@@ -223,15 +246,15 @@ check-faults:
 	@$(MAKE) --no-print-directory check-spares CHECK_LOG_DIR=$(FAULTS_OUT)/spares_base > /dev/null \
 	  || { echo "the spare cell check fails on the final layout, so its faults prove nothing"; exit 1; }
 	$(foreach fault,$(SPARE_FAULTS),$(call fault_layout,$(fault),$(FINAL_LAYOUT)))
-	$(call fault_case,spare_group_missing,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_group_missing/layout.def,^FAIL  spare tiles .*without a group .*x02y08)
-	$(call fault_case,spare_input_floating,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_input_floating/layout.def,^FAIL  spare inputs tied .*spare_x02y08_nand2_0/B is open)
-	$(call fault_case,spare_output_loaded,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_output_loaded/layout.def,^FAIL  spare outputs open .*spare_x02y08_inv_0/Y drives fault_spare_load)
+	$(call fault_case,spare_group_missing,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_group_missing/layout.def,^FAIL  spare tiles .*without a group .*$(FAULT_SPARE_GROUP))
+	$(call fault_case,spare_input_floating,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_input_floating/layout.def,^FAIL  spare inputs tied .*spare_$(FAULT_SPARE_GROUP)_nand2_0/B is open)
+	$(call fault_case,spare_output_loaded,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_output_loaded/layout.def,^FAIL  spare outputs open .*spare_$(FAULT_SPARE_GROUP)_inv_0/Y drives fault_spare_load)
 	$(call fault_case,spare_flop_chained,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_flop_chained/layout.def,^FAIL  spare flops off the chains .*spare_\w+_flop on chain 3)
-	$(call fault_case,spare_flop_unclocked,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_flop_unclocked/layout.def,^FAIL  spare flop clocks .*spare_x02y08_flop clocked from no net)
+	$(call fault_case,spare_flop_unclocked,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_flop_unclocked/layout.def,^FAIL  spare flop clocks .*spare_$(FAULT_SPARE_GROUP)_flop clocked from no net)
 	@$(MAKE) --no-print-directory check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_use_unlisted/layout.def \
 	  SPARES_USED=$(FAULTS_OUT)/spare_use_unlisted/spares_used_all.txt CHECK_LOG_DIR=$(FAULTS_OUT)/spare_use_listed > /dev/null \
 	  || { echo "the spare cell check fails on spare_use_unlisted's layout with both spares listed, so that fault proves nothing"; exit 1; }
-	$(call fault_case,spare_use_unlisted,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_use_unlisted/layout.def SPARES_USED=$(FAULTS_OUT)/spare_use_unlisted/spares_used.txt,^FAIL  spare cells in use .*spare_x02y08_nand2_0 in use but not listed)
+	$(call fault_case,spare_use_unlisted,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_use_unlisted/layout.def SPARES_USED=$(FAULTS_OUT)/spare_use_unlisted/spares_used.txt,^FAIL  spare cells in use .*spare_$(FAULT_SPARE_GROUP)_nand2_0 in use but not listed)
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block

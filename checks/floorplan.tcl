@@ -11,10 +11,15 @@ set chain_file [check_env CHECK_CHAINS]
 set limits     [check_env CHECK_LIMITS signoff/$level.limits.toml]
 set need_wires [check_env CHECK_ROUTED 0]
 set legalized  [check_env CHECK_LEGALIZED 1]
+# The level's core (width and height in um) is a target of its own, given by
+# the make file, so that a changed setting cannot move it.
+set core_outline [check_env CHECK_CORE]
+if {[llength $core_outline] != 2 || ![string is double -strict [lindex $core_outline 0]]
+    || ![string is double -strict [lindex $core_outline 1]]} {
+  error "CHECK_CORE must give the core's width and height in um, not '$core_outline'"
+}
 
 # targets of the specification
-# Both levels keep release 1.3's core, so that either is a drop-in.
-set core_outline {167.616 233.28}
 set utilization_target 0.53
 set utilization_tolerance 0.01
 # The speed grade synthesizes at 0.833 ns, where the adders take faster and
@@ -52,6 +57,10 @@ foreach file $settings {
 }
 proc setting {name} {
   set ::flow_settings::$name
+}
+set style [setting floorplan_style]
+if {$style ni {bands columns}} {
+  error "unknown floorplan style $style"
 }
 
 read_layout $layout
@@ -219,6 +228,10 @@ item [expr {[llength $wrong_side] == 0}] "pin sides" \
 
 # stream pins: order, lane bands and spans
 set lanes [expr {[llength [lmap b $signal_ports {expr {[string match in_data* [$b getName]] ? $b : [continue]}}]] / 16}]
+if {$lanes < 2} {
+  error "[expr {16 * $lanes}] in_data pins, too few for two lanes"
+}
+set south_lanes [expr {$lanes / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set order_faults {}
 set band_faults {}
@@ -246,7 +259,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set in_high [tcl::mathfunc::max {*}$in_y]
   set out_low [tcl::mathfunc::min {*}$out_y]
   set out_high [tcl::mathfunc::max {*}$out_y]
-  set south_band [expr {$lane < 4}]
+  set south_band [expr {$lane < $south_lanes}]
   foreach {low high kind} [list $in_low $in_high in $out_low $out_high out] {
     if {($south_band && $high >= $centre_y) || (!$south_band && $low <= $centre_y)} {
       lappend band_faults "lane $lane $kind pins leave the [expr {$south_band ? "south" : "north"}] band"
@@ -268,7 +281,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 item [expr {[llength $order_faults] == 0}] "stream pin order" \
   "in_data bit 0 south, out_data lane 0 south: [llength $order_faults] faults[expr {[llength $order_faults] ? ", [lindex $order_faults 0]" : ""}]"
 item [expr {[llength $band_faults] == 0}] "stream lane bands" \
-  "lanes 0-3 south, 4-[expr {$lanes - 1}] north: [llength $band_faults] faults[expr {[llength $band_faults] ? ", [lindex $band_faults 0]" : ""}]"
+  "lanes 0-[expr {$south_lanes - 1}] south, $south_lanes-[expr {$lanes - 1}] north: [llength $band_faults] faults[expr {[llength $band_faults] ? ", [lindex $band_faults 0]" : ""}]"
 item [expr {[llength $span_faults] == 0}] "stream lane spans" \
   [format "input and output spans of each lane differ by up to %.2f um (one input pitch allowed)%s" [um $widest_gap] \
     [expr {[llength $span_faults] ? ", [lindex $span_faults 0]" : ""}]]
@@ -344,9 +357,13 @@ foreach inst [sorted_by_name $macros] {
       set wanted east
     }
     fakeram7_256x256 {
-      set band [expr {[lindex [box_centre [$inst getBBox]] 1] < $centre_y ? "south" : "north"}]
-      dict lappend middle_by_band $band $inst
-      continue
+      if {$style eq "columns"} {
+        set wanted west
+      } else {
+        set band [expr {[lindex [box_centre [$inst getBBox]] 1] < $centre_y ? "south" : "north"}]
+        dict lappend middle_by_band $band $inst
+        continue
+      }
     }
     default {
       lappend facing_faults "[$inst getName]: unknown macro $master"
@@ -373,8 +390,83 @@ dict for {band pair} $middle_by_band {
     }
   }
 }
+if {$style eq "columns"} {
+  set facing_rule "message and index east, intermediate west (channel)"
+} else {
+  set facing_rule "message and index east, inner intermediate west (central column), outer $outer_facing"
+}
 item [expr {[llength $facing_faults] == 0}] "macro pin facing" \
-  "message and index east, inner intermediate west (central column), outer $outer_facing: [llength $facing_faults] faults[expr {[llength $facing_faults] ? ", [lindex $facing_faults 0]" : ""}]"
+  "$facing_rule: [llength $facing_faults] faults[expr {[llength $facing_faults] ? ", [lindex $facing_faults 0]" : ""}]"
+
+# Columns: each pair stacked with the settings' gap between its banks (none
+# for an abutment), the index table on the message pair's north side with
+# its pin edge in line, and the APB pins over the channel between the columns
+proc macros_of {master_name} {
+  global macros
+  set found [lmap inst $macros {expr {[[$inst getMaster] getName] eq $master_name ? $inst : [continue]}}]
+  lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $found
+}
+
+if {$style eq "columns"} {
+  set grid_x [ord::microns_to_dbu [setting macro_grid_x]]
+  set stack_gap [ord::microns_to_dbu [setting macro_stack_gap]]
+  set stack_faults {}
+  set stack_boxes {}
+  foreach {role master_name} {message fakeram7_64x256 intermediate fakeram7_256x256} {
+    set pair [macros_of $master_name]
+    if {[llength $pair] != 2} {
+      lappend stack_faults "[llength $pair] $role macros, not a pair"
+      continue
+    }
+    lassign [lmap inst $pair {$inst getBBox}] lower upper
+    if {[$lower xMin] != [$upper xMin] || [$upper yMin] - [$lower yMax] != $stack_gap} {
+      lappend stack_faults [format "%s pair not stacked: lower at x %.3f with top %.3f, upper at x %.3f with bottom %.3f um" \
+        $role [um [$lower xMin]] [um [$lower yMax]] [um [$upper xMin]] [um [$upper yMin]]]
+    }
+    dict set stack_boxes $role [list [$lower xMin] [$lower yMin] [$upper xMax] [$upper yMax]]
+  }
+  set index [macros_of fakeram7_256x32]
+  if {[llength $index] != 1} {
+    lappend stack_faults "[llength $index] index tables"
+  } elseif {[dict exists $stack_boxes message]} {
+    lassign [dict get $stack_boxes message] message_x0 message_y0 message_x1 message_y1
+    set box [[lindex $index 0] getBBox]
+    if {abs([$box xMax] - $message_x1) >= $grid_x || [$box yMin] < $message_y1 + 2 * $halo} {
+      lappend stack_faults [format "index table at %.3f %.3f um, not on the message pair's north side (east edge %.3f, top %.3f um)" \
+        [um [$box xMax]] [um [$box yMin]] [um $message_x1] [um $message_y1]]
+    }
+  }
+  if {[dict exists $stack_boxes message] && [dict exists $stack_boxes intermediate]} {
+    set channel_x0 [expr {[lindex [dict get $stack_boxes message] 2] + $halo}]
+    set channel_x1 [expr {[lindex [dict get $stack_boxes intermediate] 0] - $halo}]
+    if {$channel_x1 <= $channel_x0} {
+      lappend stack_faults "the intermediate column is not east of the message column"
+    }
+  }
+  item [expr {[llength $stack_faults] == 0}] "macro stacks" \
+    "message and intermediate pairs [expr {$stack_gap ? "[um $stack_gap] um apart" : "abutting"}], index table north of the message pair: [llength $stack_faults] faults[expr {[llength $stack_faults] ? ", [lindex $stack_faults 0]" : ""}]"
+
+  if {[info exists channel_x0] && $channel_x1 > $channel_x0} {
+    set channel_faults {}
+    set channel_pins 0
+    foreach bterm $signal_ports {
+      set name [bare [$bterm getName]]
+      if {![regexp {^(apb_\w+|scan_en)_[io](\[\d+\])?$} $name]} {
+        continue
+      }
+      incr channel_pins
+      set x [lindex [port_xy $name] 0]
+      if {$x < $channel_x0 || $x > $channel_x1} {
+        lappend channel_faults [format "%s at x %.3f um" $name [um $x]]
+      }
+    }
+    item [expr {[llength $channel_faults] == 0 && $channel_pins > 0}] "APB pins over the channel" \
+      [format "%d pins within %.3f to %.3f um: %d outside%s" $channel_pins [um $channel_x0] [um $channel_x1] \
+        [llength $channel_faults] [expr {[llength $channel_faults] ? ", first [lindex $channel_faults 0]" : ""}]]
+  } else {
+    item 0 "APB pins over the channel" "no channel between the macro columns"
+  }
+}
 
 # scan chains, traced through the netlist of the layout
 proc has_pins {master names} {

@@ -1,12 +1,15 @@
 # Hold cells of the routed layout by the endpoints that they serve, and on each macro input pin
 
 # raa_enc is held to release 1.2's counts by class. raa_enc_fast has no
-# release of its own yet: its counts are reported beside release 1.3's. The
-# per-pin target holds for both levels.
+# release of its own yet: its counts are reported beside release 1.3's.
+# raa_enc_lanes4 has no earlier release at all, so its counts are reported
+# alone. The per-pin target holds for every level.
 HOLD_REFERENCE_raa_enc := checks/hold_cells.reference.tsv
 HOLD_REFERENCE_ROLE_raa_enc := limit
 HOLD_REFERENCE_raa_enc_fast := checks/hold_cells.release13.tsv
 HOLD_REFERENCE_ROLE_raa_enc_fast := report
+HOLD_REFERENCE_raa_enc_lanes4 := none
+HOLD_REFERENCE_ROLE_raa_enc_lanes4 := report
 
 HOLD_LAYOUT ?= $(FINAL_LAYOUT)
 HOLD_REFERENCE ?= $(HOLD_REFERENCE_$(LEVEL))

@@ -41,14 +41,14 @@ check-models:
 	elif ! awk -v views="$$period" -v level="$(MODEL_CLK_PERIOD)" 'BEGIN { exit !(views != "" && views + 0 == level + 0) }'; then \
 	  echo "FAIL  clk period: $(LEVEL) $(MODEL_CLK_PERIOD) ps ($(VIEW_SDC)), views' constraints $${period:-none} ps ($(MODEL_SDC))"; status=1; \
 	else echo "PASS  clk period: $(MODEL_CLK_PERIOD) ps for $(LEVEL) ($(VIEW_SDC)) and in the views' constraints"; fi; \
-	python3 checks/model_match.py wrapper --netlist $$inputs/$(DESIGN).v --output $(MODEL_WORK)/wrapper.v \
+	python3 checks/model_match.py wrapper --netlist $$inputs/$(DESIGN).v --design $(DESIGN) --output $(MODEL_WORK)/wrapper.v \
 	  || { echo "FAIL  no wrapper from $$inputs/$(DESIGN).v"; status=1; }; \
 	for corner in $(MODEL_CORNERS); do \
 	  for condition in $(MODEL_CONDITIONS); do \
 	    slew=$${condition%%:*}; load=$${condition##*:}; \
 	    for view in model flat; do \
 	      run=$(MODEL_WORK)/$${view}_$${corner}_$${slew}_$${load}; \
-	      MODEL_VIEW=$$view MODEL_CORNER=$$corner MODEL_SLEW=$$slew MODEL_LOAD=$$load MODEL_LATENCY=$(MODEL_LATENCY) \
+	      MODEL_VIEW=$$view MODEL_DESIGN=$(DESIGN) MODEL_CORNER=$$corner MODEL_SLEW=$$slew MODEL_LOAD=$$load MODEL_LATENCY=$(MODEL_LATENCY) \
 	        MODEL_CLK_PERIOD=$(MODEL_CLK_PERIOD) \
 	        MODEL_OUTPUT=$$run.tsv MODEL_LIB=$$inputs/$(DESIGN)_$$corner.lib MODEL_LEF=$$inputs/$(DESIGN).lef \
 	        MODEL_WRAPPER=$(MODEL_WORK)/wrapper.v MODEL_NETLIST=$$inputs/$(DESIGN).v MODEL_SPEF=$$inputs/$(DESIGN).spef \
@@ -58,7 +58,7 @@ check-models:
 	    done; \
 	  done; \
 	done; \
-	python3 checks/model_match.py compare --work $(MODEL_WORK) --corners $(MODEL_CORNERS) \
+	python3 checks/model_match.py compare --work $(MODEL_WORK) --design $(DESIGN) --corners $(MODEL_CORNERS) \
 	  --conditions $(MODEL_CONDITIONS) --layout $$inputs/$(DESIGN).v $$inputs/$(DESIGN).spef \
 	  --report $(MODEL_WORK)/model_match.rpt || status=1; \
 	exit $$status

@@ -8,6 +8,7 @@ set output  [check_env MODEL_OUTPUT]
 set slew    [check_env MODEL_SLEW]
 set load    [check_env MODEL_LOAD]
 set latency [check_env MODEL_LATENCY]
+set design  [check_env MODEL_DESIGN]
 # the level's functional clk period (ps), from its constraints on the make side
 set clk_period [check_env MODEL_CLK_PERIOD]
 if {![string is double -strict $clk_period] || $clk_period <= 0} {
@@ -37,14 +38,14 @@ if {$view eq "model"} {
   read_lef [need_file [check_env MODEL_LEF]]
   read_liberty [need_file [check_env MODEL_LIB]]
   read_verilog [need_file [check_env MODEL_WRAPPER]]
-  link_design raa_enc_wrap
+  link_design ${design}_wrap
   set block_cell [get_cells u_block]
-  if {[get_property [get_lib_cells -of_objects $block_cell] name] ne "raa_enc"} {
+  if {[get_property [get_lib_cells -of_objects $block_cell] name] ne $design} {
     error "u_block is not bound to the Liberty model"
   }
 } elseif {$view eq "flat"} {
   read_verilog [need_file [check_env MODEL_NETLIST]]
-  link_design raa_enc
+  link_design $design
   read_spef [need_file [check_env MODEL_SPEF]]
 
   # every net with a load must carry the SPEF's parasitics

@@ -31,7 +31,7 @@ module scan_shift_tb;
   int   early [CHAINS];
 
   // both clocks from the tester clock, scan enable held high
-  raa_enc dut (
+  {design} dut (
     .clk(clk), .rst_n(1'b1), .apb_psel(1'b0),
     .in_valid(1'b0), .in_start(1'b0), .in_data('0),
     .out_valid(), .out_start(), .out_data(),
@@ -108,6 +108,7 @@ def read_chains(path, chains):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
+    parser.add_argument("--design", required=True, help="the netlist's top module")
     parser.add_argument("--chains", type=pathlib.Path, required=True, help="the flow's chain order")
     parser.add_argument("--cells", type=pathlib.Path, required=True, help="cell library from kit_cells.py")
     parser.add_argument("--models", type=pathlib.Path, nargs="+", required=True, help="SRAM models")
@@ -135,7 +136,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     bench = args.out / "scan_shift_tb.sv"
     bench.write_text(TESTBENCH.format(
-        chains=len(lengths), cycles=cycles,
+        design=args.design, chains=len(lengths), cycles=cycles,
         lengths=", ".join(str(length) for length in lengths),
         inverts=", ".join(str(length % 2) for length in lengths),
         patterns=",\n    ".join(patterns)))

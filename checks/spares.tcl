@@ -24,7 +24,7 @@ foreach file $settings {
   }
 }
 set needed {spare_prefix spare_tile spare_tile_min_cells spare_gates spare_high_kinds spare_flop
-  spare_tie_low spare_tie_high spare_regions spare_pclk_region macro_halo scan_chains}
+  spare_tie_low spare_tie_high spare_regions spare_pclk_region macro_halo scan_chains instance_prefix}
 set unset_names [lmap name $needed {expr {[info exists ::flow_settings::$name] ? [continue] : $name}}]
 if {[llength $unset_names] > 0} {
   give_up "spare settings" "not set in $settings: [join $unset_names {, }]"
@@ -101,6 +101,21 @@ proc first_of {faults} {
   expr {[llength $faults] ? ", first [lindex $faults 0]" : ""}
 }
 
+# A cell of the clock trees drives only clock nets. A metal-only fix keeps
+# the trees as they are, so such a cell needs no spare group of its own.
+proc drives_clock {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[[$iterm getNet] getSigType] ne "CLOCK"} {
+        return 0
+      }
+      incr outputs
+    }
+  }
+  expr {$outputs > 0}
+}
+
 # spare, logic and macro cells
 set macro_boxes {}
 set logic {}
@@ -113,7 +128,7 @@ foreach inst [$block getInsts] {
       [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
   } elseif {[string match $spare_prefix* [$inst getName]]} {
     lappend spares $inst
-  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} $master] && ![drives_clock $inst]} {
     lappend logic [list $inst {*}[centre $inst]]
   }
 }
@@ -188,6 +203,16 @@ proc on_macro {x y} {
   return 0
 }
 
+# A pin whose stretch of the core's edge is a macro's halo has no rows
+# beside it, so its port buffer stands elsewhere.
+proc pin_over_macro {x y} {
+  global core_x0 core_y0 core_x1 core_y1
+  set inward 1.0
+  set x [expr {min(max($x, $core_x0 + $inward), $core_x1 - $inward)}]
+  set y [expr {min(max($y, $core_y0 + $inward), $core_y1 - $inward)}]
+  on_macro $x $y
+}
+
 set tile_cells [dict create]
 foreach entry $logic {
   lassign $entry inst x y
@@ -202,7 +227,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {min(max([um [expr {([$box xMin] + [$box xMax]) / 2.0}]], $core_x0), $core_x1)}]
   set y [expr {min(max([um [expr {([$box yMin] + [$box yMax]) / 2.0}]], $core_y0), $core_y1)}]
-  dict incr tile_cells [tile_of $x $y]
+  if {![pin_over_macro $x $y]} {
+    dict incr tile_cells [tile_of $x $y]
+  }
 }
 set served [dict create]
 dict for {group point} $centres {
@@ -240,7 +267,8 @@ item [expr {[llength $compact_faults] == 0}] "spare groups compact" \
   [format "widest %.2f um (%s), at most %.1f um: %d cells outside%s" $widest $widest_group $compact_radius \
     [llength $compact_faults] [first_of $compact_faults]]
 
-# unit regions: the box of the unit's cells, by name as the flow takes them
+# Unit regions: the box of the unit's cells, by name as the flow takes
+# them, so with the level's instance prefix in front of each pattern.
 set region_boxes [dict create]
 set region_faults {}
 set region_report {}
@@ -252,10 +280,10 @@ foreach {unit patterns excluded} $spare_regions {
     set name [$inst getName]
     set taken 0
     foreach pattern $patterns {
-      set taken [expr {$taken || [string match $pattern $name]}]
+      set taken [expr {$taken || [string match $instance_prefix$pattern $name]}]
     }
     foreach pattern $excluded {
-      set taken [expr {$taken && ![string match $pattern $name]}]
+      set taken [expr {$taken && ![string match $instance_prefix$pattern $name]}]
     }
     if {$taken} {
       lappend xs $x
@@ -263,7 +291,7 @@ foreach {unit patterns excluded} $spare_regions {
     }
   }
   if {[llength $xs] == 0} {
-    lappend region_faults "$unit has no cell matching $patterns"
+    lappend region_faults "$unit has no cell matching [lmap pattern $patterns {string cat $instance_prefix $pattern}]"
     continue
   }
   set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]

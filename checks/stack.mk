@@ -9,8 +9,9 @@ STACK_LIB_ss ?= $(STACK_VIEWS)/$(DESIGN)_ss.lib
 STACK_LIB_ff ?= $(STACK_VIEWS)/$(DESIGN)_ff.lib
 STACK_NETLIST ?= $(B)/final/$(DESIGN).v
 STACK_SPEF ?= $(B)/final/$(DESIGN).spef
-# bounds on the bottom copy's select need, in ps after the top port's pclk edge,
-# empty for none
+# Bounds on the bottom copy's select need, in ps after the top port's pclk
+# edge, empty for none. No level sets them yet, and raa_enc_lanes4 has no
+# earlier release to take them from.
 STACK_SELECT_NEED_ss ?=
 STACK_SELECT_NEED_ff ?=
 # The flat step compares the views with flat timing from figures that the timing step
@@ -21,7 +22,7 @@ STACK_LINES := grep -E '^(PASS|FAIL|INFO|abstract|model|flat|stack check|Error|E
 .PHONY: check-stack check-stack-faults
 
 # $(1) log, $(2) the step's settings; a run without its summary line fails too
-stack_run = $(2) $(PNR_RUN) checks/stack.tcl > $(1) 2>&1 || status=1; $(STACK_LINES) $(1); \
+stack_run = $(2) STACK_DESIGN=$(DESIGN) $(PNR_RUN) checks/stack.tcl > $(1) 2>&1 || status=1; $(STACK_LINES) $(1); \
   grep -q '^stack check, ' $(1) || { echo "FAIL  no summary in $(1)"; status=1; };
 
 stack_step = $(filter $(1),$(STACK_STEPS))

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] read_layout.tcl]
 
 set step   [check_env STACK_STEP]
-set design [check_env DESIGN raa_enc]
+set design [check_env STACK_DESIGN]
 
 # north pin, south twin, width
 set twins {

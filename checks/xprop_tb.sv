@@ -3,7 +3,9 @@
 
 module xprop_tb;
 
-  localparam int LANES = 8;
+  // The make file names the level's top module and its lane count, and
+  // defines XPROP_LANES_PARAMETER where the RTL top takes LANES itself.
+  localparam int LANES = `XPROP_LANES;
   localparam int RESET_NS = 60;
 
   logic                clk = 1'b0;
@@ -35,10 +37,10 @@ module xprop_tb;
   logic                scan_en_o;
   logic [15:0]         scan_out;
 
-`ifdef XPROP_NETLIST
-  raa_enc dut (
+`ifdef XPROP_LANES_PARAMETER
+  `XPROP_DESIGN #(.LANES(LANES)) dut (
 `else
-  raa_enc #(.LANES(LANES)) dut (
+  `XPROP_DESIGN dut (
 `endif
     .clk(clk), .rst_n(rst_n), .apb_psel(apb_psel),
     .in_valid(in_valid), .in_start(in_start), .in_data(in_data),

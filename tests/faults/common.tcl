@@ -6,6 +6,13 @@ read_layout [check_env FAULT_LAYOUT]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The level's instance prefix, empty for raa_enc, goes in front of every
+# name of the encoder's cells. The spares are the layout's own and have none.
+if {![info exists ::env(FAULT_PREFIX)]} {
+  error "FAULT_PREFIX is not set"
+}
+set prefix $::env(FAULT_PREFIX)
+
 # instance at a position of a chain, from the flow's chain file
 proc chain_element {chain position} {
   set fh [open [check_env FAULT_CHAINS]]
@@ -23,6 +30,7 @@ proc chain_element {chain position} {
 }
 
 proc macro_named {name} {
+  set name $::prefix$name
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $name} {
       return $inst
@@ -58,6 +66,11 @@ proc instance_named {name} {
     error "no instance $name"
   }
   return $inst
+}
+
+# an instance of the encoder, by its name without the level's prefix
+proc unit_instance {name} {
+  instance_named $::prefix$name
 }
 
 # The instance nearest a point by Manhattan distance, among those that the

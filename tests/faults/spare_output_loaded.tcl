@@ -1,8 +1,9 @@
 # Deliberate bad input for the spare cell check: a spare inverter's output
 # takes over one input of the nearest logic gate.
 source [file join [file dirname [info script]] common.tcl]
+set spare_group [check_env FAULT_SPARE_GROUP]
 
-set spare [instance_named spare_x02y08_inv_0]
+set spare [instance_named spare_${spare_group}_inv_0]
 
 # nearest gate without a clock pin, not a spare and not a physical cell
 proc logic_gate {inst} {
@@ -26,5 +27,5 @@ set net [odb::dbNet_create $block fault_spare_load]
 $load disconnect
 $load connect $net
 [$spare findITerm Y] connect $net
-puts "spare_x02y08_inv_0/Y now drives [$nearest getName]/[[$load getMTerm] getName]"
+puts "[$spare getName]/Y now drives [$nearest getName]/[[$load getMTerm] getName]"
 write_fault

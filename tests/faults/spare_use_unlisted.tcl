@@ -1,9 +1,10 @@
 # Deliberate bad input for the spare cell check: a fix takes two spare NAND2
 # of one group into use, and its list names only the second.
 source [file join [file dirname [info script]] common.tcl]
+set spare_group [check_env FAULT_SPARE_GROUP]
 
-set first [instance_named spare_x02y08_nand2_0]
-set second [instance_named spare_x02y08_nand2_1]
+set first [instance_named spare_${spare_group}_nand2_0]
+set second [instance_named spare_${spare_group}_nand2_1]
 
 # first NAND2's output onto the second's input A, off its tie
 set net [odb::dbNet_create $block fault_spare_use]

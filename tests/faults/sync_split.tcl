@@ -19,7 +19,7 @@ proc chain_position {name} {
 }
 
 # s1 -> s2 -> next -> beyond becomes s1 -> next -> s2 -> beyond
-set stage2 [$block findInst {u_apb_regs.u_en_sync.stage2_q$_DFF_P_}]
+set stage2 [unit_instance {u_apb_regs.u_en_sync.stage2_q$_DFF_P_}]
 lassign [chain_position [$stage2 getName]] chain position
 set next [chain_element $chain [expr {$position + 1}]]
 set beyond [chain_element $chain [expr {$position + 2}]]

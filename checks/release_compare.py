@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""One level's layout against an earlier release's.
+
+Reads the path tables by class of both layouts (make paths), sign-off's
+figures of both runs (report.json), the spare lists of both views and the
+stack check's flat select lines of both, and writes one table. Every input
+must be there and parse: a missing one fails. A class that loses more than
+5 ps, and a select need that rises, are marked for the run record to explain.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+TABLES = ["func_ss_setup", "shift_ss_setup", "func_ff_hold", "shift_ff_hold"]
+FIGURES = ["setup_slack_ns", "hold_slack_ns", "power_mw", "leakage_power_mw", "switching_power_mw",
+           "internal_power_mw", "ir_drop_pct", "ir_drop_mv", "placed_cells", "wire_length_um",
+           "cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"]
+LOSS_PS = 5.0
+
+
+def classes(path):
+    rows, inside = {}, False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("# by class"):
+                inside = True
+                continue
+            if inside and line.startswith("#"):
+                break
+            if inside and line.strip():
+                fields = line.split(None, 3)
+                rows[fields[3].strip()] = (float(fields[0]), int(fields[1]))
+    if not rows:
+        raise ValueError(f"{path}: no table by class")
+    return rows
+
+
+def figures(path):
+    with open(path) as handle:
+        report = json.load(handle)
+    values = {}
+    for name, value in report["figures"].items():
+        values[name] = value.get("value") if isinstance(value, dict) else value
+    return report.get("verdict", "?"), values
+
+
+def select_need(path):
+    needs = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.search(r"flat select, copy (\d+), (\w+)\s+hold until (-?[\d.]+) ps .*\(at (\S+)\)", line)
+            if match:
+                needs[int(match.group(1))] = (float(match.group(3)), match.group(4))
+    if not needs:
+        raise ValueError(f"{path}: no flat select lines")
+    bottom = max(needs)
+    return needs[bottom]
+
+
+def spare_count(path):
+    kinds = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            kinds[fields[1]] = kinds.get(fields[1], 0) + 1
+    if not kinds:
+        raise ValueError(f"{path}: no spare cells")
+    return sum(kinds.values()), kinds
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--base-name", required=True, help="the earlier release, as the table names it")
+    parser.add_argument("--new-name", required=True)
+    parser.add_argument("--base-paths", required=True, help="folder of the earlier layout's path tables")
+    parser.add_argument("--new-paths", required=True)
+    parser.add_argument("--base-report", required=True)
+    parser.add_argument("--new-report", required=True)
+    parser.add_argument("--base-spares", required=True, help="spare list of the earlier views")
+    parser.add_argument("--new-spares", required=True)
+    parser.add_argument("--base-stack", required=True, help="folder of the earlier stack logs")
+    parser.add_argument("--new-stack", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lines = [f"# {args.level}: {args.base_name} against {args.new_name}"]
+    try:
+        base_verdict, base = figures(args.base_report)
+        new_verdict, new = figures(args.new_report)
+        lines += ["", "## sign-off figures", f"{'figure':28s} {args.base_name:>14s} {args.new_name:>14s}",
+                  f"{'verdict':28s} {base_verdict:>14s} {new_verdict:>14s}"]
+        for name in FIGURES:
+            if name not in base and name not in new:
+                continue
+            shown = [f"{value:14.4f}" if isinstance(value, float) else f"{str(value):>14s}"
+                     for value in (base.get(name, "-"), new.get(name, "-"))]
+            lines.append(f"{name:28s} {shown[0]} {shown[1]}")
+
+        before, after = spare_count(args.base_spares), spare_count(args.new_spares)
+        lines += ["", "## spare cells", f"{before[0]} -> {after[0]}"]
+
+        rises = 0
+        lines += ["", "## select need of the bottom copy of a stack (ps, flat timing)"]
+        for corner in ("ss", "ff"):
+            before = select_need(f"{args.base_stack}/flat_{corner}.log")
+            after = select_need(f"{args.new_stack}/flat_{corner}.log")
+            mark = "  rises" if after[0] > before[0] + 0.05 else ""
+            rises += bool(mark)
+            lines.append(f"{corner.upper()}: {before[0]:.1f} -> {after[0]:.1f} (at {after[1]}){mark}")
+
+        losses = 0
+        for table in TABLES:
+            before = classes(f"{args.base_paths}/{table}.rpt")
+            after = classes(f"{args.new_paths}/{table}.rpt")
+            lines += ["", f"## {table.replace('_', ' ')} by class (worst ps, endpoints)"]
+            for name in sorted(set(before) | set(after)):
+                old, new = before.get(name), after.get(name)
+                change = new[0] - old[0] if old and new else None
+                mark = ""
+                if change is None:
+                    mark = "  class only on one side"
+                elif change < -LOSS_PS:
+                    mark = f"  loses {-change:.1f} ps"
+                    losses += 1
+                lines.append(f"{name:36s} {old[0] if old else float('nan'):9.1f} {old[1] if old else 0:6d}"
+                             f" -> {new[0] if new else float('nan'):9.1f} {new[1] if new else 0:6d}{mark}")
+        lines += ["", f"classes losing more than {LOSS_PS:.0f} ps: {losses}", f"select needs that rise: {rises}"]
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL  comparison: {error}")
+        return 1
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
