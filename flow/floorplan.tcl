@@ -75,10 +75,16 @@ proc place_macro_at {inst x y orientation} {
 
 # The macro placer refuses a macro within its spacing of another, so
 # stacked macros are set in the database directly.
+# A macro flipped north to south has its pins half an M4 pitch off the
+# tracks at a grid point, so it stands 0.024 um higher.
 proc place_macro_stacked {inst x y orientation} {
   global macro_grid_x macro_grid_y
+  set y [snap $y $macro_grid_y]
+  if {$orientation in {MX R180}} {
+    set y [expr {$y + 0.024}]
+  }
   $inst setOrient $orientation
-  $inst setLocation [ord::microns_to_dbu [snap $x $macro_grid_x]] [ord::microns_to_dbu [snap $y $macro_grid_y]]
+  $inst setLocation [ord::microns_to_dbu [snap $x $macro_grid_x]] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
 }
 
@@ -132,18 +138,27 @@ if {$floorplan_style eq "bands"} {
   place_macro_at $index_inst [expr {$message_east + $pin_room}] \
     [expr {$y0 + $band_height - $index_height / 2.0}] MY
 } else {
-  # Two columns. Each pair is stacked on the banks' short edges, which
-  # have no pins, with one halo around the stack. The bottom and top pins
-  # of the long edge lie 0.048 um from a short edge, so an exact abutment
-  # left the router no room for the upper macro's first pin beside the
-  # lower one's obstruction: the banks stand a small gap apart.
+  # Two columns, each a stacked pair with one halo around the stack. The
+  # banks meet on their short edges, which have no pins, but the first pin
+  # of the long edge lies 0.048 um from a short edge, and an exact abutment
+  # left the router no room for it beside the other macro's obstruction
+  # (route-l1): the banks stand a small gap apart.
+  #
+  # The upper macro of each pair and the index table are flipped north to
+  # south, so that the clock pins, which lie at the top of a macro's pin
+  # edge, meet at the middle of each stack near the tree in the channel.
+  # With every clock pin at the top, the upper intermediate macro's lay at
+  # the north edge, 44 um from the tree, and the macros' arrivals spread
+  # over 47 ps (route-l2).
+  #
   # Message pair in the west column, pins facing east into the channel
   # between the columns.
   set message_x [expr {$x0 + $input_strip + $macro_halo}]
   set message_y [snap_up [expr {$y0 + $message_stack_offset + $macro_halo}] $macro_grid_y]
   foreach inst $message_macros {
     lassign [bank_and_part $inst] bank part
-    place_macro_stacked $inst $message_x [expr {$message_y + $bank * ($message_height + $macro_stack_gap)}] MY
+    place_macro_stacked $inst $message_x [expr {$message_y + $bank * ($message_height + $macro_stack_gap)}] \
+      [expr {$bank == 0 ? "MY" : "R180"}]
   }
   set message_east [expr {[snap $message_x $macro_grid_x] + $message_width}]
   set message_top [expr {$message_y + 2 * $message_height + $macro_stack_gap}]
@@ -154,15 +169,16 @@ if {$floorplan_style eq "bands"} {
   set middle_y [snap_up [expr {$y0 + $macro_halo}] $macro_grid_y]
   foreach inst $middle_macros {
     lassign [bank_and_part $inst] bank part
-    place_macro_stacked $inst $middle_x [expr {$middle_y + $bank * ($middle_height + $macro_stack_gap)}] R0
+    place_macro_stacked $inst $middle_x [expr {$middle_y + $bank * ($middle_height + $macro_stack_gap)}] \
+      [expr {$bank == 0 ? "R0" : "MX"}]
   }
 
   # The index table stands upright on the message pair's north side, its
   # pins facing the channel in line with the message pins, where stage 1
-  # reaches all three.
+  # reaches all three, and its clock pin at its south end.
   set index_x [snap_down [expr {$message_east - $index_width}] $macro_grid_x]
   set index_y [snap_up [expr {$message_top + 2 * $macro_halo}] $macro_grid_y]
-  place_macro_stacked $index_inst $index_x $index_y MY
+  place_macro_stacked $index_inst $index_x $index_y R180
 }
 
 # every macro and its halo inside the core

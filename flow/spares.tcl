@@ -59,8 +59,11 @@ foreach inst [$block getInsts] {
 }
 
 # The port buffers go in after this stage, each beside its pin, so every
-# signal pin counts as a cell at its place on the core's edge.
+# signal pin counts as a cell at its place on the core's edge. A pin whose
+# stretch of the edge is a macro's halo has no rows beside it, and its
+# buffer stands elsewhere.
 set pins {}
+set inward 1.0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -68,6 +71,9 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $core_x0), $core_x1)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $core_y0), $core_y1)}]
+  if {[on_macro [expr {min(max($x, $core_x0 + $inward), $core_x1 - $inward)}] [expr {min(max($y, $core_y0 + $inward), $core_y1 - $inward)}]]} {
+    continue
+  }
   lappend pins [list [$bterm getName] $x $y]
 }
 if {[llength $logic] == 0} {

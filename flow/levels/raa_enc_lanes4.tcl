@@ -12,7 +12,12 @@ set m5_pitch 5.4
 set m6_pitch 10.8
 set index_macro_m5_pitch ""
 
-set macro_clock_advance 30
+# The macros' clock advance over the registers' mean at SS. With the
+# stacks' clock pins at their middles, the five macros arrive within 4 ps
+# of each other, 30 to 34 ps ahead of the mean, and they are the earliest
+# sinks: at raa_enc's 30 ps the skew was 70.1 ps (route-l3), at the flow's
+# own bound. 25 ps keeps about 5 ps under it.
+set macro_clock_advance 25
 
 # Outline, derived at RTL freeze from the level's first synthesis: 1,680.1 um2
 # of standard cells by their outlines and 9,049.3 um2 of macros at 53% give
