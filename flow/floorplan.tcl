@@ -276,6 +276,17 @@ foreach name {apb_pclk apb_presetn apb_paddr apb_pwrite apb_penable apb_pwdata a
 lassign $pins_north_span span_start span_end
 set north_start [expr {$x0 + $span_start * $core_width}]
 set north_pitch [expr {($span_end - $span_start) * $core_width / [llength $north_ports]}]
+
+# The forwarded pclk can take the pin place nearest the middle of the span
+# that lies halfway between two M7 straps of the grid (pdn.tcl: every half
+# pitch from a quarter pitch on), away from the span's edges and the straps.
+if {$pclk_pin_centred} {
+  set centre [expr {($north_start + $north_start + [llength $north_ports] * $north_pitch) / 2.0}]
+  set between [expr {$x0 + $m7_pitch / 2.0 + round(($centre - $x0 - $m7_pitch / 2.0) / ($m7_pitch / 2.0)) * $m7_pitch / 2.0}]
+  set place [expr {max(0, min([llength $north_ports] - 1, int(round(($between - $north_start) / $north_pitch - 0.5))))}]
+  set pclk_pair [lindex $north_ports 0]
+  set north_ports [linsert [lrange $north_ports 1 end] $place $pclk_pair]
+}
 set index 0
 foreach pair $north_ports {
   lassign $pair north_port south_port

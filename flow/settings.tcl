@@ -48,6 +48,7 @@ set pins_west_east_layer M4
 set pins_north_south_layer M5
 set pin_centre_gap 6.0
 set pins_north_span {0.18 0.82}
+set pclk_pin_centred 0
 
 # power grid (um); the M5 and M6 pitches are the level's
 set rail_width    0.018
@@ -92,6 +93,8 @@ set spare_regions {
   stage2     {u_acc2.g_part* u_acc2.g_lane*.first_q* u_acc2.out_valid* u_acc2.out_start*} {}
 }
 set spare_pclk_region apb
+# a unit's own group stands at the unit cell nearest its box's middle (middle) or its cells' median (median)
+set spare_unit_anchor middle
 
 # placement
 set place_density    0.62

@@ -103,6 +103,31 @@ proc anchor {points} {
   return $best
 }
 
+# The unit cell nearest the median of a set of cells. A unit of a few
+# cells can have one far from the rest, which repair later pulls in, so
+# the middle of their box can fall outside the box that they end in.
+proc median_anchor {points} {
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set middle [expr {[llength $points] / 2}]
+  set median_x [lindex $xs $middle]
+  set median_y [lindex $ys $middle]
+  set best ""
+  set best_distance 1e18
+  foreach point $points {
+    lassign $point name x y
+    if {[on_macro $x $y]} {
+      continue
+    }
+    set distance [expr {hypot($x - $median_x, $y - $median_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $x $y]
+    }
+  }
+  expr {$best eq "" ? [anchor $points] : $best}
+}
+
 # tiles of about spare_tile um over the core
 set columns [expr {max(1, round(($core_x1 - $core_x0) / $spare_tile))}]
 set rows [expr {max(1, round(($core_y1 - $core_y0) / $spare_tile))}]
@@ -166,7 +191,11 @@ foreach {unit patterns excluded} $spare_regions {
   }
   if {$inside eq ""} {
     set inside $unit
-    lappend groups [list $unit {*}[anchor $points]]
+    if {$spare_unit_anchor eq "median"} {
+      lappend groups [list $unit {*}[median_anchor $points]]
+    } else {
+      lappend groups [list $unit {*}[anchor $points]]
+    }
   }
   puts [format "spares: unit %s, %d cells in %.1f %.1f %.1f %.1f um, group %s" $unit [llength $points] {*}$box $inside]
 }

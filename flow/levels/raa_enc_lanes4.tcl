@@ -48,3 +48,15 @@ set macro_stack_gap 0.096
 # APB and scan-enable pins over the channel, the only stretch of the north
 # and south edges with rows at mid-height for the feedthrough repeaters
 set pins_north_span {0.36 0.64}
+
+# The forwarded pclk's pins stand near the middle of the APB pins, halfway
+# between two M7 straps. At the west end of the span, 3 um from the
+# channel's edge, its two long nets left M7 for 18 um of M5 each beside
+# the message macros' pin edge, and its delay rose from 88 to 97 ps at SS,
+# past the window that the APB bits can reach with pads (route-l5).
+set pclk_pin_centred 1
+
+# Stage 1's control is six cells at four lanes, one of which global
+# placement leaves 10 um from the rest; repair pulls it in, and the group
+# at the middle of the first box lay 1 um outside the last one (route-l4).
+set spare_unit_anchor median
