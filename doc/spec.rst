@@ -11,7 +11,8 @@ The block returns the 256-element codeword of every row on a 512-bit stream,
 one group every 256 cycles, at a fixed latency. Control, status and the index
 table are reached over APB on a separate 100 MHz clock. A second level,
 raa_enc_fast, builds the same RTL to run at 1.2 GHz as a drop-in for the first
-(section Speed grade raa_enc_fast).
+(section Speed grade raa_enc_fast), and a third, raa_enc_lanes4, builds it at
+four lanes in its own outline (section Four-lane derivative raa_enc_lanes4).
 
 Everything that can be seen at the ports and registers is given in *raa_enc
 interface*.
@@ -21,9 +22,9 @@ Sizing parameter
 
 The parameter ``LANES`` (4 to 8) sets the number of rows in a group. Lane r
 holds row r all the way through the block, and the two permutations move whole
-words, so the lanes never interact. The hardened block and its floorplan use
-``LANES = 8``. The values 4 and 6 are built in simulation only, to check that
-the RTL follows the parameter everywhere.
+words, so the lanes never interact. raa_enc and raa_enc_fast are hardened at
+``LANES = 8`` and raa_enc_lanes4 at ``LANES = 4``. The value 6 is built in
+simulation only, to check that the RTL follows the parameter everywhere.
 
 .. list-table:: Sizes that scale with LANES
    :header-rows: 1
@@ -722,77 +723,18 @@ straps stay, and the new netlist, SPEF and Liberty views come with it. The
 The fix of release 1.6
 ----------------------
 
-Release 1.6 makes a write to ``APB_STATUS`` or ``CONFIG`` end with
-``PSLVERR`` and sets ``CONFIG.REVISION`` to 2 (*raa_enc interface*, section
-Register map), in metal alone on release 1.5's routed database of each level.
-The RTL, testbench and model of release 1.5 stay in ``rtl/``, ``tb/`` and
-``model/``, so make rebuilds release 1.5's databases from them, and the change
-to them is the patch ``eco/change2.patch``, which make applies to a copy in
-``build/eco2/src``. In the RTL the error response gains the term ``serve &
-pwrite & (sel_apb_status | sel_config)``, under the same APB reset as the rest
-of its next state, and the constant ``Revision`` becomes 2, which moves the
-``CONFIG`` read term of the read data from bit 4 to bit 5.
-
-The gate-level change follows the patched RTL's synthesis and is mapped by
-hand in ``flow/fix.tcl``. Both levels' netlists have the same structure here,
-so one mapping serves both:
-
-* The error response's next state ORs the response word's error with an
-  AND5 of the serve branch. Three of its inputs are the inverted decodes of
-  ``CTRL``, ``APB_STATUS`` and ``CONFIG``, so the AND5 is 1 for an unmapped
-  address. Its two read-only decode inputs take instead
-  NAND2(NAND2(not ``APB_STATUS``, not ``CONFIG``), not ``pwrite``), which is
-  1 when neither register is addressed or the access is a write. The AND5 is
-  then 1 for an unmapped address or for a write to either register, with the
-  select, serve and reset terms as before. Two spare NAND2 of one group make
-  it.
-* Bit 4 of the read data has an OAI21 that merges the response word with the
-  ``CONFIG`` read term, and bit 5 a NOR2 with the response word alone. The
-  two gates swap bits, each taking the other bit's response input, so the
-  fix needs no spare for the revision.
-
-The script finds each gate by query: from the registers by name, back
-through buffers, with each cell's type checked. It tells the decodes apart by
-their values at word addresses 0 to 3, from the cells' Liberty functions. The
-spare group is the nearest one to the joined gates with both NAND2 free:
-``spare_assembler`` at raa_enc (9.8 um away) and ``spare_x02y05`` at
-raa_enc_fast (2.8 um). No cell is added, removed, moved or resized, every
-filler stays, and no old gate is left without a load.
-
-A metal fix can add no hold cell. Inverted ``pwrite`` is taken behind the APB
-input hold cells, at the net that reaches logic behind the most cells (15 cells
-from the pin at raa_enc, 11 at raa_enc_fast). The error response's
-next state also keeps its own five hold buffers after the last gate, so the
-new path ends behind them. The select reaches the AND5 through the serve term
-as before, so the fix adds no path from ``apb_psel`` to the error response.
-Bit 5 takes bit 4's gate and with it that bit's select path. The fix's own
-timing session times ``apb_psel`` from -60 ps, as the flow's constraints do,
-and the stack check fails on a fixed layout whose bottom copy needs the
-select held longer than release 1.5's copy did.
-
-The touched nets are routed in a scratch session from the edited DEF, in
-which every other net is special wiring of its own shapes, so the router
-moves nothing else. They are the two new nets, the three that gain a spare
-input, the group's high tie net, which loses four spare inputs, and the four
-that swap between the read data gates, 10 at each level, routed on M1 to M4
-with vias V1 to V3. In that session the fix's wires also keep 0.15 um from
-clock wires on M3 to M7, except over the fix's own cells, since a fix wire
-beside the pclk leaf of the error response raised the stack's select need by
-0.1 ps (run record fix-1). Their routing is spliced into the edited DEF
-(``flow/fix_splice.py``), and every other net's routing, every component and
-every section outside the nets must equal release 1.5's DEF line for line.
-The final database is the edited one with the routed wires added, and its DEF
-must equal the spliced one, so the abstract, the pins and the supply straps
-are release 1.5's. ``signoff/raa_enc_eco2.toml`` and
-``signoff/raa_enc_fast_eco2.toml`` hold each fix to release 1.5's base
-layers, placement, clock tree, pins and M5 to M9, with goals of no cell
-added, removed, moved or resized and at most 10 nets rerouted.
-
-Sign-off's DRC checks a drawn fifth of the die's 10 um windows. The fix's
-wires and spares touch 5 windows at raa_enc and 4 at raa_enc_fast
-(``drc_windows.tsv`` of the fix), and DRC is run again with further draws
-until each has been checked (``make fix-drc-draws`` and ``make
-fix-drc-windows``).
+Release 1.6 made a write to ``APB_STATUS`` or ``CONFIG`` end with ``PSLVERR``
+and set ``CONFIG.REVISION`` to 2 (*raa_enc interface*, section Register map),
+in metal alone on release 1.5's routed database of each level. Two spare NAND2
+of one group and a swap of two read data gates made the change, and 10 nets
+were rerouted on M1 to M4 at each level (run records fix-1 and release-15).
+From release 1.7 the change is in ``rtl/`` and ``tb/`` themselves, byte for
+byte the patched copy, and every level is laid out from that RTL. The fix's
+own scripts and sign-off configurations left the main line with it, and
+release 1.6 rebuilds from its own commit, b7659de (*Releases*). What serves a
+later metal-only fix stays: the spare list's use column, the spare check's
+list of spares in use, the picture's fix mode and the DRC window script
+(``checks/drc_windows.py``).
 
 Floorplan
 =========
@@ -1406,8 +1348,157 @@ tree stage without them (trial fast-t0). The denser M6 that run record
 ir-drc-1 tried (5.4 um, 1.14% on VSS at 1.0 GHz) is not used either, because
 the index table's own straps act where the drop lies.
 
+Four-lane derivative raa_enc_lanes4
+===================================
+
+raa_enc_lanes4 is the encoder at ``LANES = 4`` for a smaller prover chip. It
+takes four rows per group on a 64-bit input stream and returns 256 bits a
+cycle, one group every 256 cycles, with the same fixed latency of 522 cycles,
+since the schedule does not depend on the lanes. It has five macros: one
+``fakeram7_64x256`` in each message bank, one ``fakeram7_256x256`` in each
+intermediate bank, and the index table. The chip arrays it as it arrays
+raa_enc, in north-south stacks of abutted copies between the stager and the
+hasher, so the pin sides, the stack rules, the feedthroughs and their window
+stay as the sections above give them.
+
+The level's top is the module ``raa_enc_lanes4`` (``rtl/raa_enc_lanes4.sv``),
+which instantiates ``raa_enc`` with ``LANES = 4`` as ``u_raa_enc`` and passes
+every port through. Its ports are raa_enc's at four lanes (``in_data[63:0]``,
+``out_data[255:0]``), and its registers and APB behaviour are raa_enc's, with
+``CONFIG`` reading ``0x0100_4024``. Flat synthesis puts ``u_raa_enc.`` in
+front of every cell name, so the flow, the checks and the level's crossing
+entries take that prefix from the level's settings (``instance_prefix`` in
+``flow/levels/raa_enc_lanes4.tcl``). The level's limits are raa_enc's with
+the size and throughput at four lanes, and its own testbench is the locked
+testbench with ``LANES`` set to 4 and the wrapper instantiated, written by
+``tb/make_lanes4_bench.py``.
+
+Size
+----
+
+The plan estimated 13,000 to 15,000 cells and 1,750 to 2,000 um^2 as
+synthesized, and about 16,000 placed. The first synthesis (the level's flow
+synthesis, with the five macros as boxes) gave fewer cells and less area,
+and the plan is corrected to it.
+
+.. list-table:: Size of raa_enc_lanes4 (first synthesis and run record lanes4-1)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells as synthesized, macros apart
+     - 12,572
+   * - registers
+     - 2,424 (4,328 at eight lanes)
+   * - standard-cell area as synthesized
+     - 1,513.7 um^2 by the Liberty areas, 1,680.1 um^2 by the cells' outlines
+   * - macros
+     - five, 9,049.3 um^2
+   * - placed cells after routing (taps, end caps and fill apart)
+     - about 15,300 (see the run record)
+
+Utilization counts the cells by their outlines, as for raa_enc, so the
+synthesized cells and macros take 10,729.4 um^2.
+
+Outline
+-------
+
+The outline was derived once, from that synthesis, and stands. At 53%
+utilization the core needs 10,729.4 / 0.53 = 20,244 um^2. The east column sets
+the height. It holds the two intermediate macros stacked, 84 um each, 0.096 um
+apart (below), with a 1.08 um halo around the stack, which is 170.26 um, so the
+core has at least 631 rows of 0.27 um (170.37 um). The width follows from the
+area: 20,244 / 170.37 = 118.82 um, which snaps to 118.8 um on the macro grid
+(0.432 um). The core is then 118.8 x 170.37 um (20,240 um^2), a utilization of
+53.0% with the synthesized netlist and an aspect of 1.43. A margin of 2.16 um
+on each side gives a die of 123.12 x 174.69 um (21,507 um^2).
+
+Floorplan
+---------
+
+The four-lane band of raa_enc, laid out as it is, would be about 172 um wide
+and 117 um tall. It is folded into two columns of macros instead, with the
+data running west to east as before:
+
+* an input strip of 5.4 um along the west edge for the 66 input registers and
+  the pin buffers
+* the west column (35.4 um with its halo): the message pair stacked, pins
+  facing east, 27.9 um above the core's south edge, and the index table
+  upright above it, its pins in line with the message pins
+* the channel between the columns, 37.2 um, with both accumulate stages, the
+  assembler, the sequencer and the APB registers
+* the east column (35.4 um with its halo): the intermediate pair stacked over
+  the full height, pins facing west into the channel
+* an output strip of 5.4 um along the east edge
+
+Stacked macros meet on their short edges, which carry no pins, with one halo
+around the stack. The first pin of a long edge lies 0.048 um from a short
+edge, though, and the first route of an exact abutment left the router no
+room for it beside the other macro's obstruction (6 violations, run record
+lanes4-1). The two macros of a stack therefore stand 0.096 um, two M4 tracks,
+apart.
+
+A macro's clock pin lies at the top of its pin edge. The upper macro of each
+pair and the index table are flipped north to south, so that the clock pins
+of each stack meet at its middle, next to the tree in the channel. With every
+clock pin at the top, the upper intermediate macro's lay at the north edge,
+44 um from the nearest tree buffer, and the macros' arrivals spread over 47 ps,
+which took the ``clk`` skew to 78.2 ps. Flipped, the five arrive within 11 ps
+of each other. A flipped macro stands 0.024 um higher than the grid point,
+since its mirrored pin edge would otherwise put its pins between M4 tracks.
+The message pair sits 46.7 um below the core's north edge, which leaves room
+for the index table with its halo (44.2 um).
+
+The rows above and below the message pair (74.6 um in all) were planned for
+the assembler, the sequencer and the APB registers. Placement puts those units
+in the channel instead, next to the message pins and the APB pins, and leaves
+the rows west of the channel nearly empty apart from the input registers and
+spares. The intermediate pair faces west, into the channel, where stage 1
+writes and stage 2 reads, and the placer puts the output register ``out_q``
+in the east strip, next to its pins. The 258 output nets then cross the east
+column on M6, and the adders' results cross it once, with the output
+register's setup and the output ports' 400 ps budget both met with room (run
+record lanes4-1 gives the classes).
+
+Pins
+----
+
+The west edge takes ``clk``, ``rst_n``, ``apb_psel``, ``in_valid``,
+``in_start`` and ``in_data[63:0]``, and the east edge ``out_valid``,
+``out_start`` and ``out_data[255:0]``. The core height less a 6 um gap at the
+centre line is cut into four lane spans, lanes 0 and 1 below the gap and 2 and
+3 above it. Each lane's 16 input bits and 64 output bits are spread evenly
+over its span, bit 0 and lane 0 at the south, and the control pins sit in the
+gap. The 99 north pins and their south twins are raa_enc's. The APB and
+scan-enable pins lie over the channel, from 36% to 64% of the core width
+(44.9 to 78.2 um, a pitch of 0.40 um), because it is the only stretch of the
+north and south edges with rows at mid-height for the feedthrough repeaters.
+The feedthroughs run 175 um on M7 with raa_enc's buffer pattern and window.
+The scan inputs and outputs stand near each sixteenth of the width, as at
+raa_enc.
+
+Power, clock, scan and spares
+-----------------------------
+
+The grid is raa_enc's: M1 and M2 rails, M5 straps at 5.4 um, M6 at 10.8 um,
+M7 at 21.6 um, and M8 and M9 straps at 21.6 um as the supply pins. The static
+drop is analysed with the specification's macro estimates, 17 mW for the five
+macros. The ``clk`` tree is built as at raa_enc, with the macros' clock
+advanced 25 ps over the registers' mean instead of 30. With the clock pins at
+the stacks' middles the macros are the earliest sinks, and at 30 ps the skew
+was 70.1 ps, at the flow's own bound of 70 ps. There are 16 scan chains with
+lockup latches and clock gates on both stages, as at raa_enc. The spare
+groups follow raa_enc's grid of 20 um tiles, with one difference: a unit's own
+group stands at the unit cell nearest the median of its cells, since stage 1's
+control is only six cells at four lanes, and one of them lay 10 um from the
+rest after global placement.
+
 Sign-off
 ========
+
+Release 1.7 is signed off by one release run of the three levels,
+release-16, with ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout
+with an empty build folder; run record release-16 gives its verdicts.
 
 Release 1.6 is signed off by the release run release-15. It ran ``make
 signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit b7659de, which
@@ -1474,8 +1565,11 @@ first as a patch applied by the ECO of release 1.2 and, from commit 81a40b0,
 in ``rtl/`` itself, byte for byte the patched copy. Release 1.3 signs off
 that RTL with the same outline, release 1.4 signs it off again at both
 levels, the speed grade included, and release 1.5 signs off both levels
-again with spare cells in their layouts. Change 5 (release 1.6) is a patch,
-``eco/change2.patch``, applied by make to a copy, and ``rtl/`` stays release
-1.5's, so that make rebuilds release 1.5's databases for the metal-only fix.
+again with spare cells in their layouts. Change 5 (release 1.6) was a patch,
+``eco/change2.patch``, applied by make to a copy, so that make rebuilt release
+1.5's databases for the metal-only fix. From commit 724cfb2 (release 1.7) that
+patch is in ``rtl/`` and ``tb/`` byte for byte, and the four-lane level's
+outline joined the frozen design once derived from its first synthesis
+(section Four-lane derivative raa_enc_lanes4).
 A later change to the RTL needs a reason from a run record, a review or a
 failing test.
