@@ -7,7 +7,7 @@ PINS_REFERENCE_raa_enc_fast := checks/pins.reference.tsv
 PINS_REFERENCE_raa_enc_lanes4 := checks/pins.raa_enc_lanes4.tsv
 PINS_SOURCE_raa_enc := release 1.2
 PINS_SOURCE_raa_enc_fast := release 1.2
-PINS_SOURCE_raa_enc_lanes4 := raa_enc_lanes4's first routed views
+PINS_SOURCE_raa_enc_lanes4 := raa_enc_lanes4's routed views of trial route-l6
 
 PINS_LEF ?= $(VIEWS)/$(DESIGN).lef
 PINS_ORDER ?= $(VIEWS)/$(DESIGN).pins
