@@ -555,9 +555,9 @@ results are pending release-16.
      - One rule: stacked macros meet on their short edges, which carry no
        pins, with one halo around the stack. The east column is then
        170.2 um and the core at least 631 rows (170.37 um). As built, the
-       two macros of a stack stand 0.096 um (two M4 tracks) apart, since the
+       two macros of a stack stand 0.12 um (2.5 M4 pitches) apart, since the
        first route of an exact abutment left the corner pins beside the
-       shared edge without spacing, and the east column is 170.26 um. The
+       shared edge without spacing, and the east column is 170.28 um. The
        message pair is placed with 44.2 um free on the index table's side
        (46.7 um on the north side as built).
      - check-floorplan (macro orientation and keep-outs), and *raa_enc

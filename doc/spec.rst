@@ -1405,8 +1405,8 @@ Outline
 
 The outline was derived once, from that synthesis, and stands. At 53%
 utilization the core needs 10,729.4 / 0.53 = 20,244 um^2. The east column sets
-the height. It holds the two intermediate macros stacked, 84 um each, 0.096 um
-apart (below), with a 1.08 um halo around the stack, which is 170.26 um, so the
+the height. It holds the two intermediate macros stacked, 84 um each, 0.12 um
+apart (below), with a 1.08 um halo around the stack, which is 170.28 um, so the
 core has at least 631 rows of 0.27 um (170.37 um). The width follows from the
 area: 20,244 / 170.37 = 118.82 um, which snaps to 118.8 um on the macro grid
 (0.432 um). The core is then 118.8 x 170.37 um (20,240 um^2), a utilization of
@@ -1435,17 +1435,17 @@ Stacked macros meet on their short edges, which carry no pins, with one halo
 around the stack. The first pin of a long edge lies 0.048 um from a short
 edge, though, and the first route of an exact abutment left the router no
 room for it beside the other macro's obstruction (6 violations, run record
-lanes4-1). The two macros of a stack therefore stand 0.096 um, two M4 tracks,
-apart.
+lanes4-1). The two macros of a stack therefore stand 0.12 um apart.
 
 A macro's clock pin lies at the top of its pin edge. The upper macro of each
 pair and the index table are flipped north to south, so that the clock pins
 of each stack meet at its middle, next to the tree in the channel. With every
 clock pin at the top, the upper intermediate macro's lay at the north edge,
 44 um from the nearest tree buffer, and the macros' arrivals spread over 47 ps,
-which took the ``clk`` skew to 78.2 ps. Flipped, the five arrive within 11 ps
-of each other. A flipped macro stands 0.024 um higher than the grid point,
-since its mirrored pin edge would otherwise put its pins between M4 tracks.
+which took the ``clk`` skew to 78.2 ps. Flipped, the five arrive within 14 ps
+of each other. A flipped macro stands 0.024 um above a grid point, since its
+mirrored pin edge would otherwise put its pins between M4 tracks, and the gap
+of 0.12 um (2.5 M4 pitches) keeps the upper macro of a stack there.
 The message pair sits 46.7 um below the core's north edge, which leaves room
 for the index table with its halo (44.2 um).
 

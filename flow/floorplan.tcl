@@ -76,13 +76,11 @@ proc place_macro_at {inst x y orientation} {
 # The macro placer refuses a macro within its spacing of another, so
 # stacked macros are set in the database directly.
 # A macro flipped north to south has its pins half an M4 pitch off the
-# tracks at a grid point, so it stands 0.024 um higher.
+# tracks at a grid point, so it stands 0.024 um above one.
 proc place_macro_stacked {inst x y orientation} {
   global macro_grid_x macro_grid_y
-  set y [snap $y $macro_grid_y]
-  if {$orientation in {MX R180}} {
-    set y [expr {$y + 0.024}]
-  }
+  set offset [expr {$orientation in {MX R180} ? 0.024 : 0.0}]
+  set y [expr {[snap [expr {$y - $offset}] $macro_grid_y] + $offset}]
   $inst setOrient $orientation
   $inst setLocation [ord::microns_to_dbu [snap $x $macro_grid_x]] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
@@ -177,7 +175,7 @@ if {$floorplan_style eq "bands"} {
   # pins facing the channel in line with the message pins, where stage 1
   # reaches all three, and its clock pin at its south end.
   set index_x [snap_down [expr {$message_east - $index_width}] $macro_grid_x]
-  set index_y [snap_up [expr {$message_top + 2 * $macro_halo}] $macro_grid_y]
+  set index_y [expr {$message_top + 2 * $macro_halo}]
   place_macro_stacked $index_inst $index_x $index_y R180
 }
 

@@ -756,3 +756,22 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,924
      - 28,436
      - `release-15 <release-15.rst>`_
+   * - lanes4-1
+     - 204721c to 39d4f12
+     - raa_enc_lanes4's first layouts, to GDS and views, six trials: an exact
+       abutment of stacked macros left 6 router violations (l1); the upper
+       intermediate macro's clock pin at the north edge took the skew to
+       78.2 ps (l2); flipped upper macros, skew 70.1 ps, and the APB window
+       missed with the forwarded pclk at 101.8 ps (l3); a 25 ps macro clock
+       advance, skew 50.0 ps, a spare unit group outside its unit (l4); the
+       pclk's long nets on M5 again, window missed (l5); the pclk pins
+       between M7 straps, every check but the stack gap's setting passing
+       (l6); this row gives l6
+     - +15.5
+     - 0
+     - +6.0
+     - 2 (global route)
+     - 0
+     - 2,312
+     - 15,629
+     - `lanes4-1 <lanes4-1.rst>`_

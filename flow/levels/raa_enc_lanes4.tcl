@@ -40,10 +40,11 @@ set output_strip 5.4
 set message_stack_offset 27.864
 set macro_grid_y 0.048
 
-# Stacked macros stand two M4 tracks apart, so that the pins beside the
-# shared edge keep their spacing to the other macro (route-l1). The east
-# column is then 170.26 um with its halo, inside the 170.37 um core.
-set macro_stack_gap 0.096
+# Stacked macros stand 0.12 um apart, so that the pins beside the shared
+# edge keep their spacing to the other macro (route-l1). The upper one is
+# flipped, and 2.5 M4 pitches keep its pins on track. The east column is
+# then 170.28 um with its halo, inside the 170.37 um core.
+set macro_stack_gap 0.12
 
 # APB and scan-enable pins over the channel, the only stretch of the north
 # and south edges with rows at mid-height for the feedthrough repeaters
