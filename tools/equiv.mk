@@ -5,8 +5,8 @@
 EQUIV_DIR ?= build/equiv$(LEVEL_SUFFIX)
 EQUIV_FLOW_DIR = $(or $(BUILD_DIR),build/flow)
 EQUIV_FILELIST = $(or $(RTL_FILELIST),rtl/files.f)
-EQUIV_RTL_LISTED := $(shell sed -e 's://.*::' -e 's:#.*::' $(EQUIV_FILELIST) 2>/dev/null)
-EQUIV_RTL := $(foreach file,$(EQUIV_RTL_LISTED),$(if $(wildcard $(file)),$(file),$(dir $(EQUIV_FILELIST))$(file)))
+EQUIV_RTL_LISTED = $(shell sed -e 's://.*::' -e 's:#.*::' $(EQUIV_FILELIST) 2>/dev/null)
+EQUIV_RTL = $(foreach file,$(EQUIV_RTL_LISTED),$(if $(wildcard $(file)),$(file),$(dir $(EQUIV_FILELIST))$(file)))
 EQUIV_TOP = $(or $(DESIGN),raa_enc)
 # the database whose netlist is compared, and the libraries of its cells
 EQUIV_DB ?= $(EQUIV_FLOW_DIR)/4_1_global_place.odb
