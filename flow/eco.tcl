@@ -54,6 +54,51 @@ refresh_timing
 repair_timing -hold -hold_margin $eco_hold_margin
 restore_macro_pins $exempt
 
+# Hold cells that the tree stage and global route put in on estimates and
+# that the extracted layout no longer needs come out, one at a time, the
+# one with the most hold slack first, where the slack through it less its
+# own delay at FF stays above the margin. The macro pins' planned cells and
+# the feedthrough pads stay. In the re-layout of release 1.7, 948 of
+# raa_enc's 1,468 such cells had over 30 ps of hold slack at FF.
+proc recover_hold_cells {margin} {
+  global hold_corner
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && ![string match hold_macro* $name] && ![$inst isDoNotTouch]} {
+      lappend candidates [list $name [get_property [get_pins $name/Y] slack_min]]
+    }
+  }
+  set removed {}
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [get_pins $name/Y]
+    set slack [get_property $output slack_min]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+    if {$slack - $delay < $margin} {
+      continue
+    }
+    set driver [[$inst findITerm A] getNet]
+    set driver_inst ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_inst [[$iterm getInst] getName]
+      }
+    }
+    remove_buffers $name
+    lappend removed [list $name $driver_inst]
+  }
+  return $removed
+}
+set recovered [recover_hold_cells $hold_recovery_margin]
+refresh_timing
+puts "eco: [llength $recovered] hold cells taken out, hold [format %.1f [sta::worst_slack -min]] ps"
+
 # Spare setup slack goes back to power: the repairs size cells up on
 # paths that meet, which took back more power than the macro pins' cells
 # saved (the input registers' flops to x4 in release-10). Only here is
@@ -69,6 +114,14 @@ set touched {}
 dict for {name state} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
     lappend touched $name
+  }
+}
+# The driver of a hold cell taken out now drives its loads, so its nets
+# are routed again too.
+foreach entry $recovered {
+  set driver [lindex $entry 1]
+  if {$driver ne "" && [$block findInst $driver] ne "NULL" && [lsearch -exact $touched $driver] < 0} {
+    lappend touched $driver
   }
 }
 set removed 0
@@ -124,8 +177,8 @@ save_stage $eco_to
 
 time_extracted $build_dir/$eco_to.spef
 write_stage_reports $eco_to
-set extra [format "before repair setup %.1f hold %.1f (%s) | %d feedthrough cells to SLVT, feedthrough pads %d added %d removed, %d bits outside the window as estimated | macro hold: %s | %d cells touched, %d nets rerouted | router violations %s" \
-  $before_wns $before_hold $parasitics $slvt_swapped $pads_added $pads_removed [llength $pads_outside] $macro_line [llength $touched] [dict size $nets] $violations]
+set extra [format "before repair setup %.1f hold %.1f (%s) | %d feedthrough cells to SLVT, feedthrough pads %d added %d removed, %d bits outside the window as estimated | macro hold: %s | %d hold cells taken out | %d cells touched, %d nets rerouted | router violations %s" \
+  $before_wns $before_hold $parasitics $slvt_swapped $pads_added $pads_removed [llength $pads_outside] $macro_line [llength $recovered] [llength $touched] [dict size $nets] $violations]
 write_stage_summary $eco_to "setup margin $eco_setup_margin hold margin $eco_hold_margin" $extra
 if {$violations != 0} {
   puts "Error: the ECO's detailed route ends with $violations violations, see $build_dir/$eco_to.drc.rpt"

@@ -198,3 +198,7 @@ set antenna_diode          ""
 # feedthroughs 6 ps slower than ours, so setup keeps 10 ps in hand.
 set eco_setup_margin 10.0
 set eco_hold_margin  0.0
+# A hold cell comes out in the ECO only where its path keeps this much hold
+# slack at FF without it; sign-off's extraction read hold up to 7.8 ps
+# worse than the router's at the macro pins, and this stays above that.
+set hold_recovery_margin 15.0
