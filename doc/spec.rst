@@ -1080,6 +1080,17 @@ side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
 logic, the plan put the block at 90 to 110 mW at TT, about 160 mA from each
 rail.
 
+The general hold repair runs at the clock tree and at global route on
+estimates, and on raa_enc's re-layout of release 1.7 948 of its 1,468 cells
+kept over 30 ps of hold slack at FF once the wires were extracted, which took
+the hold cells of registers outside the APB cone to 878, over release 1.2's
+833 (release-16a). From release 1.7 the first ECO round takes such cells out
+again, one at a time, the one with the most slack first, wherever the path
+through it keeps 15 ps of hold slack at FF without its delay
+(``hold_recovery_margin``). The macro pins' planned cells and the feedthrough
+pads stay. On the same layout 470 came out, hold stayed at +4.2 ps and the
+class fell to 707.
+
 The release run (release-12) measured 65.37 mW at TT on the testbench
 workload, 58.48 mW of it in the macros, so 6.89 mW in the logic, against
 65.44 mW and 6.96 mW in release 1.2. The hold cells draw 0.24 mW less. The
