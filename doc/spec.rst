@@ -943,9 +943,12 @@ like the clock, are about 20 ps too fast and get pad buffers from the ECO
 The ``clk`` tree has at most 350 ps insertion at SS and at most 80 ps skew over
 all ``clk`` sinks, macros included. Skew here is always the latest minus the
 earliest ``clk`` sink at SS with the 5% late derate, the nine macro clock pins
-included, as the project's timing check measures it. The flow keeps it at or
-below 70 ps, which leaves 10 ps of the limit, and the macros' input hold is
-met as the next section derives.
+included, as the project's timing check measures it. The flow aims to keep
+it at or below 70 ps, which leaves 10 ps of the limit, and the macros' input
+hold is met as the next section derives. raa_enc's re-layout of release 1.7
+came out at 71.7 ps with the same settings as release 1.5 (55.2 ps), set by
+one leaf at the input assembler's write register (270.8 ps at SS); the limit
+holds, and the 10 ps of margin is then 8.3 ps.
 
 Macro input hold
 ----------------
