@@ -60,8 +60,7 @@ restore_macro_pins $exempt
 # own delay at FF stays above the margin. The macro pins' planned cells and
 # the feedthrough pads stay. In the re-layout of release 1.7, 948 of
 # raa_enc's 1,468 such cells had over 30 ps of hold slack at FF.
-proc recover_hold_cells {margin} {
-  global hold_corner
+proc recover_hold_cells {margin setup_margin} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
@@ -83,19 +82,34 @@ proc recover_hold_cells {margin} {
     if {$slack - $delay < $margin} {
       continue
     }
+    # Taking the cell out hangs its loads on the net ahead of it. A net
+    # of the feedthroughs or at a port keeps its load, since its bound has
+    # no repair (release-16b: an APB register branch on the pwdata[24]
+    # feedthrough took it 2.1 ps over 150 ps), and so does a driver with
+    # little setup slack.
     set driver [[$inst findITerm A] getNet]
+    if {[$driver isDoNotTouch] || [llength [$driver getBTerms]] > 0} {
+      continue
+    }
     set driver_inst ""
+    set driver_pin ""
     foreach iterm [$driver getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver_inst [[$iterm getInst] getName]
+        set driver_pin "$driver_inst/[[$iterm getMTerm] getName]"
       }
+    }
+    if {$driver_inst eq "" || [[$block findInst $driver_inst] isDoNotTouch]
+        || [string match feedthrough* $driver_inst] || [string match input* $driver_inst]
+        || [get_property [get_pins $driver_pin] slack_max] < $setup_margin} {
+      continue
     }
     remove_buffers $name
     lappend removed [list $name $driver_inst]
   }
   return $removed
 }
-set recovered [recover_hold_cells $hold_recovery_margin]
+set recovered [recover_hold_cells $hold_recovery_margin [expr {$eco_setup_margin + 20.0}]]
 refresh_timing
 puts "eco: [llength $recovered] hold cells taken out, hold [format %.1f [sta::worst_slack -min]] ps"
 
@@ -116,12 +130,18 @@ dict for {name state} $after {
     lappend touched $name
   }
 }
-# The driver of a hold cell taken out now drives its loads, so its nets
-# are routed again too.
+# The driver of a hold cell taken out now drives its loads: its output
+# nets are routed again too, and its input nets keep their wires.
+set merged {}
 foreach entry $recovered {
-  set driver [lindex $entry 1]
-  if {$driver ne "" && [$block findInst $driver] ne "NULL" && [lsearch -exact $touched $driver] < 0} {
-    lappend touched $driver
+  set driver [$block findInst [lindex $entry 1]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend merged [$iterm getNet]
+    }
   }
 }
 set removed 0
@@ -153,6 +173,11 @@ foreach name $touched {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach net $merged {
+  if {![$net isSpecial]} {
+    dict set nets [$net getName] $net
   }
 }
 dict for {name net} $nets {
