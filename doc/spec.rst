@@ -1091,8 +1091,13 @@ the hold cells of registers outside the APB cone to 878, over release 1.2's
 again, one at a time, the one with the most slack first, wherever the path
 through it keeps 15 ps of hold slack at FF without its delay
 (``hold_recovery_margin``). The macro pins' planned cells and the feedthrough
-pads stay. On the same layout 470 came out, hold stayed at +4.2 ps and the
-class fell to 707.
+pads stay, no cell comes out behind a feedthrough, a port or a fixed net or
+behind a driver with less than 30 ps of setup slack, and only the driver's
+output net is routed again. A first version also rerouted the driver's input
+net, which laid an APB feedthrough's long net again with a detour and read
+2.1 ps over its 150 ps bound in sign-off (release-16b). The recovery took out
+470 cells at raa_enc, 373 at raa_enc_fast and 264 at raa_enc_lanes4, and
+raa_enc's other-register class fell to 714.
 
 The release run (release-12) measured 65.37 mW at TT on the testbench
 workload, 58.48 mW of it in the macros, so 6.89 mW in the logic, against
