@@ -395,6 +395,9 @@ FORCE:
 # the four-lane level's bench copy against its generator
 include tb/bench.mk
 
+# the four-lane draw's survivors: a proof and a fault run
+include tests/formal/mutants_lanes4.mk
+
 
 # One level against release 1.6 (release-15's run), after this level's
 # release checks: path classes, sign-off figures, spares and the select need

@@ -70,6 +70,12 @@ source tests/ci_lanes4.sh
 group_proofs() {
   # the draw's surviving mutant, proved invisible at its unit's ports
   step mutant_proof make mutant-proof
+
+  # the four-lane draw's survivors: one proved invisible, the other caught
+  # by the APB reset testbench, which must fail on it
+  step mutant_proof_lanes4 make mutant-proof-lanes4 MUTANTS_LANES4_OUT=build/ci/mutants_lanes4
+  step apb_reset bash tb/run_apb_reset.sh
+  step apb_reset_mutant bash tb/run_apb_reset.sh --mutant
 }
 
 # $1 level: its steps and logs take the level's suffix (none for raa_enc)
