@@ -91,6 +91,21 @@ proc recover_hold_cells {margin setup_margin} {
     if {[$driver isDoNotTouch] || [llength [$driver getBTerms]] > 0} {
       continue
     }
+    # Only paths between registers give their hold back. Paths from the
+    # inputs keep their cells, since the chip builds on the block's hold
+    # at its pins: the select's padding (as if it changed 60 ps early)
+    # went down to the 15 ps margin in release-16c, and the bottom copy's
+    # select need rose from 1.8 to 76.6 ps at SS.
+    set from_port 0
+    foreach start [get_fanin -to [get_pins $name/A] -startpoints_only -flat] {
+      if {[get_property $start is_port] && [get_name $start] ni {clk apb_pclk_i}} {
+        set from_port 1
+        break
+      }
+    }
+    if {$from_port} {
+      continue
+    }
     set driver_inst ""
     set driver_pin ""
     foreach iterm [$driver getITerms] {
