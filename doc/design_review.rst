@@ -37,8 +37,7 @@ every level, both levels laid out again from it, and the four-lane derivative
 raa_enc_lanes4) was reviewed from the requirements, the plan, the locked
 limits, sign-off's help and the kit's macro views, and added D1 to D4,
 covered in the release 1.7 run (release-16). The review found no serious
-fault, and apart from these four minor ones it found the change sound. Their
-results are pending release-16.
+fault, and apart from these four minor ones it found the change sound.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +524,7 @@ results are pending release-16.
        project's numbering) and states that the model does not change, since
        it has no APB registers. The lock holds the rolled-in RTL and bench.
      - Sign-off lock, design and bench at every level, and the bench's APB
-       cases for ``APB_STATUS`` and ``CONFIG``. Pending release-16.
+       cases for ``APB_STATUS`` and ``CONFIG``. In release-16 sign-off's lock, design and bench passed at all three levels (16 of 16 bench items each). Passing.
    * - D2
      - The plan let the core grow in width if the channel was congested. A
        10 um growth gives about 23,400 um^2 of core against about
@@ -537,14 +536,14 @@ results are pending release-16.
        derived, with strips of 5.4 um). Under congestion the strips and the
        control rows give way, not the 53%.
      - check-floorplan on the level's placed design (utilization, aspect
-       and keep-outs), and the congestion map at global route in run record
-       release-16. Pending release-16.
+       and keep-outs), and the global router's overflow and the layout
+       picture in run record lanes4-1. In release-16 check-floorplan held raa_enc_lanes4 at 0.530 synthesized utilization and an aspect of 1.419 with no cell in a halo, and routing ended with 0 violations after 2 to 7 edges of global-route overflow at the message pins in each trial. Passing.
    * - D3
      - The plan ran the derivative's mutants in CI only if time allowed.
      - minor
      - The derivative's mutants run in CI on every landing. The levels' steps
        run side by side to keep CI near 20 minutes.
-     - CI on every landing. Pending release-16.
+     - CI on every landing. CI passed in 335 s at commit 9cfb5ab with the level's mutants (29 of 30 caught). Passing.
    * - D4
      - Halos were counted two ways. The message pair abutted (95.8 um) and
        the intermediate pair had a halo around each macro (172.3 um), which
@@ -561,7 +560,8 @@ results are pending release-16.
        message pair is placed with 44.2 um free on the index table's side
        (46.7 um on the north side as built).
      - check-floorplan (macro orientation and keep-outs), and *raa_enc
-       specification*, section Floorplan. Pending release-16.
+       specification*, section Four-lane derivative raa_enc_lanes4.
+       In release-16 check-floorplan passed the macro facing, the stacks 0.12 um apart and the index table north of the message pair. Passing.
 
 The change 3 review did not check whether a 5.4 um M6 pitch fits over the
 intermediate macros, the scan enable tree timed at the functional period in

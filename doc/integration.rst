@@ -8,8 +8,9 @@ Copies in a stack abut directly, with no routing between them at the top level.
 The ports and registers are given in *raa_enc interface*, and the floorplan and
 pin plan in *raa_enc specification*, section Floorplan. The figures below are
 raa_enc's from the release run release-14 (release 1.5) unless another run is
-named. Release 1.6's fixed layouts (release-15) keep them, as section Release
-1.6 says, and section Choosing a level gives the speed grade raa_enc_fast.
+named. Section Release 1.7 gives what release 1.7 changes, section Choosing a
+level the speed grade raa_enc_fast, and section Four-lane derivative the level
+raa_enc_lanes4 for a smaller chip.
 
 Hand-off
 ========
@@ -126,10 +127,11 @@ A metal-only fix starts from the routed database of the release. The fix
 takes its inputs off the group's tie net, wires them and the spare's output
 into the logic, and routes only the touched nets again, in a scratch session
 in which every other net is held as special wiring, so that no other wire
-moves (``flow/fix.tcl``). The cells stay where they are. A spare flop keeps
-its clock, so a fix needs no change to the clock tree. The fixed block then
-goes through sign-off again against the released database's base layers.
-Release 1.6 is such a fix (section Release 1.6).
+moves. The cells stay where they are. A spare flop keeps its clock, so a fix
+needs no change to the clock tree. The fixed block then goes through sign-off
+again against the released database's base layers. Release 1.6 was such a
+fix; its scripts rebuild from its own commit, b7659de, and release 1.7 has
+its change in the RTL (section Release 1.7).
 
 At the chip a metal-only fix changes the block's GDS in metal and via
 layers only, so the base masks of all 16 copies stay. The LEF, pin order, pin
@@ -141,40 +143,59 @@ changes logic in a scan flop's cone, or puts a spare flop into use, changes
 the scan patterns, which must then be generated again. A spare flop put into
 use stays off the chains unless the fix stitches it in.
 
-Release 1.6
+Release 1.7
 ===========
 
-Release 1.6 is release 1.5 with one functional fix made in metal alone at
-both levels: a write to ``APB_STATUS`` or ``CONFIG`` still has no effect but
-ends with ``PSLVERR``, without a wait state, and ``CONFIG.REVISION`` reads 2
-(``CONFIG`` is ``0x0100_4028`` at LANES = 8). Reads of both registers, writes
-to ``CTRL`` and every other address answer as before (*raa_enc interface*,
-Register map). At the chip:
+Release 1.7 makes the function of release 1.6 the function of every level.
+A write to ``APB_STATUS`` or ``CONFIG`` has no effect and ends with
+``PSLVERR``, and ``CONFIG.REVISION`` reads 2 (*raa_enc interface*, Register
+map). Release 1.6 made that change in metal alone on release 1.5's layouts;
+release 1.7 has it in the RTL, and raa_enc and raa_enc_fast are laid out
+again from it with release 1.5's floorplan, pins, pin order and shapes, die,
+M8 and M9 straps and spare grid. At the chip:
 
-* **Masks.** Only the metal and via layers M1 to M4 and V1 to V3 change, where
-  10 nets were routed again at each level. The base layers (cells, wells,
-  diffusion, gate and the cells' own shapes) and M5 to M9 with V4 to V8 are
-  release 1.5's, which sign-off's frozen check holds.
-* **Views.** The LEF is release 1.5's byte for byte, and the pins, pin order,
-  outline and supply straps are unchanged. The netlist, SPEF, Liberty views,
-  SDC and spare list come from the fixed database and replace release 1.5's
-  as a set. The spare list marks the two spares that the fix uses as
-  ``used``.
-* **Software.** ``REVISION`` = 2 tells release 1.6 from release 1.5, and a
-  driver that checks ``PSLVERR`` now hears of a write that went to a
-  read-only register (section Programming).
-* **Scan.** The chains and their order are unchanged, but the capture logic
-  of three ``pclk`` flops changed, so the chip's scan patterns must be made
-  again from release 1.6's netlist.
-* **Timing.** The select's need down a stack does not rise (raa_enc's bottom
-  copy 1.8 ps at SS and 65.2 ps at FF, raa_enc_fast's -11.3 and 59.2 ps), the
-  feedthrough window and the clock tree are release 1.5's, and the fix's own
-  registers keep more than 50 ps of hold at FF.
+* **Views.** The LEF's pins, pin order, outline and supply straps are release
+  1.6's, which the project's pin table check holds. Everything below M8 is
+  new, and the GDS, netlist, SPEF, Liberty views, SDC and spare list replace
+  release 1.6's as a set. Every spare is free again.
+* **Software.** Nothing changes from release 1.6: ``REVISION`` stays 2.
+* **Scan.** The chains are stitched again from the new netlists, so the
+  chip's scan patterns must be made again at every level.
+* **Timing.** The forwarded ``pclk`` lags by the same 59.4 ps a copy at FF.
+  The select's need at the bottom copy changes as the table below gives
+  (flat timing of four copies, from the top copy's ``pclk`` edge). Each
+  copy's own need is set by the flow's padding of the select paths against a
+  select 60 ps early, and the re-layout's hold repair left less delay above
+  that bound than release 1.6's layouts had: at raa_enc the select reaches
+  the ready register through 19 hold cells where release 1.6's path to the
+  error response had 20, 15 ps faster at FF. A chip decoder built to release
+  1.6's figures must hold the select 17.5 ps longer at SS and 11.0 ps longer
+  at FF for raa_enc, and 1.8 and 5.2 ps longer for raa_enc_fast (run record
+  release-16).
 
-The fixed layouts are built by ``make signoff`` from release 1.5's databases
-into ``build/eco2/flow`` and ``build/eco2/flow_fast``, with their views in
-``views/`` there. Release 1.5's views stay in ``build/flow/views`` and
-``build/flow_fast/views``.
+.. list-table:: Select held after the top copy's pclk edge, bottom copy of four (ps)
+   :header-rows: 1
+
+   * - level
+     - release 1.6, SS
+     - release 1.6, FF
+     - release 1.7, SS
+     - release 1.7, FF
+   * - raa_enc
+     - 1.8
+     - 65.2
+     - 19.3
+     - 76.2
+   * - raa_enc_fast
+     - -11.3
+     - 59.2
+     - -9.5
+     - 64.4
+   * - raa_enc_lanes4
+     - n/a
+     - n/a
+     - -0.6
+     - 51.2
 
 Choosing a level
 ================
@@ -202,6 +223,82 @@ The scan enable must settle before the block captures. The fast level's flow
 times ``scan_en_i`` to ``clk`` with its 416.5 ps input budget plus a bound of
 1 ns, so the chip must not change ``scan_en_i`` closer than that to a
 ``clk`` edge at which the block captures. Shift at 100 MHz gives 10 ns.
+
+Four-lane derivative
+====================
+
+raa_enc_lanes4 is the block at four lanes for a chip that needs half the
+throughput: four rows per group on a 64-bit input stream, 256 bits out per
+cycle, one group every 256 cycles at the same fixed latency of 522 cycles,
+with five macros in its own outline. Its module and the LEF macro and GDS top
+cell are named ``raa_enc_lanes4``. The chip arrays it as it arrays raa_enc, in
+north-south stacks of abutted copies between the stager and the hasher, and
+every rule of these notes on clocks, resets, stacks, feedthroughs, scan and
+programming holds for it as written. ``make views LEVEL=raa_enc_lanes4``
+builds its views into ``build/flow_lanes4/views/``, named as in the table of
+section Hand-off with ``raa_enc_lanes4`` in place of ``raa_enc``.
+
+.. list-table:: What differs from raa_enc
+   :header-rows: 1
+
+   * - item
+     - raa_enc
+     - raa_enc_lanes4
+   * - die
+     - 171.936 x 237.6 um
+     - 123.12 x 174.69 um (21,508 um^2)
+   * - streams
+     - ``in_data[127:0]``, ``out_data[511:0]``
+     - ``in_data[63:0]``, ``out_data[255:0]``
+   * - west pins
+     - 133
+     - 69: ``clk``, ``rst_n``, ``apb_psel``, ``in_valid``, ``in_start`` and
+       ``in_data``, bit 0 at the south, each lane's 16 bits over one of four
+       spans, the control pins in a 6 um gap at the centre line
+   * - east pins
+     - 514
+     - 258: ``out_valid``, ``out_start`` and ``out_data``, lane 0 at the
+       south over the input lanes' spans
+   * - north and south pins
+     - 99 pairs over 18% to 82% of the width
+     - the same 99 pairs, the APB and scan-enable pins over 36% to 64% of
+       the width (x 44.9 to 78.2 um), ``apb_pclk_i`` and ``apb_pclk_o`` near
+       the middle at x 66.78 um, the scan pins near each sixteenth
+   * - ``CONFIG``
+     - ``0x0100_4028``
+     - ``0x0100_4024``
+   * - macros
+     - nine
+     - five: two ``fakeram7_64x256``, two ``fakeram7_256x256``, one
+       ``fakeram7_256x32``
+   * - registers on the 16 scan chains
+     - 4,328, chains of 270 or 271
+     - 2,424, chains of 151 or 152, the 92 ``pclk`` flops in chain 7
+   * - M9 supply straps (left edge, 1.6 um wide, y 2.151 to 172.539 um)
+     - eight a rail
+     - VDD at x = 17.56, 39.16, 60.76, 82.36 and 103.96 um, VSS at 6.76,
+       28.36, 49.96, 71.56, 93.16 and 114.76 um; M8 as at raa_enc
+   * - forwarded ``pclk``, a copy's lag inside a stack
+     - 81.0 ps at SS, 59.5 ps at FF
+     - about 70 ps at SS, 50 ps at FF (the bottom copy's ``apb_pclk_o``
+       286.6 ps after the top copy's ``apb_pclk_i`` at SS)
+   * - ``clk`` insertion and skew at SS
+     - 258.4 and 55.2 ps (release-14)
+     - 219.3 and 48.6 ps (release-16)
+
+The APB feedthroughs run 175 um from pin to pin instead of 238 um, with the
+same buffer pattern and the same window: each bit is slower than the
+forwarded ``pclk`` by at least 8 ps and at most 150 ps from pin to pin at SS,
+so a stack of raa_enc_lanes4 copies composes as one of raa_enc copies does.
+The chip must not mix the two levels in one stack, since their pins do not
+meet. The power pins are the M9 straps above, and the chip feeds every one
+of them from its grid. The block draws 35.1 mW at TT on the testbench's
+workload, of which 17 mW are the specification's estimates for the five
+macros, and its static drop is 1.81% of the 2% budget on VSS (1.21% on
+VDD) with ideal supplies
+at its M9 straps, so the chip's grid may drop at most 0.19% (about 1.3 mV)
+to them. The
+scan patterns are the level's own.
 
 Clocks
 ======
@@ -496,6 +593,14 @@ a write meant for ``CTRL`` or a core-side register that went to one of them.
 
 Sign-off
 ========
+
+Release 1.7 comes from the release run release-16, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6ecf03d beside the
+project's folder, which signed off raa_enc, raa_enc_fast and raa_enc_lanes4
+with SIGNOFF PASS and every project check passing at each (run record
+release-16; the README gives the figures). raa_enc has setup slack of
++3.2 ps at SS at a feedthrough bound and hold slack of +4.5 ps at FF,
+raa_enc_fast +2.6 and +3.6 ps, and raa_enc_lanes4 +9.5 and +4.6 ps.
 
 Release 1.6 comes from the release run release-15, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of commit b7659de. It rebuilt

@@ -947,8 +947,8 @@ included, as the project's timing check measures it. The flow aims to keep
 it at or below 70 ps, which leaves 10 ps of the limit, and the macros' input
 hold is met as the next section derives. raa_enc's re-layout of release 1.7
 came out at 71.7 ps with the same settings as release 1.5 (55.2 ps), set by
-one leaf at the input assembler's write register (270.8 ps at SS); the limit
-holds, and the 10 ps of margin is then 8.3 ps.
+one leaf at the input assembler's write register (270.3 ps at SS, release-16);
+the limit holds, and the 10 ps of margin is then 8.3 ps.
 
 Macro input hold
 ----------------
@@ -1087,17 +1087,20 @@ The general hold repair runs at the clock tree and at global route on
 estimates, and on raa_enc's re-layout of release 1.7 948 of its 1,468 cells
 kept over 30 ps of hold slack at FF once the wires were extracted, which took
 the hold cells of registers outside the APB cone to 878, over release 1.2's
-833 (release-16a). From release 1.7 the first ECO round takes such cells out
+833 (release-16a). From release 1.7 each ECO round takes such cells out
 again, one at a time, the one with the most slack first, wherever the path
 through it keeps 15 ps of hold slack at FF without its delay
-(``hold_recovery_margin``). The macro pins' planned cells and the feedthrough
-pads stay, no cell comes out behind a feedthrough, a port or a fixed net or
-behind a driver with less than 30 ps of setup slack, and only the driver's
-output net is routed again. A first version also rerouted the driver's input
-net, which laid an APB feedthrough's long net again with a detour and read
-2.1 ps over its 150 ps bound in sign-off (release-16b). The recovery took out
-470 cells at raa_enc, 373 at raa_enc_fast and 264 at raa_enc_lanes4, and
-raa_enc's other-register class fell to 714.
+(``hold_recovery_margin``). Only cells between registers come out: a cell
+with an input port in its fan-in stays, and so do the macro pins' planned
+cells, the feedthrough pads, and cells behind a fixed net or behind a driver
+with less than 30 ps of setup slack. Only the driver's output net is routed
+again. Two earlier versions failed on raa_enc. Taking cells from every path
+padded the select less, and the bottom copy's select need rose from 1.8 to
+76.6 ps at SS (release-16c); rerouting the driver's input nets laid an APB
+feedthrough's long net again with a detour, 2.1 ps over its 150 ps bound
+(release-16b). In release-16 the two rounds took out 90 cells at raa_enc, 92
+at raa_enc_fast and 71 at raa_enc_lanes4, and raa_enc's other-register class
+read 800.
 
 The release run (release-12) measured 65.37 mW at TT on the testbench
 workload, 58.48 mW of it in the macros, so 6.89 mW in the logic, against
@@ -1400,7 +1403,7 @@ synthesized, and about 16,000 placed. The first synthesis (the level's flow
 synthesis, with the five macros as boxes) gave fewer cells and less area,
 and the plan is corrected to it.
 
-.. list-table:: Size of raa_enc_lanes4 (first synthesis and run record lanes4-1)
+.. list-table:: Size of raa_enc_lanes4 (first synthesis, and release-16 for the placed cells)
    :header-rows: 1
 
    * - figure
@@ -1414,7 +1417,7 @@ and the plan is corrected to it.
    * - macros
      - five, 9,049.3 um^2
    * - placed cells after routing (taps, end caps and fill apart)
-     - about 15,300 (see the run record)
+     - 15,561 (release-16)
 
 Utilization counts the cells by their outlines, as for raa_enc, so the
 synthesized cells and macros take 10,729.4 um^2.

@@ -775,3 +775,58 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 2,312
      - 15,629
      - `lanes4-1 <lanes4-1.rst>`_
+   * - release-16a
+     - 0d94e54
+     - release run, stopped after raa_enc: SIGNOFF PASS, but the project
+       checks failed the hold cells of registers outside the APB cone, 878
+       against release 1.2's 833; the ECO then took unneeded hold cells out
+     - +4.7
+     - 0
+     - +4.5
+     - n/a
+     - 0
+     - 3,948
+     - n/a
+     - `release-16 <release-16.rst>`_
+   * - release-16b
+     - e78aabb
+     - release run, stopped after raa_enc: SIGNOFF FAIL on slack, one APB
+       feedthrough 2.1 ps over 150 ps after the recovery rerouted its long
+       net; project checks passed (other-register hold cells 707)
+     - -2.1
+     - -2.1 (one endpoint)
+     - +4.5
+     - n/a
+     - 0
+     - 3,912
+     - n/a
+     - `release-16 <release-16.rst>`_
+   * - release-16c
+     - f381501
+     - release run, stopped after raa_enc: SIGNOFF PASS and project checks
+       passed, but the bottom copy's select need rose from 1.8 to 76.6 ps at
+       SS; the recovery now keeps every cell with an input port in its
+       fan-in
+     - +3.3
+     - 0
+     - +4.5
+     - n/a
+     - 0
+     - 3,914
+     - n/a
+     - `release-16 <release-16.rst>`_
+   * - release-16
+     - 6ecf03d
+     - release 1.7, clean checkout beside the project's folder: SIGNOFF PASS
+       at raa_enc, raa_enc_fast and raa_enc_lanes4 (lock included), every
+       project check passing at each, check-faults 31 of 31 at each;
+       raa_enc's figures in this row (raa_enc_fast +2.6, +3.6, 4,016 um^2,
+       29,291 cells; raa_enc_lanes4 +9.5, +4.6, 2,187 um^2, 15,561 cells)
+     - +3.2
+     - 0
+     - +4.5
+     - n/a
+     - 0
+     - 3,931
+     - 28,700
+     - `release-16 <release-16.rst>`_

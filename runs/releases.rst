@@ -7,11 +7,15 @@ README gave it when the release was current. Files, commands and figures
 named under a release are those of that release's own commit. The current
 release is in the README.
 
-Release 1.7 (in progress)
-=========================
+Release 1.7
+===========
 
-Release 1.7 is in progress, and its release run will be named release-16.
-Its figures, and what it closes and leaves open, come from that run. It
+Release 1.7 is made from commit 6ecf03d by the run release-16 (run record
+release-16), which signed off raa_enc, raa_enc_fast and raa_enc_lanes4 with
+SIGNOFF PASS and every project check passing at each, in 52 minutes on four
+threads in a clean checkout beside the project's folder, so that sign-off's
+lock check applied. Three earlier release runs (release-16a to 16c) each
+stopped at raa_enc on a finding that shaped the ECO's hold cell recovery. It
 rolls release 1.6's patch into ``rtl/`` and ``tb/`` byte for byte (commit
 724cfb2), so the function of release 1.6 is now the function of every level.
 The reference model has no APB registers and does not change. raa_enc and
@@ -44,6 +48,16 @@ removed. What a later metal-only fix needs stays: the use column of the
 views' spare list, the spare check's list of spares in use
 (``SPARES_USED``), the picture's fix mode and ``checks/drc_windows.py``.
 Release 1.6 still rebuilds from its own commit, b7659de.
+
+Open at release 1.7: raa_enc's ``clk`` skew of 71.7 ps, over the flow's own
+aim of 70 ps; the bottom copy's select need, which rose at both relaid
+levels (19.3 and 76.2 ps at raa_enc, -9.5 and 64.4 ps at raa_enc_fast, at SS
+and FF) and which no check bounds at the base levels; thin setup margins at
+the feedthrough bounds (+2.6 to +9.5 ps) and hold margins of +3.6 to +4.6 ps;
+estimates that rest on the macros' typical-only views and DRC sampling; the
+four-lane survivor 9, caught only by the APB reset testbench outside
+sign-off's bench; and the three-edge APB reset case, which no simulation
+takes.
 
 Release 1.6
 ===========
