@@ -537,7 +537,7 @@ fault, and apart from these four minor ones it found the change sound.
        control rows give way, not the 53%.
      - check-floorplan on the level's placed design (utilization, aspect
        and keep-outs), and the global router's overflow and the layout
-       picture in run record lanes4-1. In release-16 check-floorplan held raa_enc_lanes4 at 0.530 synthesized utilization and an aspect of 1.419 with no cell in a halo, and routing ended with 0 violations after 2 to 7 edges of global-route overflow at the message pins in each trial. Passing.
+       picture in run record lanes4-1. In release-16 check-floorplan held raa_enc_lanes4 at 0.530 synthesized utilization and an aspect of 1.419 with no cell in a halo, and global routing overflowed by 2 edges, which detailed routing closed with 0 violations (2 to 7 edges at the message pins in the trials of run record lanes4-1). Passing.
    * - D3
      - The plan ran the derivative's mutants in CI only if time allowed.
      - minor

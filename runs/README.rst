@@ -825,7 +825,7 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - +3.2
      - 0
      - +4.5
-     - n/a
+     - 3 (global route)
      - 0
      - 3,931
      - 28,700

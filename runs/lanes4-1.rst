@@ -5,7 +5,7 @@ lanes4-1: first layouts of the four-lane level
 These trials laid out raa_enc_lanes4 from its first synthesis in the outline
 that the specification derives from it (*raa_enc specification*, section
 Four-lane derivative raa_enc_lanes4), in the development build folder, at
-commits 204721c to the head of this record's commit. Each ran the whole flow
+commits 204721c to 39d4f12. Each ran the whole flow
 to GDS and views with four threads in about five minutes. Figures are the
 flow's own, with the macros' typical-only views, so those that involve the
 macros are estimates.
