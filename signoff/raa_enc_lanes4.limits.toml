@@ -79,3 +79,8 @@ max = 524
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 53% utilization, die 123.12 x 174.69 um
+[[goal]]
+figure = "die_area_um2"
+max = 21508
