@@ -41,6 +41,9 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 
 # static IR: the specification's macro estimates on top of Liberty power
 [power]
+# full load: the first in_start to the last out_valid of the workload run
+from_ns = 16454
+to_ns = 19024
 mode = "func"
 macro_mw.fakeram7_256x256 = 5.0
 macro_mw.fakeram7_64x256 = 3.0

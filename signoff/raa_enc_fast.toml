@@ -43,6 +43,9 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 # specification's macro estimates on top of Liberty power, scaled from
 # 1.0 to 1.2 GHz, since they are switching power
 [power]
+# full load: the first in_start to the last out_valid of the workload run
+from_ns = 16449
+to_ns = 18592
 mode = "func"
 workload = "+test=workload +seed=1 +period_ns=0.833"
 macro_mw.fakeram7_256x256 = 6.0
