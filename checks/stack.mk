@@ -10,10 +10,13 @@ STACK_LIB_ff ?= $(STACK_VIEWS)/$(DESIGN)_ff.lib
 STACK_NETLIST ?= $(B)/final/$(DESIGN).v
 STACK_SPEF ?= $(B)/final/$(DESIGN).spef
 # Bounds on the bottom copy's select need, in ps after the top port's pclk
-# edge, empty for none. No level sets them yet, and raa_enc_lanes4 has no
-# earlier release to take them from.
-STACK_SELECT_NEED_ss ?=
-STACK_SELECT_NEED_ff ?=
+# edge: release 1.7's figures, which the integration notes give the chip and
+# its decoder is built to (run record release-16)
+STACK_SELECT_NEED_raa_enc := 19.3 76.2
+STACK_SELECT_NEED_raa_enc_fast := -9.5 64.4
+STACK_SELECT_NEED_raa_enc_lanes4 := -0.6 51.2
+STACK_SELECT_NEED_ss ?= $(word 1,$(STACK_SELECT_NEED_$(LEVEL)))
+STACK_SELECT_NEED_ff ?= $(word 2,$(STACK_SELECT_NEED_$(LEVEL)))
 # The flat step compares the views with flat timing from figures that the timing step
 # writes, so it runs after it.
 STACK_STEPS ?= pins timing flat
@@ -77,14 +80,16 @@ define stack_fault_model
 
 endef
 
-# $(1) corner: the bound for the faster select, as set, else the unchanged netlist's
-# own figure from the base run
+# $(1) corner: the bound for the faster select, the smaller of the set bound and the
+# unchanged netlist's own figure from the base run. A layout well under its bound would
+# otherwise pass with the faster select whenever the fault gains less than the margin.
 define stack_select_bound
-	@need='$(STACK_SELECT_NEED_$(1))'; \
-	if [ -z "$$need" ]; then \
-	  need=$$(sed -n 's/^INFO  flat select, copy 3, [A-Z]* *hold until \(-\{0,1\}[0-9.]*\) ps .*/\1/p' $(STACK_FAULTS_OUT)/base/flat_$(1).log); fi; \
-	[ "$$(echo "$$need" | grep -cxE -- '-?[0-9]+(\.[0-9]+)?')" = 1 ] \
+	@own=$$(sed -n 's/^[A-Z]*  flat select\( need\)\{0,1\}, copy 3, [A-Z]* *\(hold until \)\{0,1\}\(-\{0,1\}[0-9.]*\) ps .*/\3/p' $(STACK_FAULTS_OUT)/base/flat_$(1).log | head -1); \
+	[ "$$(echo "$$own" | grep -cxE -- '-?[0-9]+(\.[0-9]+)?')" = 1 ] \
 	  || { echo "fault fast_select: no select need of copy 3 at $(1) to bound it by"; exit 1; }; \
+	set='$(STACK_SELECT_NEED_$(1))'; need=$$own; \
+	if [ -n "$$set" ]; then need=$$(echo "$$set $$own" | awk '{ print ($$1 < $$2) ? $$1 : $$2 }'); fi; \
+	echo "fault fast_select: bound at $(1) $$need ps (set '$$set', own $$own)"; \
 	echo "$$need" > $(STACK_FAULTS_OUT)/select_need_$(1).txt
 
 endef

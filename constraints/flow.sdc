@@ -29,8 +29,10 @@ bound_feedthroughs scan_en_i $scan_budget 150 $scan_budget
 set_max_delay -ignore_clock_latency [expr {$scan_budget + $crossing_bound}] -from [get_ports scan_en_i] -to [get_clocks pclk]
 
 # The chip gives every copy of a stack its select from the top copy's pclk edge, and each
-# copy below samples it on a pclk that lags by about 60 ps at FF, so the bottom copy needs
-# the select held longest. The flow pads the select's own paths as if it could change
-# 60 ps before the edge, which keeps that need under release 1.2's figure. Sign-off times
-# the select from 0 ps at the copy's own pin.
-set_input_delay -clock pclk -min -60 [get_ports apb_psel]
+# copy below samples it on a pclk that lags by about 60 ps at FF (50 ps at four lanes), so
+# the bottom copy needs the select held longest. The flow pads the select's own paths as
+# if it could change this early before the copy's own edge: the bottom copy's need that
+# the chip's decoder is built to, less 5 ps, less three copies' pclk lag at FF. Sign-off
+# times the select from 0 ps at the copy's own pin.
+set select_early_ps [dict get {raa_enc -107.2 raa_enc_fast -118.9 raa_enc_lanes4 -102.6} $::env(LEVEL)]
+set_input_delay -clock pclk -min $select_early_ps [get_ports apb_psel]
