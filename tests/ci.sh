@@ -76,6 +76,11 @@ group_proofs() {
   step mutant_proof_lanes4 make mutant-proof-lanes4 MUTANTS_LANES4_OUT=build/ci/mutants_lanes4
   step apb_reset bash tb/run_apb_reset.sh
   step apb_reset_mutant bash tb/run_apb_reset.sh --mutant
+
+  # the APB reset ending at the second and at the third pclk edge, at eight
+  # lanes too, and the three-edge case against the two-edge wait states
+  step apb_reset_lanes8 bash tb/run_apb_reset.sh 8
+  step apb_reset_stale bash tb/run_apb_reset.sh --stale-expect
 }
 
 # $1 level: its steps and logs take the level's suffix (none for raa_enc)
