@@ -620,10 +620,12 @@ The block's APB reset ends two or three ``pclk`` edges after
 ``apb_presetn_i`` rises. An access whose setup phase falls in that window is
 taken up at the first edge after the reset ends and completes normally, one
 wait state later for each edge that it waited. With the reset ending at the
-second edge, a write to an APB-side register whose setup phase begins at the
-first edge after the rise ends after two wait states, at the second edge
-after one, and from the third edge on without one. Where the reset ends at
-the third edge, each of these takes one more.
+second edge, a write to an APB-side register whose setup phase is sampled at
+the first rising ``pclk`` edge after the rise ends after two wait states, at
+the second edge after one, and from the third edge on without one. With the
+reset ending at the third edge, the write takes three wait states when its
+setup phase is sampled at the first edge, two at the second, one at the
+third and none from the fourth edge on.
 
 In the first cycle after the core leaves reset, ``ERR_INFO`` reads 0, and an
 access taken up in the first ``pclk`` cycle after either reset ends is served
