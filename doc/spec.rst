@@ -1071,6 +1071,54 @@ them 20 to 45 ps slower from one layout to the next (run record closure-1),
 and the ECO pads the fast ones into the window (run record window-1). The Liberty views are written without the block's derates
 and case analysis, so the chip's timing applies its own.
 
+Select hold down a stack
+------------------------
+
+The chip's decoder drives every copy's ``apb_psel`` from the top copy's
+``pclk`` edge, and each copy samples it on its own ``pclk``, which lags the
+copy above by the forwarded clock's delay. The bottom copy of four therefore
+needs the select held longest: its need is its own hold requirement at its
+pin plus three copies' lag. The integration notes of release 1.7 gave the
+chip that need, and the decoder is built to it, so from release 1.8 the
+stack check fails where a level's bottom-copy need at SS or FF rises above
+it (``STACK_SELECT_NEED`` in the stack check).
+
+The flow meets this by padding the select's paths in each copy as if the
+select could change before the copy's own edge. The early time is the bound
+at FF less 5 ps of margin less three copies' lag at FF, as flat timing of
+release 1.7's four-copy stacks measured it:
+
+.. list-table:: Early select time of the flow (ps, FF)
+   :header-rows: 1
+
+   * - level
+     - bound at the bottom copy
+     - three copies' lag
+     - early select
+   * - raa_enc
+     - 76.2
+     - 178.4
+     - 76.2 - 5 - 178.4 = -107.2
+   * - raa_enc_fast
+     - 64.4
+     - 178.3
+     - 64.4 - 5 - 178.3 = -118.9
+   * - raa_enc_lanes4
+     - 51.2
+     - 148.8
+     - 51.2 - 5 - 148.8 = -102.6
+
+The lag is the difference between the bottom copy's need and the top copy's
+(for example -102.2 ps and 76.2 ps at raa_enc), so it holds the forwarded
+clock and the copies' small differences in the select's path. Until release
+1.7 the flow padded against -60 ps, which allowed a need of up to 118 ps, and
+release 1.7 met its own figure at raa_enc by only 0.2 ps of chance. The SS
+bound (19.3, -9.5 and -0.6 ps) needs no padding of its own, since the hold
+cells added at FF slow the select further at SS. The stack check's bad input,
+a faster buffer on the select, is held to the smaller of the set bound and
+the unchanged layout's own need, so that it fails however far under its
+bound a layout lands.
+
 Power and IR drop
 =================
 
