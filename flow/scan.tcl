@@ -115,6 +115,38 @@ proc scan_clock_root {iterm} {
   return ""
 }
 
+# The clock gate (or clock port) that a clock pin's branch starts from: the
+# first ICG met on the way back, through buffers and inverters
+proc scan_clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input_term [$inst findITerm A]
+    if {$input_term eq "NULL"} {
+      return ""
+    }
+    set net [$input_term getNet]
+  }
+  return ""
+}
+
 proc scan_output_net {inst} {
   set term [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]]
   set net [$term getNet]
@@ -128,6 +160,36 @@ proc scan_output_net {inst} {
 proc scan_location {inst} {
   lassign [$inst getLocation] x y
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+# One stripe's flops in chain order. The flops of one clock branch (a clock
+# gate's, or the ungated clock's) run as one stretch, the stretches in turn
+# north to south and south to north, so that the chain meets the next branch
+# where the last one ended. A link between two gates' branches needed a hold
+# cell at FF almost every time, because each branch is balanced on its own:
+# with stripes run north to south alone, the gated assembler's interleaved
+# shift and write registers took 400 such cells at raa_enc.
+proc scan_order_stripe {stripe} {
+  set branches [dict create]
+  foreach inst $stripe {
+    dict lappend branches [scan_clock_branch [$inst findITerm CLK]] $inst
+  }
+  set starts {}
+  dict for {branch flops} $branches {
+    set north [tcl::mathfunc::max {*}[lmap inst $flops {lindex [scan_location $inst] 1}]]
+    lappend starts [list $branch $north]
+  }
+  set order {}
+  set southward 1
+  foreach entry [lsort -real -decreasing -index 1 $starts] {
+    set flops [dict get $branches [lindex $entry 0]]
+    set by_y [lsort -real -command {apply {{a b} {
+      expr {[lindex [scan_location $a] 1] > [lindex [scan_location $b] 1] ? -1 : 1}
+    }}} $flops]
+    lappend order {*}[expr {$southward ? $by_y : [lreverse $by_y]}]
+    set southward [expr {!$southward}]
+  }
+  return $order
 }
 
 # Sixteen chains in vertical stripes from scan_in (north) to scan_out
@@ -199,9 +261,7 @@ proc scan_stitch_chains {order_file} {
     set length [lindex $lengths $chain]
     set stripe [lrange $by_x $start [expr {$start + $length - 1}]]
     incr start $length
-    dict set stripes $chain [lsort -command {apply {{a b} {
-      expr {[lindex [scan_location $a] 1] > [lindex [scan_location $b] 1] ? -1 : 1}
-    }}} $stripe]
+    dict set stripes $chain [scan_order_stripe $stripe]
   }
 
   # APB flops north to south, then every synchroniser's second stage right behind its
