@@ -399,15 +399,20 @@ include tb/bench.mk
 include tests/formal/mutants_lanes4.mk
 
 
-# One level against release 1.6 (release-15's run), after this level's
-# release checks: path classes, sign-off figures, spares and the select need
+# One level against release 1.7 (release-16's run), after this level's
+# release checks: path classes, sign-off figures, spares and the select need.
+# COMPARE_BASE_POWER may name a run of power and ir alone on the earlier
+# layout, whose figures then stand in for that run's: release 1.7's whole run
+# averaged its power over the table programming as well.
 COMPARE_BASE ?=
-COMPARE_BASE_NAME ?= release-15
+COMPARE_BASE_NAME ?= release-16
+COMPARE_BASE_POWER ?=
 .PHONY: compare-release
 compare-release:
 	@test -n "$(COMPARE_BASE)" || { echo "compare-release: give COMPARE_BASE, the earlier run's folder of this level"; exit 1; }
 	python3 checks/release_compare.py --level $(LEVEL) --base-name $(COMPARE_BASE_NAME) --new-name this \
 	  --base-paths $(COMPARE_BASE)/paths --new-paths $(FINAL)/paths \
 	  --base-report $(COMPARE_BASE)/report.json --new-report build/signoff/$(LEVEL)/report.json \
+	  $(if $(COMPARE_BASE_POWER),--base-power-report $(COMPARE_BASE_POWER)) \
 	  --base-spares $(COMPARE_BASE)/$(DESIGN).spares --new-spares $(VIEWS)/$(DESIGN).spares \
 	  --base-stack $(COMPARE_BASE)/stack --new-stack $(CHECKS_OUT)/stack --out $(B)/compare.rpt

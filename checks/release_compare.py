@@ -14,9 +14,18 @@ import re
 import sys
 
 TABLES = ["func_ss_setup", "shift_ss_setup", "func_ff_hold", "shift_ff_hold"]
-FIGURES = ["setup_slack_ns", "hold_slack_ns", "power_mw", "leakage_power_mw", "switching_power_mw",
-           "internal_power_mw", "ir_drop_pct", "ir_drop_mv", "placed_cells", "wire_length_um",
+FIGURES = ["setup_slack_ns", "hold_slack_ns",
+           "setup_slack_func_SS_ns", "setup_slack_shift_SS_ns", "hold_slack_func_FF_ns", "hold_slack_shift_FF_ns",
+           "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
+           "workload_ns", "power_mw", "macro_power_mw", "logic_power_mw", "clock_power_mw", "sequential_power_mw",
+           "combinational_power_mw", "leakage_power_mw", "switching_power_mw", "internal_power_mw",
+           "ir_drop_pct", "ir_drop_mv", "synth_cells", "registers", "placed_cells", "wire_length_um",
            "cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"]
+# figures that a run of power and ir alone may replace, for a base whose whole run
+# measured another window
+POWER_FIGURES = ["workload_ns", "power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw",
+                 "combinational_power_mw", "leakage_power_mw", "switching_power_mw", "internal_power_mw",
+                 "ir_drop_pct", "ir_drop_mv"]
 LOSS_PS = 5.0
 
 
@@ -44,6 +53,24 @@ def figures(path):
     for name, value in report["figures"].items():
         values[name] = value.get("value") if isinstance(value, dict) else value
     return report.get("verdict", "?"), values
+
+
+def with_logic(values):
+    """Logic power is the total less the macros: the only power compared between reports."""
+    if "power_mw" in values and "macro_power_mw" in values:
+        values["logic_power_mw"] = values["power_mw"] - values["macro_power_mw"]
+    return values
+
+
+def power_figures(values, path, side):
+    """Power and IR of a run of those checks alone, over the figures of a whole run."""
+    verdict, power = figures(path)
+    missing = [name for name in POWER_FIGURES if name not in power]
+    if missing:
+        raise ValueError(f"{path}: no {', '.join(missing)}")
+    for name in POWER_FIGURES:
+        values[name] = power[name]
+    return f"{side} power and IR from {path} ({verdict})"
 
 
 def select_need(path):
@@ -81,6 +108,8 @@ def main():
     parser.add_argument("--new-paths", required=True)
     parser.add_argument("--base-report", required=True)
     parser.add_argument("--new-report", required=True)
+    parser.add_argument("--base-power-report", help="a run of power and ir alone on the earlier layout, in place of its figures")
+    parser.add_argument("--new-power-report")
     parser.add_argument("--base-spares", required=True, help="spare list of the earlier views")
     parser.add_argument("--new-spares", required=True)
     parser.add_argument("--base-stack", required=True, help="folder of the earlier stack logs")
@@ -92,7 +121,13 @@ def main():
     try:
         base_verdict, base = figures(args.base_report)
         new_verdict, new = figures(args.new_report)
-        lines += ["", "## sign-off figures", f"{'figure':28s} {args.base_name:>14s} {args.new_name:>14s}",
+        notes = []
+        if args.base_power_report:
+            notes.append(power_figures(base, args.base_power_report, args.base_name))
+        if args.new_power_report:
+            notes.append(power_figures(new, args.new_power_report, args.new_name))
+        base, new = with_logic(base), with_logic(new)
+        lines += ["", "## sign-off figures"] + notes + [f"{'figure':28s} {args.base_name:>14s} {args.new_name:>14s}",
                   f"{'verdict':28s} {base_verdict:>14s} {new_verdict:>14s}"]
         for name in FIGURES:
             if name not in base and name not in new:
