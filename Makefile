@@ -398,6 +398,9 @@ include tb/bench.mk
 # the four-lane draw's survivors: a proof and a fault run
 include tests/formal/mutants_lanes4.mk
 
+# the clock-gated assembler against release 1.7's: a proof and a fault run
+include tests/formal/in_asm_gating.mk
+
 
 # One level against release 1.7 (release-16's run), after this level's
 # release checks: path classes, sign-off figures, spares and the select need.

@@ -349,15 +349,140 @@ into the old word and the 64x256 macro has no model.
 Clock gating
 ============
 
-The data registers of each accumulate stage sit behind that stage's clock gate
-(``clk_gate`` around an ``ICGx*`` cell, one per lane band or per lane). Stage 1
-gates the message read register and accumulator 1, and stage 2 gates its read
-register, accumulator 2 and the ``out_data`` register. The sequencer enables a
-gate only in the cycles in which its registers load, so the stages draw no
-clock power in gaps and between groups. Every control flop (valid and start
-pipelines, counters, ``out_valid``, ``out_start``) is on the ungated clock,
-because a synchronous reset can't clear a flop whose clock is stopped. The
-gates' test enable is ``scan_en_i``, so every flop shifts.
+Every data register of more than 64 flops sits behind a clock gate
+(``clk_gate`` around an ``ICGx2_ASAP7_75t_L`` cell), one gate per register and
+lane band of four lanes, so that the placer can put each gate beside the flops
+that it drives. A gate opens only in the cycles in which its register takes a
+value that is used, so the units draw no clock power in gaps and between
+groups.
+
+.. list-table:: Gated registers (flops at LANES = 8)
+   :header-rows: 1
+
+   * - unit
+     - register
+     - flops
+     - enable
+     - open at full load
+   * - ``in_asm``
+     - input register ``data_q``
+     - 16 x LANES (128)
+     - ``in_valid``
+     - every cycle
+   * - ``in_asm``
+     - assembly shift register ``shift_q``
+     - 64 x LANES (512)
+     - ``valid_q``
+     - every cycle
+   * - ``in_asm``
+     - message write register ``write_data``
+     - 64 x LANES (512)
+     - ``word_valid_q``
+     - one cycle in four
+   * - ``acc1``
+     - message read register, accumulator 1
+     - 2 x 64 x LANES (1,024)
+     - ``read1_en``, ``acc1_en``
+     - every cycle
+   * - ``acc2``
+     - read register, accumulator 2, ``out_data``
+     - 3 x 64 x LANES (1,536)
+     - ``read2_en``, ``acc2_en``, ``out_en``
+     - every cycle
+
+That makes 16 gates over 3,712 flops at LANES = 8, and 8 over 1,856 at
+LANES = 4. The assembler's gates are new in release 1.8. Up to release 1.7 its
+input and shift registers were clocked in every cycle, idle or not, and the
+write register was an enable flop on the free clock.
+
+Every control flop is on the ungated clock, because a synchronous reset can't
+clear a flop whose clock is stopped. In the assembler these are ``valid_q``,
+``start_q``, the state, the beat counter, ``word_valid_q``, ``word_addr_q``,
+the event and error registers, ``commit_q`` and ``fill_bank``. The sequencer
+drives the enables of the accumulate stages, and the assembler's own control
+flops drive its gates. Every gate's test enable is ``scan_en_i``. The data
+registers of the other units are 49 flops or fewer each (the APB payload and
+command registers, the five 32-bit event counters, the index read register),
+so they stay on the free clock.
+
+Why the assembler's enables are exact
+-------------------------------------
+
+The shift register is the one that needs an argument. In release 1.7 it moved
+in every cycle, so it always held the input register's last four values. Now
+it moves only in cycles with ``valid_q`` high, so it holds the last four valid
+beats. The two agree whenever the last four cycles all had ``valid_q`` high.
+A word is written only after the group checker has seen beat 4w + 3 of an
+enabled group, and the checker stays in a group only while every cycle since
+the start has had ``valid_q`` high. So the shift register's last four loads
+before each write are beats 4w to 4w + 3 on consecutive cycles, which the
+free-running register held as well, and the word is the same. The input
+register is read only by the shift register, in the cycle after ``in_valid``
+was high, and the reduced word is used only in a cycle with ``word_valid_q``
+(by the write register and the non-canonical count), so neither needs a value
+in any other cycle.
+
+Take a group with beat 0 in cycle 0, as in Schedule. The input register's
+gate is open in cycles 0 to 255 and takes beat b at the end of cycle b. The
+shift register's gate is open in cycles 1 to 256 and takes beat b at the end
+of b + 1, so at the end of 4w + 4 it holds beats 4w to 4w + 3. The checker
+sees beat 4w + 3 in cycle 4w + 4, ``word_valid_q`` is high in cycle 4w + 5,
+and the write register's gate opens in that cycle alone, for cycles 5, 9 and
+so on up to 257. In the gap after the group ``in_valid`` is low, so the input
+gate closes, and one cycle later the shift gate closes too. At full load the
+next group starts in cycle 256, and the input and shift gates never close.
+
+The other cases:
+
+- A start inside a group with ``CTRL.EN`` high is a protocol error, and it
+  begins a new group with the beat counter at 1. The new group's word 0 is
+  written only after its beats 0 to 3, which have refilled all four stages of
+  the shift register.
+- A start inside a group with ``CTRL.EN`` low is an error as well, and it
+  begins a dropping period. The input and shift registers still load with
+  every valid beat, but no word is written, so their contents are never used.
+- With ``in_valid`` low inside a group, the checker leaves the group and the
+  shift register stops while release 1.7's moved on. No word is written until
+  the next start and four valid beats, which refill it. When ``in_valid``
+  falls straight after beat 4w + 3, word w is still written in cycle 4w + 5,
+  and it is right, because ``valid_q`` was still high in cycle 4w + 4 when
+  beat 4w + 3 went in.
+- A core reset in mid-group clears ``valid_q``, ``word_valid_q`` and the
+  state at the first edge of the reset, so the shift and write gates stay
+  closed from then on and the assembler waits for a start. The input register
+  may still load during the reset, which nothing reads. The gated registers
+  need no reset, since none of them is read before it has been loaded from a
+  valid beat, and ``write_data`` is unknown after power-up until the first
+  word, as it was before.
+- In scan shift ``scan_en_i`` is high, which holds every gate open, so every
+  flop shifts on every edge of ``clk``. In capture the gates follow their
+  enables, which come from the shifted-in state and ``in_valid``.
+
+The formal check *Formal check of the clock-gated input assembler* proves the
+new ``in_asm`` equal at every port to release 1.7's, at LANES = 8 and 4, with
+``scan_en`` held at 0 because the old unit had no such input. It is unbounded
+(k-induction with lemmas) and runs with ``make in-asm-proof``, and ``make
+in-asm-proof-fault`` shows it failing when the shift register's gate opens on
+``in_valid`` instead of ``valid_q``.
+
+Macro clocks and threshold voltage
+----------------------------------
+
+The macros' clock pins stay on the free clock. A compiled SRAM stops its own
+internal clock while its enable is low, so a gate in front of the macro clock
+pins would save power only in the kit's model, which charges every edge. It
+would also move the macro clock advance and the planned hold cells on the
+2,162 macro input pins.
+
+No threshold-voltage recovery is made either. The standard cells of a copy
+leak about 60 uW (an LVT inverter leaks 0.49 nW at TT), so moving cells back
+to RVT would save under 0.1% of the block's power, and it would cost setup
+slack at SS.
+
+The macros' figure in sign-off's power is therefore an upper bound and not
+their access power. It is their Liberty clock energy of 1.345 pJ on each edge,
+enabled or not (about 24.2 mW for the nine at raa_enc), their leakage
+(1.16 mW) and the 33 mW of fixed estimates added for IR.
 
 Clocks, resets and crossings
 ============================

@@ -2,11 +2,16 @@
 // 64-bit element per lane, reduce any element at or above p and load the message write register,
 // which drives the write data pins of both message banks. The group checker tracks the beat
 // count, samples CTRL.EN at each start and reports the commit of a group once its beat 255 is seen.
+// Its data registers sit behind per-band clock gates that open on in_valid, valid_q and
+// word_valid_q, so the shift register takes the valid beats only. A word is written only after
+// four valid beats on consecutive cycles, so the shift register then holds the same beats as a
+// free-running one would.
 module in_asm #(
   parameter int LANES = 8
 ) (
   input  logic                clk,
   input  logic                core_rst,
+  input  logic                scan_en,
   input  logic                en_sync,
   input  logic                in_valid,
   input  logic                in_start,
@@ -37,7 +42,9 @@ module in_asm #(
   logic                 valid_q;
   logic                 start_q;
   logic [16*LANES-1:0]  data_q;
-  logic [16*LANES-1:0]  shift_q [4];
+  // Packed, because Yosys reads an unpacked array written under two gated clocks as a memory
+  // that it can't map to flops.
+  logic [3:0][16*LANES-1:0] shift_q;
   logic                 word_valid_q;
   logic [5:0]           word_addr_q;
   logic [LANES-1:0]     noncanon;
@@ -53,6 +60,36 @@ module in_asm #(
   logic [7:0]           err_beat;
   logic                 dropped;
 
+  localparam int PARTS = (LANES + 3) / 4;
+
+  logic [PARTS-1:0]     data_clk;
+  logic [PARTS-1:0]     shift_clk;
+  logic [PARTS-1:0]     write_clk;
+
+  // clock gates per lane band
+  for (genvar m = 0; m < PARTS; m++) begin : g_part
+    clk_gate u_gate_data (
+      .clk(clk),
+      .enable(in_valid),
+      .test_enable(scan_en),
+      .gated_clk(data_clk[m])
+    );
+
+    clk_gate u_gate_shift (
+      .clk(clk),
+      .enable(valid_q),
+      .test_enable(scan_en),
+      .gated_clk(shift_clk[m])
+    );
+
+    clk_gate u_gate_write (
+      .clk(clk),
+      .enable(word_valid_q),
+      .test_enable(scan_en),
+      .gated_clk(write_clk[m])
+    );
+  end
+
   // input register
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -64,8 +101,10 @@ module in_asm #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    data_q <= in_data;
+  for (genvar r = 0; r < LANES; r++) begin : g_data
+    always_ff @(posedge data_clk[r / 4]) begin
+      data_q[16*r +: 16] <= in_data[16*r +: 16];
+    end
   end
 
   // group checker
@@ -100,11 +139,13 @@ module in_asm #(
   assign busy = in_group;
 
   // assembly shift register, beat 4w + 3 enters last
-  always_ff @(posedge clk) begin
-    shift_q[3] <= data_q;
-    shift_q[2] <= shift_q[3];
-    shift_q[1] <= shift_q[2];
-    shift_q[0] <= shift_q[1];
+  for (genvar r = 0; r < LANES; r++) begin : g_shift
+    always_ff @(posedge shift_clk[r / 4]) begin
+      shift_q[3][16*r +: 16] <= data_q[16*r +: 16];
+      shift_q[2][16*r +: 16] <= shift_q[3][16*r +: 16];
+      shift_q[1][16*r +: 16] <= shift_q[2][16*r +: 16];
+      shift_q[0][16*r +: 16] <= shift_q[1][16*r +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -129,9 +170,9 @@ module in_asm #(
   end
 
   // message write register
-  always_ff @(posedge clk) begin
-    if (word_valid_q) begin
-      write_data <= reduced;
+  for (genvar r = 0; r < LANES; r++) begin : g_write
+    always_ff @(posedge write_clk[r / 4]) begin
+      write_data[64*r +: 64] <= reduced[64*r +: 64];
     end
   end
 

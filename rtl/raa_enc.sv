@@ -152,6 +152,7 @@ module raa_enc #(
   ) u_in_asm (
     .clk(clk),
     .core_rst(core_rst),
+    .scan_en(scan_en_i),
     .en_sync(en_sync),
     .in_valid(in_valid),
     .in_start(in_start),

@@ -81,6 +81,11 @@ group_proofs() {
   # lanes too, and the three-edge case against the two-edge wait states
   step apb_reset_lanes8 bash tb/run_apb_reset.sh 8
   step apb_reset_stale bash tb/run_apb_reset.sh --stale-expect
+
+  # the clock-gated assembler against release 1.7's, and the proof failing on
+  # a shift register gated by the wrong enable
+  step in_asm_proof make in-asm-proof IN_ASM_PROOF_OUT=build/ci/in_asm_gating
+  step in_asm_proof_fault make in-asm-proof-fault IN_ASM_PROOF_OUT=build/ci/in_asm_gating
 }
 
 # $1 level: its steps and logs take the level's suffix (none for raa_enc)
