@@ -40,11 +40,30 @@ proc on_macro {x y} {
   return 0
 }
 
+# The nearest point outside the halo of the macro that holds x y
+proc off_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set step 0.5
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+      return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
 # Logic cells: every standard cell but taps, fill and the spares. Global
 # placement leaves some on the macros, where legalisation takes them off
-# again, so those count only for their unit's region.
+# again. Those count for their unit's region where they stand, and for the
+# tile at the nearest edge of the macro's halo, where legalisation puts them:
+# counted nowhere else, three such cells under a message macro left raa_enc's
+# final layout with a tile of logic and no spare group.
 set logic {}
 set logic_on_macros {}
+set logic_moved {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match $spare_prefix* [$inst getName]]} {
@@ -53,6 +72,12 @@ foreach inst [$block getInsts] {
   set point [list [$inst getName] {*}[centre_um $inst]]
   if {[on_macro {*}[lrange $point 1 2]]} {
     lappend logic_on_macros $point
+    # The move goes half a micron past the halo. Where the halos of two macros
+    # meet, it lands in the other one, and the cell counts for no tile.
+    set moved [off_macro {*}[lrange $point 1 2]]
+    if {![on_macro {*}$moved]} {
+      lappend logic_moved [list [lindex $point 0] {*}$moved]
+    }
   } else {
     lappend logic $point
   }
@@ -134,7 +159,7 @@ set rows [expr {max(1, round(($core_y1 - $core_y0) / $spare_tile))}]
 set tile_width [expr {($core_x1 - $core_x0) / $columns}]
 set tile_height [expr {($core_y1 - $core_y0) / $rows}]
 set tiles [dict create]
-foreach point [concat $logic $pins] {
+foreach point [concat $logic $logic_moved $pins] {
   lassign $point name x y
   set column [expr {min($columns - 1, int(($x - $core_x0) / $tile_width))}]
   set row [expr {min($rows - 1, int(($y - $core_y0) / $tile_height))}]
