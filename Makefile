@@ -392,6 +392,11 @@ FORCE:
 # project checks of the targets that sign-off does not measure
 -include checks/checks.mk
 
+# power at three activities, against release 1.7's layouts as run record
+# power-1 measured them, and sign-off's full-load window
+POWER_RELEASE_BASE = runs/power-1/$(LEVEL)
+include checks/power.mk
+
 # the four-lane level's bench copy against its generator
 include tb/bench.mk
 

@@ -139,6 +139,8 @@ release-checks:
 	@failed=""; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	$(MAKE) --no-print-directory final-equivalence || failed="$$failed final-equivalence"; \
+	$(MAKE) --no-print-directory check-power-window || failed="$$failed check-power-window"; \
+	$(MAKE) --no-print-directory power-report POWER_BASE=$(POWER_RELEASE_BASE) || failed="$$failed power-report"; \
 	if [ -n "$$failed" ]; then echo "release checks failed:$$failed"; exit 1; fi; \
 	echo "release checks: all passed"
 
@@ -255,6 +257,7 @@ check-faults:
 	  SPARES_USED=$(FAULTS_OUT)/spare_use_unlisted/spares_used_all.txt CHECK_LOG_DIR=$(FAULTS_OUT)/spare_use_listed > /dev/null \
 	  || { echo "the spare cell check fails on spare_use_unlisted's layout with both spares listed, so that fault proves nothing"; exit 1; }
 	$(call fault_case,spare_use_unlisted,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_use_unlisted/layout.def SPARES_USED=$(FAULTS_OUT)/spare_use_unlisted/spares_used.txt,^FAIL  spare cells in use .*spare_$(FAULT_SPARE_GROUP)_nand2_0 in use but not listed)
+	@$(MAKE) --no-print-directory check-power-window-fault
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block

@@ -41,8 +41,10 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 
 # static IR: the specification's macro estimates on top of Liberty power
 [power]
-# full load: the first in_start to the last out_valid of the workload run
-from_ns = 16454
+# Full load: the first in_start to the last out_valid of the workload run. The window
+# opens a period before sign-off's simulator samples the first start, since the project's
+# simulator takes the bench's first beat one period earlier (a race at a falling edge).
+from_ns = 16453
 to_ns = 19024
 mode = "func"
 macro_mw.fakeram7_256x256 = 5.0

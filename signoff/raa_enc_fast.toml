@@ -43,8 +43,10 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 # specification's macro estimates on top of Liberty power, scaled from
 # 1.0 to 1.2 GHz, since they are switching power
 [power]
-# full load: the first in_start to the last out_valid of the workload run
-from_ns = 16449
+# Full load: the first in_start to the last out_valid of the workload run. The window
+# opens a period before sign-off's simulator samples the first start, since the project's
+# simulator takes the bench's first beat one period earlier (a race at a falling edge).
+from_ns = 16448
 to_ns = 18592
 mode = "func"
 workload = "+test=workload +seed=1 +period_ns=0.833"
