@@ -422,5 +422,6 @@ compare-release:
 	  --base-paths $(COMPARE_BASE)/paths --new-paths $(FINAL)/paths \
 	  --base-report $(COMPARE_BASE)/report.json --new-report build/signoff/$(LEVEL)/report.json \
 	  $(if $(COMPARE_BASE_POWER),--base-power-report $(COMPARE_BASE_POWER)) \
+	  --base-power-table $(POWER_RELEASE_BASE)/power.tsv --new-power-table $(POWER_OUT)/power.tsv \
 	  --base-spares $(COMPARE_BASE)/$(DESIGN).spares --new-spares $(VIEWS)/$(DESIGN).spares \
 	  --base-stack $(COMPARE_BASE)/stack --new-stack $(CHECKS_OUT)/stack --out $(B)/compare.rpt

@@ -86,6 +86,20 @@ def select_need(path):
     return needs[bottom]
 
 
+def power_table(path):
+    """Logic power by window from a power report's power.tsv."""
+    table = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or line.startswith("window\t") or not line.strip():
+                continue
+            window, figure, value = line.rstrip("\n").split("\t")
+            table[(window, figure)] = float(value)
+    if not table:
+        raise ValueError(f"{path}: no power figures")
+    return table
+
+
 def spare_count(path):
     kinds = {}
     with open(path) as handle:
@@ -110,6 +124,8 @@ def main():
     parser.add_argument("--new-report", required=True)
     parser.add_argument("--base-power-report", help="a run of power and ir alone on the earlier layout, in place of its figures")
     parser.add_argument("--new-power-report")
+    parser.add_argument("--base-power-table", help="power.tsv of the power report on the earlier layout")
+    parser.add_argument("--new-power-table")
     parser.add_argument("--base-spares", required=True, help="spare list of the earlier views")
     parser.add_argument("--new-spares", required=True)
     parser.add_argument("--base-stack", required=True, help="folder of the earlier stack logs")
@@ -135,6 +151,23 @@ def main():
             shown = [f"{value:14.4f}" if isinstance(value, float) else f"{str(value):>14s}"
                      for value in (base.get(name, "-"), new.get(name, "-"))]
             lines.append(f"{name:28s} {shown[0]} {shown[1]}")
+
+        if args.base_power_table or args.new_power_table:
+            if not (args.base_power_table and args.new_power_table):
+                raise ValueError("give both power tables or neither")
+            before, after = power_table(args.base_power_table), power_table(args.new_power_table)
+            lines += ["", "## logic power at TT by window (mW, power report)",
+                      f"{'window':12s} {'figure':16s} {args.base_name:>12s} {args.new_name:>12s} {'ratio':>7s}"]
+            for window in ("full_load", "busy_idle", "quiet_idle"):
+                for figure in ("logic", "clock", "sequential", "combinational", "unit_in_asm", "unit_apb_regs",
+                               "unit_clock_tree"):
+                    old, new = before.get((window, figure)), after.get((window, figure))
+                    if old is None or new is None:
+                        if figure == "logic":
+                            raise ValueError(f"no {window} logic power in both tables")
+                        continue
+                    ratio = f"{new / old:7.3f}" if old else "      -"
+                    lines.append(f"{window:12s} {figure:16s} {old:12.3f} {new:12.3f} {ratio}")
 
         before, after = spare_count(args.base_spares), spare_count(args.new_spares)
         lines += ["", "## spare cells", f"{before[0]} -> {after[0]}"]
