@@ -85,10 +85,13 @@ set spare_high_kinds {nand2 aoi22}
 set spare_flop     SDFHx1_ASAP7_75t_L
 set spare_tie_low  TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
+# The assembler's clock gates stand among its data registers and join the
+# clock tree, which the spare check leaves out of a unit's box, so its box is
+# its control logic alone.
 set spare_regions {
   sequencer  {u_seq_ctrl.*} {}
   apb        {u_apb_regs.*} {}
-  assembler  {u_in_asm.*}   {u_in_asm.data_q* u_in_asm.shift_q* u_in_asm.write_data*}
+  assembler  {u_in_asm.*}   {u_in_asm.data_q* u_in_asm.shift_q* u_in_asm.write_data* u_in_asm.g_part*}
   stage1     {u_acc1.g_part* u_acc1.g_lane*.first_q*} {}
   stage2     {u_acc2.g_part* u_acc2.g_lane*.first_q* u_acc2.out_valid* u_acc2.out_start*} {}
 }
