@@ -830,3 +830,72 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,931
      - 28,700
      - `release-16 <release-16.rst>`_
+   * - power-1
+     - 918a266
+     - sign-off power and ir with the full-load window, and the power
+       report at full load, busy and quiet idle, on release-16's layouts of
+       the three levels: every rail under 2%, logic at full load 18.66,
+       22.60 and 9.96 mW; the base of release 1.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power-1 <power-1.rst>`_
+   * - release-17-t1
+     - b24c06c and the gated RTL as first written
+     - raa_enc and raa_enc_lanes4 routed (flow figures of raa_enc); raa_enc's
+       other-register hold class 1,156 against 833, from scan links between
+       two gates' branches
+     - +9.4
+     - 0
+     - +3.5
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `release-17 <release-17.rst>`_
+   * - release-17-t2
+     - 74b6ba4
+     - the same with each clock branch's flops kept together on the chains:
+       class 749 (raa_enc), every check of raa_enc_lanes4 passing; raa_enc's
+       spare check found a tile of logic without a group
+     - +9.2
+     - 0
+     - +4.2
+     - 2 (global route)
+     - 0
+     - n/a
+     - n/a
+     - `release-17 <release-17.rst>`_
+   * - release-17a
+     - cd404ab
+     - release run, stopped during raa_enc_fast: raa_enc SIGNOFF PASS, but
+       the spare check found no group in the assembler's region, whose box
+       at placement held its clock gates
+     - +2.9
+     - 0
+     - +4.2
+     - 0 (global route)
+     - 0
+     - 3,793
+     - 26,499
+     - `release-17 <release-17.rst>`_
+   * - release-17
+     - 7fbf5df
+     - release 1.8, clean checkout beside the project's folder: SIGNOFF PASS
+       at raa_enc, raa_enc_fast and raa_enc_lanes4 (lock included), every
+       project check and the power report's targets passing at each,
+       check-faults 32 of 32 at each; raa_enc's figures in this row
+       (raa_enc_fast +6.2, +4.4, 28,915 cells; raa_enc_lanes4 +7.9, +5.7,
+       2,143 um^2, 15,102 cells)
+     - +6.0
+     - 0
+     - +4.4
+     - 3 (global route)
+     - 0
+     - 3,830
+     - 26,906
+     - `release-17 <release-17.rst>`_

@@ -59,9 +59,9 @@ raa_enc_fast):
 The logic figure at full load is 2.7 times the averaged one (18.66 against
 7.02 mW at raa_enc), but every rail stays under the 2% limit, so the grid below
 M8 is not strengthened. The worst point is still the index table's macro on
-VSS. These sign-off runs used the window 16,454 ns (one period later, as
-first set); the report below uses the final window, and the difference is
-under 0.03% of the logic.
+VSS. The first runs opened the window at 16,454 ns, as first set, and runs
+with the final window gave the same figures to the precision above (77.84,
+93.36 and 41.83 mW).
 
 Where the logic power goes
 --------------------------
