@@ -197,6 +197,91 @@ M8 and M9 straps and spare grid. At the chip:
      - -0.6
      - 51.2
 
+Release 1.8
+===========
+
+Release 1.8 clock-gates the input assembler's wide registers at every level
+and measures the power at full load and at idle. The function, registers and
+timing at the ports are release 1.7's, and each level is laid out again with
+release 1.7's outline, pins, pin order and shapes, M8 and M9 straps and
+spare tile grid. At the chip:
+
+* **Views.** The LEF's pins, outline and supply straps are release 1.7's,
+  which the project's pin table check holds. Everything below M8 is new, and
+  the GDS, netlist, SPEF, Liberty views, SDC and spare list replace release
+  1.7's as a set.
+* **Software.** Nothing changes: ``CONFIG.REVISION`` stays 2.
+* **Scan.** The chains are stitched again, now keeping each clock gate's
+  flops together, so the chip's scan patterns must be made again at every
+  level. Every flop still shifts, since ``scan_en_i`` opens every gate.
+* **Timing.** The forwarded ``pclk`` lags by about 60 ps a copy at FF at
+  raa_enc (241.6 ps at the bottom copy's output) and 51 ps at
+  raa_enc_lanes4, as in release 1.7. The bottom copy's select
+  need fell well under the figures that the decoder is built to, so a
+  decoder built to release 1.7 serves release 1.8 as it is. From this
+  release the stack check fails any layout whose need rises above release
+  1.7's figures.
+* **Power.** The logic's power at each activity is in the table below. The
+  chip's power plan should take the macros' sign-off figure as an upper
+  bound (*raa_enc specification*, section Clock gating).
+
+.. list-table:: Select held after the top copy's pclk edge, bottom copy of four (ps)
+   :header-rows: 1
+
+   * - level
+     - release 1.7, SS
+     - release 1.7, FF
+     - release 1.8, SS
+     - release 1.8, FF
+   * - raa_enc
+     - 19.3
+     - 76.2
+     - -62.6
+     - 21.9
+   * - raa_enc_fast
+     - -9.5
+     - 64.4
+     - -99.7
+     - 6.8
+   * - raa_enc_lanes4
+     - -0.6
+     - 51.2
+     - -73.3
+     - 9.1
+
+.. list-table:: Power of one copy at TT (mW, run record release-17)
+   :header-rows: 1
+
+   * - level
+     - logic, full load
+     - logic, busy idle
+     - logic, quiet idle
+     - sign-off total at full load
+   * - raa_enc
+     - 17.67 (release 1.7: 18.66)
+     - 2.17 (5.21)
+     - 1.82 (3.86)
+     - 76.85
+   * - raa_enc_fast
+     - 21.63 (22.60)
+     - 2.56 (5.97)
+     - 2.16 (4.51)
+     - 92.39
+   * - raa_enc_lanes4
+     - 9.48 (9.96)
+     - 1.57 (3.01)
+     - 1.39 (2.40)
+     - 41.34
+
+Full load is the workload's eight groups back to back, busy idle the index
+table's programming over APB with random data on the idle stream, and quiet
+idle the block enabled with every input held. The sign-off total adds the
+macros' Liberty power and the specification's fixed estimates for IR (33 mW
+at raa_enc, 39.6 mW at raa_enc_fast, 17 mW at raa_enc_lanes4). The static
+drop at full-load power is at most 1.76% at raa_enc, 1.74% at raa_enc_fast
+and 1.83% at raa_enc_lanes4, so the chip's grid must leave room for these
+on top of its own drop.
+
 Choosing a level
 ================
 
@@ -593,6 +678,15 @@ a write meant for ``CTRL`` or a core-side register that went to one of them.
 
 Sign-off
 ========
+
+Release 1.8 comes from the release run release-17, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 7fbf5df beside the
+project's folder, which signed off raa_enc, raa_enc_fast and raa_enc_lanes4
+with SIGNOFF PASS and every project check passing at each, the power
+report's targets against release 1.7 included (run record release-17).
+raa_enc has setup slack of +6.0 ps at SS at a feedthrough bound and hold
+slack of +4.4 ps at FF, raa_enc_fast +6.2 and +4.4 ps, and raa_enc_lanes4
++7.9 and +5.7 ps.
 
 Release 1.7 comes from the release run release-16, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of commit 6ecf03d beside the
