@@ -39,6 +39,15 @@ limits, sign-off's help and the kit's macro views, and added D1 to D4,
 covered in the release 1.7 run (release-16). The review found no serious
 fault, and apart from these four minor ones it found the change sound.
 
+Change 7 (release 1.8: power measured at full load and at idle, IR at
+full-load power, the input assembler's wide registers clock-gated, and the
+three levels laid out again in release 1.7's outlines) was reviewed from the
+requirements, the plan, the block's RTL, bench, scripts and records, the
+kit's Liberty and sign-off's help, and added P1 to P4, covered in the release
+1.8 run (release-17). The review worked the gate enables through the group
+protocol, the three-edge APB reset, the setup of ``in_valid`` into a gate at
+0.833 ns and sign-off's port skew with gated sinks, and found them sound.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 30 19
@@ -562,6 +571,64 @@ fault, and apart from these four minor ones it found the change sound.
      - check-floorplan (macro orientation and keep-outs), and *raa_enc
        specification*, section Four-lane derivative raa_enc_lanes4.
        In release-16 check-floorplan passed the macro facing, the stacks 0.12 um apart and the index table north of the message pair. Passing.
+   * - P1
+     - Sign-off's power had no window, so it averaged the whole workload run:
+       at least 12.8 us of table programming with no group in flight and
+       random idle data, then eight groups in about 2.6 us. About 83% of the
+       7.02 mW logic figure was idle, full load was never measured, and IR
+       was analysed at that average. Gating the input register cuts the idle
+       stream's toggling, so a 5% "full-load" target would be met by the
+       idle saving alone, while true full load gains only the write
+       register's skipped clocks (about 0.6 mW).
+     - serious
+     - Each level's ``[power]`` table takes the traffic window, from the
+       first ``in_start`` to the last ``out_valid``, a project check
+       confirms that it holds the eight groups, IR is analysed at that
+       power, and the full-load target is 3%.
+     - Sign-off power and ir at each level with the window, and
+       check-power-window (with its fault, the window one group later) and
+       the power report at full load. In release-17 sign-off's power and ir passed at every level on the window (IR at most 1.83%), check-power-window passed with all eight starts and 2,048 words inside, and its fault failed as it must. Passing.
+   * - P2
+     - A bound on the bottom copy's select need at release 1.7's own figures
+       leaves no margin. At raa_enc FF it needs 42.0 ps of hold slack on the
+       select's paths against the flow's early select, where the flow
+       guaranteed only 0 and release 1.7 had 42.2 ps (an earlier trial had
+       41.5 ps, which would fail); at raa_enc_fast 53.8 against 53.9 ps. The
+       stack check's bad input can also pass where a layout lands under the
+       bound by more than the fault's gain.
+     - serious
+     - Each level's flow pads the select's paths against an early select
+       time of its bound less 5 ps, less three copies' pclk lag (-107.2,
+       -118.9 and -102.6 ps). The bad input keeps its bound at the smaller
+       of the set bound and the base layout's own need.
+     - check-stack at SS and FF at each level, with the bounds, and
+       check-faults. In release-17 the needs were -62.6 and 21.9 ps (raa_enc), -99.7 and 6.8 ps (raa_enc_fast) and -73.3 and 9.1 ps (raa_enc_lanes4) against their bounds, and the faster-select fault failed at each level, at raa_enc by 2.9 ps against the layout's own need where the set bound would have let it pass. Passing.
+   * - P3
+     - At four lanes the ungated ``clk`` flops fall from 1,052 to 476 with
+       the assembler gated, and the fixed idle load that stays (five macro
+       clock pins, their feed buffers, the gates, spare flops, the trunk and
+       ``pclk``) puts the quiet-idle ratio at about 0.51 to 0.55 with
+       ``in_data`` held, so a one-half target fails there, while with random
+       ``in_data`` it passes easily. Neither the stimulus nor a per-level
+       target was fixed.
+     - serious
+     - Quiet idle holds ``in_data``. Busy idle is the workload's table
+       programming with random data, and is reported. The quiet-idle target
+       is one half at raa_enc and raa_enc_fast and 60% at raa_enc_lanes4.
+     - The power report on release 1.7's layouts (run record power-1) and
+       release 1.8's, with the same windows and stimulus. In release-17 quiet idle was 0.472, 0.479 and 0.580 of release 1.7's, full load 0.947, 0.957 and 0.951, and busy idle 0.417, 0.429 and 0.522. Passing.
+   * - P4
+     - The plan called part of the macros' 58.5 mW access power. It is
+       24.2 mW of Liberty clock energy, 1.16 mW of leakage and the 33 mW of
+       fixed estimates added for IR, so a script with its own power report
+       reads about 33 mW less than sign-off.
+     - minor
+     - The specification states the split, and only logic power (the total
+       less the macros) is compared between reports.
+     - The power report against sign-off's groups on the same layout: in
+       run record power-1 its logic at full load agreed with sign-off's to
+       0.03% at every level, and its macros to 0.02 mW once the estimates
+       are taken off. Passing.
 
 The change 3 review did not check whether a 5.4 um M6 pitch fits over the
 intermediate macros, the scan enable tree timed at the functional period in
@@ -614,3 +681,17 @@ the levels laid out again. The level's first synthesis has 2,424 registers.
 The flow places the APB and scan-enable pins over the channel, the only
 stretch of the north and south edges with rows at mid-height for the
 feedthrough repeaters. The other figures come from release-16.
+
+The change 7 review did not check whether the tree keeps raa_enc's skew
+within 80 ps once the write register's leaf is gated, the write register's
+new clock arrival against the message macros' planned hold cells, ``in_data``
+hold at a gated input register, the other-register hold class against its 33
+cells of headroom, the macros' clock feeds, which the tree takes only from
+ungated buffers, whether the assembler's port proof converges, and mutants,
+coverage, IR and the cell count beyond the direction of change. Release-17 measured them: raa_enc's skew is 72.1 ps
+(within 80 ps, over the flow's 70 ps aim), every macro pin has at most one
+hold cell, the other-register class is 622, the assembler's proof converges
+at both lane counts (k-induction, about 7 minutes in all), and mutants,
+coverage, IR and the cell count pass at every level. The first trial's class
+read 1,156 until the scan chains kept each gate's flops together (run
+record release-17).

@@ -1256,6 +1256,54 @@ side, and gives about 57 mW in the macros. With 30 to 50 mW estimated in the
 logic, the plan put the block at 90 to 110 mW at TT, about 160 mA from each
 rail.
 
+Power at full load and at idle
+------------------------------
+
+Sign-off's power, and the IR drop that it feeds, are taken over a window of
+the workload run from its first ``in_start`` to its last ``out_valid``
+(``from_ns`` and ``to_ns`` of each level's ``[power]`` table): 16,453 to
+19,024 ns at raa_enc and raa_enc_lanes4, and 16,448 to 18,592 ns at
+raa_enc_fast, whose period moves the groups. Before release 1.8 the whole
+run was averaged, and about 83% of it is the index table's programming with
+no group in flight. The window opens one period before sign-off's simulator
+samples the first start, because the project's simulator takes the locked
+bench's first beat a period earlier (a race at a falling edge of the bench).
+``make check-power-window`` confirms on the final netlist's run that the
+window holds all eight starts and all 2,048 output words and nothing else.
+
+The chip's power plan also needs each copy's logic power at idle, since a
+prover spends long stretches between batches with its encoders clocked. The
+project's power report (``make power-report``) gives the logic power, the
+total less the macros, at TT on the final netlist with typical parasitics,
+by the timer's groups and by unit, for three activities:
+
+* full load, sign-off's window above;
+* busy idle, the same run's table programming (89 to 15,428 ns), with APB
+  writing every entry and random data on the idle stream;
+* quiet idle, a testbench of its own (``tb/power_idle_tb.sv``) that releases
+  both resets, sets ``CTRL.EN`` and then holds every input, ``in_data``
+  included, for 2,000 ns.
+
+Only the logic is compared between reports. The macros' figure in sign-off
+adds 33 mW of fixed estimates for IR (39.6 mW at raa_enc_fast, 17 mW at
+raa_enc_lanes4) to their Liberty power, which the power report leaves out,
+and it is an upper bound in any case (section Clock gating). Release 1.7's
+layouts drew 18.66, 22.60 and 9.96 mW of logic at full load, 5.21, 5.97 and
+3.01 mW at busy idle and 3.86, 4.51 and 2.40 mW at quiet idle (raa_enc,
+raa_enc_fast, raa_enc_lanes4; run record power-1). Release 1.8 must draw at
+least 3% less at full load, and at most half of it at quiet idle (60% at
+raa_enc_lanes4, where the five macro clock pins, their feed buffers, the APB
+block and the trunk are a larger share of what remains). The release checks
+hold each level to these figures.
+
+Release 1.8 (release-17) draws 17.67, 21.63 and 9.48 mW of logic at full
+load (0.947, 0.957 and 0.951 of release 1.7's), 2.17, 2.56 and 1.57 mW at
+busy idle, and 1.82, 2.16 and 1.39 mW at quiet idle (0.472, 0.479 and
+0.580). At quiet idle the assembler draws 0.06 mW where it drew 1.58 mW, and
+what remains at raa_enc is mostly the clock trunk and the macros' feeds
+(1.00 mW) and the APB block (0.37 mW), whose five 32-bit event counters and
+``pclk`` side stay on free clocks.
+
 The general hold repair runs at the clock tree and at global route on
 estimates, and on raa_enc's re-layout of release 1.7 948 of its 1,468 cells
 kept over 30 ps of hold slack at FF once the wires were extracted, which took
@@ -1293,6 +1341,12 @@ pitch because it is the busiest signal layer. With this grid the drop in
 release-12 is 1.71% on VSS (12.0 mV) and 1.20% on VDD, against 2%. The worst
 point is the index-table macro, with 0.29% to spare. Since the levels of a chip
 add their drops, the chip's own grid must leave room for this 1.71%.
+
+At full-load power the drop is higher. On release 1.7's layouts it was
+1.77% on VSS at raa_enc, 1.54% at raa_enc_fast and 1.83% at raa_enc_lanes4
+(run record power-1), under the limit, so the grid below M8 stays as it is.
+Release 1.8 reads 1.76% (VSS), 1.74% (VDD) and 1.83% (VSS), the last with
+0.17% to spare at the index table's macro (run record release-17).
 
 Speed grade raa_enc_fast
 ========================

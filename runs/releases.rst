@@ -7,6 +7,44 @@ README gave it when the release was current. Files, commands and figures
 named under a release are those of that release's own commit. The current
 release is in the README.
 
+Release 1.8
+===========
+
+Release 1.8 is made from commit 7fbf5df by the run release-17 (run record
+release-17), which signed off raa_enc, raa_enc_fast and raa_enc_lanes4 with
+SIGNOFF PASS and every project check passing at each, in 69 minutes on four
+threads in a clean checkout beside the project's folder. Run release-17a
+stopped at raa_enc on the spare check's assembler region (run record
+release-17).
+
+The input assembler's three wide registers (input, shift and message write,
+1,152 flops at eight lanes) sit behind clock gates, proved equal at the
+unit's ports to release 1.7's (``make in-asm-proof``, in CI). The function,
+registers and ports are unchanged, and ``CONFIG.REVISION`` stays 2. Each
+level is laid out again with release 1.7's outline, pins, straps and spare
+tile grid; the netlists change, so the chip's scan patterns must be made
+again. Sign-off's power and IR now take the workload's full-load window,
+``make power-report`` gives the logic power at full load, busy and quiet
+idle against release 1.7's layouts (run record power-1), and ``make
+check-power-window`` checks the window. Logic power at full load fell by
+4.3 to 5.3%, and at quiet idle to 0.472, 0.479 and 0.580 of release 1.7's.
+The flow pads the select against each level's early select time, and the
+stack check bounds the bottom copy's need at release 1.7's figures. The scan
+chains keep each clock gate's flops together, and the spares stage counts
+cells that global placement leaves on a macro for the tile where
+legalisation puts them. The APB reset testbench now takes the reset ending
+at the third ``pclk`` edge as well as the second. Release 1.7 still
+rebuilds from commit 6ecf03d.
+
+Open at release 1.8: ``clk`` skew of 72.1 ps at raa_enc and 73.4 ps at
+raa_enc_fast, over the flow's own aim of 70 ps; thin setup (+6.0 to +7.9 ps)
+and hold (+4.4 to +5.7 ps) margins and 1.83% of VSS drop at raa_enc_lanes4;
+a quiet-idle ratio of 0.580 at raa_enc_lanes4 against 0.60; raa_enc_fast's
+VDD drop (1.74%) and hold cells, which rose for causes not analysed;
+estimates that rest on the macros' typical-only views and DRC sampling; and
+the four-lane survivor 9, caught only by the APB reset testbench outside
+sign-off's bench.
+
 Release 1.7
 ===========
 
