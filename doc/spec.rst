@@ -654,6 +654,13 @@ without a latch. No chain ends on the first stage of a synchroniser.
 
 As built in release 1.3, the 4,328 flops are cut by x into 16 stripes of 270
 or 271 flops, each stitched from north to south under its own ``scan_in`` pin.
+From release 1.8 the flops of one clock branch (one clock gate's, or the
+ungated clock's) run as one stretch within the stripe, the stretches in turn
+north to south and south to north. A link from one gate's branch to
+another's needed a hold cell at FF almost every time, since each branch is
+balanced on its own, and with the assembler's shift and write registers
+interleaved in each stripe raa_enc's other-register hold cells rose to 1,156
+(run record release-17).
 The 92 ``pclk`` flops form one segment in the middle of chain 6, the chain
 nearest to them, between two lockup latches (``DLLx1``, each clocked like the
 flop before it). Chain 6 takes correspondingly fewer ``clk`` flops, 89 before
@@ -762,15 +769,22 @@ The core is cut into 8 x 12 tiles of 20.95 x 19.44 um, and every tile that
 holds logic gets one group. A tile holds logic if a standard cell's centre
 lies in it off the macros and their halos after global placement, or a
 signal pin lies on its edge, since the port buffers go in later beside their
-pins. Cells that global placement leaves on a macro are not counted, because
-legalisation moves them off again. The group sits at the tile's cell nearest
+pins. A cell that global placement leaves on a macro counts for the tile at
+the nearest edge of the macro's halo, half a micron out, because legalisation
+puts it there; where that point lies in another macro's halo, between the
+two macros of a stack, it counts for no tile. Up to release 1.7 such cells
+were not counted, and in release 1.8's second trial three of them under a
+message macro left a tile with logic and no group (run record release-17).
+The group sits at the tile's cell nearest
 the middle of the box around the tile's cells, which keeps the farthest cell
 of the tile near and lands the group among the logic rather than on a macro.
 
 Each unit with control logic also has a group inside its placed region, the
 box around its cells by name. These are the sequencer (``u_seq_ctrl``), the
 APB registers (``u_apb_regs``), the assembler's control registers
-(``u_in_asm`` without its data, shift and write-data registers) and the
+(``u_in_asm`` without its data, shift and write-data registers and their
+clock gates, which stand among those registers and join the clock tree) and
+the
 control of both accumulate stages (their clock gates and each lane's
 ``first_q``, and ``out_valid`` and ``out_start`` of stage 2). A tile's group
 that lies inside the region by 2 um serves; otherwise the unit gets a group
