@@ -368,8 +368,8 @@ section Hand-off with ``raa_enc_lanes4`` in place of ``raa_enc``.
      - about 70 ps at SS, 50 ps at FF (the bottom copy's ``apb_pclk_o``
        286.6 ps after the top copy's ``apb_pclk_i`` at SS)
    * - ``clk`` insertion and skew at SS
-     - 258.4 and 55.2 ps (release-14)
-     - 219.3 and 48.6 ps (release-16)
+     - 293.2 and 72.1 ps (release-17)
+     - 231.6 and 62.0 ps (release-17)
 
 The APB feedthroughs run 175 um from pin to pin instead of 238 um, with the
 same buffer pattern and the same window: each bit is slower than the
@@ -377,12 +377,11 @@ forwarded ``pclk`` by at least 8 ps and at most 150 ps from pin to pin at SS,
 so a stack of raa_enc_lanes4 copies composes as one of raa_enc copies does.
 The chip must not mix the two levels in one stack, since their pins do not
 meet. The power pins are the M9 straps above, and the chip feeds every one
-of them from its grid. The block draws 35.1 mW at TT on the testbench's
-workload, of which 17 mW are the specification's estimates for the five
-macros, and its static drop is 1.81% of the 2% budget on VSS (1.21% on
-VDD) with ideal supplies
-at its M9 straps, so the chip's grid may drop at most 0.19% (about 1.3 mV)
-to them. The
+of them from its grid. The block draws 41.3 mW at TT at full load, of which
+17 mW are the specification's estimates for the five macros, and its static
+drop is 1.83% of the 2% budget on VSS (1.38% on VDD) with ideal supplies
+at its M9 straps (release-17), so the chip's grid may drop at most 0.17%
+(about 1.2 mV) to them. The
 scan patterns are the level's own.
 
 Clocks
@@ -625,18 +624,19 @@ length, so that no strap is fed from one end.
 
 The block's IR-drop analysis feeds each rail at all of its M9 strap shapes
 with an ideal supply, that is, it assumes 0 mV of drop at the block's M9 pins.
-It uses 1.71% of the 2% budget on VSS (12.0 mV) and
-1.31% on VDD (9.2 mV), the worst point at the index-table macro (VSS). Since
-the levels' drops add, the chip's grid may drop at most 0.29% (about
-2.0 mV) from its bumps to the block's M9 straps to stay within 2%
-overall.
+At full-load power it uses 1.76% of the 2% budget on VSS (12.3 mV) and
+1.24% on VDD (8.7 mV) in release 1.8, the worst point at the index-table
+macro (VSS). Since the levels' drops add, the chip's grid may drop at most
+0.24% (about 1.7 mV) from its bumps to the block's M9 straps to stay within
+2% overall.
 
-One copy draws 65.5 mW at TT (0.7 V, 25 C) on the testbench's sustained
-workload, one eight-row group every 256 cycles at 1.0 GHz with ``pclk`` at
-100 MHz, of which 58.5 mW is in the memories. The figure is an
+One copy draws 76.9 mW at TT (0.7 V, 25 C) at full load, one eight-row group
+every 256 cycles at 1.0 GHz with ``pclk`` at 100 MHz, of which 59.2 mW is in
+the memories and 17.7 mW in the logic (release-17). The figure is an
 estimate, because the memories have typical-only views and the analysis adds
 the specification's fixed memory powers on top of their Liberty power; 16
-copies draw about 1.05 W.
+copies draw about 1.23 W at full load. Section Release 1.8 gives the logic's
+power at idle.
 
 Programming
 ===========

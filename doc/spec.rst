@@ -1087,7 +1087,11 @@ it at or below 70 ps, which leaves 10 ps of the limit, and the macros' input
 hold is met as the next section derives. raa_enc's re-layout of release 1.7
 came out at 71.7 ps with the same settings as release 1.5 (55.2 ps), set by
 one leaf at the input assembler's write register (270.3 ps at SS, release-16);
-the limit holds, and the 10 ps of margin is then 8.3 ps.
+the limit holds, and the 10 ps of margin is then 8.3 ps. Release 1.8 reads
+72.1 ps at raa_enc and 73.4 ps at raa_enc_fast (release-17), the latest sinks
+a gated write-register and an accumulator flop and the earliest an
+intermediate macro's clock pin, so the flow's aim is still missed by up to
+3.4 ps and the limit met by 6.6 ps.
 
 Macro input hold
 ----------------
