@@ -85,9 +85,10 @@ proc scan_swap_flops {} {
   puts "scan: [llength $flops] flops swapped to scan flops, $apb_count APB flops on their own scan enable branch"
 }
 
-# the clock port that a clock pin traces back to, through buffers,
-# inverters and clock gates
-proc scan_clock_root {iterm} {
+# The clock port that a clock pin traces back to, through buffers,
+# inverters and clock gates. With stop_at_gate, the first clock gate met on
+# the way back is returned instead: the start of the pin's clock branch.
+proc scan_clock_root {iterm {stop_at_gate 0}} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -105,40 +106,11 @@ proc scan_clock_root {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set input_term [$inst findITerm $input]
-    if {$input_term eq "NULL"} {
-      return ""
-    }
-    set net [$input_term getNet]
-  }
-  return ""
-}
-
-# The clock gate (or clock port) that a clock pin's branch starts from: the
-# first ICG met on the way back, through buffers and inverters
-proc scan_clock_branch {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver "NULL"
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {$gate && $stop_at_gate} {
       return [$inst getName]
     }
-    set input_term [$inst findITerm A]
+    set input_term [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
     if {$input_term eq "NULL"} {
       return ""
     }
@@ -172,7 +144,7 @@ proc scan_location {inst} {
 proc scan_order_stripe {stripe} {
   set branches [dict create]
   foreach inst $stripe {
-    dict lappend branches [scan_clock_branch [$inst findITerm CLK]] $inst
+    dict lappend branches [scan_clock_root [$inst findITerm CLK] 1] $inst
   }
   set starts {}
   dict for {branch flops} $branches {
