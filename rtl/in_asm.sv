@@ -3,9 +3,9 @@
 // which drives the write data pins of both message banks. The group checker tracks the beat
 // count, samples CTRL.EN at each start and reports the commit of a group once its beat 255 is seen.
 // Its data registers sit behind per-band clock gates that open on in_valid, valid_q and
-// word_valid_q, so the shift register takes the valid beats only. A word is written only after
-// four valid beats on consecutive cycles, so the shift register then holds the same beats as a
-// free-running one would.
+// word_valid_q, the last two held shut while a core reset acts, so the shift register takes
+// the valid beats only. A word is written only after four valid beats on consecutive cycles, so
+// the shift register then holds the same beats as a free-running one would.
 module in_asm #(
   parameter int LANES = 8
 ) (
@@ -65,6 +65,12 @@ module in_asm #(
   logic [PARTS-1:0]     data_clk;
   logic [PARTS-1:0]     shift_clk;
   logic [PARTS-1:0]     write_clk;
+  logic                 shift_en;
+  logic                 write_en;
+
+  // gates closed at the edge at which a core reset acts, as in seq_ctrl
+  assign shift_en = valid_q & ~core_rst;
+  assign write_en = word_valid_q & ~core_rst;
 
   // clock gates per lane band
   for (genvar m = 0; m < PARTS; m++) begin : g_part
@@ -77,14 +83,14 @@ module in_asm #(
 
     clk_gate u_gate_shift (
       .clk(clk),
-      .enable(valid_q),
+      .enable(shift_en),
       .test_enable(scan_en),
       .gated_clk(shift_clk[m])
     );
 
     clk_gate u_gate_write (
       .clk(clk),
-      .enable(word_valid_q),
+      .enable(write_en),
       .test_enable(scan_en),
       .gated_clk(write_clk[m])
     );

@@ -96,12 +96,15 @@ module seq_ctrl (
     mid_addr_d2 <= mid_addr_d1;
   end
 
+  // A core reset clears the valid pipelines at the edge at which it acts, so each clock
+  // gate enable drops out at that edge too. Otherwise the gated registers would load once
+  // more there, and out_data would change while out_valid falls.
   assign msg_read_next = s1_valid[1];
   assign msg_read_bank = s1_msg_bank[1];
-  assign read1_en = s1_valid[3];
+  assign read1_en = s1_valid[3] & ~core_rst;
   assign read1_sel = s1_msg_bank[3];
   assign first1_next = s1_first[3];
-  assign acc1_en = s1_valid[4];
+  assign acc1_en = s1_valid[4] & ~core_rst;
   assign mid_write_next = s1_valid[4];
   assign mid_write_bank = s1_mid_bank[4];
   assign mid_write_addr = mid_addr_d2;
@@ -145,11 +148,11 @@ module seq_ctrl (
     s2_bank <= {s2_bank[1], bank2};
   end
 
-  assign read2_en = s2_valid[2];
+  assign read2_en = s2_valid[2] & ~core_rst;
   assign read2_sel = s2_bank[2];
   assign first2_next = s2_first[2];
-  assign acc2_en = s2_valid[3];
-  assign out_en = s2_valid[4];
+  assign acc2_en = s2_valid[3] & ~core_rst;
+  assign out_en = s2_valid[4] & ~core_rst;
   assign out_start_next = s2_valid[4] & s2_first[4];
 
   // group done and idle status

@@ -459,7 +459,6 @@ module raa_enc_lanes4_tb #(
       lat_c0_q.delete();
       m_groups_out = 0;
       flush_pending = 1'b0;
-      hold_known = 1'b0;
     end
 
     expect_word = 1'b0;
@@ -478,6 +477,8 @@ module raa_enc_lanes4_tb #(
         else check_word(j);
       end else if (out_valid !== 1'b0) begin
         fail("out_valid unknown");
+      end else if (hold_known && out_data !== held) begin
+        fail("out_data changed at a core reset");
       end
     end else if (expect_word) begin
       if (out_valid !== 1'b1) begin

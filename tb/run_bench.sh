@@ -60,12 +60,14 @@ if [ "$lanes" != 8 ]; then
 fi
 
 # build DIR FILELIST [TOP BENCH]
+# The top-level bench also gets the project's check of the clock gate enables at a core reset.
 build() {
-  local top=${3:-raa_enc_tb} file=${4:-$bench}
+  local top=${3:-raa_enc_tb} file=${4:-$bench} extra=tb/gate_reset_check.sv
+  [ "$top" = raa_enc_tb ] || extra=
   verilator --binary --timing -j 4 --top-module "$top" -GLANES="$lanes" +define+BANK_AGE_CHECK \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     -Mdir "$1/obj" -o "$top" \
-    -f "$2" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" "$file" \
+    -f "$2" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" $extra "$file" \
     > "$1/build.log" 2>&1
 }
 
@@ -108,7 +110,7 @@ run_all() {
     else
       failed=$((failed + 1))
       [ "$quiet" = 1 ] || printf "FAIL  %-34s %6d ms\n" "$name" "$ms"
-      [ "$quiet" = 1 ] || grep -m 1 "BENCH FAIL" "$log" | sed 's/^/      /'
+      [ "$quiet" = 1 ] || grep -m 1 "BENCH FAIL\|GATE FAIL" "$log" | sed 's/^/      /'
     fi
     [ "$quiet" = 1 ] || grep "^FIGURE" "$log" | sed 's/^/      /'
   done
@@ -152,6 +154,9 @@ fault_list=(
   "read_only_write_okay|rtl/apb_regs.sv|s/ || (pwrite && (sel_apb_status || sel_config));/;/; s/Revision = 4'h2;/Revision = 4'h1;/"
   "read_only_write_okay_in_access_phase|rtl/apb_regs.sv|s/(pwrite && (sel_apb_status || sel_config))/(pwrite \&\& !penable \&\& (sel_apb_status || sel_config))/"
   "pslverr_from_own_only|rtl/raa_enc.sv|s/assign apb_pslverr_o = apb_pslverr_i | pslverr_own;/assign apb_pslverr_o = pslverr_own;/"
+  "output_gate_open_at_core_reset|rtl/seq_ctrl.sv|s/assign out_en = s2_valid\[4\] \& ~core_rst;/assign out_en = s2_valid[4];/"
+  "read1_gate_open_at_core_reset|rtl/seq_ctrl.sv|s/assign read1_en = s1_valid\[3\] \& ~core_rst;/assign read1_en = s1_valid[3];/"
+  "write_gate_open_at_core_reset|rtl/in_asm.sv|s/assign write_en = word_valid_q \& ~core_rst;/assign write_en = word_valid_q;/"
 )
 missed=0
 for entry in "${fault_list[@]}"; do
