@@ -42,7 +42,7 @@ SPARES_LEGALIZED ?= $(if $(findstring 4_1_,$(notdir $(SPARES_LAYOUT))),0,1)
 SPARES_USED ?=
 
 # The tool's full output goes to the log; the check's own lines are shown.
-CHECK_LINES := grep -E '^(PASS|FAIL|INFO|      |layout|timing|floorplan check|spare check|scan shift|xprop|Error|ERROR)'
+CHECK_LINES := grep -E '^(PASS|FAIL|INFO|      |layout|timing|shift timing|floorplan check|spare check|scan shift|xprop|Error|ERROR)'
 
 .PHONY: check-floorplan check-spares check-timing check-xprop check-scan-shift project-checks check-faults
 
@@ -68,6 +68,38 @@ check-timing:
 	  $(CHECK_LINES) $(CHECK_LOG_DIR)/timing_$$corner.log; \
 	done; exit $$status
 
+# Shift mode at the slow and fast corners: the lockup latch hops, the clock gates' SE pins
+# and the gated clocks
+SHIFT_TIMING_LAYOUT ?= $(FINAL_LAYOUT)
+SHIFT_TIMING_SDC ?= constraints/shift.sdc
+.PHONY: check-shift-timing check-shift-timing-faults
+
+check-shift-timing:
+	@mkdir -p $(CHECK_LOG_DIR)
+	@status=0; for corner in $(or $(SHIFT_TIMING_CORNERS),ss ff); do \
+	  CHECK_LAYOUT=$(SHIFT_TIMING_LAYOUT) CHECK_CORNER=$$corner CHECK_SDC=$(SHIFT_TIMING_SDC) CHECK_WORK=$(CHECK_LOG_DIR) \
+	    $(CHECK_RUN) checks/shift_timing.tcl > $(CHECK_LOG_DIR)/shift_timing_$$corner.log 2>&1 || status=1; \
+	  $(CHECK_LINES) $(CHECK_LOG_DIR)/shift_timing_$$corner.log; \
+	done; exit $$status
+
+# Each bad input is a copy of the shift constraints that sources the same pieces: the hops
+# left under the crossing exceptions, the gates' SE pins held at 0, and an offset between
+# the clocks past the hops' half period.
+define shift_timing_fault
+	@mkdir -p $(FAULTS_OUT)/$(1)
+	@sed -e 's|^set constraints_dir .*|set constraints_dir $(abspath constraints)|' -e $(2) constraints/shift.sdc > $(FAULTS_OUT)/$(1)/shift.sdc
+	@if ! grep -q '^set constraints_dir $(abspath constraints)$$' $(FAULTS_OUT)/$(1)/shift.sdc \
+	    || [ $$(diff constraints/shift.sdc $(FAULTS_OUT)/$(1)/shift.sdc | grep -c '^>') -ne 2 ]; then \
+	  echo "fault $(1): the line to change is not in constraints/shift.sdc"; exit 1; fi
+	$(call fault_case,$(1),check-shift-timing SHIFT_TIMING_CORNERS=ss SHIFT_TIMING_SDC=$(FAULTS_OUT)/$(1)/shift.sdc,$(3))
+
+endef
+
+check-shift-timing-faults:
+	$(call shift_timing_fault,shift_hops_excepted,'s/^set crossing_scan_hops_timed 1$$/set crossing_scan_hops_timed 0/',^FAIL  lockup hop (setup|hold) .*not a check between the two clocks|^FAIL  lockup hop hold .*no timed path)
+	$(call shift_timing_fault,shift_gate_se_held,'$$a set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICGx*"] -filter "lib_pin_name == SE"]',^FAIL  clock gate SE setup .*no SE pin)
+	$(call shift_timing_fault,shift_offset_past_hop,'s/^set pclk_offset_max 2500$$/set pclk_offset_max 5500/',^FAIL  lockup hop setup .*at 5500 ps offset)
+
 $(KIT_CELLS): checks/kit_cells.py
 	python3 checks/kit_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
 
@@ -90,8 +122,13 @@ check-xprop: $(KIT_CELLS)
 	  if [ $$status -ne 0 ] || ! grep -q '^xprop: PASS' $$log; then \
 	    echo "four-state check failed (log $$log)"; exit 1; fi
 
-# the netlist of SCAN_NETLIST, or else one written from SCAN_LAYOUT
+# the netlist of SCAN_NETLIST, or else one written from SCAN_LAYOUT, with pclk early and late
+# by the shift mode's largest offset from clk
+SCAN_PCLK_OFFSET_PS = $(shell sed -n 's/^set pclk_offset_max \([0-9.]*\) *$$/\1/p' constraints/shift.sdc)
+SCAN_PCLK_OFFSETS = $(if $(SCAN_PCLK_OFFSET_PS),$(shell awk 'BEGIN { printf "%g %g", -$(SCAN_PCLK_OFFSET_PS) / 1000, $(SCAN_PCLK_OFFSET_PS) / 1000 }'))
+
 check-scan-shift: $(KIT_CELLS)
+	@test -n "$(SCAN_PCLK_OFFSETS)" || { echo "scan shift: no pclk_offset_max in constraints/shift.sdc"; exit 1; }
 	@mkdir -p $(CHECK_LOG_DIR)/scan
 	@netlist=$(SCAN_NETLIST); \
 	if [ -z "$$netlist" ]; then \
@@ -101,7 +138,8 @@ check-scan-shift: $(KIT_CELLS)
 	fi; \
 	python3 checks/scan_shift.py --netlist $$netlist --design $(DESIGN) --chains $(SCAN_CHAINS) --cells $(KIT_CELLS) \
 	  --models $(SRAM_MODELS) --out $(CHECK_LOG_DIR)/scan \
-	  --simulator "$(SIM) $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS)" --library-option=$(SIM_LIBRARY) --top-option=$(SIM_TOP)
+	  --simulator "$(SIM) $(SIM_OPTIONS) $(SIM_NETLIST_OPTIONS)" --library-option=$(SIM_LIBRARY) --top-option=$(SIM_TOP) \
+	  --pclk-offsets $(SCAN_PCLK_OFFSETS)
 
 # every check on the final layout; each runs even when an earlier one fails
 project-checks:
@@ -109,6 +147,7 @@ project-checks:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LAYOUT=$(FINAL_LAYOUT) FLOORPLAN_ROUTED=1 || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory check-spares || failed="$$failed check-spares"; \
 	$(MAKE) --no-print-directory check-timing TIMING_LAYOUT=$(FINAL_LAYOUT) || failed="$$failed check-timing"; \
+	$(MAKE) --no-print-directory check-shift-timing || failed="$$failed check-shift-timing"; \
 	$(MAKE) --no-print-directory check-xprop || failed="$$failed check-xprop"; \
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-xprop-netlist"; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed check-scan-shift"; \
@@ -258,6 +297,7 @@ check-faults:
 	  || { echo "the spare cell check fails on spare_use_unlisted's layout with both spares listed, so that fault proves nothing"; exit 1; }
 	$(call fault_case,spare_use_unlisted,check-spares SPARES_LAYOUT=$(FAULTS_OUT)/spare_use_unlisted/layout.def SPARES_USED=$(FAULTS_OUT)/spare_use_unlisted/spares_used.txt,^FAIL  spare cells in use .*spare_$(FAULT_SPARE_GROUP)_nand2_0 in use but not listed)
 	@$(MAKE) --no-print-directory check-power-window-fault
+	@$(MAKE) --no-print-directory check-shift-timing-faults
 	@echo "check-faults: every check failed on its bad input"
 
 # Liberty views against flat timing of the routed block

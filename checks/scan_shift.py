@@ -24,18 +24,29 @@ module scan_shift_tb;
   localparam bit [CYCLES-1:0] PATTERN [CHAINS] = '{{{patterns}}};
 
   logic clk = 1'b0;
+  logic pclk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   int   compared [CHAINS];
   int   wrong [CHAINS];
   int   early [CHAINS];
 
-  // both clocks from the tester clock, scan enable held high
+  // Both clocks come from the tester clock, pclk offset from clk by {offset} ns (later when
+  // positive), and scan enable is held high.
+  initial begin
+    #({first_edge});
+    forever begin
+      pclk = 1'b1;
+      #5 pclk = 1'b0;
+      #5;
+    end
+  end
+
   {design} dut (
     .clk(clk), .rst_n(1'b1), .apb_psel(1'b0),
     .in_valid(1'b0), .in_start(1'b0), .in_data('0),
     .out_valid(), .out_start(), .out_data(),
-    .apb_pclk_i(clk), .apb_pclk_o(),
+    .apb_pclk_i(pclk), .apb_pclk_o(),
     .apb_presetn_i(1'b1), .apb_presetn_o(),
     .apb_paddr_i('0), .apb_paddr_o(),
     .apb_pwrite_i(1'b0), .apb_pwrite_o(),
@@ -117,7 +128,12 @@ def main():
     parser.add_argument("--library-option", required=True)
     parser.add_argument("--top-option", required=True)
     parser.add_argument("--count", type=int, default=16)
+    parser.add_argument("--pclk-offsets", type=float, nargs="+", default=[0.0],
+                        help="pclk's offsets from clk in ns, one simulation each (later when positive)")
     args = parser.parse_args()
+
+    if any(not -5 < offset < 5 for offset in args.pclk_offsets):
+        sys.exit("scan_shift: a pclk offset must lie within half the 10 ns shift period")
 
     for path in [args.netlist, args.chains, args.cells, *args.models]:
         if not path.is_file():
@@ -133,10 +149,22 @@ def main():
         # bit t of the vector is cycle t, so the string is written last cycle first
         patterns.append(f"{cycles}'b{bits[::-1]}")
 
-    args.out.mkdir(parents=True, exist_ok=True)
-    bench = args.out / "scan_shift_tb.sv"
+    total = 0
+    for offset in args.pclk_offsets:
+        total += simulate(args, lengths, cycles, patterns, offset)
+    print(f"scan shift: {len(lengths)} chains, {cycles} shift cycles, pclk offsets "
+          f"{', '.join(f'{offset:+g}' for offset in args.pclk_offsets)} ns, {total} failures")
+    sys.exit(1 if total else 0)
+
+
+def simulate(args, lengths, cycles, patterns, offset):
+    """One simulation with pclk offset from clk by offset ns; returns the failure count."""
+    out = args.out / f"pclk_{offset:+g}ns"
+    out.mkdir(parents=True, exist_ok=True)
+    bench = out / "scan_shift_tb.sv"
     bench.write_text(TESTBENCH.format(
-        design=args.design, chains=len(lengths), cycles=cycles,
+        design=args.design, chains=len(lengths), cycles=cycles, offset=f"{offset:+g}",
+        first_edge=f"{5 + offset:g}",
         lengths=", ".join(str(length) for length in lengths),
         inverts=", ".join(str(length % 2) for length in lengths),
         patterns=",\n    ".join(patterns)))
@@ -144,14 +172,15 @@ def main():
     command = shlex.split(args.simulator) + [
         str(args.netlist), *map(str, args.models), args.library_option, str(args.cells),
         str(bench), args.top_option, "scan_shift_tb"]
-    log = args.out / "sim.log"
+    log = out / "sim.log"
     with log.open("w") as handle:
         handle.write(" ".join(command) + "\n")
         handle.flush()
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
         except subprocess.TimeoutExpired:
-            sys.exit(f"scan_shift: FAIL, the simulation timed out (log {log})")
+            print(f"FAIL  pclk {offset:+g} ns: the simulation timed out (log {log})")
+            return 1
 
     reports = {}
     pattern = re.compile(r"^scan_shift: chain (\d+) length (\d+): (\d+) bits compared, (\d+) wrong, (\d+) known early")
@@ -163,7 +192,7 @@ def main():
     failures = 0
     for chain, length in enumerate(lengths):
         if chain not in reports:
-            print(f"FAIL  chain {chain}: no result in {log}")
+            print(f"FAIL  chain {chain:2d}: no result in {log}")
             failures += 1
             continue
         _, compared, wrong, early = reports[chain]
@@ -176,12 +205,11 @@ def main():
         ok = compared == cycles + 1 - length and wrong == 0 and early == 0
         failures += not ok
         print(f"{'PASS' if ok else 'FAIL'}  chain {chain:2d}: {length} flops, "
-              f"{compared} bits compared, {wrong} wrong{note}")
+              f"{compared} bits compared, {wrong} wrong{note}, pclk {offset:+g} ns")
     if result.returncode != 0:
         print(f"FAIL  the simulator exited with {result.returncode} (log {log})")
         failures += 1
-    print(f"scan shift: {len(lengths)} chains, {cycles} shift cycles, {failures} failures")
-    sys.exit(1 if failures else 0)
+    return failures
 
 
 if __name__ == "__main__":

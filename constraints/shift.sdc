@@ -5,15 +5,20 @@ set pclk_period 10000
 source $constraints_dir/clocks.tcl
 
 # Scan enable is left free, so that its own paths from the pin through its tree to every
-# SE pin are timed against the scan port budget. The shift paths through the scan muxes and
-# the functional paths are then both timed at 100 MHz.
+# SE pin, the clock gates' included, are timed against the scan port budget. The shift paths
+# through the scan muxes and the functional paths are then both timed at 100 MHz, and the
+# gated clocks pass the gates as in func.
 
-# OpenSTA passes no rising edge through an ICG whose SE pin is a constant 1, which would
-# leave the gated data registers without a clock. The gates are open all through shift, so
-# their SE pins are held at 0 here and the enables left free: the clock then passes with the
-# gate's own delay, as on silicon.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
-set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+# Both clocks come from one test clock in shift, and pclk rises within 2.5 ns of clk at the
+# pins, early or late. The lockup latches carry chain bits between the two clocks, so these
+# are timed as related clocks, with the offset as uncertainty between them on top of each
+# clock's own.
+set pclk_offset_max 2500
+foreach {launch capture} {clk pclk pclk clk} {
+  set_clock_uncertainty -setup [expr {30 + $pclk_offset_max}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $pclk_offset_max}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+set crossing_scan_hops_timed 1
 
 set stream_input_max [expr {0.5 * $clk_period}]
 set stream_output_max [expr {0.5 * $clk_period}]
