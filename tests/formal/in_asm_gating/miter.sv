@@ -143,11 +143,27 @@ module in_asm_gating_miter #(
   logic [2:0] run_q;
 
   always_ff @(posedge clk) begin
-    if (!u_design.valid_q) begin
+    if (!u_design.valid_q || core_rst) begin
       run_q <= 3'd0;
     end else if (run_q < 3'd4) begin
       run_q <= run_q + 3'd1;
     end
+  end
+
+  // A core reset keeps the write register shut at the edge at which it acts, where release
+  // 1.7's loads, so the two may differ from then until the next word is loaded. The message
+  // bank clears its write enable at that edge, so such a word is never written; the port is
+  // compared in the cycle after each edge that requests a write.
+  logic write_stale_q = 1'b0;
+  logic write_used_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      write_stale_q <= 1'b1;
+    end else if (u_design.word_valid_q) begin
+      write_stale_q <= 1'b0;
+    end
+    write_used_q <= design_write_next && !core_rst;
   end
 
   // state of the two copies
@@ -172,7 +188,7 @@ module in_asm_gating_miter #(
     `SAME(evt_noncanon) &&
     `SAME(evt_err_kind) &&
     `SAME(evt_err_beat) &&
-    `SAME(write_data);
+    (write_stale_q || `SAME(write_data));
 
   assign data_equal = !u_design.valid_q || `SAME(data_q);
 
@@ -211,6 +227,7 @@ module in_asm_gating_miter #(
       assert (data_equal);
       assert (shift_equal);
       assert (group_run);
+      assert (!(write_used_q && write_stale_q));
     end
   end
 
@@ -221,7 +238,7 @@ module in_asm_gating_miter #(
     assert (design_fill_bank == old_fill_bank);
     assert (design_write_next == old_write_next);
     assert (design_write_addr == old_write_addr);
-    assert (design_write_data == old_write_data);
+    assert (!write_used_q || design_write_data == old_write_data);
     assert (design_busy == old_busy);
     assert (design_evt_dropped == old_evt_dropped);
     assert (design_evt_proto_err == old_evt_proto_err);

@@ -93,7 +93,7 @@ for lanes in "${lanes_list[@]}"; do
 done
 
 if [ "$failed" -eq 0 ]; then
-  echo "PASS: in_asm ($variant) equals release 1.7's at every port, LANES ${lanes_list[*]} (unbounded proof)"
+  echo "PASS: in_asm ($variant) equals release 1.7's at every port (write data where written), LANES ${lanes_list[*]} (unbounded proof)"
   exit 0
 fi
 echo "FAIL: in_asm ($variant) not proved equal to release 1.7's"
