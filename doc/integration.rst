@@ -301,8 +301,7 @@ files keep the names of the table above. The LEF macro and the GDS top cell
 are named raa_enc at both levels, so a chip takes one level or the other.
 The fast level's timing models are written at 0.833 ns, and its scan chains
 are its own, so the chip's scan patterns must be generated from its netlist.
-``CONFIG.REVISION`` stays 1 at both levels, because the function does not
-change.
+``CONFIG.REVISION`` is the same at both levels.
 
 The scan enable must settle before the block captures. The fast level's flow
 times ``scan_en_i`` to ``clk`` with its 416.5 ps input budget plus a bound of
@@ -436,7 +435,10 @@ make it valid 118 ps sooner. The flow pads the select's
 paths for this (*Timing constraints*, section Exceptions). The check-stack run
 of each release lists these figures for every copy.
 
-In scan shift both clocks run at 100 MHz.
+In scan shift ``clk`` and ``apb_pclk_i`` run at 100 MHz from one test clock,
+and at each copy's pins ``pclk`` must rise within 2.5 ns of ``clk``, early or
+late, so that the lockup latches of the chain with the ``pclk`` flops (chain
+6, or chain 7 at raa_enc_lanes4) pass the right bits between the two clocks (*raa_enc specification*, section Scan).
 
 Resets
 ======
@@ -588,9 +590,12 @@ no chain. The chains are
 stitched from each flop's inverted output, so a bit is inverted once per flop
 on its way through, as the netlist shows.
 
-Shift runs with ``scan_en_i`` high and both ``clk`` and ``pclk`` at 100 MHz.
-The macros are disabled during shift, but capture cycles can write the index
-table (see Programming).
+Shift runs with ``scan_en_i`` high and both clocks as section Clocks
+requires. The macros are disabled during shift, but capture cycles can write
+the index table (see Programming). The chip's patterns must capture one
+clock domain at a time, or treat the synchronisers' first stages and the
+handshake registers as unknown, since the crossings between ``clk`` and
+``pclk`` are not timed for a capture that pulses both clocks.
 
 From release 1.5 the block's shift mode times ``scan_en_i`` itself, with 5 ns
 of input delay against ``clk`` at the pin, the feedthrough to ``scan_en_o``
@@ -643,7 +648,9 @@ Programming
 
 A typical bring-up runs as follows:
 
-#. Apply both resets with both clocks running, at least 40 ns.
+#. Apply both resets with both clocks running, at least 40 ns, with
+   ``apb_presetn_i`` falling no later than ``rst_n`` (*raa_enc interface*,
+   section Resets).
 #. Wait until ``APB_STATUS.CORE_RESET`` reads 0.
 #. Write ``INDEX[0]`` to ``INDEX[255]`` as given in *raa_enc specification*,
    section Second permutation and the index table, checking ``PSLVERR`` on

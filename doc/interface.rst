@@ -4,14 +4,15 @@ raa_enc interface
 
 The block has an input stream on its west edge and an output stream on its
 east edge, both on ``clk``, and an APB slave on ``pclk``. This document
-describes release 1.7. Releases 1.2 to 1.7 have the same ports and registers.
-Releases 1.6 and 1.7 differ from releases 1.2 to 1.5 only in the answer to a
-write to ``APB_STATUS`` or ``CONFIG`` and in ``CONFIG.REVISION``, and releases
-1.2 to 1.5 differ from releases 1.0 and 1.1 only in the register ``ERR_INFO``
-and in ``CONFIG.REVISION`` (see Changes from release 1.1). In release 1.7 the
-answer of release 1.6 is part of the RTL, so every level gives it. The APB bus
-runs through the block from north to south, so that four stacked copies form
-one bus and each copy answers only when its own ``apb_psel`` is high.
+describes release 1.8, which has the same ports and registers as release 1.7
+and every release from 1.2. Releases 1.6 to 1.8 differ from releases 1.2 to 1.5
+only in the answer to a write to ``APB_STATUS`` or ``CONFIG`` and in
+``CONFIG.REVISION``, and releases 1.2 to 1.5 differ from releases 1.0 and 1.1
+only in the register ``ERR_INFO`` and in ``CONFIG.REVISION`` (see Changes from
+release 1.1). From release 1.7 the answer of release 1.6 is part of the RTL,
+so every level gives it. The APB bus runs through the block from north to
+south, so that four stacked copies form one bus and each copy answers only
+when its own ``apb_psel`` is high.
 
 Widths follow the parameter ``LANES`` (4 to 8). raa_enc and raa_enc_fast are
 hardened at 8, and the figures in parentheses are for that value. The level
@@ -95,7 +96,7 @@ The ports appear in the module header in the order of this table.
      - 1
      - north, south
      -
-     - APB clock ``pclk``, 100 MHz, asynchronous to ``clk``
+     - APB clock ``pclk``, 100 MHz, asynchronous to ``clk`` outside scan shift
    * - ``apb_presetn_i``, ``apb_presetn_o``
      - in, out
      - 1
@@ -252,18 +253,20 @@ registers. All three are 0 except in the cycle in which it answers an access
 that selected it with ``apb_psel``, so ORing them into the bus leaves the other
 copies' answers untouched.
 
-The block takes up a transfer in its first selected cycle, which is normally
-the setup phase. APB-side registers and unmapped addresses answer without a
-wait state, with ``pready`` in the first access-phase cycle, and a write to
-``CTRL`` takes effect at the ``pclk`` edge that ends the setup phase. A
-core-side access sends its request into ``clk`` at that edge and waits for the
-acknowledge to cross back. At the specified clocks (``clk`` at 1.0 GHz,
-or 1.2 GHz in raa_enc_fast, and ``pclk`` at 100 MHz) an access answered by the core has two to six wait
-states, because the request crosses exactly once and the acknowledge must
-cross back. The core answers well within one ``pclk`` period, so in practice
-the round trip takes three wait states, index reads included. A transfer whose
-setup phase falls in the last cycles of an APB reset is taken up in its access
-phase and takes one wait state more for each edge that it waited (see Resets).
+The block takes up a transfer at the ``pclk`` edge that ends its first
+selected cycle, which is normally the setup phase. APB-side registers and
+unmapped addresses answer without a wait state, with ``pready`` in the first
+access-phase cycle. A core-side access sends its request into ``clk`` at the
+edge that takes it up, and the core commits it at the fourth ``clk`` edge after
+that ``pclk`` edge, or at the fifth when the request's synchroniser resolves
+late. At the specified clocks (``clk`` at 1.0 GHz, or 1.2 GHz in
+raa_enc_fast, and ``pclk`` at 100 MHz) an access answered by the core has two
+to six wait states, because the request crosses exactly once and the
+acknowledge must cross back. The core answers well within one ``pclk``
+period, so in practice the round trip takes three wait states, index reads
+included. A transfer whose setup phase falls in the last cycles of an APB
+reset is taken up in its access phase and takes one wait state more for each
+edge that it waited (see Resets).
 
 Read data is 0 on every write and with every ``PSLVERR``, and it is 0 in wait
 states.
@@ -377,7 +380,13 @@ Register map
      - 0
      - ``IDLE``
      - 1 when no enabled group is in the assembler, stage 1 or stage 2 (a
-       dropping period leaves it at 1)
+       dropping period leaves it at 1). With beat 0 of an enabled group in
+       cycle 0, ``IDLE`` falls at the end of cycle 2, so a read committed at
+       the end of cycle 2 sees 1 and one at the end of cycle 3 sees 0, as for
+       an index access. It returns to 1 at the end of cycle 778 of a
+       committed group, the edge that counts it in ``GROUPS_OUT``, and at the
+       end of cycle b + 2 when the error on the beat of cycle b discards a
+       group, if no other enabled group is in flight
    * - ``STATUS``
      - 1
      - ``PROTO_ERR``
@@ -411,7 +420,7 @@ write to ``CTRL`` ends with OKAY, so a driver that meant another register hears
 of it. Writes to the read-only bits of ``STATUS`` are ignored and end as any
 core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
 
-.. list-table:: APB-side registers (releases 1.6 and 1.7)
+.. list-table:: APB-side registers (releases 1.6 to 1.8)
    :header-rows: 1
 
    * - access
@@ -420,7 +429,8 @@ core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
      - OKAY without a wait state, with the register's value
    * - write to ``CTRL``
      - OKAY without a wait state, ``EN`` = ``pwdata[0]`` from the edge that
-       ends the setup phase
+       takes the write up, which is the edge that ends the setup phase unless
+       the write waited for the end of an APB reset
    * - write to ``APB_STATUS`` or ``CONFIG``
      - ``PSLVERR`` without a wait state, read data 0, no effect
    * - any of these at byte offsets 1 to 3
@@ -437,7 +447,7 @@ core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
    * - LANES
      - releases 1.0 and 1.1
      - releases 1.2 to 1.5
-     - releases 1.6 and 1.7
+     - releases 1.6 to 1.8
    * - 4
      - ``0x0100_4004``
      - ``0x0100_4014``
@@ -567,8 +577,8 @@ Conflicts
    * - ``CTRL.EN`` written close to a start
      - the start takes ``EN_SYNC`` as it stands in the cycle after it is
        presented, when the start is checked. ``EN_SYNC`` follows ``CTRL.EN``
-       two or three ``clk`` edges after the ``pclk`` edge that ends the
-       write's setup phase.
+       two or three ``clk`` edges after the ``pclk`` edge that takes the
+       write up.
    * - counter written at the edge that counts an event
      - the counter restarts from that edge's events, so none is lost
    * - ``PROTO_ERR`` cleared at the edge that sets it
@@ -580,17 +590,18 @@ Conflicts
        OKAY (a read then returns the value held at its commit edge)
    * - two positions with the same intermediate address (bits 15:8)
      - the later position (higher i) wins, and an address that no position
-       names reads whatever that bank last held. Only a permutation gives the
-       bit-exact result.
+       names reads whatever that bank last held. Which bank a group uses after
+       a core reset is free. Only a permutation gives the bit-exact result.
 
 Resets
 ======
 
 Each reset input (``rst_n``, ``apb_presetn_i``) must be held low for at least
-four ``pclk`` periods (40 ns) with both clocks running, and both must be
-asserted once after power-up. The two may be asserted together and released in
-either order, and each then acts as it does alone. The lengths are derived in
-*raa_enc specification*, section Resets.
+four ``pclk`` periods (40 ns) with both clocks running. Both must be asserted
+once after power-up, ``apb_presetn_i`` falling no later than ``rst_n``, since
+``CTRL.EN`` is unknown until the APB reset clears it. The two may be asserted
+together and released in either order, and each then acts as it does alone.
+The lengths are derived in *raa_enc specification*, section Resets.
 
 .. list-table:: Effect of each reset at the ports and registers
    :header-rows: 1
@@ -598,16 +609,21 @@ either order, and each then acts as it does alone. The lengths are derived in
    * - reset
      - effect
    * - core (``rst_n``)
-     - ``out_valid`` and ``out_start`` go low, ``out_data`` keeps its value.
-       Groups in the assembler or in either stage are lost and never output.
-       Counters, ``STATUS.PROTO_ERR`` and ``ERR_INFO`` are cleared.
+     - At the edge at which the reset takes hold, ``out_valid`` and
+       ``out_start`` fall and ``out_data`` keeps its value, the last word
+       presented with ``out_valid`` high. A group whose output has begun but
+       not ended is cut at that edge, so the downstream sees ``out_start``
+       and fewer than 256 words. Groups in the assembler or in either stage
+       that have not reached the output are lost and never output. Counters,
+       ``STATUS.PROTO_ERR`` and ``ERR_INFO`` are cleared, and
+       ``STATUS.EN_SYNC`` keeps following ``CTRL.EN``.
        ``APB_STATUS.CORE_RESET`` reads 1. ``CTRL`` and the index table keep
        their contents.
    * - APB (``apb_presetn_i``)
-     - ``CTRL`` is cleared, so ``EN`` = 0, and ``apb_psel`` is ignored while the
-       reset lasts (no answer). The streams keep running, and groups already
-       started complete. ``ERR_INFO`` and the counters are core-side and keep
-       their values.
+     - ``CTRL`` is cleared, so ``EN`` = 0, and ``apb_psel`` is ignored while
+       the block's APB reset lasts (no answer). The streams keep running, and
+       groups already started complete. ``ERR_INFO`` and the counters are
+       core-side and keep their values.
 
 An access in flight when ``rst_n`` falls ends either with its effect and OKAY
 or with ``PSLVERR`` and no effect. An access in flight when ``apb_presetn_i``
@@ -616,10 +632,12 @@ without an answer. A write that the core
 committed before it saw the APB reset stands. No access is ever performed
 twice.
 
-The block's APB reset ends two or three ``pclk`` edges after
-``apb_presetn_i`` rises. An access whose setup phase falls in that window is
-taken up at the first edge after the reset ends and completes normally, one
-wait state later for each edge that it waited. With the reset ending at the
+The block's APB reset takes hold at the third or fourth ``pclk`` edge after
+``apb_presetn_i`` falls, clearing ``CTRL`` there, and until then the APB side
+works as normal. It ends two or three ``pclk`` edges after ``apb_presetn_i``
+rises. An access whose setup phase falls in that window is taken up at the
+first edge after the reset ends and completes normally, one wait state later
+for each edge that it waited. With the reset ending at the
 second edge, a write to an APB-side register whose setup phase is sampled at
 the first rising ``pclk`` edge after the rise ends after two wait states, at
 the second edge after one, and from the third edge on without one. With the
@@ -632,7 +650,9 @@ access taken up in the first ``pclk`` cycle after either reset ends is served
 as any other, so a read of ``ERR_INFO`` then returns 0 after a core reset and
 the held value after an APB reset alone.
 
-The core leaves reset two or three ``clk`` edges after ``rst_n`` rises, while
+The core reset takes hold at the third or fourth ``clk`` edge after ``rst_n``
+falls, and up to that edge the block works as normal. The core leaves reset
+two or three ``clk`` edges after ``rst_n`` rises, while
 ``APB_STATUS.CORE_RESET`` clears two or three ``pclk`` edges after it, so
 software waits for ``CORE_RESET`` = 0 before its first core-side access. A
 start presented in the fourth cycle after ``rst_n`` rises (the cycle that ends
@@ -644,9 +664,11 @@ Scan
 ====
 
 ``scan_en_i`` high selects shift on all 16 chains, from ``scan_in[c]`` to
-``scan_out[c]``, at 100 MHz on ``clk`` and ``pclk``. The macros are disabled
-during shift. A scan test leaves every flop, both banks and the index table
-with random contents, because capture cycles can write the table. After a scan
+``scan_out[c]``, at 100 MHz on ``clk`` and ``pclk``. In shift, ``clk`` and
+``apb_pclk_i`` come from one test clock, and at each copy's pins ``pclk``
+rises within 2.5 ns of ``clk``, early or late. The macros are disabled during
+shift. A scan test leaves every flop, both banks and the index table with
+random contents, because capture cycles can write the table. After a scan
 test both resets must be applied and the index table rewritten before the
 first group.
 
@@ -675,7 +697,7 @@ and pins, and it adds the level raa_enc_lanes4.
    * - address or field
      - releases 1.0 and 1.1
      - releases 1.2 to 1.5
-     - releases 1.6 and 1.7
+     - releases 1.6 to 1.8
    * - ``CONFIG`` (``0x008``), read
      - ``0x0100_4000`` + LANES, ``REVISION`` = 0
      - ``0x0100_4010`` + LANES, ``REVISION`` = 1

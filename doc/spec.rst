@@ -400,7 +400,13 @@ clear a flop whose clock is stopped. In the assembler these are ``valid_q``,
 ``start_q``, the state, the beat counter, ``word_valid_q``, ``word_addr_q``,
 the event and error registers, ``commit_q`` and ``fill_bank``. The sequencer
 drives the enables of the accumulate stages, and the assembler's own control
-flops drive its gates. Every gate's test enable is ``scan_en_i``. The data
+flops drive its gates. Every enable but the input register's comes from a
+valid pipeline that the core reset clears, and each is held low while the
+core reset acts (``s2_valid[4] & ~core_rst`` for ``out_en``). A gate latches
+its enable while ``clk`` is low, so without that term it would open once more
+at the edge at which the reset clears the pipeline, and ``out_data`` would
+load a word of the cut group while ``out_valid`` falls. Every gate's test
+enable is ``scan_en_i``. The data
 registers of the other units are 49 flops or fewer each (the APB payload and
 command registers, the five 32-bit event counters, the index read register),
 so they stay on the free clock.
@@ -448,8 +454,10 @@ The other cases:
   and it is right, because ``valid_q`` was still high in cycle 4w + 4 when
   beat 4w + 3 went in.
 - A core reset in mid-group clears ``valid_q``, ``word_valid_q`` and the
-  state at the first edge of the reset, so the shift and write gates stay
-  closed from then on and the assembler waits for a start. The input register
+  state at the first edge of the reset, and the shift and write gates stay
+  closed at that edge and from then on, so the assembler waits for a start.
+  Release 1.7's write register loaded at that edge, but the message bank
+  clears its write enable there, so that word was never written. The input register
   may still load during the reset, which nothing reads. The gated registers
   need no reset, since none of them is read before it has been loaded from a
   valid beat, and ``write_data`` is unknown after power-up until the first
@@ -460,7 +468,9 @@ The other cases:
 
 The formal check *Formal check of the clock-gated input assembler* proves the
 new ``in_asm`` equal at every port to release 1.7's, at LANES = 8 and 4, with
-``scan_en`` held at 0 because the old unit had no such input. It is unbounded
+``scan_en`` held at 0 because the old unit had no such input. ``write_data``
+is compared in the cycle after each edge that requests a write, the only
+cycle in which the message bank takes it. It is unbounded
 (k-induction with lemmas) and runs with ``make in-asm-proof``, and ``make
 in-asm-proof-fault`` shows it failing when the shift register's gate opens on
 ``in_valid`` instead of ``valid_q``.
@@ -672,6 +682,37 @@ Capture cycles can still write random entries into the index table, because the
 synchronous resets can't act then, so software rewrites the table after a scan
 test.
 
+Shift clocks
+------------
+
+In shift both clocks come from one test clock, and chain 6 (chain 7 at
+raa_enc_lanes4) carries its bits from ``clk`` to ``pclk`` and back through its
+two lockup latches. Each
+``DLLx1`` is transparent while its own clock is low. The first, on ``clk``,
+opens at the falling edge of ``clk``, half a period (5 ns) after the ``clk``
+edge that launched the bit, and holds the bit until the next falling edge.
+The ``pclk`` flop after it therefore takes the right bit if ``pclk`` rises
+after the latch has opened and passed the bit, which costs the latch's delay
+and the flop's setup, and before the latch opens again, less the flop's hold.
+The second latch, on ``pclk``, works the same way with the clocks swapped.
+Each hop thus has about half a period either way, 5 ns less the latch delay,
+the setup and the uncertainty, which together stay well under 0.5 ns at SS.
+
+The block asks that ``pclk`` rise within 2.5 ns of ``clk`` at each copy's
+pins, early or late. That is a quarter of the shift period and about half of
+each hop's window, and it must cover the stack's differences between copies
+and the chip's test clock tree. The shift constraints time ``clk`` and
+``pclk`` as related clocks offset by up to 2.5 ns, given as uncertainty
+between the two on top of the 30 ps setup and 8 ps hold uncertainty, so both
+latch hops are timed for setup and hold at that offset, at SS and FF. The
+scan shift simulation runs with ``pclk`` 2.5 ns early and 2.5 ns late.
+
+The functional crossings between the two clocks keep their 1 ns bound on data
+alone and no hold check in shift as well, because a capture cycle that pulsed
+both clocks would sample a synchroniser's first stage or a handshake word at
+an unrelated time. The chip's patterns must therefore capture the two clock
+domains in separate capture cycles, or mask the crossing flops.
+
 Scan enable in shift
 --------------------
 
@@ -690,19 +731,21 @@ and the 146 ps wire would miss by about 176 ps. The path into the 91 ``pclk``
 flops gets the crossing bound after its input budget (5,000 + 1,000 ps with
 the clock latency ignored), as ``rst_n`` does. Under the plain 1 ns ``clk``
 to ``pclk`` bound, which counts the 5 ns input delay, it would miss by about
-4.5 ns. The clock gates' SE pins stay held at 0 in shift, because OpenSTA
-passes no clock edge through an ICG whose SE is a constant 1.
+4.5 ns. The clock gates' SE pins are timed from ``scan_en_i`` as the flops'
+SE pins are, at 100 MHz against the 5 ns budget, and the gated clocks still
+propagate, since SE is left free.
 
 With the scan enable free, sign-off's crossing search takes the scan ports
 as 0 and no longer follows the chains, so the shift-only crossing entry for
-the lockup latches is gone. The latch allowance and the scan shift
-simulation still cover the latches. The reset entry names ``shift`` beside
-``func``, since the reset pins' paths now appear there. The scan enable's
-setup at SS and hold at FF on every SE pin are read in the path tables' class
-``scan enable`` (``make paths``). In release-14, raa_enc's 4,328 SE pins
-have at least +456.6 ps of setup at SS, and the 4,236 of them on ``clk``
-at least +58.9 ps of hold at FF (the 92 on ``pclk`` have no hold check
-across the crossing). raa_enc_fast's have +494.3 ps and +85.5 ps.
+the lockup latches is gone. The latch allowance still covers the latches,
+and their hops are timed and simulated as section Shift clocks gives. The
+reset entry names ``shift`` beside ``func``, since the reset pins' paths now
+appear there. The scan enable's setup at SS and hold at FF on every SE pin
+are read in the path tables' class ``scan enable`` (``make paths``). In
+release-14, raa_enc's 4,328 SE pins have at least +456.6 ps of setup at SS,
+and the 4,236 of them on ``clk`` at least +58.9 ps of hold at FF (the 92 on
+``pclk`` have no hold check across the crossing). raa_enc_fast's have
++494.3 ps and +85.5 ps.
 
 Spare cells
 ===========
