@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Build the top-level testbench with Verilator and run every entry, then the stack testbench.
+# Build the top-level testbench with Verilator and run every entry, then the stack testbench
+# and the core reset gate testbench.
 # Usage: tb/run_bench.sh [LANES] [--faults]
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -60,10 +61,11 @@ if [ "$lanes" != 8 ]; then
 fi
 
 # build DIR FILELIST [TOP BENCH]
-# The top-level bench also gets the project's check of the clock gate enables at a core reset.
+# The top-level bench and the gate testbench also get the check of the clock gate enables at a
+# core reset.
 build() {
   local top=${3:-raa_enc_tb} file=${4:-$bench} extra=tb/gate_reset_check.sv
-  [ "$top" = raa_enc_tb ] || extra=
+  [ "$top" = apb_stack_tb ] && extra=
   verilator --binary --timing -j 4 --top-module "$top" -GLANES="$lanes" +define+BANK_AGE_CHECK \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     -Mdir "$1/obj" -o "$top" \
@@ -90,6 +92,34 @@ run_stack() {
   return 1
 }
 
+# Core resets at each phase of word assembly and in both stages. It passes with GATES PASS and
+# every enable's source seen high at some edge at which the core reset acts.
+# run_gates DIR QUIET: returns 1 if it fails
+run_gates() {
+  local dir=$1 quiet=$2 log t0 t1 ms reason=
+  log="$dir/gates.log"
+  t0=$(date +%s%N)
+  timeout 300 "$dir/obj/core_reset_gates_tb" > "$log" 2>&1
+  t1=$(date +%s%N)
+  ms=$(( (t1 - t0) / 1000000 ))
+  if ! grep -q "^GATES PASS$" "$log" || grep -q "GATES FAIL\|GATE FAIL" "$log"; then
+    reason=$(grep -m 1 "GATES FAIL\|GATE FAIL" "$log")
+    [ -n "$reason" ] || reason="no GATES PASS"
+  elif [ "$(grep -c '^GATE COVER ' "$log")" != 7 ]; then
+    reason="$(grep -c '^GATE COVER ' "$log") GATE COVER lines, 7 expected"
+  elif grep -q '^GATE COVER .* 0$' "$log"; then
+    reason="not covered: $(grep '^GATE COVER .* 0$' "$log" | awk '{print $4}' | paste -sd ' ')"
+  fi
+  if [ -z "$reason" ]; then
+    [ "$quiet" = 1 ] || printf "pass  %-34s %6d ms\n" "core_reset_gates_tb" "$ms"
+    [ "$quiet" = 1 ] || grep "^GATE COVER " "$log" | sed 's/^/      /'
+    return 0
+  fi
+  [ "$quiet" = 1 ] || printf "FAIL  %-34s %6d ms\n" "core_reset_gates_tb" "$ms"
+  [ "$quiet" = 1 ] || echo "      $reason"
+  return 1
+}
+
 # run_all DIR QUIET: runs every entry, prints one line each unless QUIET, returns the failure count
 run_all() {
   local dir=$1 quiet=$2 failed=0 total_ms=0
@@ -103,8 +133,9 @@ run_all() {
     t1=$(date +%s%N)
     ms=$(( (t1 - t0) / 1000000 ))
     total_ms=$((total_ms + ms))
-    # the simulator's own report lines start with "- "
-    last=$(grep -v '^- ' "$log" | tail -n 1)
+    # The simulator's own report lines start with "- ". The bound gate check prints its
+    # coverage after the bench ends.
+    last=$(grep -v '^- \|^GATE COVER ' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
       [ "$quiet" = 1 ] || printf "pass  %-34s %6d ms\n" "$name" "$ms"
     else
@@ -130,12 +161,17 @@ if [ "$faults" = 0 ]; then
   build "$out/stack" rtl/files.f apb_stack_tb tb/apb_stack_tb.sv || { tail -n 40 "$out/stack/build.log"; exit 1; }
   run_stack "$out/stack" 0
   stack_failed=$?
-  [ "$failed" = 0 ] && [ "$stack_failed" = 0 ]
+
+  mkdir -p "$out/gates"
+  build "$out/gates" rtl/files.f core_reset_gates_tb tb/core_reset_gates_tb.sv || { tail -n 40 "$out/gates/build.log"; exit 1; }
+  run_gates "$out/gates" 0
+  gates_failed=$?
+  [ "$failed" = 0 ] && [ "$stack_failed" = 0 ] && [ "$gates_failed" = 0 ]
   exit
 fi
 
 # Fault injection: each fault goes into its own copy of the RTL, and at least one
-# run must fail on it. A fault whose line is no longer in the RTL counts as missed.
+# run or testbench must fail on it. A fault whose line is no longer in the RTL counts as missed.
 fault_list=(
   "adder_no_reduction|rtl/gf_add.sv|s/assign sum = corrected\[64\] ? corrected\[63:0\] : plain;/assign sum = plain;/"
   "commit_at_beat_254|rtl/in_asm.sv|s/(beat == 8'd255);/(beat == 8'd254);/"
@@ -179,8 +215,12 @@ for entry in "${fault_list[@]}"; do
   build "$dir/stack" "$dir/files.f" apb_stack_tb tb/apb_stack_tb.sv || { echo "MISSED  $name: stack build failed"; missed=$((missed + 1)); continue; }
   stack=passes
   run_stack "$dir/stack" 1 || stack=fails
-  if [ "$caught" -gt 0 ] || [ "$stack" = fails ]; then
-    echo "caught  $name: $caught of ${#runs[@]} runs fail, stack testbench $stack"
+  mkdir -p "$dir/gates"
+  build "$dir/gates" "$dir/files.f" core_reset_gates_tb tb/core_reset_gates_tb.sv || { echo "MISSED  $name: gate testbench build failed"; missed=$((missed + 1)); continue; }
+  gates=passes
+  run_gates "$dir/gates" 1 || gates=fails
+  if [ "$caught" -gt 0 ] || [ "$stack" = fails ] || [ "$gates" = fails ]; then
+    echo "caught  $name: $caught of ${#runs[@]} runs fail, stack testbench $stack, gate testbench $gates"
   else
     echo "MISSED  $name: every run passes"
     missed=$((missed + 1))
