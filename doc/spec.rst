@@ -825,13 +825,16 @@ of the tile near and lands the group among the logic rather than on a macro.
 Each unit with control logic also has a group inside its placed region, the
 box around its cells by name. These are the sequencer (``u_seq_ctrl``), the
 APB registers (``u_apb_regs``), the assembler's control registers
-(``u_in_asm`` without its data, shift and write-data registers and their
-clock gates, which stand among those registers and join the clock tree) and
-the
-control of both accumulate stages (their clock gates and each lane's
-``first_q``, and ``out_valid`` and ``out_start`` of stage 2). A tile's group
-that lies inside the region by 2 um serves; otherwise the unit gets a group
-of its own, named after it.
+(``u_in_asm`` without its data, shift and write-data registers) and the
+control of both accumulate stages (each lane's ``first_q``, and
+``out_valid`` and ``out_start`` of stage 2). No region counts a clock gate:
+the gates join the clock tree, which places them beside the flops that they
+drive, so a gate's place at global placement says nothing about the final
+box. A tile's group that lies inside the region by 2 um serves; otherwise
+the unit gets a group of its own, named after it, at the middle of the
+region (or, where that lies on a macro, at the unit cell nearest the
+median of its cells), since each of a small unit's cells can lie on an edge
+of its box.
 
 The plan counted about 80 tiles with logic on release 1.4's floorplan. The
 layout shows 64 at each level once the cells that global placement leaves on

@@ -216,7 +216,11 @@ foreach {unit patterns excluded} $spare_regions {
   }
   if {$inside eq ""} {
     set inside $unit
-    if {$spare_unit_anchor eq "median"} {
+    set middle_x [expr {($x0 + $x1) / 2.0}]
+    set middle_y [expr {($y0 + $y1) / 2.0}]
+    if {$spare_unit_anchor eq "centre" && ![on_macro $middle_x $middle_y]} {
+      lappend groups [list $unit $middle_x $middle_y]
+    } elseif {$spare_unit_anchor in {centre median}} {
       lappend groups [list $unit {*}[median_anchor $points]]
     } else {
       lappend groups [list $unit {*}[anchor $points]]

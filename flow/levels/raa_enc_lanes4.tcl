@@ -56,8 +56,3 @@ set pins_north_span {0.36 0.64}
 # the message macros' pin edge, and its delay rose from 88 to 97 ps at SS,
 # past the window that the APB bits can reach with pads (route-l5).
 set pclk_pin_centred 1
-
-# Stage 1's control is six cells at four lanes, one of which global
-# placement leaves 10 um from the rest; repair pulls it in, and the group
-# at the middle of the first box lay 1 um outside the last one (route-l4).
-set spare_unit_anchor median
