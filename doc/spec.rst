@@ -826,11 +826,13 @@ Each unit with control logic also has a group inside its placed region, the
 box around its cells by name. These are the sequencer (``u_seq_ctrl``), the
 APB registers (``u_apb_regs``), the assembler's control registers
 (``u_in_asm`` without its data, shift and write-data registers) and the
-control of both accumulate stages (each lane's ``first_q``, and
-``out_valid`` and ``out_start`` of stage 2). No region counts a clock gate:
-the gates join the clock tree, which places them beside the flops that they
-drive, so a gate's place at global placement says nothing about the final
-box. A tile's group that lies inside the region by 2 um serves; otherwise
+control of both accumulate stages (their clock gates and each lane's
+``first_q``, and ``out_valid`` and ``out_start`` of stage 2). The gates join
+the clock tree, which places them beside the flops that they drive, and the
+spare check leaves them out. At raa_enc_lanes4 the stage regions leave them
+out too, since stage 1's two gates there set its box at global placement
+well beyond its four control flops; at eight lanes each stage box spans most
+of the block's height and keeps them. A tile's group that lies inside the region by 2 um serves; otherwise
 the unit gets a group of its own, named after it, at the middle of the
 region (or, where that lies on a macro, at the unit cell nearest the
 median of its cells), since each of a small unit's cells can lie on an edge

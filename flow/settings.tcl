@@ -85,24 +85,23 @@ set spare_high_kinds {nand2 aoi22}
 set spare_flop     SDFHx1_ASAP7_75t_L
 set spare_tie_low  TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
-# Clock gates join the clock tree, which places them beside the flops they
-# drive and which the spare check leaves out of a unit's box, so each box is
-# the unit's control logic alone. Counted here, stage 1's two gates at four
-# lanes set its box 6 um wider and 5 um taller than the box they left, and the
-# tile group inside it by the margin ended outside (release-18).
+# The assembler's clock gates stand among its data registers and join the
+# clock tree, which the spare check leaves out of a unit's box, so its box is
+# its control logic alone. The stages' gates count here at eight lanes (see
+# the four-lane settings).
 set spare_regions {
   sequencer  {u_seq_ctrl.*} {}
   apb        {u_apb_regs.*} {}
   assembler  {u_in_asm.*}   {u_in_asm.data_q* u_in_asm.shift_q* u_in_asm.write_data* u_in_asm.g_part*}
-  stage1     {u_acc1.g_lane*.first_q*} {}
-  stage2     {u_acc2.g_lane*.first_q* u_acc2.out_valid* u_acc2.out_start*} {}
+  stage1     {u_acc1.g_part* u_acc1.g_lane*.first_q*} {}
+  stage2     {u_acc2.g_part* u_acc2.g_lane*.first_q* u_acc2.out_valid* u_acc2.out_start*} {}
 }
 set spare_pclk_region apb
 # A unit's own group stands at the unit cell nearest its box's middle (middle), at the unit
 # cell nearest its cells' median (median), or at the box's middle itself unless that lies on a
 # macro, and then as for median (centre). A unit of a few cells has every cell on an edge of
 # its box, so a group at one of them can be legalised out of the box: stage 1's four control
-# flops at four lanes took a group at the one on the box's west edge (release-18).
+# flops at four lanes took a group at the one on the box's west edge (release-18-t3).
 set spare_unit_anchor centre
 
 # placement

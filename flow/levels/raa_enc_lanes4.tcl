@@ -56,3 +56,21 @@ set pins_north_span {0.36 0.64}
 # the message macros' pin edge, and its delay rose from 88 to 97 ps at SS,
 # past the window that the APB bits can reach with pads (route-l5).
 set pclk_pin_centred 1
+
+# The stages' clock gates join the clock tree, which places them beside the
+# flops they drive and which the spare check leaves out of a unit's box. At
+# four lanes stage 1's control is four flops in the central channel, and its
+# two gates set the box at global placement 6 um wider and 5 um taller than
+# the box they left, so the tile group inside it by the margin ended 3 um
+# outside (release-18a). The stage regions here leave the gates out. At eight
+# lanes each stage box spans most of the block's height and has kept a tile
+# group through every release, and leaving the gates out there too moved
+# raa_enc's layout so that a feedthrough missed its bound by 9.7 ps at
+# sign-off (release-18-t4), so those levels keep them.
+set spare_regions {
+  sequencer  {u_seq_ctrl.*} {}
+  apb        {u_apb_regs.*} {}
+  assembler  {u_in_asm.*}   {u_in_asm.data_q* u_in_asm.shift_q* u_in_asm.write_data* u_in_asm.g_part*}
+  stage1     {u_acc1.g_lane*.first_q*} {}
+  stage2     {u_acc2.g_lane*.first_q* u_acc2.out_valid* u_acc2.out_start*} {}
+}
