@@ -8,9 +8,9 @@ Copies in a stack abut directly, with no routing between them at the top level.
 The ports and registers are given in *raa_enc interface*, and the floorplan and
 pin plan in *raa_enc specification*, section Floorplan. The figures below are
 raa_enc's from the release run release-14 (release 1.5) unless another run is
-named. Section Release 1.7 gives what release 1.7 changes, section Choosing a
-level the speed grade raa_enc_fast, and section Four-lane derivative the level
-raa_enc_lanes4 for a smaller chip.
+named. Sections Release 1.7 to Release 1.9 give what each of those releases
+changes, section Choosing a level the speed grade raa_enc_fast, and section
+Four-lane derivative the level raa_enc_lanes4 for a smaller chip.
 
 Hand-off
 ========
@@ -197,6 +197,87 @@ M8 and M9 straps and spare grid. At the chip:
      - -0.6
      - 51.2
 
+Release 1.9
+===========
+
+Release 1.9 mends the output at a core reset and the shift mode's timing at
+every level. The ports, registers and function at the ports are release
+1.8's, and each level is laid out again with release 1.8's outline, pins,
+pin order and shapes, M8 and M9 straps and spare tile grid. At the chip:
+
+* **Output at a core reset.** At the edge at which a core reset takes hold,
+  ``out_data`` keeps the last word presented with ``out_valid`` high, as
+  *raa_enc interface*, section Resets, states. Up to release 1.8 it loaded
+  one more word of the cut group at that edge, with ``out_valid`` already
+  low, so a hasher that takes ``out_data`` only with ``out_valid`` high saw
+  no difference.
+* **Shift clocks.** In shift the chip must give each copy ``clk`` and
+  ``apb_pclk_i`` from one test clock, ``pclk`` within 2.5 ns of ``clk`` at
+  the pins (section Clocks), and capture one clock domain at a time (section
+  Scan chains). The lockup latches of chain 6 (chain 7 at raa_enc_lanes4)
+  always needed this, and the block's shift mode now times it.
+* **Views.** As for release 1.8, the LEF's pins, outline and straps are
+  unchanged, everything below M8 is new, and the views replace release 1.8's
+  as a set. The shift mode's SDC times ``clk`` and ``pclk`` as related
+  clocks with the 2.5 ns offset.
+* **Software.** Nothing changes: ``CONFIG.REVISION`` stays 2.
+* **Scan.** The netlists are new, so the chip's scan patterns must be made
+  again at every level.
+* **Timing and power.** The bottom copy's select need stays under the
+  figures that the decoder is built to, and the logic power moves by under
+  3% from release 1.8's (tables below).
+
+.. list-table:: Select held after the top copy's pclk edge, bottom copy of four (ps)
+   :header-rows: 1
+
+   * - level
+     - decoder built to, SS
+     - decoder built to, FF
+     - release 1.9, SS
+     - release 1.9, FF
+   * - raa_enc
+     - 19.3
+     - 76.2
+     - -66.9
+     - 19.2
+   * - raa_enc_fast
+     - -9.5
+     - 64.4
+     - -95.6
+     - 8.5
+   * - raa_enc_lanes4
+     - -0.6
+     - 51.2
+     - -76.9
+     - 10.4
+
+.. list-table:: Power of one copy at TT (mW, run record release-18)
+   :header-rows: 1
+
+   * - level
+     - logic, full load
+     - logic, busy idle
+     - logic, quiet idle
+     - sign-off total at full load
+   * - raa_enc
+     - 17.69
+     - 2.11
+     - 1.78
+     - 76.87
+   * - raa_enc_fast
+     - 21.68
+     - 2.58
+     - 2.20
+     - 92.44
+   * - raa_enc_lanes4
+     - 9.52
+     - 1.55
+     - 1.37
+     - 41.38
+
+The static drop at full-load power is at most 1.76% at raa_enc, 1.54% at
+raa_enc_fast and 1.83% at raa_enc_lanes4.
+
 Release 1.8
 ===========
 
@@ -367,8 +448,8 @@ section Hand-off with ``raa_enc_lanes4`` in place of ``raa_enc``.
      - about 70 ps at SS, 50 ps at FF (the bottom copy's ``apb_pclk_o``
        286.6 ps after the top copy's ``apb_pclk_i`` at SS)
    * - ``clk`` insertion and skew at SS
-     - 293.2 and 72.1 ps (release-17)
-     - 231.6 and 62.0 ps (release-17)
+     - 279.7 and 65.4 ps (release-18)
+     - 227.7 and 64.7 ps (release-18)
 
 The APB feedthroughs run 175 um from pin to pin instead of 238 um, with the
 same buffer pattern and the same window: each bit is slower than the
@@ -376,10 +457,10 @@ forwarded ``pclk`` by at least 8 ps and at most 150 ps from pin to pin at SS,
 so a stack of raa_enc_lanes4 copies composes as one of raa_enc copies does.
 The chip must not mix the two levels in one stack, since their pins do not
 meet. The power pins are the M9 straps above, and the chip feeds every one
-of them from its grid. The block draws 41.3 mW at TT at full load, of which
+of them from its grid. The block draws 41.4 mW at TT at full load, of which
 17 mW are the specification's estimates for the five macros, and its static
-drop is 1.83% of the 2% budget on VSS (1.38% on VDD) with ideal supplies
-at its M9 straps (release-17), so the chip's grid may drop at most 0.17%
+drop is 1.83% of the 2% budget on VSS (1.67% on VDD) with ideal supplies
+at its M9 straps (release-18), so the chip's grid may drop at most 0.17%
 (about 1.2 mV) to them. The
 scan patterns are the level's own.
 
@@ -389,10 +470,10 @@ Clocks
 ``clk`` runs at 1.0 GHz and enters each copy on the west edge, next to
 ``rst_n`` and ``apb_psel``. The block's insertion delay is in its Liberty
 views, and the chip's clock tree must balance it against the stager's and
-hasher's registers. At SS it is 230.3 ps on average over the registers,
-with 12.6 ps of skew over the port registers, and at most 258.4 ps over all
-4,305 sinks, the nine macro clock pins and the spare flops included, against
-a limit of 350 ps. The four copies of a stack are separate sinks of the chip's tree.
+hasher's registers. In release 1.9 (run release-18) it is 248.5 ps at SS on
+average over the registers, with 18.8 ps of skew over the port registers, and
+at most 279.7 ps over all 4,307 sinks, the nine macro clock pins and the
+spare flops included, against a limit of 350 ps. The four copies of a stack are separate sinks of the chip's tree.
 
 ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters the top copy of
 a stack on ``apb_pclk_i``. Each copy forwards it on ``apb_pclk_o``, straight
@@ -630,17 +711,17 @@ length, so that no strap is fed from one end.
 The block's IR-drop analysis feeds each rail at all of its M9 strap shapes
 with an ideal supply, that is, it assumes 0 mV of drop at the block's M9 pins.
 At full-load power it uses 1.76% of the 2% budget on VSS (12.3 mV) and
-1.24% on VDD (8.7 mV) in release 1.8, the worst point at the index-table
+1.39% on VDD (9.7 mV) in release 1.9, the worst point at the index-table
 macro (VSS). Since the levels' drops add, the chip's grid may drop at most
 0.24% (about 1.7 mV) from its bumps to the block's M9 straps to stay within
 2% overall.
 
 One copy draws 76.9 mW at TT (0.7 V, 25 C) at full load, one eight-row group
 every 256 cycles at 1.0 GHz with ``pclk`` at 100 MHz, of which 59.2 mW is in
-the memories and 17.7 mW in the logic (release-17). The figure is an
+the memories and 17.7 mW in the logic (release-18). The figure is an
 estimate, because the memories have typical-only views and the analysis adds
 the specification's fixed memory powers on top of their Liberty power; 16
-copies draw about 1.23 W at full load. Section Release 1.8 gives the logic's
+copies draw about 1.23 W at full load. Section Release 1.9 gives the logic's
 power at idle.
 
 Programming
@@ -685,6 +766,15 @@ a write meant for ``CTRL`` or a core-side register that went to one of them.
 
 Sign-off
 ========
+
+Release 1.9 comes from the release run release-18, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit e7f01e4 beside the
+project's folder, which signed off raa_enc, raa_enc_fast and raa_enc_lanes4
+with SIGNOFF PASS and every project check passing at each, the power
+report's targets against release 1.7 included (run record release-18).
+raa_enc has setup slack of +3.2 ps at SS at a feedthrough bound and hold
+slack of +4.8 ps at FF, raa_enc_fast +5.2 and +4.4 ps, and raa_enc_lanes4
++7.9 and +1.9 ps.
 
 Release 1.8 comes from the release run release-17, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean checkout of commit 7fbf5df beside the

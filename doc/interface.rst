@@ -4,13 +4,15 @@ raa_enc interface
 
 The block has an input stream on its west edge and an output stream on its
 east edge, both on ``clk``, and an APB slave on ``pclk``. This document
-describes release 1.8, which has the same ports and registers as release 1.7
-and every release from 1.2. Releases 1.6 to 1.8 differ from releases 1.2 to 1.5
+describes release 1.9, which has the same ports and registers as release 1.8
+and every release from 1.2. Releases 1.6 to 1.9 differ from releases 1.2 to 1.5
 only in the answer to a write to ``APB_STATUS`` or ``CONFIG`` and in
 ``CONFIG.REVISION``, and releases 1.2 to 1.5 differ from releases 1.0 and 1.1
 only in the register ``ERR_INFO`` and in ``CONFIG.REVISION`` (see Changes from
 release 1.1). From release 1.7 the answer of release 1.6 is part of the RTL,
-so every level gives it. The APB bus runs through the block from north to
+so every level gives it. Up to release 1.8 a core reset also loaded one more
+word of the cut group into ``out_data`` at the edge at which it took hold,
+with ``out_valid`` already low. The APB bus runs through the block from north to
 south, so that four stacked copies form one bus and each copy answers only
 when its own ``apb_psel`` is high.
 
@@ -420,7 +422,7 @@ write to ``CTRL`` ends with OKAY, so a driver that meant another register hears
 of it. Writes to the read-only bits of ``STATUS`` are ignored and end as any
 core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
 
-.. list-table:: APB-side registers (releases 1.6 to 1.8)
+.. list-table:: APB-side registers (releases 1.6 to 1.9)
    :header-rows: 1
 
    * - access
@@ -447,7 +449,7 @@ core-side write does, and a write to ``STATUS`` with bit 1 at 0 has no effect.
    * - LANES
      - releases 1.0 and 1.1
      - releases 1.2 to 1.5
-     - releases 1.6 to 1.8
+     - releases 1.6 to 1.9
    * - 4
      - ``0x0100_4004``
      - ``0x0100_4014``
@@ -697,7 +699,7 @@ and pins, and it adds the level raa_enc_lanes4.
    * - address or field
      - releases 1.0 and 1.1
      - releases 1.2 to 1.5
-     - releases 1.6 to 1.8
+     - releases 1.6 to 1.9
    * - ``CONFIG`` (``0x008``), read
      - ``0x0100_4000`` + LANES, ``REVISION`` = 0
      - ``0x0100_4010`` + LANES, ``REVISION`` = 1

@@ -899,3 +899,83 @@ without taps, endcaps and fill. Each run has a record beside this file.
      - 3,830
      - 26,906
      - `release-17 <release-17.rst>`_
+   * - release-18-t1
+     - 79818f8 and a4488ca
+     - every level routed with the mended RTL and shift constraints;
+       sign-off's slack, electrical and sdc checks passing at each, its
+       function checks at raa_enc and raa_enc_lanes4; the assembler's port
+       proof failing at the reset edge
+     - +3.2
+     - 0
+     - +4.8
+     - 4 (global route)
+     - 0
+     - 3,865
+     - 27,502
+     - `release-18 <release-18.rst>`_
+   * - release-18a
+     - e7f01e4
+     - release run: SIGNOFF PASS at all three levels and every project check
+       passing at raa_enc and raa_enc_fast; at raa_enc_lanes4 the spare check
+       found no group in stage 1's box and the quiet-idle ratio read 0.607
+       against 0.60
+     - +3.2
+     - 0
+     - +4.8
+     - 4 (global route)
+     - 0
+     - 3,865
+     - 27,502
+     - `release-18 <release-18.rst>`_
+   * - release-18-t2
+     - an own group for units of fewer than eight cells (not committed)
+     - raa_enc_lanes4 only: stage 1's own group, at a clock gate, ended
+       outside its final box
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release-18 <release-18.rst>`_
+   * - release-18-t3
+     - 15295ac without its anchor change
+     - raa_enc_lanes4 only: stage regions without their gates; stage 1's own
+       group at the flop on its box's west edge ended outside the box
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release-18 <release-18.rst>`_
+   * - release-18-t4
+     - 15295ac
+     - raa_enc and raa_enc_lanes4 routed: raa_enc_lanes4's spare check,
+       slack and power passing; raa_enc's sign-off slack failing at the
+       feedthrough ``apb_pwdata_i[23]`` (raa_enc's figures in this row)
+     - -9.7
+     - -9.7
+     - +4.2
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `release-18 <release-18.rst>`_
+   * - release-18
+     - c369e63
+     - release 1.9, clean checkout beside the project's folder: SIGNOFF PASS
+       at raa_enc, raa_enc_fast and raa_enc_lanes4 (lock included), every
+       project check and the power report's targets passing at each,
+       check-faults 35 of 35 at each; raa_enc's figures in this row
+       (raa_enc_fast +5.2, +4.4, 28,902 cells; raa_enc_lanes4 +7.9, +1.9, 2,145 um^2, 15,080 cells)
+     - +3.2
+     - 0
+     - +4.8
+     - 4 (global route)
+     - 0
+     - 3,865
+     - 27,502
+     - `release-18 <release-18.rst>`_

@@ -7,6 +7,44 @@ README gave it when the release was current. Files, commands and figures
 named under a release are those of that release's own commit. The current
 release is in the README.
 
+Release 1.9
+===========
+
+Release 1.9 is made from commit c369e63 by the run release-18 (run record
+release-18), which signed off raa_enc, raa_enc_fast and raa_enc_lanes4 with
+SIGNOFF PASS and every project check passing at each, in 87 min 42 s on four
+threads in a clean checkout beside the project's folder. Run release-18a
+(commit e7f01e4) signed off all three levels but failed two project checks
+at raa_enc_lanes4, its spare check and its quiet-idle power target (run
+record release-18).
+
+A core reset no longer changes ``out_data``: every clock gate enable that
+comes from a valid pipeline is held low while the core reset acts, so the
+output register keeps the last word presented with ``out_valid`` high. The
+locked testbench now checks that hold, and the project's core reset gate
+testbench resets at every phase of word assembly and in both stages. In the
+shift mode ``clk`` and ``pclk`` are related clocks within 2.5 ns, so chain
+6's lockup latch hops are timed for setup and hold, and the clock gates' SE
+pins are timed from ``scan_en_i``; ``make check-shift-timing`` holds both,
+and the scan shift simulation runs with ``pclk`` 2.5 ns early and late. The
+integration notes state the shift clocks, the reset and handshake edges and
+the power-up reset order. At raa_enc_lanes4 the stage spare regions leave
+out their clock gates. Registers, ports, outlines, pins, straps and spare
+tile grids are release 1.8's, ``CONFIG.REVISION`` stays 2, and the netlists
+change, so the chip's scan patterns must be made again. Release 1.8 still
+rebuilds from commit 7fbf5df.
+
+Open at release 1.9: thin setup (+3.2 to +7.9 ps) at the
+feedthrough bounds, where the flow's own extraction reads up to 7 ps faster
+than sign-off's and a trial layout of raa_enc missed by 9.7 ps, and thin
+hold (+1.9 ps) at raa_enc_lanes4's ``apb_prdata`` feedthrough; a
+quiet-idle ratio of 0.570 at raa_enc_lanes4 against 0.60 that follows
+the size of the ungated clock tree (0.607 on release-18a's layout); the
+eight-lane levels' stage spare regions still counting their clock gates;
+estimates that rest on the macros' typical-only views and DRC sampling; and
+the four-lane survivor 9, caught only by the APB reset testbench outside
+sign-off's bench.
+
 Release 1.8
 ===========
 
