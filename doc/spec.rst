@@ -672,8 +672,8 @@ balanced on its own, and with the assembler's shift and write registers
 interleaved in each stripe raa_enc's other-register hold cells rose to 1,156
 (run record release-17).
 The 92 ``pclk`` flops form one segment in the middle of chain 6, the chain
-nearest to them, between two lockup latches (``DLLx1``, each clocked like the
-flop before it). Chain 6 takes correspondingly fewer ``clk`` flops, 89 before
+nearest to them, between two lockup latches (inserted as ``DLLx1``, which
+repair may size up, each clocked like the flop before it). Chain 6 takes correspondingly fewer ``clk`` flops, 89 before
 the segment and 90 after it. Each synchroniser's second stage follows its first stage
 directly in its chain, because the crossing check of sign-off needs a first
 stage to feed its second stage alone, in shift mode as well. The macros are not
@@ -687,9 +687,8 @@ Shift clocks
 
 In shift both clocks come from one test clock, and chain 6 (chain 7 at
 raa_enc_lanes4) carries its bits from ``clk`` to ``pclk`` and back through its
-two lockup latches. Each
-``DLLx1`` is transparent while its own clock is low. The first, on ``clk``,
-opens at the falling edge of ``clk``, half a period (5 ns) after the ``clk``
+two lockup latches. Each latch is transparent while its own clock is low. The
+first, on ``clk``, opens at the falling edge of ``clk``, half a period (5 ns) after the ``clk``
 edge that launched the bit, and holds the bit until the next falling edge.
 The ``pclk`` flop after it therefore takes the right bit if ``pclk`` rises
 after the latch has opened and passed the bit, which costs the latch's delay
@@ -1135,11 +1134,11 @@ it at or below 70 ps, which leaves 10 ps of the limit, and the macros' input
 hold is met as the next section derives. raa_enc's re-layout of release 1.7
 came out at 71.7 ps with the same settings as release 1.5 (55.2 ps), set by
 one leaf at the input assembler's write register (270.3 ps at SS, release-16);
-the limit holds, and the 10 ps of margin is then 8.3 ps. Release 1.8 reads
-72.1 ps at raa_enc and 73.4 ps at raa_enc_fast (release-17), the latest sinks
-a gated write-register and an accumulator flop and the earliest an
-intermediate macro's clock pin, so the flow's aim is still missed by up to
-3.4 ps and the limit met by 6.6 ps.
+the limit holds, and the 10 ps of margin is then 8.3 ps. Release 1.9 reads
+65.4 ps at raa_enc, 65.5 ps at raa_enc_fast and 64.7 ps at raa_enc_lanes4
+(release-18), within the flow's aim; release 1.8 had read 72.1 and 73.4 ps at
+the two eight-lane levels with the same settings, so the figure moves by
+several ps from one placement to the next.
 
 Macro input hold
 ----------------
@@ -1362,13 +1361,15 @@ raa_enc_lanes4, where the five macro clock pins, their feed buffers, the APB
 block and the trunk are a larger share of what remains). The release checks
 hold each level to these figures.
 
-Release 1.8 (release-17) draws 17.67, 21.63 and 9.48 mW of logic at full
-load (0.947, 0.957 and 0.951 of release 1.7's), 2.17, 2.56 and 1.57 mW at
-busy idle, and 1.82, 2.16 and 1.39 mW at quiet idle (0.472, 0.479 and
-0.580). At quiet idle the assembler draws 0.06 mW where it drew 1.58 mW, and
+Release 1.9 (release-18) draws 17.69, 21.68 and 9.52 mW of logic at full
+load (0.948, 0.959 and 0.955 of release 1.7's), 2.11, 2.58 and 1.55 mW at
+busy idle, and 1.78, 2.20 and 1.37 mW at quiet idle (0.462, 0.488 and
+0.570). At quiet idle the assembler draws 0.06 mW where it drew 1.58 mW, and
 what remains at raa_enc is mostly the clock trunk and the macros' feeds
-(1.00 mW) and the APB block (0.37 mW), whose five 32-bit event counters and
-``pclk`` side stay on free clocks.
+(0.96 mW) and the APB block (0.37 mW), whose five 32-bit event counters and
+``pclk`` side stay on free clocks. At raa_enc_lanes4 the ungated part of the
+clock tree sets the margin: the same RTL placed once more (release-18a) had
+16 more buffers there and read 0.607 against the 0.60 target.
 
 The general hold repair runs at the clock tree and at global route on
 estimates, and on raa_enc's re-layout of release 1.7 948 of its 1,468 cells
@@ -1411,8 +1412,8 @@ add their drops, the chip's own grid must leave room for this 1.71%.
 At full-load power the drop is higher. On release 1.7's layouts it was
 1.77% on VSS at raa_enc, 1.54% at raa_enc_fast and 1.83% at raa_enc_lanes4
 (run record power-1), under the limit, so the grid below M8 stays as it is.
-Release 1.8 reads 1.76% (VSS), 1.74% (VDD) and 1.83% (VSS), the last with
-0.17% to spare at the index table's macro (run record release-17).
+Release 1.9 reads 1.76% (VSS), 1.54% (VSS) and 1.83% (VSS), the last with
+0.17% to spare at the index table's macro (run record release-18).
 
 Speed grade raa_enc_fast
 ========================
