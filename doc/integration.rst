@@ -197,87 +197,6 @@ M8 and M9 straps and spare grid. At the chip:
      - -0.6
      - 51.2
 
-Release 1.9
-===========
-
-Release 1.9 mends the output at a core reset and the shift mode's timing at
-every level. The ports, registers and function at the ports are release
-1.8's, and each level is laid out again with release 1.8's outline, pins,
-pin order and shapes, M8 and M9 straps and spare tile grid. At the chip:
-
-* **Output at a core reset.** At the edge at which a core reset takes hold,
-  ``out_data`` keeps the last word presented with ``out_valid`` high, as
-  *raa_enc interface*, section Resets, states. Up to release 1.8 it loaded
-  one more word of the cut group at that edge, with ``out_valid`` already
-  low, so a hasher that takes ``out_data`` only with ``out_valid`` high saw
-  no difference.
-* **Shift clocks.** In shift the chip must give each copy ``clk`` and
-  ``apb_pclk_i`` from one test clock, ``pclk`` within 2.5 ns of ``clk`` at
-  the pins (section Clocks), and capture one clock domain at a time (section
-  Scan chains). The lockup latches of chain 6 (chain 7 at raa_enc_lanes4)
-  always needed this, and the block's shift mode now times it.
-* **Views.** As for release 1.8, the LEF's pins, outline and straps are
-  unchanged, everything below M8 is new, and the views replace release 1.8's
-  as a set. The shift mode's SDC times ``clk`` and ``pclk`` as related
-  clocks with the 2.5 ns offset.
-* **Software.** Nothing changes: ``CONFIG.REVISION`` stays 2.
-* **Scan.** The netlists are new, so the chip's scan patterns must be made
-  again at every level.
-* **Timing and power.** The bottom copy's select need stays under the
-  figures that the decoder is built to, and the logic power moves by under
-  3% from release 1.8's (tables below).
-
-.. list-table:: Select held after the top copy's pclk edge, bottom copy of four (ps)
-   :header-rows: 1
-
-   * - level
-     - decoder built to, SS
-     - decoder built to, FF
-     - release 1.9, SS
-     - release 1.9, FF
-   * - raa_enc
-     - 19.3
-     - 76.2
-     - -66.9
-     - 19.2
-   * - raa_enc_fast
-     - -9.5
-     - 64.4
-     - -95.6
-     - 8.5
-   * - raa_enc_lanes4
-     - -0.6
-     - 51.2
-     - -76.9
-     - 10.4
-
-.. list-table:: Power of one copy at TT (mW, run record release-18)
-   :header-rows: 1
-
-   * - level
-     - logic, full load
-     - logic, busy idle
-     - logic, quiet idle
-     - sign-off total at full load
-   * - raa_enc
-     - 17.69
-     - 2.11
-     - 1.78
-     - 76.87
-   * - raa_enc_fast
-     - 21.68
-     - 2.58
-     - 2.20
-     - 92.44
-   * - raa_enc_lanes4
-     - 9.52
-     - 1.55
-     - 1.37
-     - 41.38
-
-The static drop at full-load power is at most 1.76% at raa_enc, 1.54% at
-raa_enc_fast and 1.83% at raa_enc_lanes4.
-
 Release 1.8
 ===========
 
@@ -362,6 +281,87 @@ at raa_enc, 39.6 mW at raa_enc_fast, 17 mW at raa_enc_lanes4). The static
 drop at full-load power is at most 1.76% at raa_enc, 1.74% at raa_enc_fast
 and 1.83% at raa_enc_lanes4, so the chip's grid must leave room for these
 on top of its own drop.
+
+Release 1.9
+===========
+
+Release 1.9 mends the output at a core reset and the shift mode's timing at
+every level. The ports, registers and function at the ports are release
+1.8's, and each level is laid out again with release 1.8's outline, pins,
+pin order and shapes, M8 and M9 straps and spare tile grid. At the chip:
+
+* **Output at a core reset.** At the edge at which a core reset takes hold,
+  ``out_data`` keeps the last word presented with ``out_valid`` high, as
+  *raa_enc interface*, section Resets, states. Up to release 1.8 it loaded
+  one more word of the cut group at that edge, with ``out_valid`` already
+  low, so a hasher that takes ``out_data`` only with ``out_valid`` high saw
+  no difference.
+* **Shift clocks.** In shift the chip must give each copy ``clk`` and
+  ``apb_pclk_i`` from one test clock, ``pclk`` within 2.5 ns of ``clk`` at
+  the pins (section Clocks), and capture one clock domain at a time (section
+  Scan chains). The lockup latches of chain 6 (chain 7 at raa_enc_lanes4)
+  always needed this, and the block's shift mode now times it.
+* **Views.** As for release 1.8, the LEF's pins, outline and straps are
+  unchanged, everything below M8 is new, and the views replace release 1.8's
+  as a set. The shift mode's SDC times ``clk`` and ``pclk`` as related
+  clocks with the 2.5 ns offset.
+* **Software.** Nothing changes: ``CONFIG.REVISION`` stays 2.
+* **Scan.** The netlists are new, so the chip's scan patterns must be made
+  again at every level.
+* **Timing and power.** The bottom copy's select need stays under the
+  figures that the decoder is built to, and the logic power moves by under
+  3% from release 1.8's (tables below).
+
+.. list-table:: Select held after the top copy's pclk edge, bottom copy of four (ps)
+   :header-rows: 1
+
+   * - level
+     - decoder built to, SS
+     - decoder built to, FF
+     - release 1.9, SS
+     - release 1.9, FF
+   * - raa_enc
+     - 19.3
+     - 76.2
+     - -66.9
+     - 19.2
+   * - raa_enc_fast
+     - -9.5
+     - 64.4
+     - -95.6
+     - 8.5
+   * - raa_enc_lanes4
+     - -0.6
+     - 51.2
+     - -76.9
+     - 10.4
+
+.. list-table:: Power of one copy at TT (mW, run record release-18)
+   :header-rows: 1
+
+   * - level
+     - logic, full load
+     - logic, busy idle
+     - logic, quiet idle
+     - sign-off total at full load
+   * - raa_enc
+     - 17.69
+     - 2.11
+     - 1.78
+     - 76.87
+   * - raa_enc_fast
+     - 21.68
+     - 2.58
+     - 2.20
+     - 92.44
+   * - raa_enc_lanes4
+     - 9.52
+     - 1.55
+     - 1.37
+     - 41.38
+
+The static drop at full-load power is at most 1.76% at raa_enc, 1.54% at
+raa_enc_fast and 1.83% at raa_enc_lanes4.
 
 Choosing a level
 ================
@@ -473,7 +473,8 @@ views, and the chip's clock tree must balance it against the stager's and
 hasher's registers. In release 1.9 (run release-18) it is 248.5 ps at SS on
 average over the registers, with 18.8 ps of skew over the port registers, and
 at most 279.7 ps over all 4,307 sinks, the nine macro clock pins and the
-spare flops included, against a limit of 350 ps. The four copies of a stack are separate sinks of the chip's tree.
+spare flops included, against a limit of 350 ps. The four copies of a stack
+are separate sinks of the chip's tree.
 
 ``pclk`` runs at 100 MHz, asynchronous to ``clk``, and enters the top copy of
 a stack on ``apb_pclk_i``. Each copy forwards it on ``apb_pclk_o``, straight
@@ -519,7 +520,8 @@ of each release lists these figures for every copy.
 In scan shift ``clk`` and ``apb_pclk_i`` run at 100 MHz from one test clock,
 and at each copy's pins ``pclk`` must rise within 2.5 ns of ``clk``, early or
 late, so that the lockup latches of the chain with the ``pclk`` flops (chain
-6, or chain 7 at raa_enc_lanes4) pass the right bits between the two clocks (*raa_enc specification*, section Scan).
+6, or chain 7 at raa_enc_lanes4) pass the right bits between the two clocks
+(*raa_enc specification*, section Scan).
 
 Resets
 ======
@@ -768,7 +770,7 @@ Sign-off
 ========
 
 Release 1.9 comes from the release run release-18, ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit e7f01e4 beside the
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit c369e63 beside the
 project's folder, which signed off raa_enc, raa_enc_fast and raa_enc_lanes4
 with SIGNOFF PASS and every project check passing at each, the power
 report's targets against release 1.7 included (run record release-18).
