@@ -110,3 +110,29 @@ proc unannotated_drivers {} {
   }
   return $count
 }
+
+# Parasitics for timing: a SPEF if one is named, else the routed wires
+# extracted with the kit's rules and read back through SPEF_OUT, since
+# extracted values reach timing through a SPEF in every OpenROAD build, else
+# placement estimates. Returns how they were taken.
+proc load_parasitics {spef spef_out} {
+  global platform
+  if {$spef ne "none"} {
+    if {![file readable $spef]} {
+      error "cannot read parasitics $spef"
+    }
+    read_spef $spef
+    return "read from $spef"
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $spef_out
+      read_spef $spef_out
+      return "extracted from the routed wires"
+    }
+  }
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  return "estimated from placement (no wires in the layout)"
+}

@@ -9,7 +9,6 @@ set sdc    [check_env CHECK_SDC]
 set work   [check_env CHECK_WORK]
 
 read_layout $layout
-set block [ord::get_db_block]
 
 set tag [dict get {ss SS tt TT ff FF} $corner]
 suppress_message STA 1212
@@ -19,27 +18,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-set routed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  set spef $work/shift_extracted_$corner.spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted from the routed wires"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set parasitics [load_parasitics none $work/shift_extracted_$corner.spef]
 set unannotated [unannotated_drivers]
 puts "shift timing of $layout at $tag with [file tail $sdc], parasitics $parasitics, $unannotated drivers without"
-if {$unannotated > 0 && $routed} {
+if {$unannotated > 0 && ![string match estimated* $parasitics]} {
   error "$unannotated drivers have no parasitics"
 }
 if {![info exists pclk_offset_max]} {

@@ -37,31 +37,7 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/timing_se
   source $::env(FLOW_HOOKS)/timing_set_up.tcl
 }
 
-set routed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$spef ne "none"} {
-  if {![file readable $spef]} {
-    error "cannot read parasitics $spef"
-  }
-  read_spef $spef
-  set parasitics "read from $spef"
-} elseif {$routed} {
-  # Extracted values reach timing through a SPEF, in every OpenROAD build.
-  set spef_out [check_env CHECK_WORK]/extracted_$corner.spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef_out
-  read_spef $spef_out
-  set parasitics "extracted from the routed wires"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement (no wires in the layout)"
-}
+set parasitics [load_parasitics $spef [check_env CHECK_WORK]/extracted_$corner.spef]
 
 # Every net with a load must carry parasitics, or the figures below mean
 # nothing.
