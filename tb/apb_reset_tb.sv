@@ -116,34 +116,7 @@ module apb_reset_tb #(
     $fatal(1, "stopped at the first failed check");
   endtask
 
-  // APB master, driving at falling pclk edges. The wait states are the access-phase cycles
-  // without pready, in which read data and pslverr must stay 0.
-  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output logic slverr, output int waits);
-    @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_paddr = addr;
-    apb_pwrite = write;
-    apb_pwdata = wdata;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    waits = 0;
-    while (apb_pready_o !== 1'b1) begin
-      if (apb_pready_o !== 1'b0) fail($sformatf("pready unknown at 0x%03h", addr));
-      if (apb_pslverr_o !== 1'b0 || apb_prdata_o !== '0)
-        fail($sformatf("pslverr or read data not 0 in a wait state at 0x%03h", addr));
-      waits++;
-      if (waits > 20) fail($sformatf("no answer at 0x%03h", addr));
-      @(negedge pclk);
-    end
-    if (apb_pslverr_o !== 1'b0 && apb_pslverr_o !== 1'b1) fail($sformatf("pslverr unknown at 0x%03h", addr));
-    slverr = apb_pslverr_o;
-    rdata = apb_prdata_o;
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-  endtask
+  `include "apb_master.svh"
 
   function automatic string access_name(input bit write);
     if (write) return "write";

@@ -109,44 +109,21 @@ module core_reset_gates_tb #(
     $fatal(1, "watchdog");
   end
 
-  // APB master at pclk falling edges
-  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit error);
-    int waits = 0;
-    @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = wdata;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    while (apb_pready_o !== 1'b1 && waits <= 20) begin
-      waits++;
-      @(negedge pclk);
-    end
-    if (apb_pready_o !== 1'b1) fail($sformatf("no answer at 0x%03h", addr));
-    rdata = apb_prdata_o;
-    error = apb_pslverr_o === 1'b1;
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-  endtask
+  `include "apb_master.svh"
 
   task automatic write_ok(input logic [11:0] addr, input logic [31:0] value);
     logic [31:0] data;
     bit error;
-    apb_transfer(1'b1, addr, value, data, error);
+    int waits;
+    apb_transfer(1'b1, addr, value, data, error, waits);
     if (error) fail($sformatf("write of 0x%03h ended with PSLVERR", addr));
   endtask
 
   task automatic read_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
     logic [31:0] data;
     bit error;
-    apb_transfer(1'b0, addr, '0, data, error);
+    int waits;
+    apb_transfer(1'b0, addr, '0, data, error, waits);
     if (error || data !== expected)
       fail($sformatf("%s: read 0x%08h%s, expected 0x%08h", what, data, error ? " with PSLVERR" : "", expected));
   endtask
@@ -188,6 +165,7 @@ module core_reset_gates_tb #(
   initial begin
     logic [31:0] data;
     bit error;
+    int waits;
 
     // both resets for five pclk periods
     #50.0;
@@ -195,7 +173,7 @@ module core_reset_gates_tb #(
     presetn = 1'b1;
 
     do begin
-      apb_transfer(1'b0, A_APB_STATUS, '0, data, error);
+      apb_transfer(1'b0, A_APB_STATUS, '0, data, error, waits);
     end while (data !== 32'h0 && $realtime < 1000.0);
     if (data !== 32'h0) fail("APB_STATUS.CORE_RESET never cleared");
 

@@ -121,36 +121,7 @@ module power_idle_tb #(
     $fatal(1, "watchdog");
   end
 
-  // APB master, driving at pclk falling edges as a master on pclk would
-  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit error, output int waits);
-    @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = wdata;
-    @(negedge pclk);
-    apb_penable = 1'b1;
-    waits = 0;
-    while (apb_pready_o !== 1'b1) begin
-      if (apb_pready_o !== 1'b0) fail($sformatf("pready unknown at 0x%03h", addr));
-      waits++;
-      if (waits > 20) begin
-        fail($sformatf("no answer at 0x%03h after %0d wait states", addr, waits));
-        break;
-      end
-      @(negedge pclk);
-    end
-    rdata = apb_prdata_o;
-    error = apb_pslverr_o === 1'b1;
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-  endtask
+  `include "apb_master.svh"
 
   task automatic read_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
     logic [31:0] data;

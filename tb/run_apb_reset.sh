@@ -52,7 +52,7 @@ fi
 mkdir -p "$dir"
 
 start=$SECONDS
-verilator --binary --timing -j 4 --top-module apb_reset_tb -GLANES="$lanes" +define+BANK_AGE_CHECK \
+verilator --binary --timing -j 4 --top-module apb_reset_tb -GLANES="$lanes" +define+BANK_AGE_CHECK +incdir+tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   -Mdir "$dir/obj" -o apb_reset_tb \
   -f "$files" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" tb/apb_reset_tb.sv \

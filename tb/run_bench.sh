@@ -66,7 +66,7 @@ fi
 build() {
   local top=${3:-raa_enc_tb} file=${4:-$bench} extra=tb/gate_reset_check.sv
   [ "$top" = apb_stack_tb ] && extra=
-  verilator --binary --timing -j 4 --top-module "$top" -GLANES="$lanes" +define+BANK_AGE_CHECK \
+  verilator --binary --timing -j 4 --top-module "$top" -GLANES="$lanes" +define+BANK_AGE_CHECK +incdir+tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     -Mdir "$1/obj" -o "$top" \
     -f "$2" sim/models/fakeram7_*.sv "$kit" "$out/icg_cell.v" $extra "$file" \
